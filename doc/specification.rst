@@ -1,0 +1,441 @@
+Thunderbird-RFE specification
+=============================
+
+Thunderbird-RFE is the camera registration front end of the optical sorter
+vision chip. It takes the four line-scan cameras, two per side, corrects
+each pixel for dark level and gain, registers the two cameras of a side
+against each other to a fraction of a pixel, registers the back side against
+the front side to a fraction of a line, and stitches each side into one line
+of 1,984 pixels for the classifier. Three estimators measure the
+misregistration from the images themselves and keep the three delays
+correct while the sorter runs.
+
+The block is one flat hard macro in IHP SG13G2 with the top module
+``rfe_top``, about 32,000 standard cells and six 512x64 single-port SRAMs. It
+runs at 120 MHz, which gives 2,400 cycles for each line at 50,000 lines per
+second. Ports, registers and the memory map are in the interface document.
+
+Data path
+---------
+
+Each side (front and back) arrives as one stream of 2,048 pixels per
+2,400-cycle line: strip A (camera A, pixels 0 to 1023) and then strip B
+(camera B, pixels 1024 to 2047). The 64 pixels at the end of strip A and the
+first 64 pixels of strip B see the same part of the belt. Each side passes
+through these units:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - unit
+     - cycles
+     - function
+   * - ``pixel_input``
+     - 1
+     - input register at the west edge, line acceptance
+   * - ``flat_correction``
+     - 4
+     - offset and gain from the side's correction SRAM
+   * - ``resampler``
+     - 10
+     - shifts strip B by the side's strip-B delay; strip A passes
+   * - ``line_delay``
+     - 0
+     - back side only: delays the line by 1.0 to 3.0 lines
+   * - ``stitcher``
+     - 3
+     - cross-fades the overlap and drives the east edge
+
+The line delay adds no cycles of its own, because it reads lines that are
+already stored and can read ahead. The back output of a line therefore leaves
+on the same cycle as the front output.
+
+Three estimators close the loop. An ``overlap_correlator`` on each side
+compares the gradients of strip A and of the resampled strip B in the
+overlap. Two ``silhouette_profile`` units count the product pixels of each
+stitched line in 16 bins, and the ``silhouette_correlator`` compares the
+front profile with the delayed back profile. The ``peak_servo`` finds the
+peak of each correlation, fits a parabola through it and integrates the
+result into the delay that it corrects.
+
+Arithmetic
+----------
+
+Every pixel is unsigned 12-bit. Every product is rounded half up and
+saturated to 0 to 4,095. ``>>`` is an arithmetic shift (towards minus
+infinity), and ``sat`` clamps to 0 to 4,095.
+
+Correction
+~~~~~~~~~~
+
+Input pixel x (0 to 2047) of a side takes its offset o (6 bits) and gain g
+(10 bits, 9 fraction bits) from word x >> 2, lane x & 3, of the side's
+correction memory::
+
+   c[x] = sat((max(p[x] - o, 0) * g + 256) >> 9)
+
+Resampler
+~~~~~~~~~
+
+The strip-B delay d is signed 8-bit in 1/32 pixel (-128 to 127, so -4.0 to
++3.97 pixels). With ``s = d >> 5`` (-4 to 3) and ``f = d & 31``, and B[i] =
+c[1024 + i] the corrected strip B, the resampled strip B is::
+
+   B'[x] = sat((sum over k = 0..3 of tap[f][k] * B[clamp(x + s - 1 + k)] + 128) >> 8)
+
+for x = 0 to 1023, where ``clamp`` limits the index to 0 to 1023 and the taps
+are signed 10-bit with 8 fraction bits. Strip A passes unchanged. A positive
+d moves the image of strip B towards lower pixel numbers: B'[x] shows what
+B showed at x + d/32.
+
+Line delay
+~~~~~~~~~~
+
+The back line delay D is in 1/64 line, 64 to 192 (1.0 to 3.0 lines). With
+L[u] the back line u as it leaves the resampler::
+
+   m = min((D - 64) >> 6, 1)
+   w = D - 64 - 64 * m
+   delayed[t][x] = sat(((64 - w) * L[t-1-m][x] + w * L[t-2-m][x] + 32) >> 6)
+
+A delay of exactly 64 (or 128) reproduces line t-1 (or t-2) bit for bit.
+
+Stitch
+~~~~~~
+
+Each side's stitched line has 1,984 pixels. With A[x] the side's line pixel
+x (0 to 1023) and B'[x] its pixel 1024 + x::
+
+   out[k] = A[k]                                           k = 0 .. 959
+   out[k] = sat(((128 - v) * A[k] + v * B'[j] + 64) >> 7)  k = 960 .. 1023, j = k - 960, v = 2j + 1
+   out[k] = B'[k - 960]                                    k = 1024 .. 1983
+
+Overlap correlation
+~~~~~~~~~~~~~~~~~~~
+
+Each side's correlator works on the resampled line before the line delay.
+The overlap gradients are::
+
+   gA[i] = sat8(A[961 + i] - A[960 + i])     i = 0 .. 62
+   gB[i] = sat8(B'[i + 1] - B'[i])           i = 0 .. 62
+
+where ``sat8`` clamps to -128 to 127. With ``h = (LAGS - 1) / 2`` (3 at the
+planned LAGS of 7), each line of the window adds::
+
+   C[k] += sum over j = h .. 62-h of gA[j] * gB[j + k]     k = -h .. h
+
+The sums are signed 30-bit and cannot overflow in a window of 256 lines.
+An edge that strip A shows at overlap pixel 40 and B' shows at 42 peaks at
+k = +2, which is the change of the strip-B delay in pixels that registers
+it.
+
+Silhouette correlation
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each stitched line is cut into 16 bins of 124 pixels. F[t][b] and B[t][b]
+count the pixels of bin b of the front and the delayed back stitched line t
+whose value is below ``THRESHOLD``. The correlator uses the line-to-line
+differences, which are signed 8-bit::
+
+   dF[t][b] = F[t][b] - F[t-1][b]
+   dB[t][b] = B[t][b] - B[t-1][b]
+   S[k] += sum over b = 0 .. 15 of dF[t-2][b] * dB[t-2-k][b]     k = -2 .. 2
+
+Raw counts would favour the lag at which the back counts are larger, so a
+product that enters the view during the window would pull a correct delay
+away. Differences follow only the edges of the product. S[k] peaks at the
+change of the line delay, in lines, that registers the back side.
+
+Estimate
+~~~~~~~~
+
+Each correlation gives one estimate e at the end of its window, in 1/32
+pixel for the overlaps (U = 32) and 1/64 line for the silhouette (U = 64).
+H is h for the overlaps and 2 for the silhouette.
+
+1. The peak k* is the lag of the largest sum. Of equal sums the one with the
+   smallest \|k\| wins, and of -k and +k the negative one.
+2. If the peak sum is below the programmed minimum (``*_MIN_PEAK``), the
+   estimate is rejected.
+3. If \|k*\| = H, the peak is at an end lag: e = k* * U, without a fit.
+4. Otherwise N = C[k*-1] - C[k*+1] and Dn = 2 C[k*] - C[k*-1] - C[k*+1].
+   If Dn is 0 the estimate is rejected. Otherwise
+   q = floor(\|N\| * U / (2 Dn)), which is at most U/2, and
+   e = k* * U - sign(N) * q.
+
+A flat correlation has equal sums, so step 1 picks lag 0 and step 4 rejects
+it.
+
+Servo
+~~~~~
+
+Each delay is held in an integrator with 4 more fraction bits: 12-bit signed
+for the strip-B delays (-2,048 to 2,047) and 12-bit unsigned for the line
+delay (1,024 to 3,087). The live delay is the integrator shifted right by 4.
+An accepted estimate of a loop whose servo is enabled changes the integrator
+to::
+
+   I = clamp(I + e * 2^(4 - gain_shift))
+
+with ``gain_shift`` 0 to 4 from ``GAIN``, so the step is exact. A sum outside
+the range is clamped to it and sets the loop's clamp status bit. A rejected
+estimate leaves the delay unchanged. An estimate is computed and reported in
+``*_ESTIMATE`` whether or not its servo is enabled.
+
+Line timing
+-----------
+
+Line cycle c counts core cycles from the cycle in which pixel 0 of an
+accepted front line is at the input port (c = 0). Pixel x is at the input
+port at c = x, so the last input pixel is at c = 2,047 and the blanking lasts
+from c = 2,048 to 2,399.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - line cycle
+     - event
+   * - 0
+     - pixel 0 at the input port
+   * - 1
+     - the input register holds pixel 0; the line is accepted or ignored
+   * - 82
+     - stitched pixel 0 at both output ports
+   * - about 1,110
+     - overlap sums of the line are complete
+   * - 2,047
+     - last input pixel; an estimation window closes here
+   * - 2,065
+     - last stitched pixel at both output ports
+   * - about 2,110
+     - silhouette sums of the line are complete
+   * - 2,130 to about 2,200
+     - the peak servo computes the three estimates in turn
+   * - 2,250
+     - commit point: the live delays change at the end of this cycle;
+       then the taps of the new phases are read
+   * - 2,251 to 2,399
+     - idle: the correction word 0 and the taps are read again every few
+       cycles
+
+The latency from the last input pixel to the last stitched pixel is 18
+cycles on both sides, against the specification's limit of 20. The parts are
+in the table under Data path. The stitcher delays strip A by 64 pixels so
+that each stitched line leaves as one burst.
+
+The time from the close of a window to the new delays is 2,250 - 2,047 = 203
+cycles, inside the 352-cycle blanking. ``STATUS`` bit ``UPDATE`` and with it
+``irq`` rise a few cycles after the commit, when the AXI domain has taken the
+event.
+
+Each line uses the live delays, the taps and the configuration as they are at
+its line start. The pixel path takes ``THRESHOLD``, ``GAIN``, the minimum peaks
+and ``CONTROL`` at every line start, and ``WINDOW`` when a window opens.
+
+Estimation windows
+~~~~~~~~~~~~~~~~~~
+
+The three correlators share one window of W lines (``WINDOW``, 64 to 256).
+Lines are numbered by accepted front starts. A window opens at the start of
+line n0 and takes the lines n0 to n0 + W - 1. It closes at line cycle 2,047
+of its last line, and the estimates are committed at the commit point of that
+line.
+
+After a commit at line c, whether of a window or of a load, the next window
+opens at line c + 9. The silhouette term of line t reaches back to stored
+back line t - 8, so the first eight lines after a commit still show the old
+delays and are left out. After a core reset, the first window opens eight
+lines after the first accepted line, as if a commit had been made just
+before it. A load applied in mid-window discards that window and its sums.
+
+Line acceptance after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the core reset is released, the correction word 0 and the taps of the
+live delays are read before any line is taken. The first line accepted is the
+first whose start reaches the input port 8 or more cycles after the first
+cycle in which ``rst_n`` is sampled high. A start that comes earlier is
+ignored with the rest of its line.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - instance
+     - contents
+     - word
+   * - front correction
+     - offset and gain for 2,048 front pixels, words 0 to 511
+     - 4 pixels of 16 bits
+   * - back correction
+     - the same for the back side
+     - the same
+   * - line banks 0 to 3
+     - one back line each, words 0 to 409
+     - 5 pixels of 12 bits in bits [59:0]
+   * - line bank 0, words 480 to 511
+     - resampler taps, word 480 + p for phase p
+     - 4 taps in 16-bit lanes
+
+Back line t is written to bank t mod 4, one word every five pixels. The two
+lines that a back output line reads are always in two of the other three
+banks, so no bank is read and written in one cycle. Each bank has a flag that
+is set when a whole line has been written to it since the core reset, and the
+back output line is valid only when the flags of both its banks are set.
+
+The SRAMs' read data arrives about 6.5 ns after the clock at the slow corner.
+Every SRAM output is captured by a flip-flop placed at its pins, with no logic
+in between, and every SRAM input comes straight from a flip-flop. An AXI
+access uses a cycle in which the pixel path does not use that memory, and a
+32-bit write to a 64-bit word uses the bit mask, so no read-modify-write is
+needed. The memories and the tap and correction tables are not reset.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 18 58
+
+   * - clock
+     - port
+     - period
+     - domain
+   * - core
+     - ``clk``
+     - 8.333 ns
+     - pixel path, SRAMs, estimators, live delays
+   * - AXI
+     - ``aclk``
+     - 16.667 ns
+     - AXI4-Lite slave and configuration registers
+
+``aclk`` is divided by two from ``clk`` outside the block, and its rising
+edges coincide with every other rising edge of ``clk``. The two clocks are
+timed together, so a path between them is an ordinary path of one core period
+and needs no synchronizer. The two clock trees are balanced against each
+other within 100 ps. Requests from the AXI domain to the core use a
+four-phase handshake (request level, acknowledge level), and events from the
+core reach the AXI domain as toggles, so neither depends on which core edge
+coincides with an ``aclk`` edge.
+
+Each domain has its own active-low reset. Each passes through two flip-flops
+without a reset of their own, clocked by its domain, so it is asserted and
+released on a clock edge. Every other flip-flop of the domain takes that
+synchronized reset. A reset therefore never changes an SRAM input or a signal
+to the other domain between clock edges, and an AXI write in flight cannot
+reach a memory with a half-cleared address. Each domain sees the other's
+reset state through a two-flop synchronizer. The resets need a running clock
+to act.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - mode
+     - settings
+     - use
+   * - ``func``
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - normal operation
+   * - ``shift``
+     - ``test_mode`` = 1, ``scan_en`` timed
+     - scan shift with both clock ports at 25 MHz (40 ns)
+
+``test_mode`` bypasses both reset synchronizers, forces every clock gate's
+test enable and holds the SRAMs disabled. Full scan covers every flip-flop in
+eight chains, each holding flip-flops of one clock domain, so no lockup latch
+is needed. The scan ports are in the RTL with their outputs tied low, and the
+chains are stitched by location after the first global placement.
+
+Clock gates (``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, test enable
+from ``scan_en`` or ``test_mode``) stop the correlator sums outside their
+windows, the overlap and strip-A stores outside the overlap, the profile
+history, the integrators and estimates between commit points, and the
+configuration registers between writes.
+
+Fanout
+------
+
+The specification allows no flip-flop to drive more than 24 loads after
+routing, counted through buffers and inverters to the sink pins. Registers
+whose output would reach more are duplicated in the RTL: the line-position
+counters (one per unit), the latched delays and taps, the resampler's integer
+select (registered one-hot for each tap a stage ahead) and the strip-B
+gradient that the overlap correlator broadcasts to its lags (one copy for
+every three lags).
+
+Pixel-path stages
+-----------------
+
+The pixel-path stages are the compute registers from the input register to
+the output register. The strip-B window, the overlap and line stores, and the
+paths from an SRAM to its capture flip-flop are storage, not stages. Each
+stage is planned at 1.5 to 3.5 ns at the slow corner, so that the worst
+register-to-register delays of all stages lie within 2 ns of each other, as
+the specification requires. A stage that would be short is merged with its
+neighbour.
+
+Floorplan
+---------
+
+The data flows from west to east. The front band runs along the north half of
+the core and the back band along the south half. Each SRAM is 784.48 um wide
+and 191.34 um high, with its pins on its long lower edge, and is placed R0 or
+MX so that its pins face the logic that uses them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - macro
+     - orientation
+     - place
+   * - front correction
+     - R0
+     - north-west corner, pins facing south
+   * - back correction
+     - MX
+     - south-west corner, pins facing north
+   * - line bank 3
+     - MX
+     - south-east corner, on the south edge, pins facing north
+   * - line bank 2
+     - R0
+     - above bank 3, pins facing south across a 70 um channel
+   * - line bank 1
+     - MX
+     - above bank 2, pins facing north
+   * - line bank 0
+     - R0
+     - above bank 1, pins facing south across a 70 um channel
+
+The front stitcher and the front outputs use the north-east area above the
+stack, and the back outputs leave through the lower channel. The estimators
+and the AXI registers sit in the centre, under the AXI pins on the north edge.
+Placement blockages keep the SRAM channels for their own logic, and every
+macro has a halo of at least 20 um.
+
+The core area is the synthesized cell area plus the SRAM area of
+6 x 784.48 x 191.34 = 900,614 um2, divided by the starting utilization of 53%.
+With about 720,000 um2 of cells that is about 3.06 mm2, for example a core of
+2,140 x 1,430 um (aspect 1.5). The outline is fixed at RTL freeze.
+
+Power and clock
+---------------
+
+The standard-cell rails on Metal1 are strapped by horizontal Metal5 stripes,
+which also cross the SRAMs' Metal4 supply pins, and by vertical TopMetal1
+stripes. A core ring on Metal5 and TopMetal1 surrounds the core. The block's
+supply pins are the TopMetal1 stripes, which the chip joins from TopMetal2.
+Signals use Metal1 to Metal5. The static IR drop must stay within 3% (36 mV)
+on each of VDD and VSS.
+
+``clk`` enters at the centre of the north edge and is buffered to a root near
+the centre of the core. ``aclk`` enters beside it, and its tree is balanced
+against the ``clk`` tree.
