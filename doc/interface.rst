@@ -99,8 +99,8 @@ one.
 The front and back streams share one line trigger: ``in_back_start`` must be
 high in the same cycle as ``in_front_start``. The block numbers the lines by
 the accepted front starts. A start with ``in_*_valid`` low is ignored. A start
-that arrives during a line begins a new line, and the interrupted line's
-output is undefined.
+that arrives sooner begins a new line. The output of the interrupted line and
+of the new line is then undefined, and the lines after them are correct.
 
 Each side sends 1,984 stitched pixels per line as one burst. If pixel 0 of an
 input line is at the input port in cycle c, stitched pixel k (k = 0 to 1983)
@@ -150,12 +150,14 @@ ignore writes. The registers marked *core* are held in the core clock domain
      - ``IRQ_ENABLE``
      - RW
      - 0x0
-     - [14:0] one enable per ``STATUS`` bit
+     - [14:0] one enable per ``STATUS`` bit; bits 3, 7 and 11 are stored
+       but have no event
    * - 0x010
      - ``WINDOW``
      - RW
      - 64
-     - [8:0] window length in lines; a write is clamped to 64 to 256
+     - [8:0] window length in lines; a written value of [8:0] outside 64 to
+       256 is stored clamped to that range
    * - 0x014
      - ``GAIN``
      - RW
@@ -219,8 +221,9 @@ ignore writes. The registers marked *core* are held in the core clock domain
      - ``FRONT_ESTIMATE``
      - RO core
      - 0
-     - [11:0] last front estimate e, signed, 1/32 pixel; [16] end lag,
-       [17] rejected, [31] an estimate has been made since the core reset
+     - [11:0] last front estimate e, signed, 1/32 pixel, or 0 when it was
+       rejected; [16] end lag, [17] rejected, [31] an estimate has been made
+       since the core reset
    * - 0x054
      - ``BACK_ESTIMATE``
      - RO core
@@ -315,8 +318,8 @@ order.
 
 Register accesses complete in a few ``aclk`` cycles. An access to a memory
 waits for a cycle in which the pixel path does not use that memory. The pixel
-path never uses a memory in two consecutive core cycles, so an access waits
-only a few core cycles for its slot. Responses are OKAY (0), SLVERR (2) for a core
+path leaves every memory free in most cycles, so an access waits only a few
+core cycles for its slot. Responses are OKAY (0), SLVERR (2) for a core
 resource while the core is in reset, and DECERR (3) for an unmapped address.
 
 Coefficient writes and the pixel path

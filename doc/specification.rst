@@ -231,8 +231,9 @@ cycles, inside the 352-cycle blanking. ``STATUS`` bit ``UPDATE`` and with it
 event.
 
 Each line uses the live delays, the taps and the configuration as they are at
-its line start. The pixel path takes ``THRESHOLD``, ``GAIN``, the minimum peaks
-and ``CONTROL`` at every line start, and ``WINDOW`` when a window opens.
+its line start. The estimators take ``GAIN``, the minimum peaks and ``CONTROL``
+at every line start, ``THRESHOLD`` when the stitched line starts (line cycle
+82), and ``WINDOW`` when a window opens.
 
 Estimation windows
 ~~~~~~~~~~~~~~~~~~
@@ -248,7 +249,10 @@ opens at line c + 9. The silhouette term of line t reaches back to stored
 back line t - 8, so the first eight lines after a commit still show the old
 delays and are left out. After a core reset, the first window opens eight
 lines after the first accepted line, as if a commit had been made just
-before it. A load applied in mid-window discards that window and its sums.
+before it. A load applied in mid-window discards that window and its sums. A
+load applied at the commit point of a window's last line discards that window
+too: its estimates are neither applied nor reported, and no ``UPDATE``,
+``*_END_LAG``, ``*_REJECT`` or ``*_CLAMP`` bit is set.
 
 Line acceptance after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -329,8 +333,10 @@ without a reset of their own, clocked by its domain, so it is asserted and
 released on a clock edge. Every other flip-flop of the domain takes that
 synchronized reset. A reset therefore never changes an SRAM input or a signal
 to the other domain between clock edges, and an AXI write in flight cannot
-reach a memory with a half-cleared address. Each domain sees the other's
-reset state through a two-flop synchronizer. The resets need a running clock
+reach a memory with a half-cleared address. The AXI domain sees the core's
+reset state through a two-flop synchronizer. The core needs no view of the AXI
+reset, because every request from the AXI domain is a level that the AXI
+reset clears on an ``aclk`` edge. The resets need a running clock
 to act.
 
 .. list-table::
@@ -368,7 +374,9 @@ whose output would reach more are duplicated in the RTL: the line-position
 counters (one per unit), the latched delays and taps, the resampler's integer
 select (registered one-hot for each tap a stage ahead) and the strip-B
 gradient that the overlap correlator broadcasts to its lags (one copy for
-every three lags).
+every three lags, and a copy of its sign bit for every lag, because each
+multiplier loads the sign bit many times). The silhouette correlator keeps a
+copy of the front differences for each lag.
 
 Pixel-path stages
 -----------------

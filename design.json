@@ -1,0 +1,35 @@
+{
+  "top": "rfe_top",
+  "files": [
+    "rtl/reset_synchronizer.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_512x64.sv",
+    "rtl/line_timer.sv",
+    "rtl/pixel_input.sv",
+    "rtl/flat_correction.sv",
+    "rtl/resampler.sv",
+    "rtl/line_delay.sv",
+    "rtl/stitcher.sv",
+    "rtl/overlap_correlator.sv",
+    "rtl/silhouette_profile.sv",
+    "rtl/silhouette_correlator.sv",
+    "rtl/peak_servo.sv",
+    "rtl/axi_registers.sv",
+    "rtl/rfe_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333},
+    {"port": "aclk", "period_ns": 16.667, "target_ns": 16.667}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "aresetn", "active": "low"}],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": null, "sdc": ["constraints/rfe_func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

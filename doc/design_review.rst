@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+the faults that they could show. A second reading of the plan added cases 12
+to 15. Each case is fixed in the specification and covered by the named
+testbench run (see the verification plan) or flow report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - With the lag taken the other way round, an edge that strip A shows at
+       overlap pixel 40 and B' at 42 peaked at k = -2 while the delay had to
+       grow by 2 pixels, and the silhouette lag had the same sign. Every
+       integrator that adds its error ran away to its clamp.
+     - high
+     - Lags defined as gA[j] gB'[j+k] and F[t-2] B[t-2-k], so the peak lag is
+       the needed change and every integrator adds.
+     - ``converge``: overlaps start 2 pixels off, silhouette 1 line off; each
+       settles within one LSB
+   * - 2
+     - The window closes at line cycle 2,047 and the next line start reaches
+       the logic at 2,401, so delays committed at the line start came 354
+       cycles after the close, against 352.
+     - high
+     - A fixed commit point at line cycle 2,250, 203 cycles after the close.
+     - ``FIGURE update_cycles`` in every run
+   * - 3
+     - Taps fetched for phase 6, then a load landing before the line start
+       changed the delay to phase 13, and the line was resampled with the
+       wrong taps.
+     - medium
+     - Taps read after the commit point and again while idle; a load after
+       the commit point waits for the next one.
+     - ``load``: load between the commit point and the line start
+   * - 4
+     - At LAGS = 7 an error of 2.75 pixels peaks at the end lag; rejecting
+       end-lag peaks left the delay stuck, so the capture range was only
+       (LAGS-2)/2.
+     - medium
+     - An end-lag peak moves the delay by that lag without a fit and sets a
+       status bit.
+     - ``capture``: start 2.75 pixels off
+   * - 5
+     - With a floor shift of e >> gain_shift, a residual of +15/32 pixel was
+       never corrected while -1 was, so noise walked the delay one way.
+     - medium
+     - ``gain_shift`` 0 to 4 with 4 integrator fraction bits, so the addend is
+       exact.
+     - ``residual``: residuals of both signs at every gain
+   * - 6
+     - After a core reset at a delay of 3.0 lines, the first three back lines
+       read banks that were not written since the release and entered the
+       first silhouette window.
+     - high
+     - Per-bank written-since-reset flags; the back output stays invalid until
+       both source lines are written; the first window opens eight lines
+       after the first accepted line.
+     - ``core_reset`` at line delays of 1.0 and 3.0 lines
+   * - 7
+     - A load of line delay 32 gave m = -1 and read the bank being written; a
+       line start in the first cycle after release found correction word 0
+       not fetched.
+     - medium
+     - Loaded line delay clamped to 64 to 192 with a status bit; delay
+       registers reset in range; the first line accepted starts 8 or more
+       cycles after release.
+     - ``load`` (out-of-range load), ``core_reset`` (a start in each of the
+       first cycles)
+   * - 8
+     - ``aresetn`` asserted just before the ``clk`` edge that copies a pending
+       coefficient write let the core capture a request with a half-cleared
+       address; ``rst_n`` changed SRAM inputs between clock edges.
+     - medium
+     - Both resets are asserted and released on a clock edge of their domain;
+       every AXI request to the core is a level that the AXI reset clears on
+       an ``aclk`` edge; the AXI domain sees the core's reset state through a
+       two-flop synchronizer.
+     - ``core_reset`` and ``axi_reset`` with coefficient writes in flight,
+       then the tables read back; sign-off crossings
+   * - 9
+     - The unit table summed to 26,200 cells at LAGS = 7, 18% under 32,000,
+       and left out tie cells, clock gates and duplicated registers.
+     - medium
+     - Table revised per instance; LAGS set from the first synthesis; the
+       planned size corrected rather than padded.
+     - first synthesis, in the run records
+   * - 10
+     - An 8:1 integer-select stage took about 1.3 ns while the other stages
+       took 3 to 5 ns; the SRAM read path (about 7.1 ns) had not been
+       excluded.
+     - medium
+     - Stages planned at 1.5 to 3.5 ns with short stages merged; SRAM to
+       capture flip-flop counted as storage.
+     - stage report of the placed and routed design
+   * - 11
+     - The integer select reached 192 mux select pins and the broadcast
+       strip-B gradient 56 loads at LAGS = 7, against 24 per flip-flop.
+     - medium
+     - One-hot select per tap registered a stage ahead; one copy of the
+       broadcast gradient for every three lags.
+     - fanout report of the routed design
+   * - 12
+     - Raw silhouette counts favour the lag at which the back counts are
+       larger: with front and back aligned and a product entering one bin
+       during a 64-line window, S[-2] exceeded S[0] and a correct delay of
+       2.0 lines was driven to the 1.0 clamp. A flat result picked the end
+       lag -2.
+     - high
+     - The silhouette correlates line-to-line differences of the counts, and
+       equal peaks resolve towards lag 0, so a flat result reaches the fit
+       and is rejected.
+     - ``silhouette``: correct delay, product entering the view for the whole
+       window
+   * - 13
+     - The reset synchronizer's output was asserted asynchronously, so a
+       core reset could change the address and write enable of a coefficient
+       write inside the setup window and overwrite the wrong word.
+     - medium
+     - Each reset passes through two flip-flops without a reset of their own,
+       so it is asserted on a clock edge too.
+     - ``core_reset`` with coefficient writes in flight, tables read back
+   * - 14
+     - A delay load in mid-window was followed by a servo step measured with
+       the old delay, which moved a correctly loaded delay by almost 2 pixels.
+     - medium
+     - A load discards the open window and its sums; the next window opens
+       once the history holds only lines made with the new delays.
+     - ``load``: load in mid-window, the loaded delay stays
+   * - 15
+     - After a core reset the live delays were reloaded but the taps were not
+       read again, so the first line used the taps of the old phase, and
+       correction word 0 had been fetched before software could load it.
+     - medium
+     - While no line is in progress, correction word 0 and the taps of the
+       live delays are read again every few cycles, and the first line is
+       accepted only after those reads.
+     - ``first_line``: reset with a live delay that differs from the initial
+       one

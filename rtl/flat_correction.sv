@@ -1,0 +1,270 @@
+// Dark and flat correction
+
+module flat_correction (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        test_mode,
+  input  logic        clock_gate_test,
+  input  logic        idle,
+  input  logic        valid,
+  input  logic        start,
+  input  logic [11:0] data,
+  output logic        valid_out,
+  output logic        start_out,
+  output logic [11:0] data_out,
+  input  logic        mem_request,
+  input  logic        mem_write,
+  input  logic [8:0]  mem_address,
+  input  logic [63:0] mem_write_data,
+  input  logic [63:0] mem_write_mask,
+  output logic        mem_ack,
+  output logic [63:0] mem_read_data
+);
+
+  // Pixel position in the line
+  logic [10:0] pixel_count;
+  logic [10:0] position;
+
+  assign position = start ? 11'd0 : pixel_count;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      pixel_count <= '0;
+    end else if (valid) begin
+      pixel_count <= position + 11'd1;
+    end
+  end
+
+  // Idle read phase
+  logic [1:0] idle_phase;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      idle_phase <= '0;
+    end else begin
+      idle_phase <= idle_phase + 2'd1;
+    end
+  end
+
+  // Memory slot decisions
+  // The first pixel of each group of four reads the word of the next group. The last group wraps to
+  // word 0, which is the word that the next line starts with. While idle, word 0 is read every fourth
+  // cycle so that it is in the word register whenever a line starts.
+  logic       line_read;
+  logic       idle_read;
+  logic       pixel_read;
+  logic       memory_access;
+  logic [8:0] line_address;
+
+  assign line_read     = valid && position[1:0] == 2'd0;
+  assign idle_read     = idle && idle_phase == 2'd0 && !line_read;
+  assign pixel_read    = line_read || idle_read;
+  assign line_address  = position[10:2] + 9'd1;
+
+  logic axi_pending;
+  logic axi_access;
+
+  assign axi_access    = mem_request && !mem_ack && !axi_pending && !pixel_read;
+  assign memory_access = pixel_read || axi_access;
+
+  // Memory input registers
+  logic        memory_enable;
+  logic        memory_write;
+  logic [8:0]  memory_address;
+  logic [63:0] memory_write_data;
+  logic [63:0] memory_write_mask;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      memory_enable <= 1'b0;
+      memory_write  <= 1'b0;
+    end else begin
+      memory_enable <= memory_access;
+      memory_write  <= axi_access && mem_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (line_read) begin
+      memory_address <= line_address;
+    end else if (idle_read) begin
+      memory_address <= '0;
+    end else begin
+      memory_address <= mem_address;
+    end
+    memory_write_data <= mem_write_data;
+    memory_write_mask <= mem_write_mask;
+  end
+
+  // Correction memory
+  logic [63:0] memory_read_data;
+
+  sram_512x64 u_sram (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .enable    (memory_enable),
+    .write     (memory_write),
+    .address   (memory_address),
+    .write_data(memory_write_data),
+    .write_mask(memory_write_mask),
+    .read_data (memory_read_data)
+  );
+
+  // Capture at the memory pins
+  logic [63:0] capture;
+
+  always_ff @(posedge clk) begin
+    capture <= memory_read_data;
+  end
+
+  // Access returns
+  // A read decided in cycle n is in the capture register in cycle n + 3.
+  logic [1:0] pixel_return;
+  logic [2:0] axi_return;
+  logic       axi_read_return;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      pixel_return    <= '0;
+      axi_return      <= '0;
+      axi_read_return <= 1'b0;
+    end else begin
+      pixel_return    <= {pixel_return[0], pixel_read};
+      axi_return      <= {axi_return[1:0], axi_access};
+      axi_read_return <= axi_return[1] && !mem_write;
+    end
+  end
+
+  // Memory port handshake
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      axi_pending <= 1'b0;
+      mem_ack     <= 1'b0;
+    end else begin
+      if (axi_access) begin
+        axi_pending <= 1'b1;
+      end else if (axi_return[2]) begin
+        axi_pending <= 1'b0;
+      end
+      if (axi_return[2]) begin
+        mem_ack <= 1'b1;
+      end else if (!mem_request) begin
+        mem_ack <= 1'b0;
+      end
+    end
+  end
+
+  // Read data for the memory port
+  logic read_clock;
+
+  clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (axi_read_return),
+    .test_enable(clock_gate_test),
+    .gated_clk  (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    mem_read_data <= capture;
+  end
+
+  // Word load enables
+  // One copy for each byte of the word register keeps every enable under 24 loads.
+  logic [7:0] word_load;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      word_load <= '0;
+    end else begin
+      word_load <= {8{pixel_return[1]}};
+    end
+  end
+
+  // Coefficient word of the current group
+  logic [63:0] word;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      if (word_load[b]) begin
+        word[8*b +: 8] <= capture[8*b +: 8];
+      end
+    end
+  end
+
+  // Lane of the current pixel
+  // The lane comes from the count alone, to keep the start off the subtraction path. The count is 0 at
+  // every start that follows a complete line or a reset, and the first group of a line that starts in
+  // mid-line has no prefetched word 0 anyway.
+  logic [15:0] coefficient;
+  logic [5:0]  offset;
+
+  assign coefficient = word[16*pixel_count[1:0] +: 16];
+  assign offset      = coefficient[15:10];
+
+  // Qualifier delay line
+  logic [3:0] valid_line;
+  logic [3:0] start_line;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      valid_line <= '0;
+      start_line <= '0;
+    end else begin
+      valid_line <= {valid_line[2:0], valid};
+      start_line <= {start_line[2:0], start};
+    end
+  end
+
+  assign valid_out = valid_line[3];
+  assign start_out = start_line[3];
+
+  // Offset subtraction
+  logic [12:0] difference;
+  logic [11:0] level;
+  logic [9:0]  gain;
+
+  assign difference = {1'b0, data} - {7'd0, offset};
+
+  always_ff @(posedge clk) begin
+    level <= difference[12] ? 12'd0 : difference[11:0];
+    gain  <= coefficient[9:0];
+  end
+
+  // First multiply stage
+  // The gain is split at bit 5 into two partial products. Bits 4 to 0 of the low product cannot carry
+  // into the rounded result, so they are dropped.
+  logic [16:0] low_full;
+  logic [11:0] product_low;
+  logic [16:0] product_high;
+
+  assign low_full = level * gain[4:0];
+
+  always_ff @(posedge clk) begin
+    product_low  <= low_full[16:5];
+    product_high <= level * gain[9:5];
+  end
+
+  // Second multiply stage
+  // The sum below result bit 0, with the rounding constant, only gives a carry of 0 to 2, which is
+  // added in the last stage.
+  logic [13:0] partial;
+  logic [5:0]  round_sum;
+  logic [1:0]  round_carry;
+
+  assign round_sum = {2'b00, product_high[3:0]} + {2'b00, product_low[3:0]} + 6'd8;
+
+  always_ff @(posedge clk) begin
+    partial     <= {1'b0, product_high[16:4]} + {6'd0, product_low[11:4]};
+    round_carry <= 2'(round_sum >> 4);
+  end
+
+  // Round and saturate
+  logic [13:0] rounded;
+
+  assign rounded = partial + {12'd0, round_carry};
+
+  always_ff @(posedge clk) begin
+    data_out <= |rounded[13:12] ? 12'd4095 : rounded[11:0];
+  end
+
+endmodule

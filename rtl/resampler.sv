@@ -1,0 +1,225 @@
+// Strip-B resampler
+
+module resampler (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        clock_gate_test,
+  input  logic [7:0]  delay,
+  input  logic [39:0] taps,
+  input  logic        valid,
+  input  logic        start,
+  input  logic [11:0] data,
+  output logic        valid_out,
+  output logic        start_out,
+  output logic [11:0] data_out
+);
+
+  localparam int Latency = 10;
+  localparam int Window = 12;
+  localparam int Positions = 11;
+
+  // Line settings
+  // The integer part of the delay and the taps are loaded once per line, at the start.
+  logic              settings_clock;
+  logic signed [2:0] shift;
+  logic        [9:0] line_tap [4];
+
+  clock_gate u_settings_gate (
+    .clk        (clk),
+    .enable     (start),
+    .test_enable(clock_gate_test),
+    .gated_clk  (settings_clock)
+  );
+
+  always_ff @(posedge settings_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      shift <= '0;
+    end else begin
+      shift <= delay[7:5];
+    end
+  end
+
+  always_ff @(posedge settings_clock) begin
+    for (int k = 0; k < 4; k++) begin
+      line_tap[k] <= taps[10*k +: 10];
+    end
+  end
+
+  // Qualifier delay line
+  logic [Latency-1:0] valid_line;
+  logic [Latency-1:0] start_line;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      valid_line <= '0;
+      start_line <= '0;
+    end else begin
+      valid_line <= {valid_line[Latency-2:0], valid};
+      start_line <= {start_line[Latency-2:0], start};
+    end
+  end
+
+  assign valid_out = valid_line[Latency-1];
+  assign start_out = start_line[Latency-1];
+
+  // Pixel window
+  // When output pixel u enters the first multiply stage, entry i holds input pixel u + 6 - i, so
+  // entries 1 to 11 reach five pixels ahead of u and five behind. Entry 0 only registers the input.
+  logic [11:0] window [Window];
+
+  always_ff @(posedge clk) begin
+    window[0] <= data;
+    for (int i = 1; i < Window; i++) begin
+      window[i] <= window[i-1];
+    end
+  end
+
+  // Output column
+  // column is the strip-B pixel number of the output that enters the first multiply stage in the next
+  // cycle, negative for strip A. The start is six pixels ahead of output 0 in the window.
+  logic signed [11:0] column;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      column <= 12'sd2047;
+    end else if (start) begin
+      column <= -12'sd1029;
+    end else if (column != 12'sd2047) begin
+      column <= column + 12'sd1;
+    end
+  end
+
+  // Strip B flags
+  // Each tap has its own copy of the strip-B flag, the inverted sign of column, because one flag would
+  // drive the tap multiplexers of all four taps.
+  logic [3:0] strip_b;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      strip_b <= '1;
+    end else if (start) begin
+      strip_b <= '0;
+    end else if (column != 12'sd2047) begin
+      strip_b <= {4{column >= -12'sd1}};
+    end
+  end
+
+  // Column regions
+  logic       near_start;
+  logic       near_end;
+  logic [2:0] column_low;
+
+  assign near_start = column[11:3] == 9'd0;
+  assign near_end   = column[11:3] == 9'd127;
+  assign column_low = column[2:0];
+
+  // Tap positions with edge clamping
+  // Tap k reads strip-B pixel column + shift - 1 + k, clamped to 0 to 1023. Strip A is passed through
+  // tap 1 with the identity tap 256 and the other taps zero.
+  logic [Positions-1:0] select_next [4];
+  logic [9:0]           tap_next [4];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      logic signed [4:0] offset;
+      logic        [3:0] position;
+
+      offset = $signed({2'b00, column_low}) + 5'(shift) + 5'(k - 1);
+
+      if (!strip_b[k]) begin
+        position = 4'(7 - k);
+      end else if (near_start && offset < 0) begin
+        position = 4'(column_low) + 4'd6;
+      end else if (near_end && offset > 7) begin
+        position = 4'(column_low) - 4'd1;
+      end else begin
+        position = 4'(7 - k) - 4'(shift);
+      end
+
+      select_next[k] = Positions'(1) << (position - 4'd1);
+
+      if (strip_b[k]) begin
+        tap_next[k] = line_tap[k];
+      end else if (k == 1) begin
+        tap_next[k] = 10'd256;
+      end else begin
+        tap_next[k] = 10'd0;
+      end
+    end
+  end
+
+  // Select and tap registers
+  // Each tap has its own one-hot select, one stage ahead of the multiplier, so that no select bit drives
+  // more than the twelve bits of one window multiplexer.
+  logic [Positions-1:0] select [4];
+  logic [9:0]           tap [4];
+
+  always_ff @(posedge clk) begin
+    select <= select_next;
+    tap    <= tap_next;
+  end
+
+  // Window multiplexers
+  logic [11:0] operand [4];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      operand[k] = '0;
+      for (int i = 1; i < Window; i++) begin
+        operand[k] = operand[k] | (window[i] & {12{select[k][i-1]}});
+      end
+    end
+  end
+
+  // First multiply stage
+  // Each product is split at tap bit 5 into an unsigned low part and a signed high part.
+  logic        [16:0] product_low [4];
+  logic signed [16:0] product_high [4];
+
+  logic signed [16:0] operand_signed [4];
+  logic signed [16:0] tap_high [4];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      operand_signed[k] = $signed({5'd0, operand[k]});
+      tap_high[k]       = 17'($signed(tap[k][9:5]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      product_low[k]  <= operand[k] * tap[k][4:0];
+      product_high[k] <= operand_signed[k] * tap_high[k];
+    end
+  end
+
+  // Second multiply stage
+  logic signed [21:0] product [4];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      product[k] <= (22'(product_high[k]) <<< 5) + $signed({5'd0, product_low[k]});
+    end
+  end
+
+  // Sum, round and saturate
+  logic signed [23:0] sum;
+
+  always_comb begin
+    sum = 24'sd128;
+    for (int k = 0; k < 4; k++) begin
+      sum = sum + 24'(product[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum[23]) begin
+      data_out <= '0;
+    end else if (|sum[22:20]) begin
+      data_out <= 12'd4095;
+    end else begin
+      data_out <= sum[19:8];
+    end
+  end
+
+endmodule

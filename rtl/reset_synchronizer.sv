@@ -1,0 +1,22 @@
+// Reset synchronizer
+
+module reset_synchronizer (
+  input  logic clk,
+  input  logic reset_in_n,
+  input  logic test_mode,
+  output logic reset_out_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  // Sample the reset on clock edges
+  always_ff @(posedge clk) begin
+    stage1 <= reset_in_n;
+    stage2 <= stage1;
+  end
+
+  // Bypass in scan test
+  assign reset_out_n = test_mode ? reset_in_n : stage2;
+
+endmodule

@@ -1,0 +1,158 @@
+// Silhouette correlator
+
+module silhouette_correlator (
+  input  logic         clk,
+  input  logic         reset_n,
+  input  logic         clock_gate_test,
+
+  // profiles of the front and the delayed back line
+  input  logic [111:0] front_counts,
+  input  logic [111:0] back_counts,
+  input  logic         counts_valid,
+
+  // window control
+  input  logic         accumulate,
+  input  logic         clear,
+
+  // S[k] at [(k + 2) * 30 +: 30]
+  output logic [149:0] sums
+);
+
+  localparam int LAGS = 5;
+  localparam int FRONT_ROWS = 3;
+  localparam int BACK_ROWS = 5;
+
+  logic              busy;
+  logic              busy_delayed;
+  logic [3:0]        step;
+  logic              accumulate_line;
+  logic              add_difference;
+  logic              add_product;
+  logic              history_clock;
+  logic              pipe_clock;
+  logic              sum_clock;
+  logic [6:0]        front_bin;
+  logic [6:0]        back_bin;
+  logic [6:0]        front_row [1:FRONT_ROWS][16];
+  logic [6:0]        back_row [1:BACK_ROWS][16];
+  logic [6:0]        back_head [0:BACK_ROWS];
+  logic signed [7:0] front_delta;
+  logic signed [7:0] front_difference [LAGS];
+  logic signed [7:0] back_difference [LAGS];
+  logic signed [14:0] product [LAGS];
+  logic signed [29:0] sum [LAGS];
+
+  // Step through the 16 bins after each new profile
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      busy <= 1'b0;
+      busy_delayed <= 1'b0;
+      step <= '0;
+      accumulate_line <= 1'b0;
+    end else begin
+      if (counts_valid) begin
+        busy <= 1'b1;
+        step <= '0;
+        accumulate_line <= accumulate;
+      end else if (busy) begin
+        step <= step + 4'd1;
+        if (step == 4'd15)
+          busy <= 1'b0;
+      end
+      busy_delayed <= busy;
+    end
+
+  // Align the add enable with the pipeline
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      add_difference <= 1'b0;
+      add_product <= 1'b0;
+    end else begin
+      add_difference <= busy && accumulate_line;
+      add_product <= add_difference;
+    end
+
+  // Gate the history, the pipeline and the sums
+  clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (busy),
+    .test_enable (clock_gate_test),
+    .gated_clk   (history_clock)
+  );
+
+  clock_gate u_pipe_gate (
+    .clk         (clk),
+    .enable      (busy_delayed),
+    .test_enable (clock_gate_test),
+    .gated_clk   (pipe_clock)
+  );
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (add_product || clear),
+    .test_enable (clock_gate_test),
+    .gated_clk   (sum_clock)
+  );
+
+  // Select the new line's bin
+  assign front_bin = front_counts[7*step +: 7];
+  assign back_bin = back_counts[7*step +: 7];
+
+  // Push the profiles through the history one bin at a time. After the 16
+  // steps every row holds the line that the row before it held.
+  always_ff @(posedge history_clock) begin
+    for (int r = 1; r <= FRONT_ROWS; r++)
+      for (int i = 0; i < 15; i++)
+        front_row[r][i] <= front_row[r][i+1];
+    front_row[1][15] <= front_bin;
+    for (int r = 2; r <= FRONT_ROWS; r++)
+      front_row[r][15] <= front_row[r-1][0];
+
+    for (int r = 1; r <= BACK_ROWS; r++)
+      for (int i = 0; i < 15; i++)
+        back_row[r][i] <= back_row[r][i+1];
+    back_row[1][15] <= back_bin;
+    for (int r = 2; r <= BACK_ROWS; r++)
+      back_row[r][15] <= back_row[r-1][0];
+  end
+
+  // Form dF[t-2] and dB[t-i] for the bin at the heads
+  assign front_delta = $signed({1'b0, front_row[2][0]}) - $signed({1'b0, front_row[3][0]});
+
+  always_comb begin
+    back_head[0] = back_bin;
+    for (int r = 1; r <= BACK_ROWS; r++)
+      back_head[r] = back_row[r][0];
+  end
+
+  // Give every lag its own copy of dF, because each multiplier loads some
+  // of its bits more than ten times.
+  always_ff @(posedge history_clock)
+    for (int i = 0; i < LAGS; i++) begin
+      front_difference[i] <= front_delta;
+      back_difference[i] <= $signed({1'b0, back_head[i]}) - $signed({1'b0, back_head[i+1]});
+    end
+
+  // Multiply dF[t-2] by dB[t-2-k]
+  always_ff @(posedge pipe_clock)
+    for (int i = 0; i < LAGS; i++)
+      product[i] <= front_difference[i] * back_difference[i];
+
+  // Accumulate the products
+  always_ff @(posedge sum_clock or negedge reset_n)
+    if (!reset_n) begin
+      for (int i = 0; i < LAGS; i++)
+        sum[i] <= '0;
+    end else if (clear) begin
+      for (int i = 0; i < LAGS; i++)
+        sum[i] <= '0;
+    end else begin
+      for (int i = 0; i < LAGS; i++)
+        sum[i] <= sum[i] + 30'(product[i]);
+    end
+
+  always_comb
+    for (int i = 0; i < LAGS; i++)
+      sums[i*30 +: 30] = sum[i];
+
+endmodule

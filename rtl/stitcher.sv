@@ -1,0 +1,187 @@
+// Overlap stitcher
+
+module stitcher (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        clock_gate_test,
+
+  // resampled or delayed line
+  input  logic        valid,
+  input  logic        start,
+  input  logic [11:0] data,
+
+  // stitched line at the port
+  output logic        out_valid,
+  output logic        out_start,
+  output logic [11:0] out_data
+);
+
+  localparam int DEPTH = 64;
+  localparam int WIDTH = 19;
+
+  // Count the input pixels
+  // The ranges of the next position are decoded a cycle ahead to keep them off the subtract path.
+  logic        line_start;
+  logic        in_line;
+  logic        pixel_valid;
+  logic [10:0] next_position;
+  logic [10:0] position;
+  logic [10:0] following_position;
+  logic        next_in_overlap;
+  logic        next_in_strip_b;
+  logic        next_in_output;
+  logic        next_is_first;
+
+  assign line_start = valid & start;
+  assign pixel_valid = valid & (start | in_line);
+  assign position = line_start ? 11'd0 : next_position;
+  assign following_position = position + 11'd1;
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      in_line <= 1'b0;
+      next_position <= 11'd0;
+      next_in_overlap <= 1'b0;
+      next_in_strip_b <= 1'b0;
+      next_in_output <= 1'b0;
+      next_is_first <= 1'b0;
+    end else if (pixel_valid) begin
+      in_line <= position != 11'd2047;
+      next_position <= following_position;
+      next_in_overlap <= following_position[10] & (following_position[9:6] == 4'd0);
+      next_in_strip_b <= following_position[10] & (following_position[9:6] != 4'd0);
+      next_in_output <= following_position[10:6] != 5'd0;
+      next_is_first <= following_position == 11'd64;
+    end
+
+  // Delay strip A by 64 pixels
+  // The first stage loads every cycle and the others shift only while strip A and the overlap
+  // pass, so the enable of the gate can be a register.
+  logic        store_clock;
+  logic        shift_enable;
+  logic [11:0] store_input;
+  logic [11:0] store [1:DEPTH-1];
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n)
+      shift_enable <= 1'b0;
+    else
+      shift_enable <= pixel_valid & (line_start | ~next_position[10] | next_in_overlap);
+
+  clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      (shift_enable),
+    .test_enable (clock_gate_test),
+    .gated_clk   (store_clock)
+  );
+
+  always_ff @(posedge clk)
+    store_input <= data;
+
+  always_ff @(posedge store_clock) begin
+    store[1] <= store_input;
+    for (int stage = 2; stage < DEPTH; stage++)
+      store[stage] <= store[stage-1];
+  end
+
+  // Choose the weight and base of the current pixel
+  // Output pixel k = x - 64 takes A below 960 (weight 0), the cross-fade weight 2j + 1 in the
+  // overlap, and B' above 1023 as the base with weight 0.
+  logic        overlap;
+  logic        strip_b;
+  logic [6:0]  weight_next;
+  logic [11:0] base_pixel;
+
+  assign overlap = ~line_start & next_in_overlap;
+  assign strip_b = ~line_start & next_in_strip_b;
+  assign weight_next = overlap ? {next_position[5:0], 1'b1} : 7'd0;
+  assign base_pixel = strip_b ? data : store[DEPTH-1];
+
+  // Subtract the strip A pixel
+  // The rows carry the difference with its sign bit inverted instead of a sign extension, and
+  // the offset takes back weight times 4096 to make up for it.
+  logic [12:0]      difference;
+  logic [WIDTH-1:0] offset;
+  logic [6:0]       weight;
+  logic             stage_valid;
+  logic             stage_start;
+
+  always_ff @(posedge clk) begin
+    difference <= {1'b0, data} - {1'b0, store[DEPTH-1]};
+    offset <= {base_pixel, 7'b1000000} - {weight_next, 12'd0};
+    weight <= weight_next;
+  end
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      stage_valid <= 1'b0;
+      stage_start <= 1'b0;
+    end else begin
+      stage_valid <= pixel_valid & ~line_start & next_in_output;
+      stage_start <= pixel_valid & ~line_start & next_is_first;
+    end
+
+  // Form the weighted rows and compress them
+  logic [WIDTH-1:0] rows [8];
+  logic [WIDTH-1:0] level1 [4];
+  logic [WIDTH-1:0] level2 [4];
+  logic [WIDTH-1:0] level3 [2];
+  logic [WIDTH-1:0] level4 [2];
+  logic [WIDTH-1:0] sum;
+  logic [WIDTH-1:0] carry;
+  logic             sum_valid;
+  logic             sum_start;
+
+  function automatic logic [2*WIDTH-1:0] carry_save(input logic [WIDTH-1:0] a, input logic [WIDTH-1:0] b,
+                                                     input logic [WIDTH-1:0] c);
+    logic [WIDTH-1:0] partial;
+    logic [WIDTH-1:0] majority;
+    partial = a ^ b ^ c;
+    majority = (a & b) | (a & c) | (b & c);
+    return {majority[WIDTH-2:0], 1'b0, partial};
+  endfunction
+
+  always_comb begin
+    for (int row = 0; row < 7; row++)
+      rows[row] = weight[row] ? WIDTH'({~difference[12], difference[11:0]}) << row : '0;
+    rows[7] = offset;
+    {level1[1], level1[0]} = carry_save(rows[0], rows[1], rows[2]);
+    {level1[3], level1[2]} = carry_save(rows[3], rows[4], rows[5]);
+    {level2[1], level2[0]} = carry_save(level1[0], level1[1], level1[2]);
+    {level2[3], level2[2]} = carry_save(level1[3], rows[6], rows[7]);
+    {level3[1], level3[0]} = carry_save(level2[0], level2[1], level2[2]);
+    {level4[1], level4[0]} = carry_save(level3[0], level3[1], level2[3]);
+  end
+
+  always_ff @(posedge clk) begin
+    sum <= level4[0];
+    carry <= level4[1];
+  end
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      sum_valid <= 1'b0;
+      sum_start <= 1'b0;
+    end else begin
+      sum_valid <= stage_valid;
+      sum_start <= stage_start;
+    end
+
+  // Add and drive the port
+  // The weights sum to 128, so the result never leaves 0 to 4095.
+  logic [WIDTH-1:0] total;
+
+  assign total = sum + carry;
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      out_valid <= 1'b0;
+      out_start <= 1'b0;
+      out_data <= 12'd0;
+    end else begin
+      out_valid <= sum_valid;
+      out_start <= sum_start;
+      out_data <= sum_valid ? total[18:7] : 12'd0;
+    end
+
+endmodule
