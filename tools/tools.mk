@@ -1,0 +1,40 @@
+# Tool commands of the flow
+
+# Synthesis: a Tcl script run with its settings in the environment
+SYNTHESIZE = gatesyn tools/synth.tcl
+SYNTH_VERSION = gatesyn --version
+
+# Place and route: one OpenROAD Tcl script a stage
+LAYOUT = laypnr -exit
+LAYOUT_VERSION = laypnr -version
+
+# Equivalence: a flat reference of the RTL, then a job file
+EQUIV_REFERENCE = gatesyn ref --threads $(THREADS)
+EQUIV_CHECK = eqcheck --config
+EQUIV_VERSION = eqcheck --version
+
+# Simulation
+SIMULATE = poppy sim
+SIM_VERSION = poppy --version
+
+# Write the equivalence job for a reference, a netlist and the synthesis stages
+# $(1) reference, $(2) netlist, $(3) stages folder, $(4) job file
+define equiv_job
+	{ echo "input_paths:"; \
+	  echo "  - ['$(1)', '$(1).boxes']"; \
+	  echo "  - ['$(2)', '$(1).boxes']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: ['$(CELL_LIB_SLOW)', '$(SRAM_LIB_SLOW)']"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'aclk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['$(3)']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(4)
+endef
