@@ -1,0 +1,145 @@
+# Thunderbird-RFE block
+
+include tools/tools.mk
+
+TOP := rfe_top
+RTL ?= $(sort $(wildcard rtl/*.sv))
+FUNC_SDC := constraints/rfe_func.sdc
+SHIFT_SDC := constraints/rfe_shift.sdc
+THREADS := 8
+BUILD := build/rfe
+FLOW := flow/settings.tcl
+
+# Views of the kit as the sign-off command reads them
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+CELL_LIB_SLOW := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIB_SLOW := $(PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
+SRAM_LEF := $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+export FLOW_HOME
+export BUILD_DIR := $(BUILD)
+
+.PHONY: all synth floorplan pdn place picture congestion check-floorplan check-floorplan-fault early ci ci-logs eqcheck eqcheck-place report versions FORCE
+all: place
+
+# Renew a stamp only when the hash of its inputs changes, so that a stage reruns on new content alone
+# $(1) words of the command, $(2) input files
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(1)'; sha256sum $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Stage inputs changed: $@"; fi
+endef
+
+# Synthesis
+synth: $(BUILD)/synth/rfe_synth.v
+
+$(BUILD)/synth/inputs.sha: FORCE
+	$(call stamp,$(SYNTHESIZE) $(THREADS),tools/synth.tcl $(FUNC_SDC) $(RTL))
+
+$(BUILD)/synth/rfe_synth.v: $(BUILD)/synth/inputs.sha
+	@echo "Synthesis of $(TOP)"
+	@rm -rf $(@D)/stages
+	TOP=$(TOP) SYNTH_DIR=$(@D) THREADS=$(THREADS) RTL_FILES="$(RTL)" SDC_FUNC=$(FUNC_SDC) \
+	CELL_LIB_SLOW=$(CELL_LIB_SLOW) SRAM_LIB_SLOW=$(SRAM_LIB_SLOW) \
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
+	$(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack)" $(@D)/synth.log
+
+# Layout stages, each from the saved database of the one before
+floorplan: $(BUILD)/floorplan/rfe.odb
+pdn: $(BUILD)/pdn/rfe.odb
+place: $(BUILD)/place/rfe.odb
+
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/rfe_synth.v FORCE
+	$(call stamp,$(LAYOUT) $(THREADS),flow/floorplan.tcl flow/scan.tcl $(FLOW) $(FUNC_SDC) $<)
+
+$(BUILD)/pdn/inputs.sha: $(BUILD)/floorplan/rfe.odb FORCE
+	$(call stamp,$(LAYOUT) $(THREADS),flow/pdn.tcl $(FLOW) $<)
+
+$(BUILD)/place/inputs.sha: $(BUILD)/pdn/rfe.odb FORCE
+	$(call stamp,$(LAYOUT) $(THREADS),flow/place.tcl flow/scan.tcl $(FLOW) $(FUNC_SDC) $<)
+
+$(BUILD)/%/rfe.odb: $(BUILD)/%/inputs.sha
+	@echo "Layout stage $*"
+	@mkdir -p $(@D)
+	$(LAYOUT) flow/$*.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+	@grep -E "^(Floorplan|Scan|worst slack|tns)" $(@D)/$*.log || true
+
+# Picture of the placed layout
+picture: $(BUILD)/place/rfe_placed.png
+
+$(BUILD)/place/rfe_placed.png: $(BUILD)/place/rfe.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(@D)/picture.log 2>&1
+
+# Global routing of the placed design, to judge the floorplan's congestion
+congestion: $(BUILD)/place/rfe.odb
+	$(LAYOUT) flow/congestion.tcl > $(BUILD)/place/congestion.log 2>&1 || { tail -20 $(BUILD)/place/congestion.log; exit 1; }
+	@grep -E "GRT-9010|overflow" $(BUILD)/place/congestion.log || true
+
+# Floorplan and scan targets of the placed design
+check-floorplan: $(BUILD)/place/rfe.odb
+	openroad -exit -no_init scripts/check_floorplan.tcl
+
+# See the check fail once on a rotated SRAM
+check-floorplan-fault: $(BUILD)/place/rfe.odb
+	@! CHECK_FAULT=rotate openroad -exit -no_init scripts/check_floorplan.tcl
+	@echo "Floorplan check failed on the rotated SRAM, as it should"
+
+# Constraints and taps by the sign-off command, on the placed layout
+early: $(BUILD)/place/rfe.odb
+	signoff run signoff/rfe.toml --early $(BUILD)/place/rfe.def
+
+# What CI runs of the flow: through placement, its own checks, equivalence and the early sign-off
+ci: place check-floorplan check-floorplan-fault ci-logs eqcheck-place early
+
+ci-logs: place
+	@echo "Checking the stage logs for constraints that match nothing"
+	@! grep -HE "WARNING STA-.*(not found|does nothing)" $(BUILD)/floorplan/floorplan.log $(BUILD)/place/place.log
+	@echo "Checking for unconstrained endpoints"
+	@test ! -s $(BUILD)/place/unconstrained.rpt || { cat $(BUILD)/place/unconstrained.rpt; exit 1; }
+	@echo "Checking the supply nets"
+	@grep -q "All shapes on net VDD are connected" $(BUILD)/pdn/pdn.log
+	@grep -q "All shapes on net VSS are connected" $(BUILD)/pdn/pdn.log
+	@echo "Stage logs are clean"
+
+# Equivalence of the synthesized and the placed netlist with the RTL
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the real build
+# folder with its inputs one folder below. The placed netlist is compared without its scan outputs.
+EQUIV_DIR = $(realpath build)/rfe/eqcheck-$(1)
+define equiv_run
+	@rm -rf $(call EQUIV_DIR,$(1)) && mkdir -p $(call EQUIV_DIR,$(1))/inputs
+	cp -r $(BUILD)/synth/stages $(call EQUIV_DIR,$(1))/inputs/stages
+	cp $(2) $(call EQUIV_DIR,$(1))/inputs/net.v
+	$(EQUIV_REFERENCE) --top $(TOP) --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) $(3) \
+	    --findings $(call EQUIV_DIR,$(1))/inputs/findings.txt -o $(call EQUIV_DIR,$(1))/inputs/ref.v $(RTL)
+	$(call equiv_job,inputs/ref.v,inputs/net.v,inputs/stages,$(call EQUIV_DIR,$(1))/job.yaml)
+	cd $(call EQUIV_DIR,$(1)) && $(EQUIV_CHECK) job.yaml
+endef
+
+eqcheck: $(BUILD)/synth/rfe_synth.v
+	$(call equiv_run,synth,$(BUILD)/synth/rfe_synth.v,)
+
+eqcheck-place: $(BUILD)/place/rfe.odb
+	$(call equiv_run,place,$(BUILD)/place/rfe_placed_equiv.v,--remove-port scan_out)
+
+# Worst slack of each stage
+report:
+	@printf "%-10s %-12s %-12s %-12s\n" stage setup_ns hold_ns tns_ns
+	@printf "%-10s %-12s %-12s %-12s\n" synth $$(awk '/^worst slack/ {print $$3}' $(BUILD)/synth/synth.log) - \
+	    $$(awk '/^total negative slack/ {print $$4}' $(BUILD)/synth/synth.log)
+	@for stage in place; do \
+	    log=$(BUILD)/$$stage/$$stage.log; \
+	    printf "%-10s %-12s %-12s %-12s\n" $$stage $$(awk '/^worst slack max/ {print $$4}' $$log) \
+	        $$(awk '/^worst slack min/ {print $$4}' $$log) $$(awk '/^tns max/ {print $$3}' $$log); \
+	done
+
+# Versions of the tools
+versions:
+	@$(SYNTH_VERSION) | head -1
+	@$(LAYOUT_VERSION) | head -1
+	@$(EQUIV_VERSION) | head -1
+	@$(SIM_VERSION) | head -1
+
+FORCE:

@@ -1,0 +1,59 @@
+# Sign-off configuration of the rfe block
+
+include = "signoff/rfe.limits.toml"
+design = "design.json"
+related_clocks = [["clk", "aclk"]]
+patience = 2
+
+[files]
+synth = "build/rfe/synth/rfe_synth.v"
+def = "build/rfe/final/rfe.def"
+gds = "build/rfe/final/rfe.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rfe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rfe_shift.sdc"]
+
+# Scan ports in functional mode, timed at half the core period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Clocks, resets and test inputs in functional mode
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Scan flip-flops and chains are added by the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched into eight chains after global placement"
+
+# Resets in functional mode
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "aresetn"]
+modes = ["func"]
+reason = "each reset port is sampled by two flip-flops of its own domain, so the reset is asserted and released on a clock edge"
+
+# Resets in scan shift
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, and the tester holds both resets inactive while the chains shift"
