@@ -48,7 +48,8 @@ testbench run (see the verification plan) or flow report.
      - medium
      - An end-lag peak moves the delay by that lag without a fit and sets a
        status bit.
-     - ``capture``: start 2.75 pixels off
+     - ``capture``: start (LAGS-1)/2 - 0.25 pixels off, 1.75 pixels at the
+       chosen LAGS of 5
    * - 5
      - With a floor shift of e >> gain_shift, a residual of +15/32 pixel was
        never corrected while -1 was, so noise walked the delay one way.

@@ -120,8 +120,8 @@ The overlap gradients are::
    gA[i] = sat8(A[961 + i] - A[960 + i])     i = 0 .. 62
    gB[i] = sat8(B'[i + 1] - B'[i])           i = 0 .. 62
 
-where ``sat8`` clamps to -128 to 127. With ``h = (LAGS - 1) / 2`` (3 at the
-planned LAGS of 7), each line of the window adds::
+where ``sat8`` clamps to -128 to 127. With ``h = (LAGS - 1) / 2`` (2 at the
+chosen LAGS of 5, see Size), each line of the window adds::
 
    C[k] += sum over j = h .. 62-h of gA[j] * gB[j + k]     k = -h .. h
 
@@ -389,6 +389,44 @@ register-to-register delays of all stages lie within 2 ns of each other, as
 the specification requires. A stage that would be short is merged with its
 neighbour.
 
+Size
+----
+
+``LAGS`` (5, 7 or 9) sets the lag count of both overlap correlators and is
+the parameter that moves the size most. The first synthesis of the whole
+block counted the cells at each value, and ``LAGS`` is set to the value that
+brings the block nearest the planned 32,000 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 22 28
+
+   * - LAGS
+     - cells
+     - flip-flops
+     - area (um2, with SRAMs)
+     - capture range
+   * - 5
+     - 31,669
+     - 8,487
+     - 1,534,379
+     - 2 pixels either way
+   * - 7
+     - 33,256
+     - 8,705
+     - 1,558,536
+     - 3 pixels either way
+   * - 9
+     - 35,503
+     - 8,909
+     - 1,587,967
+     - 4 pixels either way
+
+Each lag costs about 790 cells in the two correlators together, against
+the 1,200 first planned. ``LAGS`` is therefore 5, 331 cells under the plan.
+The cells per unit, each synthesized alone, are recorded with the first
+synthesis in the run records.
+
 Floorplan
 ---------
 
@@ -431,8 +469,10 @@ macro has a halo of at least 20 um.
 
 The core area is the synthesized cell area plus the SRAM area of
 6 x 784.48 x 191.34 = 900,614 um2, divided by the starting utilization of 53%.
-With about 720,000 um2 of cells that is about 3.06 mm2, for example a core of
-2,140 x 1,430 um (aspect 1.5). The outline is fixed at RTL freeze.
+With the 633,765 um2 of cells of the first synthesis at LAGS = 5 that is
+2.90 mm2, for example a core of 2,084 x 1,389 um (aspect 1.5). The swap to
+scan flip-flops after the floorplan adds about 15 um2 for each flip-flop, so
+placement starts near 57%. The outline is fixed at RTL freeze.
 
 Power and clock
 ---------------

@@ -1,7 +1,7 @@
 // Thunderbird-RFE top level
 
 module rfe_top #(
-  parameter int LAGS = 7
+  parameter int LAGS = 5
 ) (
   // clocks and resets
   input  logic        clk,
