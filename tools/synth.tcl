@@ -29,6 +29,9 @@ set_design_rules -same_polarity
 read_rtl -top $top {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff -read_dir [file dirname $::env(SDC_FUNC)] $::env(SDC_FUNC)
 
+# Bound the pixel-path stages, in synthesis alone
+read_sdc $::env(SDC_STAGES)
+
 # Build and report
 synthesize -stages $out/stages
 report_results
