@@ -5,6 +5,7 @@ include tools/tools.mk
 TOP := rfe_top
 RTL ?= $(sort $(wildcard rtl/*.sv))
 FUNC_SDC := constraints/rfe_func.sdc
+STAGES_SDC := constraints/rfe_synth_stages.sdc
 SHIFT_SDC := constraints/rfe_shift.sdc
 THREADS := 8
 BUILD := build/rfe
@@ -22,6 +23,7 @@ export FLOW_HOME
 export BUILD_DIR := $(BUILD)
 
 .PHONY: all synth floorplan pdn place picture congestion check-floorplan check-floorplan-fault early ci ci-logs eqcheck eqcheck-place report versions FORCE
+.PHONY: stage-report stage-report-fault fanout-report fanout-report-fault
 all: place
 
 # Renew a stamp only when the hash of its inputs changes, so that a stage reruns on new content alone
@@ -36,12 +38,12 @@ endef
 synth: $(BUILD)/synth/rfe_synth.v
 
 $(BUILD)/synth/inputs.sha: FORCE
-	$(call stamp,$(SYNTHESIZE) $(THREADS),tools/synth.tcl $(FUNC_SDC) $(RTL))
+	$(call stamp,$(SYNTHESIZE) $(THREADS),tools/synth.tcl $(FUNC_SDC) $(STAGES_SDC) $(RTL))
 
 $(BUILD)/synth/rfe_synth.v: $(BUILD)/synth/inputs.sha
 	@echo "Synthesis of $(TOP)"
 	@rm -rf $(@D)/stages
-	TOP=$(TOP) SYNTH_DIR=$(@D) THREADS=$(THREADS) RTL_FILES="$(RTL)" SDC_FUNC=$(FUNC_SDC) \
+	TOP=$(TOP) SYNTH_DIR=$(@D) THREADS=$(THREADS) RTL_FILES="$(RTL)" SDC_FUNC=$(FUNC_SDC) SDC_STAGES=$(STAGES_SDC) \
 	CELL_LIB_SLOW=$(CELL_LIB_SLOW) SRAM_LIB_SLOW=$(SRAM_LIB_SLOW) \
 	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
 	$(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
@@ -86,6 +88,23 @@ check-floorplan: $(BUILD)/place/rfe.odb
 check-floorplan-fault: $(BUILD)/place/rfe.odb
 	@! CHECK_FAULT=rotate openroad -exit -no_init scripts/check_floorplan.tcl
 	@echo "Floorplan check failed on the rotated SRAM, as it should"
+
+# Pixel-path stage delays and flip-flop fanout, on the placed layout or on STAGE_DESIGN with STAGE_SPEF
+STAGE_DESIGN ?= $(BUILD)/place/rfe.odb
+stage-report: $(STAGE_DESIGN)
+	STAGE_DESIGN=$(STAGE_DESIGN) STAGE_SPEF=$(STAGE_SPEF) $(LAYOUT) scripts/stage_report.tcl
+
+fanout-report: $(STAGE_DESIGN)
+	FANOUT_DESIGN=$(STAGE_DESIGN) $(LAYOUT) scripts/fanout_report.tcl
+
+# See both checks fail once, on a stage pattern that matches nothing and on a limit of 5 loads
+stage-report-fault: $(STAGE_DESIGN)
+	@! STAGE_DESIGN=$(STAGE_DESIGN) STAGE_FAULT='^u_front_correction\.no_such_register' $(LAYOUT) scripts/stage_report.tcl
+	@echo "Stage check failed on the planted pattern, as it should"
+
+fanout-report-fault: $(STAGE_DESIGN)
+	@! FANOUT_DESIGN=$(STAGE_DESIGN) FANOUT_LIMIT=5 $(LAYOUT) scripts/fanout_report.tcl
+	@echo "Fanout check failed at a limit of 5 loads, as it should"
 
 # Constraints and taps by the sign-off command, on the placed layout
 early: $(BUILD)/place/rfe.odb

@@ -51,19 +51,18 @@ module line_delay (
   // Detect the line start from the idle fall
   // The fall comes in line cycle 2, which leaves time to read the first words ahead of the front
   // stream. A start inside a line gives no fall, so that line is caught at its front start below.
-  logic idle_previous;
-  logic idle_fall;
-  logic line_begin;
+  // One copy each for the interpolation settings, the read control and the two halves of the lane
+  // rings keeps every copy under 24 loads.
+  logic       idle_previous;
+  logic [3:0] line_begin;
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       idle_previous <= 1'b0;
-      idle_fall <= 1'b0;
-      line_begin <= 1'b0;
+      line_begin <= 4'b0000;
     end else begin
       idle_previous <= idle;
-      idle_fall <= idle_previous & ~idle;
-      line_begin <= idle_fall;
+      line_begin <= {4{idle_previous & ~idle}};
     end
 
   // Count front lines and track written banks
@@ -114,12 +113,17 @@ module line_delay (
       weight <= 7'd0;
       near_bank <= 2'd0;
       far_bank <= 2'd0;
-      near_bank_control <= 2'd0;
-      far_bank_control <= 2'd0;
-    end else if (line_begin) begin
+    end else if (line_begin[0]) begin
       weight <= weight_next;
       near_bank <= line_index - 2'(whole_lines);
       far_bank <= line_index - 2'(whole_lines) - 2'd1;
+    end
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      near_bank_control <= 2'd0;
+      far_bank_control <= 2'd0;
+    end else if (line_begin[1]) begin
       near_bank_control <= line_index - 2'(whole_lines);
       far_bank_control <= line_index - 2'(whole_lines) - 2'd1;
     end
@@ -127,14 +131,14 @@ module line_delay (
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n)
       line_valid <= 1'b0;
-    else if (line_begin)
+    else if (line_begin[1])
       line_valid <= bank_written[line_index - 2'(whole_lines)] & bank_written[line_index - 2'(whole_lines) - 2'd1];
     else if (abort)
       line_valid <= 1'b0;
 
   // Step the lane ring
-  // Lane 0 of a word is consumed in line cycle 12 + 5n, so the ring starts at lane 3 in cycle 5.
-  // The read of a word is issued at lane 2, three cycles ahead. Each bank has its own copy.
+  // Lane 0 of a word enters the lane register in line cycle 11 + 5n, so the ring starts at lane 3 in
+  // cycle 4. The read of a word is issued at lane 2, three cycles ahead. Each bank has its own copy.
   logic [4:0] lane_control;
   logic [4:0] lane_bank [4];
 
@@ -143,14 +147,10 @@ module line_delay (
       lane_control <= 5'b00001;
       for (int bank = 0; bank < 4; bank++)
         lane_bank[bank] <= 5'b00001;
-    end else if (line_begin) begin
-      lane_control <= 5'b01000;
-      for (int bank = 0; bank < 4; bank++)
-        lane_bank[bank] <= 5'b01000;
     end else begin
-      lane_control <= {lane_control[3:0], lane_control[4]};
+      lane_control <= line_begin[2] ? 5'b01000 : {lane_control[3:0], lane_control[4]};
       for (int bank = 0; bank < 4; bank++)
-        lane_bank[bank] <= {lane_bank[bank][3:0], lane_bank[bank][4]};
+        lane_bank[bank] <= line_begin[2 + bank / 2] ? 5'b01000 : {lane_bank[bank][3:0], lane_bank[bank][4]};
     end
 
   // Issue one read slot every five cycles
@@ -164,7 +164,7 @@ module line_delay (
     if (!reset_n) begin
       reading <= 1'b0;
       read_word <= 9'd0;
-    end else if (line_begin) begin
+    end else if (line_begin[1]) begin
       reading <= 1'b1;
       read_word <= 9'd0;
     end else if (abort) begin
@@ -255,7 +255,7 @@ module line_delay (
 
   // Arbitrate the shared memory inputs
   // Pixel writes win over reads, reads over refresh and refresh over the memory port. A read and a
-  // write never meet in normal lines, because reads fall on line cycles 4 mod 5 and writes on 0.
+  // write never meet in normal lines, because reads fall on line cycles 3 mod 5 and writes on 0.
   logic read_now;
   logic axi_now;
   logic [3:1] axi_delay;
@@ -402,7 +402,7 @@ module line_delay (
       hold_valid <= 1'b0;
       hold_first <= 1'b0;
       hold_last <= 1'b0;
-    end else if (line_begin || abort) begin
+    end else if (line_begin[1] || abort) begin
       hold_valid <= 1'b0;
       hold_first <= 1'b0;
       hold_last <= 1'b0;
@@ -433,6 +433,25 @@ module line_delay (
     end
   end
 
+  // Register the lane of every bank
+  // The captures of the four banks lie far apart, so each selected lane is registered before the
+  // banks are chosen.
+  logic [11:0] bank_pixel [4];
+  logic        lane_valid;
+  logic        lane_first;
+
+  always_ff @(posedge clk)
+    bank_pixel <= lane_pixel;
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      lane_valid <= 1'b0;
+      lane_first <= 1'b0;
+    end else begin
+      lane_valid <= hold_valid;
+      lane_first <= hold_first;
+    end
+
   // Select the source banks and subtract
   // The rows carry the difference with its sign bit inverted instead of a sign extension, and
   // the offset takes back weight times 4096 to make up for it.
@@ -443,8 +462,8 @@ module line_delay (
   logic             stage_valid;
   logic             stage_start;
 
-  assign near_pixel = lane_pixel[near_bank];
-  assign far_pixel = lane_pixel[far_bank];
+  assign near_pixel = bank_pixel[near_bank];
+  assign far_pixel = bank_pixel[far_bank];
 
   always_ff @(posedge clk) begin
     difference <= {1'b0, far_pixel} - {1'b0, near_pixel};
@@ -456,8 +475,8 @@ module line_delay (
       stage_valid <= 1'b0;
       stage_start <= 1'b0;
     end else begin
-      stage_valid <= hold_valid;
-      stage_start <= hold_first;
+      stage_valid <= lane_valid;
+      stage_start <= lane_first;
     end
 
   // Form the weighted rows and compress them

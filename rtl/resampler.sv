@@ -15,7 +15,7 @@ module resampler (
 );
 
   localparam int Latency = 10;
-  localparam int Window = 12;
+  localparam int Window = 11;
   localparam int Positions = 11;
 
   // Line settings
@@ -63,8 +63,8 @@ module resampler (
   assign start_out = start_line[Latency-1];
 
   // Pixel window
-  // When output pixel u enters the first multiply stage, entry i holds input pixel u + 6 - i, so
-  // entries 1 to 11 reach five pixels ahead of u and five behind. Entry 0 only registers the input.
+  // When output pixel u is selected, entry i holds input pixel u + 5 - i, so entries 0 to 10 reach
+  // five pixels ahead of u and five behind.
   logic [11:0] window [Window];
 
   always_ff @(posedge clk) begin
@@ -148,27 +148,27 @@ module resampler (
     end
   end
 
-  // Select and tap registers
-  // Each tap has its own one-hot select, one stage ahead of the multiplier, so that no select bit drives
-  // more than the twelve bits of one window multiplexer.
-  logic [Positions-1:0] select [4];
-  logic [9:0]           tap [4];
-
-  always_ff @(posedge clk) begin
-    select <= select_next;
-    tap    <= tap_next;
-  end
-
   // Window multiplexers
-  logic [11:0] operand [4];
+  // Each tap has its own one-hot select, so that no select bit drives more than the twelve bits of one
+  // window multiplexer. The selected pixel is registered a stage ahead of the multiplier.
+  logic [11:0] operand_next [4];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      operand[k] = '0;
-      for (int i = 1; i < Window; i++) begin
-        operand[k] = operand[k] | (window[i] & {12{select[k][i-1]}});
+      operand_next[k] = '0;
+      for (int i = 0; i < Window; i++) begin
+        operand_next[k] = operand_next[k] | (window[i] & {12{select_next[k][i]}});
       end
     end
+  end
+
+  // Operand and tap registers
+  logic [11:0] operand [4];
+  logic [9:0]  tap [4];
+
+  always_ff @(posedge clk) begin
+    operand <= operand_next;
+    tap     <= tap_next;
   end
 
   // First multiply stage
