@@ -1,0 +1,43 @@
+# Own checks of the block
+
+# Checks of every landing, as CI runs them
+.PHONY: test
+test:
+	scripts/run_checks.sh
+
+# Four-state simulation of the RTL: no control output is unknown after reset
+SRAM_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SRAM_MODELS := $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+    $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SIM_MODELS := tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS)
+.PHONY: four-state four-state-fault
+four-state:
+	@mkdir -p $(BUILD)
+	$(SIMULATE) +define+FUNCTIONAL --top four_state_tb $(SIM_MODELS) $(RTL) tb/four_state_tb.sv | tee $(BUILD)/four_state.log
+	@grep -q "^FOUR-STATE PASS" $(BUILD)/four_state.log
+
+# See the four-state check fail once, with the resets never asserted
+four-state-fault:
+	@mkdir -p $(BUILD)
+	$(SIMULATE) +define+FUNCTIONAL +no_reset --top four_state_tb $(SIM_MODELS) $(RTL) tb/four_state_tb.sv > $(BUILD)/four_state_fault.log || true
+	@grep -q "^FOUR-STATE FAIL" $(BUILD)/four_state_fault.log
+	@echo "Four-state check failed with the resets never asserted, as it should"
+
+# Scan shift simulation of the stitched netlist through every chain, with the kit's cell models
+CELL_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SCAN_NETLIST ?= $(BUILD)/place/rfe_placed.v
+SCAN_CHAINS ?= $(BUILD)/place/scan_chains.txt
+SCAN_LENGTHS = $(shell awk '/^chain/ {printf "+length%d=%d ", $$2, $$6 + $(SCAN_LENGTH_ERROR)}' $(SCAN_CHAINS))
+SCAN_LENGTH_ERROR ?= 0
+.PHONY: scan-shift scan-shift-fault
+scan-shift: $(SCAN_NETLIST)
+	$(SIMULATE) +define+FUNCTIONAL -nospecify $(SCAN_LENGTHS) --top scan_shift_tb \
+	    $(CELL_MODEL_DIR)/sg13g2_stdcell.v $(CELL_MODEL_DIR)/sg13g2_udp.v $(SRAM_MODELS) \
+	    $(SCAN_NETLIST) tb/scan_shift_tb.sv > $(BUILD)/scan_shift.log 2>&1 || true
+	@tail -3 $(BUILD)/scan_shift.log
+	@grep -q "^SCAN SHIFT PASS" $(BUILD)/scan_shift.log
+
+# See the scan shift check fail once, with every chain taken one flip-flop longer than it is
+scan-shift-fault: $(SCAN_NETLIST)
+	! $(MAKE) --no-print-directory scan-shift SCAN_LENGTH_ERROR=1 BUILD=$(BUILD)
+	@echo "Scan shift check failed on the wrong chain lengths, as it should"
