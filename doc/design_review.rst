@@ -106,8 +106,9 @@ testbench run (see the verification plan) or flow report.
      - The integer select reached 192 mux select pins and the broadcast
        strip-B gradient 56 loads at LAGS = 7, against 24 per flip-flop.
      - medium
-     - One-hot select per tap registered a stage ahead; one copy of the
-       broadcast gradient for every three lags.
+     - Each tap's select and its selected operand registered a stage ahead;
+       one copy of the broadcast gradient for every three lags; every other
+       wide fanout duplicated (see the specification's Fanout section).
      - fanout report of the routed design
    * - 12
      - Raw silhouette counts favour the lag at which the back counts are

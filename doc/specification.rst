@@ -369,14 +369,84 @@ Fanout
 ------
 
 The specification allows no flip-flop to drive more than 24 loads after
-routing, counted through buffers and inverters to the sink pins. Registers
-whose output would reach more are duplicated in the RTL: the line-position
-counters (one per unit), the latched delays and taps, the resampler's integer
-select (registered one-hot for each tap a stage ahead) and the strip-B
-gradient that the overlap correlator broadcasts to its lags (one copy for
-every three lags, and a copy of its sign bit for every lag, because each
-multiplier loads the sign bit many times). The silhouette correlator keeps a
-copy of the front differences for each lag.
+routing, counted through buffers and inverters to the sink pins. Clock pins
+are not counted. Where one register would reach more loads, the RTL holds
+several copies of it, and each copy drives its own share of the loads.
+Synthesis keeps every register as written, so the copies stay in the
+netlist. Each unit also counts its own line position and latches its own
+delay and taps, instead of sharing one register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - unit
+     - register
+     - copies
+   * - ``flat_correction``
+     - word register load enable
+     - one for each byte of the word register
+   * - ``flat_correction``
+     - gain bits 0 to 4
+     - one for each half of the level
+   * - ``resampler``
+     - strip-B flag
+     - one for each tap
+   * - ``line_delay``
+     - line begin pulse
+     - four (interpolation settings, read control, each half of the lane
+       rings)
+   * - ``line_delay``
+     - lane ring
+     - one for the read control and one for each bank
+   * - ``line_delay``
+     - write select
+     - one for every ten data and mask bits
+   * - ``stitcher``
+     - cross-fade weight bit 6
+     - one for each half of its row
+   * - ``overlap_correlator``
+     - strip-B gradient, bits 0 to 6
+     - one for every three lags
+   * - ``overlap_correlator``
+     - strip-B gradient, sign bit
+     - one for each lag
+   * - ``overlap_correlator``
+     - product sign bit
+     - two for each lag, the second for the top 8 bits of the sum
+   * - ``silhouette_correlator``
+     - front difference
+     - one for each lag
+   * - ``silhouette_correlator``
+     - product sign bit
+     - two for each lag, the second for the top 8 bits of the sum
+   * - ``peak_servo``
+     - clear of the correlator sums
+     - one for every 15 bits of sum (two for each lag of each correlator)
+   * - ``peak_servo``
+     - operand selects and divider controls
+     - one for each quarter of the 33-bit word
+   * - ``axi_registers``
+     - register index
+     - three (read decode of the AXI-domain registers, read decode of the
+       core registers, write decode)
+   * - ``axi_registers``
+     - address bit 2
+     - two (word select of the memory read data, byte masks)
+   * - ``axi_registers``
+     - write strobes
+     - four (byte masks with the status clear and the load command, and
+       three groups of configuration registers)
+   * - ``axi_registers``
+     - byte mask
+     - one for each memory port
+
+The resampler needs no copy of its window select. Each tap forms its own
+select of the pixel window, and the selected pixel and the tap are registered
+a stage ahead of the multiplier, so every operand register loads one
+multiplier. The silhouette profile compares each pixel with both the new and
+the latched threshold, and the line start picks one of the two results. A
+start that selected the 12 threshold bits instead would exceed the limit.
 
 Pixel-path stages
 -----------------

@@ -152,8 +152,13 @@ module axi_registers (
 
   logic        access_write;
   logic [13:2] access_address;
+  logic [4:0]  register_index;
+  logic [4:0]  core_index;
+  logic [4:0]  write_index;
+  logic        mask_word_select;
   logic [31:0] access_data;
   logic [3:0]  access_strobe;
+  logic [3:0]  config_strobe [3];
 
   logic [CONFIG_COUNT-1:0] config_select;
   logic                    config_write;
@@ -181,9 +186,11 @@ module axi_registers (
 
   // Address decode of the accepted access
   logic        register_space;
-  logic [4:0]  register_index;
-  logic        register_known;
+  logic        local_known;
+  logic [31:0] local_value;
   logic        core_register;
+  logic [31:0] core_value;
+  logic        register_known;
   logic [31:0] register_value;
   logic [2:0]  memory_hit;
   logic        decode_error;
@@ -191,60 +198,52 @@ module axi_registers (
 
   always_comb begin
     register_space = access_address[13:7] == 7'd0;
-    register_index = access_address[6:2];
     memory_hit[FRONT_PORT] = access_address[13:12] == 2'd1;
     memory_hit[BACK_PORT]  = access_address[13:12] == 2'd2;
     memory_hit[TAP_PORT]   = access_address[13:8] == 6'd1;
-    register_known = 1'b1;
-    core_register  = 1'b0;
-    register_value = 32'd0;
+
+    // Registers of the AXI domain
+    local_known = 1'b1;
+    local_value = 32'd0;
     case (register_index)
-      ID_INDEX:                  register_value = ID_VALUE;
-      CONTROL_INDEX:             register_value[2:0] = servo_enable;
+      ID_INDEX:                  local_value = ID_VALUE;
+      CONTROL_INDEX:             local_value[2:0] = servo_enable;
       STATUS_INDEX: begin
-        register_value[14:0] = status;
-        register_value[31]   = !core_reset_n;
+        local_value[14:0] = status;
+        local_value[31]   = !core_reset_n;
       end
-      IRQ_ENABLE_INDEX:          register_value[14:0] = irq_enable;
-      WINDOW_INDEX:              register_value[8:0] = window_lines;
+      IRQ_ENABLE_INDEX:          local_value[14:0] = irq_enable;
+      WINDOW_INDEX:              local_value[8:0] = window_lines;
       GAIN_INDEX: begin
-        register_value[2:0]  = front_gain;
-        register_value[6:4]  = back_gain;
-        register_value[10:8] = line_gain;
+        local_value[2:0]  = front_gain;
+        local_value[6:4]  = back_gain;
+        local_value[10:8] = line_gain;
       end
-      OVERLAP_MIN_PEAK_INDEX:    register_value[29:0] = overlap_min_peak;
-      SILHOUETTE_MIN_PEAK_INDEX: register_value[29:0] = silhouette_min_peak;
-      THRESHOLD_INDEX:           register_value[11:0] = threshold;
-      INIT_FRONT_INDEX:          register_value[7:0] = init_front;
-      INIT_BACK_INDEX:           register_value[7:0] = init_back;
-      INIT_LINE_INDEX:           register_value[7:0] = init_line;
-      LOAD_INDEX:                register_value[0] = load_pending;
-      LIVE_FRONT_INDEX: begin
-        register_value[11:0] = front_integrator;
-        core_register        = 1'b1;
-      end
-      LIVE_BACK_INDEX: begin
-        register_value[11:0] = back_integrator;
-        core_register        = 1'b1;
-      end
-      LIVE_LINE_INDEX: begin
-        register_value[11:0] = line_integrator;
-        core_register        = 1'b1;
-      end
-      FRONT_ESTIMATE_INDEX: begin
-        register_value = front_estimate;
-        core_register  = 1'b1;
-      end
-      BACK_ESTIMATE_INDEX: begin
-        register_value = back_estimate;
-        core_register  = 1'b1;
-      end
-      LINE_ESTIMATE_INDEX: begin
-        register_value = line_estimate;
-        core_register  = 1'b1;
-      end
-      default:                   register_known = 1'b0;
+      OVERLAP_MIN_PEAK_INDEX:    local_value[29:0] = overlap_min_peak;
+      SILHOUETTE_MIN_PEAK_INDEX: local_value[29:0] = silhouette_min_peak;
+      THRESHOLD_INDEX:           local_value[11:0] = threshold;
+      INIT_FRONT_INDEX:          local_value[7:0] = init_front;
+      INIT_BACK_INDEX:           local_value[7:0] = init_back;
+      INIT_LINE_INDEX:           local_value[7:0] = init_line;
+      LOAD_INDEX:                local_value[0] = load_pending;
+      default:                   local_known = 1'b0;
     endcase
+
+    // Registers of the core
+    core_register = 1'b1;
+    core_value    = 32'd0;
+    case (core_index)
+      LIVE_FRONT_INDEX:     core_value[11:0] = front_integrator;
+      LIVE_BACK_INDEX:      core_value[11:0] = back_integrator;
+      LIVE_LINE_INDEX:      core_value[11:0] = line_integrator;
+      FRONT_ESTIMATE_INDEX: core_value = front_estimate;
+      BACK_ESTIMATE_INDEX:  core_value = back_estimate;
+      LINE_ESTIMATE_INDEX:  core_value = line_estimate;
+      default:              core_register = 1'b0;
+    endcase
+
+    register_known = local_known || core_register;
+    register_value = local_value | core_value;
     decode_error  = !(register_space && register_known) && memory_hit == 3'd0;
     core_resource = (register_space && core_register) || memory_hit != 3'd0;
   end
@@ -304,13 +303,26 @@ module axi_registers (
   assign take_write    = state == IDLE && awake && write_waiting && !take_read;
 
   // Accepted access
+  // The read and write decodes, the byte masks and the register merges take their own copies of the
+  // index, the word select and the strobes, to keep every register within the fanout limit.
   always_ff @(posedge aclk) begin
     if (take_read) begin
-      access_address <= s_axi_araddr[13:2];
+      access_address   <= s_axi_araddr[13:2];
+      register_index   <= s_axi_araddr[6:2];
+      core_index       <= s_axi_araddr[6:2];
+      write_index      <= s_axi_araddr[6:2];
+      mask_word_select <= s_axi_araddr[2];
     end else if (take_write) begin
-      access_address <= s_axi_awaddr[13:2];
-      access_data    <= s_axi_wdata;
-      access_strobe  <= s_axi_wstrb;
+      access_address   <= s_axi_awaddr[13:2];
+      register_index   <= s_axi_awaddr[6:2];
+      core_index       <= s_axi_awaddr[6:2];
+      write_index      <= s_axi_awaddr[6:2];
+      mask_word_select <= s_axi_awaddr[2];
+      access_data      <= s_axi_wdata;
+      access_strobe    <= s_axi_wstrb;
+      config_strobe[0] <= s_axi_wstrb;
+      config_strobe[1] <= s_axi_wstrb;
+      config_strobe[2] <= s_axi_wstrb;
     end
   end
 
@@ -402,9 +414,9 @@ module axi_registers (
   // fanout limit across the three memory units.
   always_ff @(posedge aclk) begin
     if (state == DECODE) begin
-      front_byte_mask <= access_address[2] ? {access_strobe, 4'd0} : {4'd0, access_strobe};
-      back_byte_mask  <= access_address[2] ? {access_strobe, 4'd0} : {4'd0, access_strobe};
-      tap_byte_mask   <= access_address[2] ? {access_strobe, 4'd0} : {4'd0, access_strobe};
+      front_byte_mask <= mask_word_select ? {access_strobe, 4'd0} : {4'd0, access_strobe};
+      back_byte_mask  <= mask_word_select ? {access_strobe, 4'd0} : {4'd0, access_strobe};
+      tap_byte_mask   <= mask_word_select ? {access_strobe, 4'd0} : {4'd0, access_strobe};
     end
   end
 
@@ -431,20 +443,20 @@ module axi_registers (
       config_select <= '0;
       config_write  <= 1'b0;
       if (register_write) begin
-        config_write <= register_index inside {CONTROL_INDEX, IRQ_ENABLE_INDEX, WINDOW_INDEX, GAIN_INDEX,
+        config_write <= write_index inside {CONTROL_INDEX, IRQ_ENABLE_INDEX, WINDOW_INDEX, GAIN_INDEX,
                                                OVERLAP_MIN_PEAK_INDEX, SILHOUETTE_MIN_PEAK_INDEX,
                                                THRESHOLD_INDEX, INIT_FRONT_INDEX, INIT_BACK_INDEX,
                                                INIT_LINE_INDEX};
-        config_select[CONTROL_SELECT]             <= register_index == CONTROL_INDEX;
-        config_select[IRQ_ENABLE_SELECT]          <= register_index == IRQ_ENABLE_INDEX;
-        config_select[WINDOW_SELECT]              <= register_index == WINDOW_INDEX;
-        config_select[GAIN_SELECT]                <= register_index == GAIN_INDEX;
-        config_select[OVERLAP_MIN_PEAK_SELECT]    <= register_index == OVERLAP_MIN_PEAK_INDEX;
-        config_select[SILHOUETTE_MIN_PEAK_SELECT] <= register_index == SILHOUETTE_MIN_PEAK_INDEX;
-        config_select[THRESHOLD_SELECT]           <= register_index == THRESHOLD_INDEX;
-        config_select[INIT_FRONT_SELECT]          <= register_index == INIT_FRONT_INDEX;
-        config_select[INIT_BACK_SELECT]           <= register_index == INIT_BACK_INDEX;
-        config_select[INIT_LINE_SELECT]           <= register_index == INIT_LINE_INDEX;
+        config_select[CONTROL_SELECT]             <= write_index == CONTROL_INDEX;
+        config_select[IRQ_ENABLE_SELECT]          <= write_index == IRQ_ENABLE_INDEX;
+        config_select[WINDOW_SELECT]              <= write_index == WINDOW_INDEX;
+        config_select[GAIN_SELECT]                <= write_index == GAIN_INDEX;
+        config_select[OVERLAP_MIN_PEAK_SELECT]    <= write_index == OVERLAP_MIN_PEAK_INDEX;
+        config_select[SILHOUETTE_MIN_PEAK_SELECT] <= write_index == SILHOUETTE_MIN_PEAK_INDEX;
+        config_select[THRESHOLD_SELECT]           <= write_index == THRESHOLD_INDEX;
+        config_select[INIT_FRONT_SELECT]          <= write_index == INIT_FRONT_INDEX;
+        config_select[INIT_BACK_SELECT]           <= write_index == INIT_BACK_INDEX;
+        config_select[INIT_LINE_SELECT]           <= write_index == INIT_LINE_INDEX;
       end
     end
   end
@@ -462,17 +474,17 @@ module axi_registers (
   logic [31:0] init_line_merged;
   logic [8:0]  window_clamped;
 
-  assign control_merged    = merge_bytes({29'd0, servo_enable}, access_data, access_strobe);
-  assign irq_enable_merged = merge_bytes({17'd0, irq_enable}, access_data, access_strobe);
-  assign window_merged     = merge_bytes({23'd0, window_lines}, access_data, access_strobe);
+  assign control_merged    = merge_bytes({29'd0, servo_enable}, access_data, config_strobe[0]);
+  assign window_merged     = merge_bytes({23'd0, window_lines}, access_data, config_strobe[0]);
+  assign irq_enable_merged = merge_bytes({17'd0, irq_enable}, access_data, config_strobe[1]);
   assign gain_merged       = merge_bytes({21'd0, line_gain, 1'b0, back_gain, 1'b0, front_gain}, access_data,
-                                         access_strobe);
-  assign overlap_merged    = merge_bytes({2'd0, overlap_min_peak}, access_data, access_strobe);
-  assign silhouette_merged = merge_bytes({2'd0, silhouette_min_peak}, access_data, access_strobe);
-  assign threshold_merged  = merge_bytes({20'd0, threshold}, access_data, access_strobe);
-  assign init_front_merged = merge_bytes({24'd0, init_front}, access_data, access_strobe);
-  assign init_back_merged  = merge_bytes({24'd0, init_back}, access_data, access_strobe);
-  assign init_line_merged  = merge_bytes({24'd0, init_line}, access_data, access_strobe);
+                                         config_strobe[1]);
+  assign overlap_merged    = merge_bytes({2'd0, overlap_min_peak}, access_data, config_strobe[1]);
+  assign silhouette_merged = merge_bytes({2'd0, silhouette_min_peak}, access_data, config_strobe[1]);
+  assign threshold_merged  = merge_bytes({20'd0, threshold}, access_data, config_strobe[2]);
+  assign init_front_merged = merge_bytes({24'd0, init_front}, access_data, config_strobe[2]);
+  assign init_back_merged  = merge_bytes({24'd0, init_back}, access_data, config_strobe[2]);
+  assign init_line_merged  = merge_bytes({24'd0, init_line}, access_data, config_strobe[2]);
 
   // Clamp the window length
   always_comb begin
@@ -555,7 +567,7 @@ module axi_registers (
 
   // Set and clear the status bits
   assign status_event = (toggle_stage2 ^ toggle_stage3) & STATUS_BITS & {15{core_reset_n}};
-  assign status_clear = (register_write && register_index == STATUS_INDEX)
+  assign status_clear = (register_write && write_index == STATUS_INDEX)
                       ? access_data[14:0] & {{7{access_strobe[1]}}, {8{access_strobe[0]}}}
                       : 15'd0;
 
@@ -570,7 +582,7 @@ module axi_registers (
   end
 
   // Load command handshake
-  assign load_write = register_write && register_index == LOAD_INDEX && access_strobe[0] && access_data[0];
+  assign load_write = register_write && write_index == LOAD_INDEX && access_strobe[0] && access_data[0];
 
   always_ff @(posedge aclk or negedge reset_n) begin
     if (!reset_n) begin

@@ -222,22 +222,29 @@ module flat_correction (
   logic [12:0] difference;
   logic [11:0] level;
   logic [9:0]  gain;
+  logic [4:0]  gain_copy;
 
   assign difference = {1'b0, data} - {7'd0, offset};
 
   always_ff @(posedge clk) begin
-    level <= difference[12] ? 12'd0 : difference[11:0];
-    gain  <= coefficient[9:0];
+    level     <= difference[12] ? 12'd0 : difference[11:0];
+    gain      <= coefficient[9:0];
+    gain_copy <= coefficient[4:0];
   end
 
   // First multiply stage
   // The gain is split at bit 5 into two partial products. Bits 4 to 0 of the low product cannot carry
-  // into the rounded result, so they are dropped.
+  // into the rounded result, so they are dropped. The upper half of the level multiplies with a copy of
+  // the low gain bits, which would otherwise drive more than the fanout limit.
+  logic [16:0] low_upper;
+  logic [16:0] low_lower;
   logic [16:0] low_full;
   logic [11:0] product_low;
   logic [16:0] product_high;
 
-  assign low_full = level * gain[4:0];
+  assign low_upper = level[11:6] * gain_copy;
+  assign low_lower = level[5:0] * gain[4:0];
+  assign low_full = (low_upper << 6) + low_lower;
 
   always_ff @(posedge clk) begin
     product_low  <= low_full[16:5];

@@ -14,7 +14,7 @@ module overlap_correlator #(
 
   // window control
   input  logic                 accumulate,
-  input  logic                 clear,
+  input  logic [2*LAGS-1:0]    clear,
 
   // C[k] at [(k + HALF) * 30 +: 30]
   output logic [LAGS*30-1:0]   sums
@@ -48,8 +48,11 @@ module overlap_correlator #(
   logic signed [7:0]  store [DEPTH];
   logic [6:0]         broadcast [COPIES];
   logic               broadcast_sign [LAGS];
+  logic signed [15:0] product_next [LAGS];
   logic signed [15:0] product [LAGS];
+  logic               product_sign [LAGS];
   logic signed [29:0] sum [LAGS];
+  logic signed [29:0] total [LAGS];
 
   // Count pixels, so that position is x while pixel x (x >= 1) is at the input
   always_ff @(posedge clk or negedge reset_n)
@@ -106,7 +109,7 @@ module overlap_correlator #(
       add_enable <= add_delayed;
     end
 
-  assign sum_enable = add_enable || clear;
+  assign sum_enable = add_enable || clear[0];
 
   // Gate the store and the sums
   clock_gate u_store_gate (
@@ -156,21 +159,33 @@ module overlap_correlator #(
       broadcast_sign[i] <= gradient[7];
 
   // Multiply each lag's tap by the broadcast gradient
-  always_ff @(posedge store_clock)
+  always_comb
     for (int i = 0; i < LAGS; i++)
-      product[i] <= store[64 - HALF + i] * $signed({broadcast_sign[i], broadcast[i / 3]});
+      product_next[i] = store[64 - HALF + i] * $signed({broadcast_sign[i], broadcast[i / 3]});
 
-  // Accumulate the products
+  always_ff @(posedge store_clock)
+    for (int i = 0; i < LAGS; i++) begin
+      product[i] <= product_next[i];
+      product_sign[i] <= product_next[i][15];
+    end
+
+  // Add the products
+  // A copy of the sign bit extends each product into the top 8 bits of the sum, because the whole
+  // extension would take the sign bit to the fanout limit.
+  always_comb
+    for (int i = 0; i < LAGS; i++)
+      total[i] = sum[i] + {{8{product_sign[i]}}, 22'(product[i])};
+
+  // Accumulate, each half sum cleared by its own copy of the clear
   always_ff @(posedge sum_clock or negedge reset_n)
     if (!reset_n) begin
       for (int i = 0; i < LAGS; i++)
         sum[i] <= '0;
-    end else if (clear) begin
-      for (int i = 0; i < LAGS; i++)
-        sum[i] <= '0;
     end else begin
-      for (int i = 0; i < LAGS; i++)
-        sum[i] <= sum[i] + 30'(product[i]);
+      for (int i = 0; i < LAGS; i++) begin
+        sum[i][14:0] <= clear[2*i] ? 15'd0 : total[i][14:0];
+        sum[i][29:15] <= clear[2*i+1] ? 15'd0 : total[i][29:15];
+      end
     end
 
   always_comb

@@ -35,7 +35,9 @@ module peak_servo #(
 
   // correlator control
   output logic                 accumulate,
-  output logic                 clear,
+  output logic [2*LAGS-1:0]    front_clear,
+  output logic [2*LAGS-1:0]    back_clear,
+  output logic [9:0]           silhouette_clear,
 
   // live delays and results
   output logic [11:0]          front_integrator,
@@ -161,13 +163,23 @@ module peak_servo #(
   end
 
   // Pulse the clear after every discard
+  // The clear reaches every bit of the correlator sums, so it is held in one register for every
+  // 15 bits of sum, to keep the loads of a register within the fanout limit.
+  logic discard;
+
+  assign discard = apply || reload || missed_commit;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      reload <= 1'b1;
-      clear  <= 1'b0;
+      reload           <= 1'b1;
+      front_clear      <= '0;
+      back_clear       <= '0;
+      silhouette_clear <= '0;
     end else begin
-      reload <= 1'b0;
-      clear  <= apply || reload || missed_commit;
+      reload           <= 1'b0;
+      front_clear      <= {2*LAGS{discard}};
+      back_clear       <= {2*LAGS{discard}};
+      silhouette_clear <= {10{discard}};
     end
   end
 

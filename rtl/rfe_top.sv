@@ -313,7 +313,9 @@ module rfe_top #(
 
   // Overlap correlators
   logic accumulate;
-  logic clear;
+  logic [2*LAGS-1:0] front_clear;
+  logic [2*LAGS-1:0] back_clear;
+  logic [9:0] silhouette_clear;
   logic [LAGS*30-1:0] front_sums;
   logic [LAGS*30-1:0] back_sums;
 
@@ -327,7 +329,7 @@ module rfe_top #(
     .start           (front_resampled_start),
     .data            (front_resampled_data),
     .accumulate      (accumulate),
-    .clear           (clear),
+    .clear           (front_clear),
     .sums            (front_sums)
   );
 
@@ -341,7 +343,7 @@ module rfe_top #(
     .start           (back_resampled_start),
     .data            (back_resampled_data),
     .accumulate      (accumulate),
-    .clear           (clear),
+    .clear           (back_clear),
     .sums            (back_sums)
   );
 
@@ -383,7 +385,7 @@ module rfe_top #(
     .back_counts     (back_counts),
     .counts_valid    (front_counts_valid),
     .accumulate      (accumulate),
-    .clear           (clear),
+    .clear           (silhouette_clear),
     .sums            (silhouette_sums)
   );
 
@@ -430,7 +432,9 @@ module rfe_top #(
     .load_request        (load_request),
     .load_ack            (load_ack),
     .accumulate          (accumulate),
-    .clear               (clear),
+    .front_clear         (front_clear),
+    .back_clear          (back_clear),
+    .silhouette_clear    (silhouette_clear),
     .front_integrator    (front_integrator),
     .back_integrator     (back_integrator),
     .line_integrator     (line_integrator),

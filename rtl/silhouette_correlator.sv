@@ -12,7 +12,7 @@ module silhouette_correlator (
 
   // window control
   input  logic         accumulate,
-  input  logic         clear,
+  input  logic [9:0]   clear,
 
   // S[k] at [(k + 2) * 30 +: 30]
   output logic [149:0] sums
@@ -39,8 +39,11 @@ module silhouette_correlator (
   logic signed [7:0] front_delta;
   logic signed [7:0] front_difference [LAGS];
   logic signed [7:0] back_difference [LAGS];
+  logic signed [14:0] product_next [LAGS];
   logic signed [14:0] product [LAGS];
+  logic               product_sign [LAGS];
   logic signed [29:0] sum [LAGS];
+  logic signed [29:0] total [LAGS];
 
   // Step through the 16 bins after each new profile
   always_ff @(posedge clk or negedge reset_n)
@@ -89,7 +92,7 @@ module silhouette_correlator (
 
   clock_gate u_sum_gate (
     .clk         (clk),
-    .enable      (add_product || clear),
+    .enable      (add_product || clear[0]),
     .test_enable (clock_gate_test),
     .gated_clk   (sum_clock)
   );
@@ -134,21 +137,33 @@ module silhouette_correlator (
     end
 
   // Multiply dF[t-2] by dB[t-2-k]
-  always_ff @(posedge pipe_clock)
+  always_comb
     for (int i = 0; i < LAGS; i++)
-      product[i] <= front_difference[i] * back_difference[i];
+      product_next[i] = front_difference[i] * back_difference[i];
 
-  // Accumulate the products
+  always_ff @(posedge pipe_clock)
+    for (int i = 0; i < LAGS; i++) begin
+      product[i] <= product_next[i];
+      product_sign[i] <= product_next[i][14];
+    end
+
+  // Add the products
+  // A copy of the sign bit extends each product into the top 8 bits of the sum, because the whole
+  // extension would take the sign bit to the fanout limit.
+  always_comb
+    for (int i = 0; i < LAGS; i++)
+      total[i] = sum[i] + {{8{product_sign[i]}}, 22'(product[i])};
+
+  // Accumulate, each half sum cleared by its own copy of the clear
   always_ff @(posedge sum_clock or negedge reset_n)
     if (!reset_n) begin
       for (int i = 0; i < LAGS; i++)
         sum[i] <= '0;
-    end else if (clear) begin
-      for (int i = 0; i < LAGS; i++)
-        sum[i] <= '0;
     end else begin
-      for (int i = 0; i < LAGS; i++)
-        sum[i] <= sum[i] + 30'(product[i]);
+      for (int i = 0; i < LAGS; i++) begin
+        sum[i][14:0] <= clear[2*i] ? 15'd0 : total[i][14:0];
+        sum[i][29:15] <= clear[2*i+1] ? 15'd0 : total[i][29:15];
+      end
     end
 
   always_comb

@@ -16,7 +16,8 @@ module silhouette_profile (
 );
 
   logic [11:0] threshold_line;
-  logic [11:0] threshold_used;
+  logic        below_new;
+  logic        below_line;
   logic [6:0]  bin_pixel;
   logic [3:0]  bin;
   logic        below;
@@ -27,12 +28,16 @@ module silhouette_profile (
   logic [6:0]  bin_count;
   logic [6:0]  bin_total;
 
-  // Take the threshold at the line start, where pixel 0 compares with the new value directly
+  // Take the threshold at the line start
   always_ff @(posedge clk)
     if (valid && start)
       threshold_line <= threshold;
 
-  assign threshold_used = start ? threshold : threshold_line;
+  // Compare with both thresholds
+  // Pixel 0 compares with the new value directly. The start picks one of the two results, because as
+  // the select of the 12 threshold bits it would drive more than the fanout limit.
+  assign below_new = data < threshold;
+  assign below_line = data < threshold_line;
 
   // Compare each pixel and track its place in the bins
   always_ff @(posedge clk or negedge reset_n)
@@ -45,7 +50,7 @@ module silhouette_profile (
       bin_pixel <= '0;
       bin <= '0;
     end else begin
-      below <= valid && data < threshold_used;
+      below <= valid && (start ? below_new : below_line);
       counting <= valid;
       if (valid) begin
         if (start || bin_pixel == 7'd123)

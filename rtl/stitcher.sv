@@ -103,6 +103,7 @@ module stitcher (
   logic [12:0]      difference;
   logic [WIDTH-1:0] offset;
   logic [6:0]       weight;
+  logic             weight_copy;
   logic             stage_valid;
   logic             stage_start;
 
@@ -110,6 +111,7 @@ module stitcher (
     difference <= {1'b0, data} - {1'b0, store[DEPTH-1]};
     offset <= {base_pixel, 7'b1000000} - {weight_next, 12'd0};
     weight <= weight_next;
+    weight_copy <= weight_next[6];
   end
 
   always_ff @(posedge clk or negedge reset_n)
@@ -142,8 +144,12 @@ module stitcher (
   endfunction
 
   always_comb begin
-    for (int row = 0; row < 7; row++)
+    for (int row = 0; row < 6; row++)
       rows[row] = weight[row] ? WIDTH'({~difference[12], difference[11:0]}) << row : '0;
+    // Row 6 takes its upper bits from a copy of its weight bit, which would otherwise drive more
+    // than the fanout limit.
+    rows[6][18:12] = weight_copy ? {~difference[12], difference[11:6]} : '0;
+    rows[6][11:0] = weight[6] ? {difference[5:0], 6'd0} : '0;
     rows[7] = offset;
     {level1[1], level1[0]} = carry_save(rows[0], rows[1], rows[2]);
     {level1[3], level1[2]} = carry_save(rows[3], rows[4], rows[5]);

@@ -35,7 +35,7 @@ if {$spef ne ""} {
 set stages {}
 foreach side {front back} {
     lappend stages [list $side pixel_input input "^u_${side}_input\\."]
-    lappend stages [list $side flat_correction subtract "^u_${side}_correction\\.(level|gain)\\\["]
+    lappend stages [list $side flat_correction subtract "^u_${side}_correction\\.(level|gain|gain_copy)\\\["]
     lappend stages [list $side flat_correction multiply_1 "^u_${side}_correction\\.product_(low|high)\\\["]
     lappend stages [list $side flat_correction multiply_2 "^u_${side}_correction\\.(partial|round_carry)\\\["]
     lappend stages [list $side flat_correction round "^u_${side}_correction\\.data_out\\\["]
@@ -49,7 +49,7 @@ foreach side {front back} {
         lappend stages [list back line_delay compress "^u_line_delay\\.(sum|carry)\\\["]
         lappend stages [list back line_delay add "^u_line_delay\\.data_out\\\["]
     }
-    lappend stages [list $side stitcher subtract "^u_${side}_stitcher\\.(difference|offset|weight)\\\["]
+    lappend stages [list $side stitcher subtract "^u_${side}_stitcher\\.(difference|offset|weight|weight_copy)\\\["]
     lappend stages [list $side stitcher compress "^u_${side}_stitcher\\.(sum|carry)\\\["]
     lappend stages [list $side stitcher output "^u_${side}_stitcher\\.out_(data|valid|start)"]
 }
