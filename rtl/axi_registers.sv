@@ -500,6 +500,7 @@ module axi_registers (
   // Configuration registers, clocked only in write cycles
   clock_gate u_config_gate (
     .clk         (aclk),
+    .reset_n     (reset_n),
     .enable      (config_write),
     .test_enable (clock_gate_test),
     .gated_clk   (config_clk)

@@ -159,6 +159,7 @@ module flat_correction (
 
   clock_gate u_read_gate (
     .clk        (clk),
+    .reset_n    (reset_n),
     .enable     (axi_read_return),
     .test_enable(clock_gate_test),
     .gated_clk  (read_clock)

@@ -384,6 +384,7 @@ module line_delay (
 
   clock_gate u_hold_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (slot_delay[3]),
     .test_enable (clock_gate_test),
     .gated_clk   (hold_clock)
@@ -552,6 +553,7 @@ module line_delay (
 
   clock_gate u_front_tap_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (front_tap_delay[3]),
     .test_enable (clock_gate_test),
     .gated_clk   (front_tap_clock)
@@ -559,6 +561,7 @@ module line_delay (
 
   clock_gate u_back_tap_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (back_tap_delay[3]),
     .test_enable (clock_gate_test),
     .gated_clk   (back_tap_clock)
@@ -575,6 +578,7 @@ module line_delay (
   // Answer the memory port
   clock_gate u_read_data_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (axi_delay[3]),
     .test_enable (clock_gate_test),
     .gated_clk   (read_data_clock)

@@ -82,6 +82,7 @@ module peak_servo #(
 
   clock_gate u_config_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (line_start),
     .test_enable (clock_gate_test),
     .gated_clk   (config_clock)
@@ -564,6 +565,7 @@ module peak_servo #(
 
   clock_gate u_estimate_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (window_apply),
     .test_enable (clock_gate_test),
     .gated_clk   (estimate_clock)
@@ -648,6 +650,7 @@ module peak_servo #(
 
   clock_gate u_servo_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (apply || reload),
     .test_enable (clock_gate_test),
     .gated_clk   (servo_clock)

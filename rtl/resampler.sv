@@ -26,6 +26,7 @@ module resampler (
 
   clock_gate u_settings_gate (
     .clk        (clk),
+    .reset_n    (reset_n),
     .enable     (start),
     .test_enable(clock_gate_test),
     .gated_clk  (settings_clock)

@@ -70,6 +70,7 @@ module stitcher (
 
   clock_gate u_store_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (shift_enable),
     .test_enable (clock_gate_test),
     .gated_clk   (store_clock)
