@@ -19,17 +19,67 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "aclk", "period_ns": 16.667, "target_ns": 16.667}
+    {
+      "port": "clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "aclk",
+      "period_ns": 16.667,
+      "target_ns": 16.667
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "aresetn", "active": "low"}],
-  "bench": null,
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "aresetn",
+      "active": "low"
+    }
+  ],
+  "bench": {
+    "top": "rfe_tb",
+    "files": [
+      "tb/rfe_model.sv",
+      "tb/rfe_scene.sv",
+      "tb/rfe_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 25,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=converge +seed=2",
+      "+test=endlag +seed=3",
+      "+test=residual +seed=4",
+      "+test=core_reset +seed=5",
+      "+test=axi_reset +seed=6",
+      "+test=load +seed=7",
+      "+test=ordering +seed=8",
+      "+test=extremes +seed=9",
+      "+test=silhouette +seed=10"
+    ]
+  },
   "spec": "doc/specification.rst",
-  "model": null,
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "model": "tb/rfe_model.sv",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": null, "sdc": ["constraints/rfe_func.sdc"]},
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/rfe_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

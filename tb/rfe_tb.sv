@@ -1,0 +1,1229 @@
+// Thunderbird-RFE top-level testbench
+
+`timescale 1ns / 1ps
+
+module rfe_tb;
+
+  import rfe_model_pkg::*;
+  import rfe_scene_pkg::*;
+
+  localparam int LINE_CYCLES = 2400;
+  localparam int OUTPUT_OFFSET = 82;
+  localparam int COMMIT_CYCLE = 2250;
+  localparam int ACCEPT_CYCLES = 8;
+  localparam int ERROR_LIMIT = 8;
+
+  // clocks and resets
+  logic clk = 0;
+  logic aclk = 0;
+  logic rst_n = 0;
+  logic aresetn = 0;
+  real period_ns = 8.333;
+  longint cycle = 0;
+
+  // pixel streams
+  logic in_front_valid = 0;
+  logic in_front_start = 0;
+  logic [11:0] in_front_data = 0;
+  logic in_back_valid = 0;
+  logic in_back_start = 0;
+  logic [11:0] in_back_data = 0;
+  logic out_front_valid;
+  logic out_front_start;
+  logic [11:0] out_front_data;
+  logic out_back_valid;
+  logic out_back_start;
+  logic [11:0] out_back_data;
+
+  // AXI4-Lite
+  logic [13:0] s_axi_awaddr = 0;
+  logic s_axi_awvalid = 0;
+  logic s_axi_awready;
+  logic [31:0] s_axi_wdata = 0;
+  logic [3:0] s_axi_wstrb = 0;
+  logic s_axi_wvalid = 0;
+  logic s_axi_wready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_bvalid;
+  logic s_axi_bready = 1;
+  logic [13:0] s_axi_araddr = 0;
+  logic s_axi_arvalid = 0;
+  logic s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic s_axi_rvalid;
+  logic s_axi_rready = 1;
+  logic irq;
+
+  // scan, held in functional mode
+  logic [7:0] scan_in = 0;
+  logic [7:0] scan_out;
+  logic scan_en = 0;
+  logic test_mode = 0;
+
+  rfe_top dut (
+    .clk(clk),
+    .aclk(aclk),
+    .rst_n(rst_n),
+    .aresetn(aresetn),
+    .in_front_valid(in_front_valid),
+    .in_front_start(in_front_start),
+    .in_front_data(in_front_data),
+    .in_back_valid(in_back_valid),
+    .in_back_start(in_back_start),
+    .in_back_data(in_back_data),
+    .out_front_valid(out_front_valid),
+    .out_front_start(out_front_start),
+    .out_front_data(out_front_data),
+    .out_back_valid(out_back_valid),
+    .out_back_start(out_back_start),
+    .out_back_data(out_back_data),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .irq(irq),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .scan_en(scan_en),
+    .test_mode(test_mode)
+  );
+
+  rfe_model model;
+  rfe_scene scene;
+  string test_name = "workload";
+  int seed = 1;
+  int errors = 0;
+
+  // Count a mismatch, stop after a few
+  function automatic void fail(string message);
+    errors++;
+    $error("%s (cycle %0d)", message, cycle);
+    if (errors >= ERROR_LIMIT) begin
+      $display("stopping after %0d mismatches", errors);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  // clk and aclk, aclk rising with every other clk rising edge
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns))
+      $display("clk period %0.3f ns", period_ns);
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1;
+      aclk = ~aclk;
+      cycle++;
+      #(period_ns / 2.0);
+      clk = 0;
+    end
+  end
+
+  // Points just after and just before an aclk rising edge
+  task automatic to_early();
+    do
+      @(negedge clk);
+    while (aclk !== 1'b1);
+  endtask
+
+  task automatic to_late();
+    do
+      @(negedge clk);
+    while (aclk !== 1'b0);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(negedge clk);
+  endtask
+
+  // ------------------------------------------------------------------
+  // AXI4-Lite master
+
+  semaphore axi_lock = new(1);
+  bit axi_aborted;
+  bit last_kind_write = 1;
+
+  // One write, abandoned when aresetn falls, which sets axi_aborted
+  task automatic axi_write_raw(input logic [13:0] address, input logic [31:0] data,
+                               input logic [3:0] strobe, output logic [1:0] resp);
+    resp = RESP_OKAY;
+    axi_aborted = 1;
+    to_early();
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+    s_axi_awvalid = 1;
+    s_axi_wvalid = 1;
+    forever begin
+      to_late();
+      if (!aresetn) begin
+        s_axi_awvalid = 0;
+        s_axi_wvalid = 0;
+        return;
+      end
+      if (s_axi_awready && s_axi_wready)
+        break;
+    end
+    to_early();
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    last_kind_write = 1;
+    forever begin
+      to_late();
+      if (!aresetn)
+        return;
+      if (s_axi_bvalid) begin
+        resp = s_axi_bresp;
+        axi_aborted = 0;
+        to_early();
+        return;
+      end
+    end
+  endtask
+
+  task automatic axi_read_raw(input logic [13:0] address, output logic [31:0] data,
+                              output logic [1:0] resp);
+    resp = RESP_OKAY;
+    data = 0;
+    axi_aborted = 1;
+    to_early();
+    s_axi_araddr = address;
+    s_axi_arvalid = 1;
+    forever begin
+      to_late();
+      if (!aresetn) begin
+        s_axi_arvalid = 0;
+        return;
+      end
+      if (s_axi_arready)
+        break;
+    end
+    to_early();
+    s_axi_arvalid = 0;
+    last_kind_write = 0;
+    forever begin
+      to_late();
+      if (!aresetn)
+        return;
+      if (s_axi_rvalid) begin
+        data = s_axi_rdata;
+        resp = s_axi_rresp;
+        axi_aborted = 0;
+        to_early();
+        return;
+      end
+    end
+  endtask
+
+  // Write checked against the model, which takes the write
+  task automatic reg_write(logic [13:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    logic [1:0] resp;
+    logic [1:0] expected;
+
+    axi_lock.get();
+    axi_write_raw(address, data, strobe, resp);
+    expected = model.axi_write(address, data, strobe);
+    axi_lock.put();
+    if (resp !== expected)
+      fail($sformatf("write 0x%04h: response %0d, expected %0d", address, resp, expected));
+  endtask
+
+  // Read checked against the model
+  task automatic reg_check(logic [13:0] address, logic [31:0] mask = '1, string name = "");
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [1:0] resp;
+    logic [1:0] expected_resp;
+
+    axi_lock.get();
+    axi_read_raw(address, data, resp);
+    expected_resp = model.axi_read(address, expected);
+    axi_lock.put();
+    if (resp !== expected_resp)
+      fail($sformatf("read 0x%04h %s: response %0d, expected %0d", address, name, resp, expected_resp));
+    else if ((data & mask) !== (expected & mask))
+      fail($sformatf("read 0x%04h %s: 0x%08h, expected 0x%08h", address, name, data & mask, expected & mask));
+  endtask
+
+  task automatic reg_read(logic [13:0] address, output logic [31:0] data, output logic [1:0] resp);
+    axi_lock.get();
+    axi_read_raw(address, data, resp);
+    axi_lock.put();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Line driver
+
+  typedef struct {
+    longint start;
+    int line;
+    out_t front;
+    out_t back;
+    bit back_valid;
+  } burst_t;
+
+  burst_t bursts[$];
+  longint input_starts[$];
+  bit traffic = 0;
+  longint next_start = 0;
+  longint release_cycle = -1000;
+  longint reset_assert_cycle = -1000;
+  longint last_accepted = -100000;
+  int reset_count = 0;
+  int world_line = 0;
+  int accepted_lines = 0;
+  int sustained_period = 0;
+  longint window_close_cycle = -1;
+  int commits = 0;
+
+  // Whether the core takes a start in the cycle
+  function automatic bit start_accepted(longint start);
+    return rst_n === 1'b1 && start >= release_cycle + ACCEPT_CYCLES;
+  endfunction
+
+  initial begin : driver
+    line_t front_raw;
+    line_t back_raw;
+    longint start;
+    int resets_at_start;
+    bit accepted;
+    burst_t burst;
+
+    forever begin
+      @(negedge clk);
+      if (!traffic || cycle < next_start)
+        continue;
+
+      // draw the line and let the model take it
+      start = cycle;
+      scene.render(0, real'(world_line), front_raw);
+      scene.render(1, real'(world_line) + scene.line_lag, back_raw);
+      world_line++;
+      accepted = start_accepted(start);
+      resets_at_start = reset_count;
+      if (accepted) begin
+        if (start - last_accepted == LINE_CYCLES)
+          sustained_period = LINE_CYCLES;
+        last_accepted = start;
+        model.line_begin();
+        model.line_process(front_raw, back_raw);
+        burst.start = start + OUTPUT_OFFSET;
+        burst.line = model.line_number;
+        burst.front = model.front_out;
+        burst.back = model.back_out;
+        burst.back_valid = model.back_valid;
+        bursts.push_back(burst);
+        input_starts.push_back(start);
+        if (model.window_open && model.line_number == model.window_start + model.window_length - 1)
+          window_close_cycle = start + LINE_PIXELS - 1;
+        accepted_lines++;
+      end
+
+      // send the pixels
+      for (int x = 0; x < LINE_PIXELS; x++) begin
+        in_front_valid = 1;
+        in_back_valid = 1;
+        in_front_start = x == 0;
+        in_back_start = x == 0;
+        in_front_data = 12'(front_raw[x]);
+        in_back_data = 12'(back_raw[x]);
+        @(negedge clk);
+      end
+      in_front_valid = 0;
+      in_back_valid = 0;
+      in_front_data = 0;
+      in_back_data = 0;
+      next_start = start + LINE_CYCLES;
+
+      // commit point
+      if (accepted) begin
+        while (cycle < start + COMMIT_CYCLE)
+          @(negedge clk);
+        if (reset_count == resets_at_start && rst_n === 1'b1) begin
+          model.commit_point();
+          commits++;
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Output monitor
+
+  longint dont_care_until = 8;
+  int latency_min[2] = '{1000, 1000};
+  int latency_max[2] = '{-1, -1};
+  int pixels_checked = 0;
+
+  initial begin : monitor
+    logic previous_valid[2];
+    logic valid[2];
+    logic start[2];
+    logic [11:0] data[2];
+    bit expect_valid;
+    bit expect_start;
+    int expect_data;
+    int k;
+    int latency;
+
+    previous_valid = '{0, 0};
+    forever begin
+      @(negedge clk);
+      valid = '{out_front_valid, out_back_valid};
+      start = '{out_front_start, out_back_start};
+      data = '{out_front_data, out_back_data};
+
+      // scan outputs stay low in functional mode
+      if (rst_n === 1'b1 && scan_out !== 8'h00)
+        fail($sformatf("scan_out 0x%02h in functional mode", scan_out));
+
+      // latency from the last input pixel to the last stitched pixel
+      for (int side = 0; side < 2; side++) begin
+        if (previous_valid[side] === 1'b1 && valid[side] !== 1'b1 && cycle > dont_care_until) begin
+          longint last_input;
+
+          last_input = -1;
+          foreach (input_starts[i])
+            if (input_starts[i] + LINE_PIXELS - 1 < cycle - 1)
+              last_input = input_starts[i] + LINE_PIXELS - 1;
+          if (last_input >= 0) begin
+            latency = int'(cycle - 1 - last_input);
+            if (latency < latency_min[side])
+              latency_min[side] = latency;
+            if (latency > latency_max[side])
+              latency_max[side] = latency;
+          end
+        end
+        previous_valid[side] = valid[side];
+      end
+      while (input_starts.size() > 4)
+        void'(input_starts.pop_front());
+
+      // drop finished bursts
+      while (bursts.size() > 0 && cycle >= bursts[0].start + OUT_PIXELS)
+        void'(bursts.pop_front());
+      if (cycle <= dont_care_until)
+        continue;
+
+      for (int side = 0; side < 2; side++) begin
+        expect_valid = 0;
+        expect_start = 0;
+        expect_data = 0;
+        k = -1;
+        if (bursts.size() > 0 && cycle >= bursts[0].start) begin
+          k = int'(cycle - bursts[0].start);
+          expect_valid = side == 0 ? 1'b1 : bursts[0].back_valid;
+          expect_start = expect_valid && k == 0;
+          expect_data = !expect_valid ? 0 : (side == 0 ? bursts[0].front[k] : bursts[0].back[k]);
+        end
+        if (valid[side] !== expect_valid || start[side] !== expect_start || data[side] !== 12'(expect_data)) begin
+          fail($sformatf("%s line %0d pixel %0d: valid %b start %b data %0d, expected %b %b %0d",
+                         side == 0 ? "front" : "back", k >= 0 ? bursts[0].line : -1, k,
+                         valid[side], start[side], data[side], expect_valid, expect_start, expect_data));
+        end
+        else if (expect_valid)
+          pixels_checked++;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // irq and the update time
+
+  int update_max = -1;
+  int update_count = 0;
+
+  initial begin : irq_monitor
+    logic previous;
+
+    previous = 0;
+    forever begin
+      @(negedge clk);
+      if (irq === 1'b1 && previous !== 1'b1 && window_close_cycle >= 0 && model.irq_enable == 15'h0001) begin
+        int update;
+
+        update = int'(cycle - window_close_cycle);
+        if (update < LINE_CYCLES) begin
+          if (update > update_max)
+            update_max = update;
+          update_count++;
+        end
+        window_close_cycle = -1;
+      end
+      previous = irq;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Sequences
+
+  // Wait for accepted line starts
+  task automatic wait_lines(int count);
+    int target;
+
+    target = accepted_lines + count;
+    while (accepted_lines < target)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_commit();
+    int target;
+
+    target = commits + 1;
+    while (commits < target)
+      @(negedge clk);
+  endtask
+
+  // Wait for line cycle n of the current or next accepted line
+  task automatic wait_line_cycle(int n);
+    while (cycle - last_accepted != n)
+      @(negedge clk);
+  endtask
+
+  task automatic start_traffic();
+    next_start = cycle + 4;
+    traffic = 1;
+  endtask
+
+  task automatic stop_traffic();
+    traffic = 0;
+    wait_cycles(LINE_CYCLES);
+  endtask
+
+  // Core reset, asserted and released at a negedge
+  task automatic core_reset_assert();
+    rst_n = 0;
+    reset_count++;
+    reset_assert_cycle = cycle;
+    model.core_reset_assert();
+    bursts.delete();
+    dont_care_until = cycle + 4;
+  endtask
+
+  task automatic core_reset_release();
+    rst_n = 1;
+    release_cycle = cycle;
+    model.core_reset_release();
+  endtask
+
+  // Load tables and settings from reset
+  task automatic bring_up(real front_delta, real back_delta, real lag, int lines,
+                          int front_delay, int back_delay, int line_delay,
+                          bit same = 0, real rate = 1.0);
+    scene = new(front_delta, back_delta, lag, lines, same, rate);
+    model = new();
+    model.core_reset_assert();
+    rst_n = 0;
+    aresetn = 0;
+    wait_cycles(8);
+    aresetn = 1;
+    model.axi_reset();
+    last_kind_write = 1;
+    wait_cycles(8);
+
+    // settings before the core leaves reset
+    reg_write(ADDR_INIT_FRONT_DELAY, 32'(front_delay));
+    reg_write(ADDR_INIT_BACK_DELAY, 32'(back_delay));
+    reg_write(ADDR_INIT_LINE_DELAY, 32'(line_delay));
+    reg_write(ADDR_IRQ_ENABLE, 32'h1);
+    rst_n = 1;
+    release_cycle = cycle;
+    model.core_reset_release();
+    wait_cycles(8);
+
+    // tables
+    $display("[%0d] loading taps and correction tables", cycle);
+    for (int phase = 0; phase < 32; phase++)
+      write_word(ADDR_TAPS + 8 * phase, taps_word(phase));
+    for (int side = 0; side < 2; side++)
+      for (int word = 0; word < 512; word++)
+        write_word((side == 0 ? ADDR_FRONT_CORRECTION : ADDR_BACK_CORRECTION) + 8 * word,
+                   scene.correction_word(side, word));
+    wait_cycles(100);
+  endtask
+
+  task automatic write_word(logic [13:0] address, logic [63:0] word);
+    reg_write(address, word[31:0]);
+    reg_write(address + 4, word[63:32]);
+  endtask
+
+  // Compare the core registers, STATUS and irq with the model, then clear STATUS
+  task automatic check_state(string label, bit clear = 1);
+    logic [31:0] status;
+    logic [1:0] resp;
+
+    reg_check(ADDR_LIVE_FRONT_DELAY, '1, "LIVE_FRONT_DELAY");
+    reg_check(ADDR_LIVE_BACK_DELAY, '1, "LIVE_BACK_DELAY");
+    reg_check(ADDR_LIVE_LINE_DELAY, '1, "LIVE_LINE_DELAY");
+    for (int loop = 0; loop < 3; loop++) begin
+      logic [31:0] mask;
+
+      // the value of a rejected estimate is not specified
+      mask = model.estimate_word[loop][17] ? 32'hFFFF_F000 : 32'hFFFF_FFFF;
+      reg_check(ADDR_FRONT_ESTIMATE + 4 * loop, mask, loop == 0 ? "FRONT_ESTIMATE" :
+                loop == 1 ? "BACK_ESTIMATE" : "LINE_ESTIMATE");
+    end
+    reg_check(ADDR_STATUS, '1, "STATUS");
+    reg_check(ADDR_LOAD, '1, "LOAD");
+    if (irq !== model.irq())
+      fail($sformatf("irq %b, expected %b", irq, model.irq()));
+    $display("[%0d] %s: live %0d %0d %0d (x16: %0d %0d %0d), estimates %h %h %h, status %h",
+             cycle, label, model.live_delay(0), model.live_delay(1), model.live_delay(2),
+             model.integrator[0], model.integrator[1], model.integrator[2],
+             model.estimate_word[0], model.estimate_word[1], model.estimate_word[2], model.status);
+    if (clear && model.status != 0)
+      reg_write(ADDR_STATUS, 32'(model.status));
+  endtask
+
+  // Run windows with a check in the line after each commit
+  task automatic run_windows(int count, string label);
+    int closed;
+
+    closed = 0;
+    while (closed < count) begin
+      wait_commit();
+      if (model.status[ST_UPDATE]) begin
+        closed++;
+        wait_line_cycle(300);
+        check_state($sformatf("%s window %0d", label, closed));
+      end
+    end
+  endtask
+
+  // Delay within one LSB of the target
+  function automatic void check_settled(string label, int loop, int target);
+    int live;
+
+    live = model.live_delay(loop);
+    if (live - target > 1 || target - live > 1)
+      fail($sformatf("%s: delay %0d not within one LSB of %0d", label, live, target));
+  endfunction
+
+  task automatic load_delays(int front, int back, int line);
+    wait_line_cycle(400);
+    reg_write(ADDR_INIT_FRONT_DELAY, 32'(front));
+    reg_write(ADDR_INIT_BACK_DELAY, 32'(back));
+    reg_write(ADDR_INIT_LINE_DELAY, 32'(line));
+    reg_write(ADDR_LOAD, 1);
+    wait_commit();
+  endtask
+
+  // Read back a whole table and compare with the model
+  task automatic check_tables(string label);
+    $display("[%0d] reading back the tables (%s)", cycle, label);
+    for (int phase = 0; phase < 32; phase++) begin
+      reg_check(ADDR_TAPS + 8 * phase, '1, "TAPS");
+      reg_check(ADDR_TAPS + 8 * phase + 4, '1, "TAPS");
+    end
+    for (int word = 0; word < 512; word++)
+      for (int half = 0; half < 2; half++) begin
+        reg_check(ADDR_FRONT_CORRECTION + 8 * word + 4 * half, '1, "FRONT_CORRECTION");
+        reg_check(ADDR_BACK_CORRECTION + 8 * word + 4 * half, '1, "BACK_CORRECTION");
+      end
+  endtask
+
+  // Rewrite correction words with their own values until stopped
+  bit writer_run = 0;
+
+  task automatic coefficient_writer(int first);
+    logic [1:0] resp;
+    int word;
+
+    word = first;
+    while (writer_run) begin
+      logic [63:0] value;
+
+      value = model.correction[word % 2][(word / 2) % 512];
+      axi_lock.get();
+      axi_write_raw((word % 2 == 0 ? ADDR_FRONT_CORRECTION : ADDR_BACK_CORRECTION) + 8 * ((word / 2) % 512)
+                    + 4 * ((word / 1024) % 2), (word / 1024) % 2 ? value[63:32] : value[31:0], 4'hF, resp);
+      axi_lock.put();
+      word += 7;
+
+      // leave the master free for the sequence between writes
+      wait_cycles(6);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Tests
+
+  // Scene of most tests: correct strip-B delays 22 and -40, line delay 120
+  localparam real FRONT_DELTA = 0.6875;
+  localparam real BACK_DELTA = -1.25;
+  localparam real LINE_LAG = 1.875;
+  localparam int FRONT_TARGET = 22;
+  localparam int BACK_TARGET = -40;
+  localparam int LINE_TARGET = 120;
+
+  // Sustained lines with the servos on
+  task automatic test_workload();
+    bring_up(FRONT_DELTA, BACK_DELTA, LINE_LAG, 400, 0, 0, 128);
+    reg_write(ADDR_CONTROL, 7);
+    reg_write(ADDR_GAIN, 32'h111);
+    $display("[%0d] workload: servos on, lines every %0d cycles", cycle, LINE_CYCLES);
+    start_traffic();
+    run_windows(3, "workload");
+    stop_traffic();
+  endtask
+
+  // Each estimator from an offset start, coarse then fine gain
+  task automatic test_converge(int front_start, int back_start, int line_start, real lag, int line_target,
+                               bit end_lag);
+    bring_up(FRONT_DELTA, BACK_DELTA, lag, 400, front_start, back_start, line_start);
+    reg_write(ADDR_CONTROL, 7);
+    reg_write(ADDR_GAIN, 32'h000);
+    $display("[%0d] converge from %0d %0d %0d to %0d %0d %0d", cycle, front_start, back_start, line_start,
+             FRONT_TARGET, BACK_TARGET, line_target);
+    start_traffic();
+    run_windows(1, "coarse");
+    if (end_lag)
+      for (int loop = 0; loop < 3; loop++)
+        if (!model.estimate_word[loop][16])
+          fail($sformatf("scene: estimate %0d of the first window is not at an end lag", loop));
+    run_windows(2, "coarse");
+    reg_write(ADDR_GAIN, 32'h222);
+    run_windows(2, "fine");
+    check_settled("front", 0, FRONT_TARGET);
+    check_settled("back", 1, BACK_TARGET);
+    check_settled("line", 2, line_target);
+    stop_traffic();
+  endtask
+
+  // Residuals of both signs at every gain shift
+  task automatic test_residual();
+    int sign;
+
+    bring_up(FRONT_DELTA, BACK_DELTA, LINE_LAG, 400, FRONT_TARGET, BACK_TARGET, LINE_TARGET);
+    reg_write(ADDR_CONTROL, 7);
+    start_traffic();
+    for (int shift = 0; shift <= 4; shift++) begin
+      sign = shift % 2 == 0 ? 1 : -1;
+      $display("[%0d] residual: gain shift %0d, front %0d back %0d line %0d LSB off", cycle, shift, sign, -sign, sign);
+      wait_line_cycle(300);
+      reg_write(ADDR_GAIN, 32'(shift * 'h111));
+      load_delays(FRONT_TARGET + sign, BACK_TARGET - sign, LINE_TARGET + sign);
+      run_windows(1, $sformatf("gain shift %0d", shift));
+      check_settled("front", 0, FRONT_TARGET);
+      check_settled("back", 1, BACK_TARGET);
+      check_settled("line", 2, LINE_TARGET);
+    end
+    stop_traffic();
+  endtask
+
+  // Access to a core resource in the first aclk cycle after the core reset ends
+  task automatic first_access_after_core_reset();
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [1:0] resp;
+    logic [63:0] word;
+
+    axi_lock.get();
+    axi_read_raw(ADDR_LIVE_LINE_DELAY, data, resp);
+    if (resp === RESP_OKAY) begin
+      void'(model.axi_read(ADDR_LIVE_LINE_DELAY, expected));
+      if (data !== expected)
+        fail($sformatf("LIVE_LINE_DELAY after core reset: 0x%08h, expected 0x%08h", data, expected));
+    end
+    else if (resp !== RESP_SLVERR)
+      fail($sformatf("read after core reset: response %0d", resp));
+
+    // flip an unused tap bit, which must land only with an OKAY
+    word = model.taps[31];
+    axi_write_raw(ADDR_TAPS + 8 * 31 + 4, word[63:32] ^ 32'h8000_0000, 4'hF, resp);
+    if (resp === RESP_OKAY)
+      void'(model.axi_write(ADDR_TAPS + 8 * 31 + 4, word[63:32] ^ 32'h8000_0000, 4'hF));
+    else if (resp !== RESP_SLVERR)
+      fail($sformatf("write after core reset: response %0d", resp));
+    axi_lock.put();
+  endtask
+
+  // Core reset in mid-line; the next start comes offset cycles after release
+  task automatic reset_in_line(int offset, int hold_until = 2100);
+    logic [31:0] data;
+    logic [1:0] resp;
+
+    wait_line_cycle(1234);
+    core_reset_assert();
+    wait_cycles(12);
+
+    // core resources answer SLVERR in reset
+    reg_check(ADDR_STATUS, 32'h8000_0000, "STATUS core in reset");
+    reg_check(ADDR_TAPS + 8 * 5, '1, "TAPS in reset");
+    reg_write(ADDR_TAPS + 8 * 5, 32'h0);
+    while (cycle - last_accepted < hold_until)
+      @(negedge clk);
+    core_reset_release();
+    next_start = release_cycle + offset;
+    fork
+      first_access_after_core_reset();
+    join_none
+  endtask
+
+  task automatic test_core_reset();
+    logic [63:0] word;
+
+    bring_up(FRONT_DELTA, BACK_DELTA, LINE_LAG, 400, FRONT_TARGET, BACK_TARGET, 192);
+    reg_write(ADDR_CONTROL, 7);
+    reg_write(ADDR_INIT_LINE_DELAY, 192);
+    start_traffic();
+    writer_run = 1;
+    fork
+      coefficient_writer(0);
+    join_none
+
+    // first window after the release, at 3.0 lines
+    run_windows(1, "line delay 3.0");
+
+    // starts in each of the first cycles after release
+    for (int offset = 0; offset <= 9; offset++) begin
+      $display("[%0d] core reset, next start %0d cycles after release, line delay %0d", cycle, offset,
+               offset % 2 ? 64 : 192);
+      wait_line_cycle(300);
+      reg_write(ADDR_INIT_LINE_DELAY, offset % 2 ? 64 : 192);
+      reset_in_line(offset);
+      wait_lines(3);
+      if (model.line_number != 2)
+        fail($sformatf("start %0d cycles after release: %0d lines taken, expected 3", offset,
+                       model.line_number + 1));
+      check_state($sformatf("after reset, offset %0d", offset));
+    end
+
+    // the first line uses the reloaded delay's taps and the current correction word 0
+    $display("[%0d] core reset with the live delays away from the initial delays", cycle);
+    wait_line_cycle(300);
+    reg_write(ADDR_INIT_FRONT_DELAY, 8'(-50));
+    reg_write(ADDR_INIT_BACK_DELAY, 8'(77));
+    wait_line_cycle(2060);
+    writer_run = 0;
+    word = model.correction[0][0];
+    write_word(ADDR_FRONT_CORRECTION, {word[63:16], 6'd9, 10'd300});
+    word = model.correction[1][0];
+    write_word(ADDR_BACK_CORRECTION, {word[63:32], 6'd40, 10'd700, word[15:0]});
+    traffic = 0;
+    wait_line_cycle(2200);
+    core_reset_assert();
+    wait_cycles(20);
+    core_reset_release();
+    next_start = release_cycle + ACCEPT_CYCLES;
+    traffic = 1;
+    wait_lines(3);
+    check_state("reloaded delays");
+
+    // a load pending over the reset, then a window at 1.0 lines
+    $display("[%0d] load pending over a core reset, window at line delay 1.0", cycle);
+    writer_run = 1;
+    fork
+      coefficient_writer(3);
+    join_none
+    wait_line_cycle(300);
+    reg_write(ADDR_INIT_FRONT_DELAY, FRONT_TARGET);
+    reg_write(ADDR_INIT_BACK_DELAY, 8'(BACK_TARGET));
+    reg_write(ADDR_INIT_LINE_DELAY, 64);
+    wait_line_cycle(2300);
+    reg_write(ADDR_LOAD, 1);
+    reset_in_line(ACCEPT_CYCLES);
+    run_windows(1, "line delay 1.0");
+    writer_run = 0;
+    check_tables("after core resets");
+    stop_traffic();
+  endtask
+
+  // AXI reset in mid-line with a load pending and coefficient writes in flight
+  task automatic test_axi_reset();
+    bring_up(FRONT_DELTA, BACK_DELTA, LINE_LAG, 400, FRONT_TARGET - 20, BACK_TARGET, 100);
+    reg_write(ADDR_CONTROL, 7);
+    reg_write(ADDR_WINDOW, 100);
+    reg_write(ADDR_GAIN, 32'h011);
+    reg_write(ADDR_THRESHOLD, 1900);
+    reg_write(ADDR_OVERLAP_MIN_PEAK, 5000);
+    reg_write(ADDR_SILHOUETTE_MIN_PEAK, 100);
+    reg_write(ADDR_IRQ_ENABLE, 32'h7777);
+    start_traffic();
+    wait_lines(20);
+    writer_run = 1;
+    fork
+      coefficient_writer(1);
+    join_none
+    wait_line_cycle(300);
+    reg_write(ADDR_INIT_FRONT_DELAY, 8'(-100));
+    reg_write(ADDR_LOAD, 1);
+
+    $display("[%0d] AXI reset with a load pending", cycle);
+    wait_line_cycle(600);
+    aresetn = 0;
+    model.axi_reset();
+    repeat (3)
+      to_late();
+    for (int i = 0; i < 8; i++) begin
+      if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)
+        fail("AXI ready high in reset");
+      if (irq !== 1'b0)
+        fail("irq high in AXI reset");
+      to_late();
+    end
+    writer_run = 0;
+    @(negedge clk);
+    aresetn = 1;
+    last_kind_write = 1;
+
+    // access in the first cycle after the reset ends
+    fork
+      begin
+        to_late();
+        if (s_axi_arready === 1'b1)
+          fail("arready high in the first cycle after the AXI reset");
+      end
+      reg_check(ADDR_ID, '1, "ID after AXI reset");
+    join
+    for (int offset = 0; offset <= ADDR_LOAD; offset += 4)
+      reg_check(14'(offset), '1, "reset value");
+
+    // the pixel path takes the reset values at the next start, the load is gone
+    run_windows(1, "after AXI reset");
+    if (model.status[ST_LOAD_DONE])
+      fail("model: load applied after AXI reset");
+    wait_line_cycle(300);
+    check_state("after AXI reset");
+    check_tables("after AXI reset");
+    stop_traffic();
+  endtask
+
+  // Loads: after the commit point, out of range, in mid-window
+  task automatic test_load();
+    int line_delays[] = '{20, 250, 0, 255, 64, 192};
+
+    bring_up(FRONT_DELTA, BACK_DELTA, LINE_LAG, 400, FRONT_TARGET, BACK_TARGET, LINE_TARGET);
+    reg_write(ADDR_IRQ_ENABLE, 32'h6);
+    start_traffic();
+    wait_lines(3);
+
+    $display("[%0d] load written between the commit point and the line start", cycle);
+    wait_line_cycle(500);
+    reg_write(ADDR_INIT_FRONT_DELAY, 13);
+    reg_write(ADDR_INIT_BACK_DELAY, 8'(-7));
+    reg_write(ADDR_INIT_LINE_DELAY, 100);
+    wait_line_cycle(2300);
+    reg_write(ADDR_LOAD, 1);
+    wait_line_cycle(500);
+    reg_check(ADDR_LOAD, '1, "LOAD pending");
+    reg_check(ADDR_LIVE_FRONT_DELAY, '1, "LIVE_FRONT_DELAY before the load");
+    wait_commit();
+    wait_lines(2);
+    wait_line_cycle(300);
+    check_state("load after the commit point");
+
+    $display("[%0d] out-of-range line delay loads", cycle);
+    foreach (line_delays[i]) begin
+      int line_delay;
+
+      line_delay = line_delays[i];
+      load_delays(FRONT_TARGET, BACK_TARGET, line_delay);
+      wait_lines(2);
+      wait_line_cycle(300);
+      check_state($sformatf("load of line delay %0d", line_delay));
+    end
+
+    $display("[%0d] load of the correct delays in mid-window", cycle);
+    reg_write(ADDR_IRQ_ENABLE, 32'h1);
+    load_delays(FRONT_TARGET - 64, BACK_TARGET + 64, LINE_TARGET + 64);
+    reg_write(ADDR_CONTROL, 7);
+    reg_write(ADDR_GAIN, 32'h000);
+    wait_lines(40);
+    if (!model.window_open)
+      fail("scene: no window open for the mid-window load");
+    load_delays(FRONT_TARGET, BACK_TARGET, LINE_TARGET);
+    if (model.window_open)
+      fail("model: window kept after a load");
+    run_windows(1, "after mid-window load");
+    check_settled("front", 0, FRONT_TARGET);
+    check_settled("back", 1, BACK_TARGET);
+    check_settled("line", 2, LINE_TARGET);
+    stop_traffic();
+  endtask
+
+  // Read and write presented in the same aclk cycle
+  task automatic axi_pair(logic [13:0] write_address, logic [31:0] write_data, logic [13:0] read_address,
+                          string label);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    logic [1:0] read_resp;
+    logic [1:0] write_resp;
+    bit read_first;
+    bit got_read;
+    bit got_write;
+    longint read_taken;
+    longint write_taken;
+
+    axi_lock.get();
+    read_first = last_kind_write;
+    void'(model.axi_read(read_address, old_value));
+    to_early();
+    s_axi_awaddr = write_address;
+    s_axi_wdata = write_data;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1;
+    s_axi_wvalid = 1;
+    s_axi_araddr = read_address;
+    s_axi_arvalid = 1;
+    read_taken = -1;
+    write_taken = -1;
+    got_read = 0;
+    got_write = 0;
+    while (!got_read || !got_write) begin
+      to_late();
+      if (s_axi_arvalid && s_axi_arready)
+        read_taken = cycle;
+      if (s_axi_awvalid && s_axi_awready && s_axi_wready)
+        write_taken = cycle;
+      if (s_axi_rvalid) begin
+        data = s_axi_rdata;
+        read_resp = s_axi_rresp;
+        got_read = 1;
+      end
+      if (s_axi_bvalid) begin
+        write_resp = s_axi_bresp;
+        got_write = 1;
+      end
+      to_early();
+      if (read_taken >= 0)
+        s_axi_arvalid = 0;
+      if (write_taken >= 0) begin
+        s_axi_awvalid = 0;
+        s_axi_wvalid = 0;
+      end
+    end
+    void'(model.axi_write(write_address, write_data, 4'hF));
+    void'(model.axi_read(read_address, new_value));
+    last_kind_write = write_taken > read_taken;
+    axi_lock.put();
+
+    if (read_resp !== RESP_OKAY || write_resp !== RESP_OKAY)
+      fail($sformatf("%s: responses %0d %0d", label, read_resp, write_resp));
+    if ((read_taken < write_taken) != read_first)
+      fail($sformatf("%s: %s taken first", label, read_first ? "write" : "read"));
+    if (data !== (read_first ? old_value : new_value))
+      fail($sformatf("%s: read 0x%08h, expected 0x%08h", label, data, read_first ? old_value : new_value));
+    $display("[%0d] %s: %s first, read 0x%08h", cycle, label, read_first ? "read" : "write", data);
+  endtask
+
+  task automatic test_ordering();
+    logic [63:0] word;
+    int windows[] = '{10, 300, 'h3FF, 'h1FF, 64, 256, 200};
+    int unmapped[] = '{'h034, 'h03C, 'h04C, 'h05C, 'h0FC, 'h200, 'h0FFC, 'h3000, 'h3FFC};
+
+    bring_up(FRONT_DELTA, BACK_DELTA, LINE_LAG, 100, FRONT_TARGET, BACK_TARGET, LINE_TARGET);
+    start_traffic();
+    wait_lines(2);
+
+    // fresh AXI reset in mid-line, then the reset values
+    wait_line_cycle(300);
+    aresetn = 0;
+    model.axi_reset();
+    wait_cycles(20);
+    aresetn = 1;
+    last_kind_write = 1;
+    for (int offset = 0; offset <= ADDR_LOAD; offset += 4)
+      reg_check(14'(offset), '1, "reset value");
+
+    // register, the first pair after the AXI reset goes read first
+    reg_write(ADDR_STATUS, 0);
+    axi_pair(ADDR_THRESHOLD, 1500, ADDR_THRESHOLD, "THRESHOLD after a write");
+    reg_check(ADDR_ID);
+    axi_pair(ADDR_THRESHOLD, 1600, ADDR_THRESHOLD, "THRESHOLD after a read");
+    reg_write(ADDR_IRQ_ENABLE, 0);
+    axi_pair(ADDR_THRESHOLD, 1700, ADDR_THRESHOLD, "THRESHOLD after a write");
+    reg_write(ADDR_THRESHOLD, 2048);
+
+    // taps memory in mid-line, changing only unused bits
+    wait_line_cycle(600);
+    word = model.taps[9];
+    axi_pair(ADDR_TAPS + 8 * 9, word[31:0] ^ 32'hFC00_FC00, ADDR_TAPS + 8 * 9, "TAPS after a write");
+    reg_check(ADDR_ID);
+    axi_pair(ADDR_TAPS + 8 * 9, word[31:0] ^ 32'h8400_0400, ADDR_TAPS + 8 * 9, "TAPS after a read");
+    reg_write(ADDR_IRQ_ENABLE, 0);
+    axi_pair(ADDR_TAPS + 8 * 9 + 4, word[63:32] ^ 32'hFC00_FC00, ADDR_TAPS + 8 * 9 + 4, "TAPS after a write");
+
+    // correction memory in the blanking, the new word is used from the next line
+    wait_line_cycle(2060);
+    word = model.correction[0][100];
+    axi_pair(ADDR_FRONT_CORRECTION + 8 * 100, {6'd20, 10'd700, 6'd1, 10'd300}, ADDR_FRONT_CORRECTION + 8 * 100,
+             "FRONT_CORRECTION after a write");
+    reg_check(ADDR_ID);
+    axi_pair(ADDR_BACK_CORRECTION + 8 * 300 + 4, {6'd63, 10'd1023, 6'd0, 10'd512}, ADDR_BACK_CORRECTION + 8 * 300 + 4,
+             "BACK_CORRECTION after a read");
+    wait_lines(2);
+
+    // clamps on write and byte strobes
+    $display("[%0d] register fields, clamps and strobes", cycle);
+    wait_line_cycle(300);
+    foreach (windows[i]) begin
+      reg_write(ADDR_WINDOW, windows[i]);
+      reg_check(ADDR_WINDOW, '1, "WINDOW");
+    end
+    reg_write(ADDR_WINDOW, 'h40, 4'b0001);
+    reg_check(ADDR_WINDOW, '1, "WINDOW byte 0");
+    reg_write(ADDR_GAIN, 32'hFFFF_FFFF);
+    reg_check(ADDR_GAIN, '1, "GAIN");
+    reg_write(ADDR_GAIN, 32'h0000_0013, 4'b0001);
+    reg_check(ADDR_GAIN, '1, "GAIN byte 0");
+    reg_write(ADDR_THRESHOLD, 32'h0000_0A55, 4'b0010);
+    reg_check(ADDR_THRESHOLD, '1, "THRESHOLD byte 1");
+    reg_write(ADDR_OVERLAP_MIN_PEAK, 32'hFFFF_FFFF);
+    reg_check(ADDR_OVERLAP_MIN_PEAK, '1, "OVERLAP_MIN_PEAK");
+    reg_write(ADDR_SILHOUETTE_MIN_PEAK, 32'h2000_0000);
+    reg_check(ADDR_SILHOUETTE_MIN_PEAK, '1, "SILHOUETTE_MIN_PEAK");
+    reg_write(ADDR_CONTROL, 32'hFFFF_FFF8);
+    reg_check(ADDR_CONTROL, '1, "CONTROL");
+    reg_write(ADDR_ID, 0);
+    reg_check(ADDR_ID, '1, "ID");
+    reg_check(ADDR_ID | 14'h3, '1, "ID, low address bits");
+    reg_write(ADDR_LIVE_FRONT_DELAY, 32'h123);
+    reg_check(ADDR_LIVE_FRONT_DELAY, '1, "LIVE_FRONT_DELAY");
+    reg_write(ADDR_OVERLAP_MIN_PEAK, 1);
+    reg_write(ADDR_SILHOUETTE_MIN_PEAK, 1);
+    reg_write(ADDR_THRESHOLD, 2048);
+    reg_write(ADDR_GAIN, 32'h222);
+
+    // unmapped addresses
+    foreach (unmapped[i]) begin
+      logic [13:0] address;
+
+      address = 14'(unmapped[i]);
+      reg_write(address, 32'hFFFF_FFFF);
+      reg_check(address, '1, "unmapped");
+    end
+
+    // STATUS clears by byte and drives irq
+    $display("[%0d] STATUS and irq", cycle);
+    reg_write(ADDR_IRQ_ENABLE, 32'h0004);
+    load_delays(FRONT_TARGET, BACK_TARGET, 30);
+    wait_line_cycle(300);
+    reg_check(ADDR_STATUS, '1, "STATUS after a clamped load");
+    if (irq !== 1'b1)
+      fail("irq low with LOAD_CLAMPED enabled");
+    reg_write(ADDR_STATUS, 32'h4, 4'b0010);
+    reg_check(ADDR_STATUS, '1, "STATUS, strobe of another byte");
+    reg_write(ADDR_STATUS, 32'h2);
+    reg_check(ADDR_STATUS, '1, "STATUS, LOAD_DONE cleared");
+    if (irq !== 1'b1)
+      fail("irq low with LOAD_CLAMPED set");
+    reg_write(ADDR_IRQ_ENABLE, 32'h0002);
+    wait_cycles(8);
+    if (irq !== 1'b0)
+      fail("irq high with only a cleared bit enabled");
+    reg_write(ADDR_STATUS, 32'h4);
+    check_state("ordering end");
+    stop_traffic();
+  endtask
+
+  // Delays at the ends of their ranges
+  task automatic test_extremes();
+    bring_up(FRONT_DELTA, BACK_DELTA, LINE_LAG, 100, 0, 0, 128);
+    start_traffic();
+    wait_lines(2);
+    for (int i = 0; i < 4; i++) begin
+      int front;
+      int back;
+      int line;
+
+      front = i % 2 ? 127 : -128;
+      back = i < 2 ? (front == 127 ? -128 : 127) : front;
+      line = i % 2 ? 192 : 64;
+      $display("[%0d] delays %0d %0d %0d", cycle, front, back, line);
+      load_delays(front, back, line);
+      wait_lines(3);
+      wait_line_cycle(300);
+      check_state($sformatf("delays %0d %0d %0d", front, back, line));
+    end
+    stop_traffic();
+  endtask
+
+  // Correct line delay with products entering the view during the window
+  task automatic test_silhouette();
+
+    bring_up(0.5, 0.5, 2.0, 200, 16, 16, 128, 1, 0.2);
+    scene.add_wedge(300.0, 10.0, 0.6);
+    scene.add_wedge(900.0, 12.0, 1.0);
+    scene.add_wedge(1500.0, 8.0, 0.8);
+    reg_write(ADDR_CONTROL, 7);
+    reg_write(ADDR_GAIN, 32'h000);
+    start_traffic();
+    for (int window = 1; window <= 2; window++) begin
+      run_windows(1, "silhouette");
+      if (model.live_delay(2) != 128)
+        fail($sformatf("line delay moved to %0d with the delay correct", model.live_delay(2)));
+    end
+    stop_traffic();
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "converge": test_converge(FRONT_TARGET - 64, BACK_TARGET + 64, LINE_TARGET + 64, LINE_LAG, LINE_TARGET, 0);
+      "endlag": test_converge(FRONT_TARGET - 56, BACK_TARGET + 56, 64, 2.75, 176, 1);
+      "residual": test_residual();
+      "core_reset": test_core_reset();
+      "axi_reset": test_axi_reset();
+      "load": test_load();
+      "ordering": test_ordering();
+      "extremes": test_extremes();
+      "silhouette": test_silhouette();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // ------------------------------------------------------------------
+  // Main
+
+  // watchdog
+  initial begin : watchdog
+    #(200_000_000.0 * period_ns / 8.333);
+    $error("watchdog: the run took too long");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("test %s seed %0d", test_name, seed);
+    run_test(test_name);
+
+    // figures
+    for (int side = 0; side < 2; side++)
+      if (latency_max[side] >= 0 && latency_min[side] != latency_max[side])
+        fail($sformatf("%s latency varies from %0d to %0d cycles", side == 0 ? "front" : "back",
+                       latency_min[side], latency_max[side]));
+    if (sustained_period > 0)
+      $display("FIGURE line_cycles %0d", sustained_period);
+    if (latency_max[0] >= 0 || latency_max[1] >= 0)
+      $display("FIGURE latency_cycles %0d", latency_max[0] > latency_max[1] ? latency_max[0] : latency_max[1]);
+    if (update_count > 0)
+      $display("FIGURE update_cycles %0d", update_max);
+    $display("%0d lines, %0d pixels checked, %0d mismatches", accepted_lines, pixels_checked, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
