@@ -4,8 +4,9 @@
 SYNTHESIZE = gatesyn tools/synth.tcl
 SYNTH_VERSION = gatesyn --version
 
-# Place and route: one OpenROAD Tcl script a stage
-LAYOUT = laypnr -exit
+# Place and route: one OpenROAD Tcl script a stage, with the tool's own settings sourced by each
+LAYOUT_SETTINGS = tools/layout_settings.tcl
+LAYOUT = LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) laypnr -exit
 LAYOUT_VERSION = laypnr -version
 
 # Equivalence: a flat reference of the RTL, then a job file
