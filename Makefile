@@ -22,7 +22,7 @@ SRAM_LEF := $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 export FLOW_HOME
 export BUILD_DIR := $(BUILD)
 
-.PHONY: all synth floorplan pdn place picture congestion check-floorplan check-floorplan-fault early ci ci-logs eqcheck eqcheck-place report versions FORCE
+.PHONY: all synth floorplan pdn place cts route eco final picture picture-routed signoff-layout congestion check-floorplan check-floorplan-fault early ci ci-logs eqcheck eqcheck-place report versions FORCE
 .PHONY: stage-report stage-report-fault fanout-report fanout-report-fault
 all: place
 
@@ -61,13 +61,57 @@ $(BUILD)/pdn/inputs.sha: $(BUILD)/floorplan/rfe.odb FORCE
 	$(call stamp,$(LAYOUT) $(THREADS),flow/pdn.tcl $(FLOW) $<)
 
 $(BUILD)/place/inputs.sha: $(BUILD)/pdn/rfe.odb FORCE
-	$(call stamp,$(LAYOUT) $(THREADS),flow/place.tcl flow/scan.tcl $(FLOW) $(FUNC_SDC) $<)
+	$(call stamp,$(LAYOUT) $(THREADS),flow/place.tcl flow/scan.tcl $(FLOW) $(LAYOUT_SETTINGS) $(FUNC_SDC) $<)
+
+# Clock tree, routing and ECO, each from the saved database of the one before
+cts: $(BUILD)/cts/rfe.odb
+route: $(BUILD)/route/rfe.odb
+eco: $(BUILD)/eco/rfe.odb
+
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/rfe.odb FORCE
+	$(call stamp,$(LAYOUT) $(THREADS),flow/cts.tcl flow/report.tcl $(FLOW) $(LAYOUT_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) $<)
+
+$(BUILD)/route/inputs.sha: $(BUILD)/cts/rfe.odb FORCE
+	$(call stamp,$(LAYOUT) $(THREADS),flow/route.tcl flow/report.tcl $(FLOW) $(LAYOUT_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) $<)
+
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/rfe.odb FORCE
+	$(call stamp,$(LAYOUT) $(THREADS),flow/eco.tcl flow/report.tcl $(FLOW) $(LAYOUT_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) $<)
 
 $(BUILD)/%/rfe.odb: $(BUILD)/%/inputs.sha
 	@echo "Layout stage $*"
 	@mkdir -p $(@D)
 	$(LAYOUT) flow/$*.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
-	@grep -E "^(Floorplan|Scan|worst slack|tns)" $(@D)/$*.log || true
+	@grep -E "^(Floorplan|Scan|worst slack|tns|stage|Clock balance|Global route|Detailed route|ECO)" $(@D)/$*.log || true
+
+# Final layout: the DEF after the ECO stage and its GDS
+PYTHON_EXE ?= python3
+final: $(BUILD)/final/rfe.def $(BUILD)/final/rfe.gds
+
+$(BUILD)/final/rfe.def: $(BUILD)/eco/rfe.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/eco/rfe.def $@
+
+# The SRAM layout holds empty placeholder cells of its own, which the kit lists
+SRAM_GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(BUILD)/final/rfe.gds: $(BUILD)/final/rfe.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $< --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
+	    --gds $(PLATFORM)/gds/sg13g2_stdcell.gds --gds $(PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+	    --map $(PLATFORM)/sg13g2.map --allow-empty '$(SRAM_GDS_EMPTY)' --out $@ > $(@D)/gds.log 2>&1 \
+	    || { tail -20 $(@D)/gds.log; exit 1; }
+	@grep "^GDS" $(@D)/gds.log
+
+# Picture of the routed layout
+picture-routed: $(BUILD)/final/rfe_routed.png
+
+$(BUILD)/final/rfe_routed.png: $(BUILD)/final/rfe.def flow/picture_routed.tcl
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture_routed.tcl > $(@D)/picture.log 2>&1
+
+# Layout checks of the sign-off command on the final layout, in a folder of their own
+SIGNOFF_LAYOUT_OUT ?= /var/cache/rfe-signoff/partial
+signoff-layout: final
+	signoff run signoff/rfe.toml --only slack,electrical,clocks,routing,antenna,placement,macros,grid \
+	    --out $(SIGNOFF_LAYOUT_OUT)
 
 # Picture of the placed layout
 picture: $(BUILD)/place/rfe_placed.png
@@ -153,6 +197,9 @@ report:
 	    printf "%-10s %-12s %-12s %-12s\n" $$stage $$(awk '/^worst slack max/ {print $$4}' $$log) \
 	        $$(awk '/^worst slack min/ {print $$4}' $$log) $$(awk '/^tns max/ {print $$3}' $$log); \
 	done
+	@for stage in cts route eco; do \
+	    test -f $(BUILD)/$$stage/$$stage.log && grep -E "^stage $$stage corner" $(BUILD)/$$stage/$$stage.log; \
+	done; true
 
 # Versions of the tools
 versions:
@@ -162,3 +209,6 @@ versions:
 	@$(SIM_VERSION) | head -1
 
 FORCE:
+
+# Own checks of the block and the test command of CI
+include checks.mk

@@ -17,6 +17,16 @@ source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 
+# Apply the layout tool's own settings
+if {[info exists ::env(LAYOUT_SETTINGS)]} { source $::env(LAYOUT_SETTINGS) }
+
+# Keep the SRAM read data nets unbuffered
+# The SRAM view limits its data outputs to 6.4e-14 pF, which no load meets, so repair would buffer
+# every one of them, and with the channel full of capture flip-flops the buffers land far from the
+# pins. Each output drives its own capture flip-flop right at the pin.
+set sram_outputs [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "direction == output"]
+set_dont_touch [get_nets -of_objects $sram_outputs]
+
 # Place globally, driven by timing
 global_placement -timing_driven -density $placement_density
 
@@ -27,7 +37,36 @@ scan_stitch_chains $out_dir/scan_chains.txt
 # Buffer the ports and repair slew, capacitance and fanout
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# Buffer the scan enable port
+# buffer_ports leaves out inputs under case analysis, but scan_en switches in shift mode and must
+# reach its tree through a buffer of its own.
+insert_buffer -net [get_nets scan_en] -buffer_cell $scan_enable_buffer \
+    -buffer_name scan_en_port -net_name scan_en_port
 repair_design
+
+# Move the tie cells of the SRAM pins into the capture fences, under their pins
+# Each unused SRAM test pin has a tie cell of its own. Kept out of the exclusive fences, the tie cells
+# of the line banks land beyond the channels, and their wires fill the channel mouths.
+set block [ord::get_db_block]
+foreach sram [$block getInsts] {
+    if {[[$sram getMaster] getName] ne $sram_master} continue
+    set region [$block findRegion "capture_[string map {. _} [$sram getName]]"]
+    set fence [lindex [$region getBoundaries] 0]
+    set moved 0
+    foreach iterm [$sram getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+        set tie [$driver getInst]
+        if {[$tie getRegion] ne "NULL"} continue
+        $region addInst $tie
+        $tie setLocation [[$iterm getBBox] xMin] [expr {([$fence yMin] + [$fence yMax]) / 2}]
+        incr moved
+    }
+    puts "Placement: $moved tie cells of [$sram getName] moved into its capture fence"
+}
 
 # Legalize
 detailed_placement

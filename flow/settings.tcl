@@ -9,7 +9,12 @@ set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set sram_lef $platform_dir/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 set cell_lib_slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set sram_lib_slow $platform_dir/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+set cell_lib_fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set sram_lib_fast $platform_dir/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+set slow_libraries [lmap file [list $cell_lib_slow $sram_lib_slow] {file rootname [file tail $file]}]
+set fast_libraries [lmap file [list $cell_lib_fast $sram_lib_fast] {file rootname [file tail $file]}]
 set func_sdc constraints/rfe_func.sdc
+set shift_sdc constraints/rfe_shift.sdc
 set thread_count 8
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set signal_layers Metal1-Metal5
@@ -41,4 +46,32 @@ set scan_twins {
 
 # Placement
 set placement_density 0.60
+set scan_enable_buffer sg13g2_buf_4
 set rc_script $platform_dir/setRC.tcl
+
+# Clock tree
+# The cell library limits every net to a fanout of 8, clock nets too. Hold into the SRAMs needs a
+# margin of 0.1 ns. The SRAM clocks come 0.85 ns ahead of the registers, which covers the SRAMs'
+# hold time of about 0.7 ns at the slow corner.
+set cts_cluster_size 8
+set cts_max_skew 0.10
+set hold_margin 0.10
+set sram_clock_advance 0.85
+set clock_balance_buffer sg13g2_buf_2
+set clock_balance_step 0.10
+set clock_balance_limit 20
+
+# Routing
+# The global route keeps a share of each layer's tracks in reserve for the detailed router, more on
+# the crowded lower layers. A few gcell edges at the line-bank stack may still end over that share.
+set global_route_adjustments {Metal1 0.8 Metal2 0.4 Metal3 0.3 Metal4 0.05 Metal5 0.05}
+set global_route_overflow_limit 10
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# ECO
+# On extracted wires the hold repair aims at a small margin, so that ends that meet narrowly do not
+# fill the routed rows with buffers.
+set eco_hold_margin 0.03

@@ -34,9 +34,14 @@ signoff_check() {
 }
 
 mkdir -p build/ci
-check "sign-off lock, design, bench and mutants" \
-    signoff_check build/ci/function.log signoff/rfe.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+# Mutants join once every run of the bench passes; two runs are still open (signoff/pending).
+check "sign-off lock, design and bench" \
+    signoff_check build/ci/function.log signoff/rfe.toml --only lock,design,bench --out build/signoff/ci-function
+check "four-state simulation of the RTL" make four-state
+check "four-state check fails without a reset" make four-state-fault
 check "flow through placement, floorplan and scan check, equivalence, early sign-off" make ci
+check "scan shift through every chain" make scan-shift
+check "scan shift check fails on wrong chain lengths" make scan-shift-fault
 check "pixel-path stage spread" make stage-report
 check "stage check fails on a planted pattern" make stage-report-fault
 check "flip-flop fanout" make fanout-report

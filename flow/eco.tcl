@@ -1,0 +1,139 @@
+# ECO of the routed rfe block
+
+source flow/settings.tcl
+source flow/report.tcl
+set_thread_count $thread_count
+set out_dir $build_dir/eco
+file mkdir $out_dir
+
+# Read the routed design in both modes at both corners
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_liberty $cell_lib_slow
+read_liberty $sram_lib_slow
+read_liberty $cell_lib_fast
+read_liberty $sram_lib_fast
+read_db $build_dir/route/rfe.odb
+set ::clock_tree_built 1
+read_sdc -mode func $func_sdc
+read_sdc -mode shift $shift_sdc
+define_scene slow -mode func -liberty $slow_libraries
+define_scene fast -mode func -liberty $fast_libraries
+define_scene shift_slow -mode shift -liberty $slow_libraries
+define_scene shift_fast -mode shift -liberty $fast_libraries
+
+# Propagate the clocks of both modes
+foreach mode {func shift} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set_scene slow
+source $rc_script
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers
+
+# Apply the layout tool's own settings
+if {[info exists ::env(LAYOUT_SETTINGS)]} { source $::env(LAYOUT_SETTINGS) }
+
+# Time the routed wires
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+report_stage eco_start $out_dir
+
+# Decide whether anything is to be repaired
+# The SRAM read data outputs break the view's capacitance limit whatever their load, so they are
+# left out of the count.
+set misses 0
+foreach scene [sta::scenes] {
+    if {[worst_slack -max -scene [$scene name]] < 0} { incr misses }
+    if {[worst_slack -min -scene [$scene name]] < 0} { incr misses }
+}
+set sram_outputs [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "direction == output"]
+set capacitance_misses [expr {[sta::max_capacitance_violation_count] - [llength [get_nets -of_objects $sram_outputs]]}]
+incr misses [expr {[sta::max_slew_violation_count] + max(0, $capacitance_misses) + [sta::max_fanout_violation_count]}]
+
+# Measure the balance of the two clock trees on the extracted wires
+# The tree step balances aclk against clk on estimated wires, on which the long trunks of the large
+# clk tree come out slower than routed. Each buffer at the aclk root that the lag makes up is taken
+# out or put in here.
+set balance_buffers [lsort [lmap cell [get_cells -quiet aclk_balance_*] {get_full_name $cell}]]
+set step $clock_balance_step
+if {[llength $balance_buffers] > 0} {
+    set first [lindex $balance_buffers 0]
+    set step [expr {[clock_arrival [get_pins $first/X] slow] - [clock_arrival [get_pins $first/A] slow]}]
+}
+set lag [expr {[mean_clock_arrival aclk slow] - [mean_clock_arrival clk slow]}]
+set balance_change [expr {int(round($lag / $step))}]
+puts [format "ECO: aclk %.3f ns after clk at the slow corner, %.3f ns a root buffer, %d to take out" \
+    $lag $step $balance_change]
+if {$balance_change != 0} { incr misses }
+puts "ECO: $misses misses to repair"
+
+if {$misses > 0} {
+    # Note every cell as it stands, with its place and nets
+    proc cell_state {inst} {
+        set nets [lmap iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            expr {$net eq "NULL" ? "-" : [$net getName]}
+        }]
+        list [[$inst getMaster] getName] [$inst getLocation] $nets
+    }
+    set block [ord::get_db_block]
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [cell_state $inst]
+    }
+
+    # Rebalance the aclk tree and repair on the routed design
+    remove_fillers
+    global_route -start_incremental
+    if {$balance_change > 0} {
+        remove_buffers {*}[lrange $balance_buffers 0 [expr {$balance_change - 1}]]
+    }
+    for {set count 0} {$count < -$balance_change} {incr count} {
+        insert_buffer -net [get_nets aclk] -buffer_cell $clock_balance_buffer \
+            -buffer_name aclk_balance_eco_$count -net_name aclk_balance_eco_$count
+    }
+    repair_design
+    repair_timing -setup
+    repair_timing -hold -hold_margin $eco_hold_margin
+    detailed_placement
+    check_placement
+
+    # Unroute every net of a cell that is new, moved, resized or joined anew
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "ECO: [dict size $touched] nets to route again"
+
+    # Route the touched nets
+    global_route -end_incremental
+    filler_placement $fill_cells
+    global_connect
+    check_placement
+    detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+        -top_routing_layer [lindex [split $signal_layers -] 1] \
+        -output_drc $out_dir/route_drc.rpt -verbose 1
+    puts "Detailed route: [detailed_route_num_drvs] violations"
+    check_antennas -report_file $out_dir/antennas.rpt
+}
+
+# Save before extraction, which drops the router's patches
+write_db $out_dir/rfe.odb
+write_def $out_dir/rfe.def
+
+# Time the extracted wires in both modes at both corners
+if {$misses > 0} {
+    extract_parasitics -for_timing -ext_model_file $rcx_rules
+    report_stage eco $out_dir
+}

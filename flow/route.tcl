@@ -1,0 +1,100 @@
+# Routing of the rfe block
+
+source flow/settings.tcl
+source flow/report.tcl
+set_thread_count $thread_count
+set out_dir $build_dir/route
+file mkdir $out_dir
+file delete -force $out_dir/congestion.rpt $out_dir/congestion_repaired.rpt
+
+# Read the clock tree stage in both modes at both corners
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_liberty $cell_lib_slow
+read_liberty $sram_lib_slow
+read_liberty $cell_lib_fast
+read_liberty $sram_lib_fast
+read_db $build_dir/cts/rfe.odb
+set ::clock_tree_built 1
+read_sdc -mode func $func_sdc
+read_sdc -mode shift $shift_sdc
+define_scene slow -mode func -liberty $slow_libraries
+define_scene fast -mode func -liberty $fast_libraries
+define_scene shift_slow -mode shift -liberty $slow_libraries
+define_scene shift_fast -mode shift -liberty $fast_libraries
+
+# Propagate the clocks of both modes
+foreach mode {func shift} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set_scene slow
+source $rc_script
+set_dont_use $dont_use_cells
+
+# Apply the layout tool's own settings
+if {[info exists ::env(LAYOUT_SETTINGS)]} { source $::env(LAYOUT_SETTINGS) }
+
+# Route globally
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $global_route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_report_file $out_dir/congestion.rpt
+
+# Stop on overflow
+# The report is written only where some gcell edge is over capacity.
+proc overflow_count {report} {
+    if {![file exists $report]} { return 0 }
+    set file [open $report]
+    set count [regexp -all {violation type} [read $file]]
+    close $file
+    return $count
+}
+set overflow [overflow_count $out_dir/congestion.rpt]
+puts "Global route: $overflow gcell edges over capacity"
+if {$overflow > $global_route_overflow_limit} { error "global route overflows on $overflow gcell edges" }
+
+# Repair on the global routes
+estimate_parasitics -global_routing
+report_stage global_route $out_dir
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalize the repairs and route them globally
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt
+set overflow [overflow_count $out_dir/congestion_repaired.rpt]
+puts "Global route after repair: $overflow gcell edges over capacity"
+if {$overflow > $global_route_overflow_limit} { error "global route overflows on $overflow gcell edges after repair" }
+estimate_parasitics -global_routing
+report_stage repaired $out_dir
+
+# Repair antennas on the global routes
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+check_placement
+
+# Fill the rows before detailed routing
+# Decap cells break the kit's Metal1 spacing rule, so the rows get plain fill cells only.
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# Route in detail on the signal layers
+detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] \
+    -output_drc $out_dir/route_drc.rpt -verbose 1
+puts "Detailed route: [detailed_route_num_drvs] violations"
+check_antennas -report_file $out_dir/antennas.rpt
+
+# Save before extraction, which drops the router's patches
+write_db $out_dir/rfe.odb
+write_def $out_dir/rfe.def
+
+# Time the extracted wires in both modes at both corners
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+report_stage route $out_dir
