@@ -392,6 +392,9 @@ delay and taps, instead of sharing one register.
    * - ``resampler``
      - strip-B flag
      - one for each tap
+   * - ``resampler``
+     - tap
+     - one for each half of the operand
    * - ``line_delay``
      - line begin pulse
      - four (interpolation settings, read control, each half of the lane
@@ -444,9 +447,10 @@ delay and taps, instead of sharing one register.
 The resampler needs no copy of its window select. Each tap forms its own
 select of the pixel window, and the selected pixel and the tap are registered
 a stage ahead of the multiplier, so every operand register loads one
-multiplier. The silhouette profile compares each pixel with both the new and
-the latched threshold, and the line start picks one of the two results. A
-start that selected the 12 threshold bits instead would exceed the limit.
+multiplier and every tap register one half of it. The silhouette profile
+compares each pixel with both the new and the latched threshold, and the line
+start picks one of the two results. A start that selected the 12 threshold
+bits instead would exceed the limit.
 
 Pixel-path stages
 -----------------

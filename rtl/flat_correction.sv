@@ -234,42 +234,51 @@ module flat_correction (
   end
 
   // First multiply stage
-  // The gain is split at bit 5 into two partial products. Bits 4 to 0 of the low product cannot carry
-  // into the rounded result, so they are dropped. The upper half of the level multiplies with a copy of
-  // the low gain bits, which would otherwise drive more than the fanout limit.
-  logic [16:0] low_upper;
-  logic [16:0] low_lower;
-  logic [16:0] low_full;
-  logic [11:0] product_low;
+  // The gain is split at bit 5 into partial products, and the low one again at level bit 6. The two
+  // low halves are added in the next stage. Bits 4 to 0 of the lower half cannot carry into the
+  // rounded result, so they are dropped. The upper half of the level multiplies with a copy of the low
+  // gain bits, which would otherwise drive more than the fanout limit.
+  logic [10:0] low_upper;
+  logic [10:0] low_lower;
+  logic [16:0] product_low;
   logic [16:0] product_high;
 
   assign low_upper = level[11:6] * gain_copy;
   assign low_lower = level[5:0] * gain[4:0];
-  assign low_full = (low_upper << 6) + low_lower;
 
   always_ff @(posedge clk) begin
-    product_low  <= low_full[16:5];
+    product_low  <= {low_upper, low_lower[10:5]};
     product_high <= level * gain[9:5];
   end
 
   // Second multiply stage
-  // The sum below result bit 0, with the rounding constant, only gives a carry of 0 to 2, which is
-  // added in the last stage.
+  // The parts below result bit 0 are only passed on, and the last stage adds them.
+  logic [11:0] upper_part;
+  logic [5:0]  lower_part;
   logic [13:0] partial;
-  logic [5:0]  round_sum;
-  logic [1:0]  round_carry;
+  logic [3:0]  round_high;
+  logic [2:0]  round_upper;
+  logic [3:0]  round_lower;
 
-  assign round_sum = {2'b00, product_high[3:0]} + {2'b00, product_low[3:0]} + 6'd8;
+  assign upper_part = {product_low[16:6], 1'b0};
+  assign lower_part = product_low[5:0];
 
   always_ff @(posedge clk) begin
-    partial     <= {1'b0, product_high[16:4]} + {6'd0, product_low[11:4]};
-    round_carry <= 2'(round_sum >> 4);
+    partial       <= {1'b0, product_high[16:4]} + {6'd0, upper_part[11:4]} + {12'd0, lower_part[5:4]};
+    round_high    <= product_high[3:0];
+    round_upper   <= upper_part[3:1];
+    round_lower   <= lower_part[3:0];
   end
 
   // Round and saturate
+  // The parts below result bit 0, with the rounding constant, only give a carry of 0 to 3.
+  logic [5:0]  round_sum;
+  logic [1:0]  round_carry;
   logic [13:0] rounded;
 
-  assign rounded = partial + {12'd0, round_carry};
+  assign round_sum   = {2'd0, round_high} + {2'd0, round_upper, 1'b0} + {2'd0, round_lower} + 6'd8;
+  assign round_carry = round_sum[5:4];
+  assign rounded     = partial + {12'd0, round_carry};
 
   always_ff @(posedge clk) begin
     data_out <= |rounded[13:12] ? 12'd4095 : rounded[11:0];

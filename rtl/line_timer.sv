@@ -11,7 +11,7 @@ module line_timer (
   output logic idle
 );
 
-  localparam logic [2:0]  READY_CYCLE    = 3'd6;
+  localparam logic [2:0]  READY_CYCLE    = 3'd5;
   localparam logic [11:0] FIRST_CYCLE    = 12'd2;
   localparam logic [11:0] ESTIMATE_CYCLE = 12'd2129;
   localparam logic [11:0] COMMIT_CYCLE   = 12'd2249;
@@ -22,6 +22,8 @@ module line_timer (
   logic [11:0] line_cycle;
 
   // Count cycles since the reset release
+  // core_ready rises one cycle before the lines may be taken, because each pixel input registers it
+  // once more beside its own line state.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       ready_count <= 3'd0;

@@ -31,13 +31,26 @@ module pixel_input (
     port_data <= in_data;
   end
 
+  // Local copy of the ready flag
+  // The line timer sits in the centre of the core, so its flag is registered here before it meets the
+  // line state. The timer raises it one cycle early to make up for this register.
+  logic ready;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= core_ready;
+    end
+  end
+
   // Line acceptance
   // line_count is the number of the next pixel of an accepted line and returns to 0 after pixel 2047.
   // A start in the middle of a line begins a new line.
   logic        accept;
   logic [10:0] line_count;
 
-  assign accept = port_start && port_valid && core_ready;
+  assign accept = port_start && port_valid && ready;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin

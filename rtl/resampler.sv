@@ -164,33 +164,76 @@ module resampler (
   end
 
   // Operand and tap registers
+  // Each tap is held twice, one copy for each half of the operand, because one register would drive
+  // the partial products of all twelve operand bits.
   logic [11:0] operand [4];
-  logic [9:0]  tap [4];
+  logic [9:0]  tap [4][2];
 
   always_ff @(posedge clk) begin
     operand <= operand_next;
-    tap     <= tap_next;
-  end
-
-  // First multiply stage
-  // Each product is split at tap bit 5 into an unsigned low part and a signed high part.
-  logic        [16:0] product_low [4];
-  logic signed [16:0] product_high [4];
-
-  logic signed [16:0] operand_signed [4];
-  logic signed [16:0] tap_high [4];
-
-  always_comb begin
     for (int k = 0; k < 4; k++) begin
-      operand_signed[k] = $signed({5'd0, operand[k]});
-      tap_high[k]       = 17'($signed(tap[k][9:5]));
+      tap[k][0] <= tap_next[k];
+      tap[k][1] <= tap_next[k];
     end
   end
 
+  // First multiply stage
+  // Each product is split at tap bit 5 into an unsigned low part and a signed high part. The rows of
+  // each part are compressed to two and added once. The top tap bit weighs -16, so its row is
+  // inverted and the constant row adds the one that completes its negation.
+  localparam int Width = 17;
+
+  function automatic logic [2*Width-1:0] carry_save(input logic [Width-1:0] a, input logic [Width-1:0] b,
+                                                     input logic [Width-1:0] c);
+    logic [Width-1:0] partial;
+    logic [Width-1:0] majority;
+    partial = a ^ b ^ c;
+    majority = (a & b) | (a & c) | (b & c);
+    return {majority[Width-2:0], 1'b0, partial};
+  endfunction
+
+  function automatic logic [11:0] partial_product(input logic [11:0] value, input logic low_bit, input logic high_bit);
+    return {value[11:6] & {6{high_bit}}, value[5:0] & {6{low_bit}}};
+  endfunction
+
+  logic [Width-1:0] low_rows [4][5];
+  logic [Width-1:0] high_rows [4][6];
+  logic [Width-1:0] low_level1 [4][2];
+  logic [Width-1:0] low_level2 [4][2];
+  logic [Width-1:0] low_level3 [4][2];
+  logic [Width-1:0] high_level1 [4][4];
+  logic [Width-1:0] high_level2 [4][2];
+  logic [Width-1:0] high_level3 [4][2];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < 5; j++) begin
+        low_rows[k][j] = Width'(partial_product(operand[k], tap[k][0][j], tap[k][1][j])) << j;
+      end
+      for (int j = 0; j < 4; j++) begin
+        high_rows[k][j] = Width'(partial_product(operand[k], tap[k][0][j+5], tap[k][1][j+5])) << j;
+      end
+      high_rows[k][4] = ~(Width'(partial_product(operand[k], tap[k][0][9], tap[k][1][9])) << 4);
+      high_rows[k][5] = Width'(1);
+
+      {low_level1[k][1], low_level1[k][0]} = carry_save(low_rows[k][0], low_rows[k][1], low_rows[k][2]);
+      {low_level2[k][1], low_level2[k][0]} = carry_save(low_level1[k][0], low_level1[k][1], low_rows[k][3]);
+      {low_level3[k][1], low_level3[k][0]} = carry_save(low_level2[k][0], low_level2[k][1], low_rows[k][4]);
+
+      {high_level1[k][1], high_level1[k][0]} = carry_save(high_rows[k][0], high_rows[k][1], high_rows[k][2]);
+      {high_level1[k][3], high_level1[k][2]} = carry_save(high_rows[k][3], high_rows[k][4], high_rows[k][5]);
+      {high_level2[k][1], high_level2[k][0]} = carry_save(high_level1[k][0], high_level1[k][1], high_level1[k][2]);
+      {high_level3[k][1], high_level3[k][0]} = carry_save(high_level2[k][0], high_level2[k][1], high_level1[k][3]);
+    end
+  end
+
+  logic        [16:0] product_low [4];
+  logic signed [16:0] product_high [4];
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      product_low[k]  <= operand[k] * tap[k][4:0];
-      product_high[k] <= operand_signed[k] * tap_high[k];
+      product_low[k]  <= low_level3[k][0] + low_level3[k][1];
+      product_high[k] <= high_level3[k][0] + high_level3[k][1];
     end
   end
 

@@ -99,10 +99,11 @@ module stitcher (
   assign base_pixel = strip_b ? data : store[DEPTH-1];
 
   // Subtract the strip A pixel
-  // The rows carry the difference with its sign bit inverted instead of a sign extension, and
-  // the offset takes back weight times 4096 to make up for it.
+  // The rows carry the difference with its sign bit inverted instead of a sign extension, and a
+  // row of minus weight times 4096 makes up for it. That row is formed in the next stage, so offset
+  // holds only the base pixel, to keep the line start off the subtract path.
   logic [12:0]      difference;
-  logic [WIDTH-1:0] offset;
+  logic [11:0]      offset;
   logic [6:0]       weight;
   logic             weight_copy;
   logic             stage_valid;
@@ -110,7 +111,7 @@ module stitcher (
 
   always_ff @(posedge clk) begin
     difference <= {1'b0, data} - {1'b0, store[DEPTH-1]};
-    offset <= {base_pixel, 7'b1000000} - {weight_next, 12'd0};
+    offset <= base_pixel;
     weight <= weight_next;
     weight_copy <= weight_next[6];
   end
@@ -125,8 +126,8 @@ module stitcher (
     end
 
   // Form the weighted rows and compress them
-  logic [WIDTH-1:0] rows [8];
-  logic [WIDTH-1:0] level1 [4];
+  logic [WIDTH-1:0] rows [9];
+  logic [WIDTH-1:0] level1 [6];
   logic [WIDTH-1:0] level2 [4];
   logic [WIDTH-1:0] level3 [2];
   logic [WIDTH-1:0] level4 [2];
@@ -151,11 +152,14 @@ module stitcher (
     // than the fanout limit.
     rows[6][18:12] = weight_copy ? {~difference[12], difference[11:6]} : '0;
     rows[6][11:0] = weight[6] ? {difference[5:0], 6'd0} : '0;
-    rows[7] = offset;
+    // Negate the weight term as its inverse plus the one at bit 0 of the base row
+    rows[7] = {offset, 7'b1000001};
+    rows[8] = {~weight, 12'hfff};
     {level1[1], level1[0]} = carry_save(rows[0], rows[1], rows[2]);
     {level1[3], level1[2]} = carry_save(rows[3], rows[4], rows[5]);
+    {level1[5], level1[4]} = carry_save(rows[6], rows[7], rows[8]);
     {level2[1], level2[0]} = carry_save(level1[0], level1[1], level1[2]);
-    {level2[3], level2[2]} = carry_save(level1[3], rows[6], rows[7]);
+    {level2[3], level2[2]} = carry_save(level1[3], level1[4], level1[5]);
     {level3[1], level3[0]} = carry_save(level2[0], level2[1], level2[2]);
     {level4[1], level4[0]} = carry_save(level3[0], level3[1], level2[3]);
   end
