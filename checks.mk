@@ -5,6 +5,9 @@
 test:
 	scripts/run_checks.sh
 
+# Kit models for simulation
+PDK_ROOT ?= /opt/pdk
+
 # Four-state simulation of the RTL: no control output is unknown after reset
 SRAM_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SRAM_MODELS := $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \

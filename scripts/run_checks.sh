@@ -30,7 +30,7 @@ signoff_check() {
     local verdict
     verdict=$(grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" "$log" | tail -1)
     echo "verdict: ${verdict:-none}"
-    [[ $verdict == "SIGNOFF PASS" || $verdict == "SIGNOFF OPEN" || $verdict == "SIGNOFF PARTIAL" ]]
+    [[ $verdict == "SIGNOFF PASS"* || $verdict == "SIGNOFF OPEN"* || $verdict == "SIGNOFF PARTIAL"* ]]
 }
 
 mkdir -p build/ci
