@@ -4,3 +4,7 @@
 # No limit of the specification asks for them, and their buffers take room from the crowded
 # line-bank channels.
 set_signoff_parts -noise_cures 0
+
+# Bound the skew of the clock trees and build the SRAM clock latency as skew
+# Unbounded, the tree builder spends skew on timing, also at the port registers.
+set clock_tree_options [list -max_skew $cts_max_skew -latency_as_skew]
