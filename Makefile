@@ -83,12 +83,13 @@ $(BUILD)/%/rfe.odb: $(BUILD)/%/inputs.sha
 	$(LAYOUT) flow/$*.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 	@grep -E "^(Floorplan|Scan|worst slack|tns|stage|Clock balance|Global route|Detailed route|ECO)" $(@D)/$*.log || true
 
-# Final layout: the DEF after the ECO stage and its GDS
+# Final layout: the DEF, netlist and parasitics after the ECO stage, and the GDS
 PYTHON_EXE ?= python3
 final: $(BUILD)/final/rfe.def $(BUILD)/final/rfe.gds
 
 $(BUILD)/final/rfe.def: $(BUILD)/eco/rfe.odb
 	@mkdir -p $(@D)
+	cp $(BUILD)/eco/rfe.v $(BUILD)/eco/rfe.spef $(@D)
 	cp $(BUILD)/eco/rfe.def $@
 
 # The SRAM layout holds empty placeholder cells of its own, which the kit lists
@@ -198,7 +199,7 @@ report:
 	        $$(awk '/^worst slack min/ {print $$4}' $$log) $$(awk '/^tns max/ {print $$3}' $$log); \
 	done
 	@for stage in cts route eco; do \
-	    test -f $(BUILD)/$$stage/$$stage.log && grep -E "^stage $$stage corner" $(BUILD)/$$stage/$$stage.log; \
+	    test -f $(BUILD)/$$stage/$$stage.log && grep -E "^stage $$stage scene .* setup_wns" $(BUILD)/$$stage/$$stage.log; \
 	done; true
 
 # Versions of the tools

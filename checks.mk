@@ -44,3 +44,8 @@ scan-shift: $(SCAN_NETLIST)
 scan-shift-fault: $(SCAN_NETLIST)
 	! $(MAKE) --no-print-directory scan-shift SCAN_LENGTH_ERROR=1 BUILD=$(BUILD)
 	@echo "Scan shift check failed on the wrong chain lengths, as it should"
+
+# Whole sign-off: every stage to GDS, the sign-off run and the own checks
+.PHONY: signoff
+signoff: final
+	scripts/run_signoff.sh

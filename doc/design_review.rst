@@ -48,7 +48,7 @@ testbench run (see the verification plan) or flow report.
      - medium
      - An end-lag peak moves the delay by that lag without a fit and sets a
        status bit.
-     - ``capture``: start (LAGS-1)/2 - 0.25 pixels off, 1.75 pixels at the
+     - ``endlag``: start (LAGS-1)/2 - 0.25 pixels off, 1.75 pixels at the
        chosen LAGS of 5
    * - 5
      - With a floor shift of e >> gain_shift, a residual of +15/32 pixel was
@@ -56,7 +56,8 @@ testbench run (see the verification plan) or flow report.
      - medium
      - ``gain_shift`` 0 to 4 with 4 integrator fraction bits, so the addend is
        exact.
-     - ``residual``: residuals of both signs at every gain
+     - ``residual``: residuals of both signs at every gain; the line loop
+       ends 2 LSB off (open, see the verification plan)
    * - 6
      - After a core reset at a delay of 3.0 lines, the first three back lines
        read banks that were not written since the release and entered the
@@ -120,8 +121,10 @@ testbench run (see the verification plan) or flow report.
      - The silhouette correlates line-to-line differences of the counts, and
        equal peaks resolve towards lag 0, so a flat result reaches the fit
        and is rejected.
-     - ``silhouette``: correct delay, product entering the view for the whole
-       window
+     - ``silhouette``: correct delay, products entering the view for the
+       whole window; the delay now moves by one LSB instead of a line, which
+       the run's bound of no move does not allow (open, see the verification
+       plan)
    * - 13
      - The reset synchronizer's output was asserted asynchronously, so a
        core reset could change the address and write enable of a coefficient
@@ -145,5 +148,5 @@ testbench run (see the verification plan) or flow report.
      - While no line is in progress, correction word 0 and the taps of the
        live delays are read again every few cycles, and the first line is
        accepted only after those reads.
-     - ``first_line``: reset with a live delay that differs from the initial
-       one
+     - ``core_reset``: reset with live delays away from the initial ones and
+       a new correction word 0

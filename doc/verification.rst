@@ -139,9 +139,9 @@ correct delays 22 (front), -40 (back) and 120 (1.875 lines).
        within one LSB of the correct delay
      - estimate, servo, review case 1
    * - ``endlag``
-     - overlaps 2.75 pixels off ((LAGS-1)/2 - 0.25) and the line delay 1.75
-       lines low (correct 176); the first estimates must be end-lag peaks,
-       then as ``converge``
+     - overlaps 1.75 pixels off ((LAGS-1)/2 - 0.25 at LAGS = 5) and the
+       line delay 1.75 lines low (correct 176); the first estimates must be
+       end-lag peaks, then as ``converge``
      - estimate step 3, review case 4
    * - ``residual``
      - at every gain shift 0 to 4, a load one LSB off (alternate signs per
@@ -198,23 +198,48 @@ Verilator and start the binary from the project root, for example with
 Results
 -------
 
-Against the RTL of this checkout the ten runs took 16 s together in
-Verilator, most of them stopping at their first mismatches. The pixel path
-matches the model bit for bit on every line before the first window commit,
-the latency is 18 cycles on every line and both sides, and ``axi_reset``,
-``ordering`` and ``extremes`` pass. In every run that uses the reset value
-of ``WINDOW`` no estimate is ever committed: after line 71 the estimate
-registers still read 0, ``UPDATE`` stays clear, ``irq`` stays low and the
-integrators keep their start values. The back line after that commit point
-then differs from the model, because the model's line delay has moved. In
-``axi_reset``, where ``WINDOW`` is written to 100 before the first line,
-the window closes and its estimates match the model.
+These results are from the sign-off command's bench check on commit f21178c
+with the clock-gate fix (``signoff run signoff/rfe.toml --only
+lock,design,bench``), which builds the bench with Verilator. The ten runs
+took 56 s to build and run.
 
-Two runs fail on the reference model alone, and they stay in the list as
-misses. In ``residual`` the line delay ends 2 LSB low at gain shift 3. In
-``silhouette`` the line delay moves from 128 to 129. The silhouette estimate
-of these scenes varies by up to 2/64 line from window to window, and with the
-floor in the fit it stops moving once |e| falls below one LSB, which can
-leave the delay 2 to 4 LSB from the correct one. ``update_cycles`` and the
-convergence figures have not been measured on the RTL yet, because no window
-closes there with the reset value of ``WINDOW``.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - figure
+     - value
+   * - ``line_cycles``
+     - 2,400
+   * - ``latency_cycles``
+     - 18, the same on every line of both sides
+   * - ``update_cycles``
+     - 211 (commit point at 203 cycles, then the event's way to ``irq``)
+
+Eight runs pass. Every output pixel, register read and ``irq`` value that
+the bench compares equals the model in all ten runs. Two runs fail on their
+own bounds for the line loop, and stay in the list as misses:
+
+* ``residual``: the line delay ends at 118 against 120, 2 LSB low, after a
+  load one LSB low and an estimate of -2/64 line at gain shift 3. The
+  integrator was loaded with a zero fraction, so the small negative step
+  took the live delay, its integer part, one further down.
+* ``silhouette``: the line delay moves from 128 to 129 after one window at
+  gain shift 0, because the estimate was +1/64 line, the finest step. With
+  front and back alike, the window's first and last lines enter S[-1] and
+  S[+1] unequally, so a product that enters during the window gives a small
+  estimate even on a correct delay. Raw counts drove the delay a whole line
+  to its clamp in the review case; differences leave one LSB.
+
+The reference model alone gives the same delays, so both misses concern the
+line loop as specified, not a difference between the RTL and the model. The
+silhouette estimate of these scenes varies by a few 1/64 line from window to
+window. The specification gives no bound on the line loop's precision yet.
+
+The simulator draws the scenes with ``$urandom``, so another simulator gives
+other scenes for the same seed. Under the project's own simulator the same
+ten runs gave ``residual`` and ``silhouette`` passing and ``endlag`` ending
+at 178 against 176, 2 LSB off, for the same reason.
+
+Because two runs fail, coverage, mutants and the gate-level runs of the
+sign-off command cannot be judged yet: each needs every run to pass.

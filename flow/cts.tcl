@@ -26,19 +26,20 @@ source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 
-# Apply the layout tool's own settings
+# Apply the layout tool's own settings, options of the tree builder among them
+set clock_tree_options {}
 if {[info exists ::env(LAYOUT_SETTINGS)]} { source $::env(LAYOUT_SETTINGS) }
 
 # Ask for the SRAM clocks early
 # SRAM read data arrives late in the cycle and the SRAM inputs need a long hold time, while the SRAM
-# inputs come straight from flip-flops with setup to spare. The tree builds this latency as skew
-# and then removes it from the pins.
+# inputs come straight from flip-flops with setup to spare. The tree builder builds this latency as
+# skew and then removes it from the pins.
 set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "name == A_CLK"]
 set_clock_latency [expr {-$sram_clock_advance}] $sram_clock_pins
 
 # Build the trees of clk and aclk
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -latency_as_skew
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$clock_tree_options
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 

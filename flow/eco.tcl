@@ -37,7 +37,9 @@ set_routing_layers -signal $signal_layers
 if {[info exists ::env(LAYOUT_SETTINGS)]} { source $::env(LAYOUT_SETTINGS) }
 
 # Time the routed wires
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out_dir/rfe_start.spef
+read_spef $out_dir/rfe_start.spef
 report_stage eco_start $out_dir
 
 # Decide whether anything is to be repaired
@@ -131,9 +133,10 @@ if {$misses > 0} {
 # Save before extraction, which drops the router's patches
 write_db $out_dir/rfe.odb
 write_def $out_dir/rfe.def
+write_verilog $out_dir/rfe.v
 
 # Time the extracted wires in both modes at both corners
-if {$misses > 0} {
-    extract_parasitics -for_timing -ext_model_file $rcx_rules
-    report_stage eco $out_dir
-}
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out_dir/rfe.spef
+read_spef $out_dir/rfe.spef
+report_stage eco $out_dir

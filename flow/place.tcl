@@ -68,6 +68,70 @@ foreach sram [$block getInsts] {
     puts "Placement: $moved tie cells of [$sram getName] moved into its capture fence"
 }
 
+# Tie off the constant pins of the fenced flip-flops inside their fences
+# A capture flip-flop without a reset has its reset pin tied high, and the repair feeds these pins
+# through buffer trees whose wires also crowd the channel mouths. Each such pin gets a tie cell of
+# its own beside it, and the buffers that then drive nothing are removed.
+proc constant_value {net} {
+    set invert 0
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set master [[[$driver getInst] getMaster] getName]
+        if {$master eq "sg13g2_tiehi"} { return [expr {!$invert}] }
+        if {$master eq "sg13g2_tielo"} { return $invert }
+        if {[regexp {_inv_} $master]} {
+            set invert [expr {!$invert}]
+        } elseif {![regexp {_buf_} $master]} {
+            return ""
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+}
+set tie_cells [dict create 1 [list [[ord::get_db] findMaster sg13g2_tiehi] L_HI] 0 [list [[ord::get_db] findMaster sg13g2_tielo] L_LO]]
+set old_nets {}
+set count 0
+foreach region [$block getRegions] {
+    set fence [lindex [$region getBoundaries] 0]
+    foreach inst [$region getRegionInsts] {
+        if {![[$inst getMaster] isSequential]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+            set value [constant_value $net]
+            if {$value eq ""} continue
+            lassign [dict get $tie_cells $value] master port
+            set tie [odb::dbInst_create $block $master fence_tie_$count]
+            set tie_net [odb::dbNet_create $block fence_tie_$count]
+            [$tie findITerm $port] connect $tie_net
+            $iterm disconnect
+            $iterm connect $tie_net
+            $region addInst $tie
+            $tie setLocation [[$iterm getBBox] xMin] [expr {([$fence yMin] + [$fence yMax]) / 2}]
+            dict set old_nets [$net getName] $net
+            incr count
+        }
+    }
+}
+set removed 0
+while {[dict size $old_nets] > 0} {
+    set upper {}
+    dict for {name net} $old_nets {
+        if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]] > 0} continue
+        set inst [[lindex [$net getITerms] 0] getInst]
+        set input [$inst findITerm A]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} { dict set upper [[$input getNet] getName] [$input getNet] }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        dict unset upper $name
+        incr removed
+    }
+    set old_nets $upper
+}
+global_connect
+puts "Placement: $count constant pins of fenced flip-flops tied in their fences, $removed cells removed"
+
 # Legalize
 detailed_placement
 check_placement

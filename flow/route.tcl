@@ -96,5 +96,7 @@ write_db $out_dir/rfe.odb
 write_def $out_dir/rfe.def
 
 # Time the extracted wires in both modes at both corners
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out_dir/rfe.spef
+read_spef $out_dir/rfe.spef
 report_stage route $out_dir

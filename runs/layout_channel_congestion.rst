@@ -55,11 +55,44 @@ on each edge, so the adjustments were lowered and compared:
      - 4
 
 The last set is the flow's. In the routing stage, which routes with timing,
-the first full run had no overflow, and the run of the final layout had 5
-gcell edges over the adjusted capacity before repair and 4 after, all at the
-east strip and all with free tracks. The stage stops when more than 10 edges
+the first full run had no overflow, and the second layout had 5 gcell edges
+over the adjusted capacity before repair and 4 after (one track each), all
+with free tracks. The stage stops when more than 10 edges
 overflow. The detailed router finished each time with no violation in
 under 20 s on eight threads.
+
+Constant pins of the capture flip-flops
+---------------------------------------
+
+A later netlist (33,318 cells) overflowed again on 12 gcell edges at the same
+mouth, one to three tracks each, which the stage's limit of 10 stopped before
+detailed routing. Lower adjustments (0.3 on Metal2 and 0.2 on Metal3) still
+left 4 edges. The capture flip-flops have no reset, so their reset pins are
+tied high, and the placement repair fed these pins through trees of
+``sg13g2_buf_1`` and ``sg13g2_inv_1`` cells, many of them beyond the channels,
+whose wires ran into the channel mouths beside the SRAM signals.
+
+The placement now gives each constant input of a fenced flip-flop a tie cell
+of its own inside the fence, beside the pin, and removes the buffers left
+without loads: 372 pins were tied and 53 cells removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24
+
+   * - global route of the 33,318-cell netlist
+     - overflow (tracks on gcell edges)
+   * - flow's adjustments, reset pins fed from outside the fences
+     - 21 on 12
+   * - 0.8 / 0.3 / 0.2 / 0.05 / 0.05, reset pins fed from outside
+     - 7 on 4
+   * - flow's adjustments, reset pins tied in the fences
+     - 0
+   * - 0.8 / 0.65 / 0.5 / 0.15 / 0.15, reset pins tied in the fences
+     - 691 on 293
+
+The routing stage then had no overflow before or after its repair, and the
+detailed router finished with no violation.
 
 What stays open
 ---------------

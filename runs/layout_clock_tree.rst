@@ -41,7 +41,7 @@ Fixes
   on them), so each output drives its capture flip-flop alone. Sign-off reads
   the view's limit as 64 fF, and the worst of these nets has 20 fF.
 * Each SRAM clock pin gets a latency of -0.85 ns before the tree, which the
-  tree builder builds as skew (``-latency_as_skew``). A first try that fed
+  tree builder builds as skew by an option of its own (see tools/). A first try that fed
   each SRAM from a higher tree net by hand loaded the trunk with long wires
   and made every register 0.3 ns later, so it was dropped.
 * Buffers go in at the ``aclk`` root, one at a time, until the mean arrivals

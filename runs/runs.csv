@@ -6,3 +6,7 @@ layout-groute-2,2026-12-20,global route,,,,972,,,tie cells moved into the captur
 layout-groute-3,2026-12-20,global route,,,,4,,,layer adjustments 0.8/0.4/0.3/0.05/0.05 on Metal1 to Metal5
 layout-route-1,2026-12-20,route,1.474,0.000,0.074,0,0,1732831,first GDS; layout sign-off fails scan_en port buffer and shift hold -0.014 ns (see layout_first_signoff.rst)
 layout-route-2,2026-12-20,eco,0.737,0.000,0.081,4,0,1744733,"both modes repaired, scan_en buffered, ECO took one aclk root buffer out; layout sign-off 8 of 8 checks pass (setup +0.753, hold +0.083)"
+layout-groute-4,2026-12-20,global route,,,,21,,,"33,318-cell netlist, 21 tracks on 12 gcell edges: reset pins of the capture flip-flops fed through buffer trees from outside the fences; stage stopped before detailed routing"
+layout-groute-5,2026-12-20,global route,,,,0,,,"constant pins of fenced flip-flops tied inside the fences (372 ties, 53 buffers removed)"
+layout-route-3,2026-12-20,eco,0.926,0.000,0.083,0,0,1748411,"constant pins of capture flip-flops tied in the fences; ECO took one aclk root buffer out; layout sign-off 8 of 8 checks pass (setup +0.943, hold +0.081)"
+layout-route-4,2026-12-20,eco,0.812,0.000,0.075,2,0,1759747,"RTL of b62809b (33,608 cells); ECO took one aclk root buffer out; layout sign-off 8 of 8 checks pass (setup +0.773, hold +0.071)"

@@ -1,0 +1,76 @@
+Thunderbird-RFE integration notes
+=================================
+
+The block is delivered as one hard macro, ``rfe_top``, with its GDS, LEF,
+Liberty at the slow and fast corners, netlist, SPEF and SDC. This document
+lists what you must provide around it at chip level. Ports and registers are
+in the interface document.
+
+Clocks
+------
+
+Drive ``clk`` at 120 MHz and ``aclk`` at 60 MHz, divided by two from the same
+source, so that every rising edge of ``aclk`` coincides with a rising edge of
+``clk``. The block times the two clocks together and has no synchronizer on
+their data paths, so the two clock ports must be balanced at chip level as
+they are inside the block: the mean arrival of ``aclk`` at its registers is
+set within 100 ps of that of ``clk``. Both clock pins are at the centre of the
+north edge.
+
+Resets
+------
+
+``rst_n`` and ``aresetn`` are asynchronous, active-low inputs, each sampled by
+two flip-flops of its own clock domain, so a running clock is needed for a
+reset to act. Hold each reset low for at least four cycles of its clock. The
+constraints bound both ports with a maximum delay of 5 ns from the pin to the
+synchronizers.
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 18 46
+
+   * - ports
+     - edge
+     - clock
+     - budget outside the block
+   * - ``in_*``
+     - west
+     - ``clk``
+     - input delay 5.4 ns
+   * - ``out_*``
+     - east
+     - ``clk``
+     - output delay 3.7 ns
+   * - ``s_axi_*``, ``irq``
+     - north
+     - ``aclk``
+     - 7.5 ns each way
+   * - ``scan_*``, ``test_mode``
+     - south
+     - both
+     - 20 ns each way at the 40 ns shift clock
+
+The budgets count from the mean clock arrival at the block's registers. Every
+input drives one buffer, and every output is driven from a flip-flop through
+a buffer. The block was timed with a ``sg13g2_buf_2`` driving each input and
+20 fF on each output.
+
+Power
+-----
+
+The supply pins are the vertical TopMetal1 stripes of VDD and VSS. Join them
+from TopMetal2, which the block leaves free. Signals use Metal1 to Metal5.
+
+Test
+----
+
+In scan test, set ``test_mode`` high, which bypasses both reset
+synchronizers, opens every clock gate's test enable and disables the SRAMs.
+``scan_en`` selects shift. The eight chains each hold flip-flops of one clock
+domain: seven on ``clk`` and one on ``aclk``. Drive both clock ports at
+25 MHz while shifting. The SRAMs' built-in self-test pins are tied inactive
+inside the block.

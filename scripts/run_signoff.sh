@@ -1,0 +1,19 @@
+#!/usr/bin/env bash
+# Whole sign-off of the routed block and the project's own checks
+
+cd "$(dirname "$0")/.."
+source scripts/check_lib.sh
+routed=build/rfe/eco
+mkdir -p build/signoff
+
+check "sign-off run of every check" \
+    signoff_check build/signoff/rfe.log signoff/rfe.toml --out build/signoff/rfe ${SIGNOFF_ARGS:-}
+check "four-state simulation of the RTL" make four-state
+check "scan shift through every chain of the routed netlist" \
+    make scan-shift SCAN_NETLIST=$routed/rfe.v
+check "pixel-path stage spread, routed with extracted parasitics" \
+    make stage-report STAGE_DESIGN=$routed/rfe.odb STAGE_SPEF=$routed/rfe.spef
+check "flip-flop fanout, routed" make fanout-report STAGE_DESIGN=$routed/rfe.odb
+check "floorplan, utilization, aspect, pin sides, macros and scan chains" make check-floorplan
+
+summary
