@@ -53,7 +53,7 @@ set count 0
 while {$lag > $clock_balance_step / 2} {
     if {$count == $clock_balance_limit} { error "aclk is still $lag ns ahead after $count buffers" }
     insert_buffer -net [get_nets aclk] -buffer_cell $clock_balance_buffer \
-        -buffer_name aclk_balance_$count -net_name aclk_balance_$count
+        -buffer_name aclk_balance_$count -net_name aclk_balance_net_$count
     estimate_parasitics -placement
     set lag [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival aclk slow]}]
     incr count
@@ -85,7 +85,7 @@ foreach pin [all_registers -clock_pins] {
     for {set start 0} {$start < [llength $loads]} {incr start $cts_cluster_size} {
         insert_buffer -buffer_cell $clock_balance_buffer \
             -load_pins [lrange $loads $start [expr {$start + $cts_cluster_size - 1}]] \
-            -buffer_name [$net getName]_tree_$start -net_name [$net getName]_tree_$start
+            -buffer_name [$net getName]_tree_$start -net_name [$net getName]_tree_net_$start
     }
 }
 

@@ -94,7 +94,7 @@ if {$misses > 0} {
     }
     for {set count 0} {$count < -$balance_change} {incr count} {
         insert_buffer -net [get_nets aclk] -buffer_cell $clock_balance_buffer \
-            -buffer_name aclk_balance_eco_$count -net_name aclk_balance_eco_$count
+            -buffer_name aclk_balance_eco_$count -net_name aclk_balance_eco_net_$count
     }
     repair_design
     repair_timing -setup

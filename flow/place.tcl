@@ -42,7 +42,7 @@ buffer_ports -inputs -outputs
 # buffer_ports leaves out inputs under case analysis, but scan_en switches in shift mode and must
 # reach its tree through a buffer of its own.
 insert_buffer -net [get_nets scan_en] -buffer_cell $scan_enable_buffer \
-    -buffer_name scan_en_port -net_name scan_en_port
+    -buffer_name scan_en_port -net_name scan_en_port_net
 repair_design
 
 # Move the tie cells of the SRAM pins into the capture fences, under their pins
@@ -103,7 +103,7 @@ foreach region [$block getRegions] {
             if {$value eq ""} continue
             lassign [dict get $tie_cells $value] master port
             set tie [odb::dbInst_create $block $master fence_tie_$count]
-            set tie_net [odb::dbNet_create $block fence_tie_$count]
+            set tie_net [odb::dbNet_create $block fence_tie_net_$count]
             [$tie findITerm $port] connect $tie_net
             $iterm disconnect
             $iterm connect $tie_net

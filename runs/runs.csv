@@ -1,4 +1,11 @@
 run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+synth-1,2026-12-20,synthesis,-1.508,-98.0,,,,1558536,"first synthesis, LAGS = 7, 33,256 cells; slack is the synthesis estimate (see first_synthesis.rst)"
+synth-2,2026-12-20,synthesis,-1.297,,,,,1534379,"LAGS = 5, 31,669 cells, nearest the planned 32,000; LAGS set to 5"
+synth-3,2026-12-20,synthesis,-1.625,,,,,1587967,"LAGS = 9, 35,503 cells"
+place-1,2026-12-20,placement,0.300,0.000,-0.670,,,,"LAGS = 7, ideal clocks, slow corner; hold before the clock tree"
+place-2,2026-12-20,placement,0.210,0.000,-0.660,,,1547501,"stage bounds in synthesis and operand registers a stage earlier; stage spread 4.07 to 1.99 ns"
+place-3,2026-12-20,placement,0.450,0.000,-0.660,,,,"duplicated registers; worst flip-flop fanout 454 to 23 loads; stage spread 1.51 ns"
+place-4,2026-12-20,placement,0.510,0.000,-0.650,,,,"stage spread 2.28 ns on a clean build, then 1.55 ns after the ready, tap and product-half changes"
 layout-cts-1,2026-12-20,cts,-0.824,-9.864,-0.702,,,1722155,"first tree before repair: SRAM read data buffered 280 um away, SRAM input hold, aclk tree 0.66 ns early (see layout_clock_tree.rst)"
 layout-cts-2,2026-12-20,cts,1.078,0.000,0.100,,,1724789,"SRAM read nets unbuffered, SRAM clocks 0.85 ns early as skew, aclk root buffers; after repair"
 layout-groute-1,2026-12-20,global route,,,,9723,,,tie cells of the SRAM test pins outside the capture fences crowd the line-bank channels (see layout_channel_congestion.rst)

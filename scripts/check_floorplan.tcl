@@ -204,9 +204,16 @@ for {set index 0} {$index < 8} {incr index} {
     set net [[$block findBTerm "scan_out\[$index\]"] getNet]
     if {$net eq "NULL"} continue
     set driver [driver_of $net]
+
+    # Follow the port buffer and the test_mode gate back to the chain's end
+    for {set step 0} {$step < 4 && $driver ne "NULL" && ![is_flop $driver]} {incr step} {
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set driver [driver_of [$input getNet]]
+    }
     if {$driver ne "NULL" && [is_flop $driver]} { incr stitched }
 }
-check {$stitched == $scan_chain_count} "scan outputs driven by a chain's last flip-flop ($stitched)"
+check {$stitched == $scan_chain_count} "scan outputs driven by a chain's last flip-flop through its test_mode gate ($stitched)"
 set chains [split [string trim [read [open $build_dir/place/scan_chains.txt]]] "\n"]
 check {[llength $chains] == $scan_chain_count} "chains listed by the stitch ([llength $chains])"
 

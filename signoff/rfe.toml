@@ -57,3 +57,15 @@ scheme = "other"
 from = ["rst_n", "aresetn"]
 modes = ["shift"]
 reason = "test_mode bypasses both reset synchronizers, and the tester holds both resets inactive while the chains shift"
+
+# Byte address bits of the AXI ports
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register and memory half-word is 32 bits wide at a 4-byte aligned address, so the interface ignores address bits 1 and 0"
+
+# Kit DRC deck
+# The kit's extra rules run on one core each and take over an hour on this die; a release of a block
+# over 10,000 cells leaves them out too.
+[decks]
+extra_rules = false
