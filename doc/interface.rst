@@ -340,7 +340,8 @@ Delays and loads
 The servo and a load command are the only writers of the live delays, and they
 write them only at the commit point, line cycle 2,250. A load command that is
 pending at a commit point is applied there and wins over a servo update at the
-same point: the three integrators take the initial delays with zero fraction,
+same point: the three integrators take the initial delays with a fraction of
+one half (8/16),
 the line delay clamped to 64 to 192. The open estimation window is then
 discarded. A load written after a commit point waits for the next line's. AXI
 reads of the live delays return the values in force in that core cycle.

@@ -183,6 +183,12 @@ the range is clamped to it and sets the loop's clamp status bit. A rejected
 estimate leaves the delay unchanged. An estimate is computed and reported in
 ``*_ESTIMATE`` whether or not its servo is enabled.
 
+A load, and the reload at a core reset, sets an integrator to its initial
+delay with a fraction of one half (8/16). The live delay is the integer part,
+so a zero fraction would let the smallest negative step take a loaded delay
+one LSB down while a positive step needs sixteen times as much to take it
+one up, and estimate noise would walk the delay down.
+
 Line timing
 -----------
 

@@ -598,6 +598,8 @@ module peak_servo #(
   logic [11:0]        integrator_next [3];
   logic               clamped [3];
   logic               servo_update [3];
+  localparam logic [3:0] HALF_LSB = 4'd8;
+
   logic [7:0]         init_line_clamped;
   logic               init_line_outside;
 
@@ -662,9 +664,12 @@ module peak_servo #(
       integrator[1] <= 12'd0;
       integrator[2] <= 12'd2048;
     end else if (reload || load_pending) begin
-      integrator[0] <= {init_front, 4'd0};
-      integrator[1] <= {init_back, 4'd0};
-      integrator[2] <= {init_line_clamped, 4'd0};
+      // Load in the middle of the LSB
+      // The live delay is the integrator's integer part, so a loaded value with a zero fraction would
+      // drop one LSB on the smallest negative step and need sixteen to rise one.
+      integrator[0] <= {init_front, HALF_LSB};
+      integrator[1] <= {init_back, HALF_LSB};
+      integrator[2] <= {init_line_clamped, HALF_LSB};
     end else begin
       for (int loop = 0; loop < 3; loop++) begin
         if (servo_update[loop]) begin

@@ -225,9 +225,9 @@ package rfe_model_pkg;
     // Reload the integrators and clear the core state at release
     function void core_reset_release();
       core_in_reset = 0;
-      integrator[0] = 16 * int'(signed'(init_front_delay));
-      integrator[1] = 16 * int'(signed'(init_back_delay));
-      integrator[2] = 16 * clamp(int'(init_line_delay), 64, 192);
+      integrator[0] = 16 * int'(signed'(init_front_delay)) + 8;
+      integrator[1] = 16 * int'(signed'(init_back_delay)) + 8;
+      integrator[2] = 16 * clamp(int'(init_line_delay), 64, 192) + 8;
       foreach (estimate_word[loop])
         estimate_word[loop] = 0;
       foreach (bank_written[b])
@@ -594,9 +594,9 @@ package rfe_model_pkg;
       // apply a pending load, which wins over the servo
       if (load_pending) begin
         load_pending = 0;
-        integrator[0] = 16 * int'(signed'(init_front_delay));
-        integrator[1] = 16 * int'(signed'(init_back_delay));
-        integrator[2] = 16 * clamp(int'(init_line_delay), 64, 192);
+        integrator[0] = 16 * int'(signed'(init_front_delay)) + 8;
+        integrator[1] = 16 * int'(signed'(init_back_delay)) + 8;
+        integrator[2] = 16 * clamp(int'(init_line_delay), 64, 192) + 8;
         status[ST_LOAD_DONE] = 1;
         if (init_line_delay < 64 || init_line_delay > 192)
           status[ST_LOAD_CLAMPED] = 1;
