@@ -190,15 +190,23 @@ proc scan_stitch_chains {report} {
         }
 
         # Gate the chain's end with test_mode, so that scan_out stays low in functional mode
+        # The port buffer goes in here, because the port repair skips an output that the functional
+        # case analysis holds constant.
         set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] "scan_out_gate_$index"]
         set gate_net [odb::dbNet_create $block "scan_out_gate_net_$index"]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_out_buffer_$index"]
+        set port_net [odb::dbNet_create $block "scan_out_port_net_$index"]
         [$gate findITerm A] connect $previous
         [$gate findITerm B] connect [scan_port_net test_mode]
         [$gate findITerm X] connect $gate_net
-        $out_port connect $gate_net
+        [$buffer findITerm A] connect $gate_net
+        [$buffer findITerm X] connect $port_net
+        $out_port connect $port_net
         set port_box [$out_port getBBox]
-        $gate setLocation [$port_box xMin] [expr {[$port_box yMax] + round(30.0 * $dbu)}]
-        $gate setPlacementStatus PLACED
+        foreach cell [list $gate $buffer] {
+            $cell setLocation [$port_box xMin] [expr {[$port_box yMax] + round(30.0 * $dbu)}]
+            $cell setPlacementStatus PLACED
+        }
         puts $file "chain $index clock $root length [llength $order] first [[lindex $order 0] getName] last [[lindex $order end] getName]"
         puts "Scan: chain $index on $root, [llength $order] flip-flops"
         incr index
