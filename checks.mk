@@ -49,3 +49,8 @@ scan-shift-fault: $(SCAN_NETLIST)
 .PHONY: signoff
 signoff: final
 	scripts/run_signoff.sh
+
+# Small picture of the routed layout for the README, reduced from the routed picture
+.PHONY: readme-picture
+readme-picture: $(BUILD)/final/rfe_routed.png
+	convert $< -resize 640x -strip -colors 128 doc/rfe_layout.png

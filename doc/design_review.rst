@@ -49,15 +49,17 @@ testbench run (see the verification plan) or flow report.
      - An end-lag peak moves the delay by that lag without a fit and sets a
        status bit.
      - ``endlag``: start (LAGS-1)/2 - 0.25 pixels off, 1.75 pixels at the
-       chosen LAGS of 5
+       chosen LAGS of 5; the overlaps converge, the line loop ends 2 LSB off
+       its one-LSB bound (open, see the verification plan)
    * - 5
      - With a floor shift of e >> gain_shift, a residual of +15/32 pixel was
        never corrected while -1 was, so noise walked the delay one way.
      - medium
      - ``gain_shift`` 0 to 4 with 4 integrator fraction bits, so the addend is
        exact.
-     - ``residual``: residuals of both signs at every gain; the line loop
-       ends 2 LSB off (open, see the verification plan)
+     - ``residual``: residuals of both signs at every gain; the integrators
+       are also loaded in the middle of the LSB, so that a loaded delay does
+       not drop on the smallest negative step
    * - 6
      - After a core reset at a delay of 3.0 lines, the first three back lines
        read banks that were not written since the release and entered the

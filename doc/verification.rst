@@ -198,10 +198,9 @@ Verilator and start the binary from the project root, for example with
 Results
 -------
 
-These results are from the sign-off command's bench check on commit f21178c
-with the clock-gate fix (``signoff run signoff/rfe.toml --only
-lock,design,bench``), which builds the bench with Verilator. The ten runs
-took 56 s to build and run.
+These results are from the bench check of the sign-off run of commit
+cdd372b (``make signoff``), which builds the bench with Verilator. The ten
+runs took about a minute to build and run.
 
 .. list-table::
    :header-rows: 1
@@ -220,10 +219,8 @@ Eight runs pass. Every output pixel, register read and ``irq`` value that
 the bench compares equals the model in all ten runs. Two runs fail on their
 own bounds for the line loop, and stay in the list as misses:
 
-* ``residual``: the line delay ends at 118 against 120, 2 LSB low, after a
-  load one LSB low and an estimate of -2/64 line at gain shift 3. The
-  integrator was loaded with a zero fraction, so the small negative step
-  took the live delay, its integer part, one further down.
+* ``endlag``: the line delay ends at 178 against 176, 2 LSB off. From 177
+  the silhouette estimate read +4/64 line, and the next window read 0.
 * ``silhouette``: the line delay moves from 128 to 129 after one window at
   gain shift 0, because the estimate was +1/64 line, the finest step. With
   front and back alike, the window's first and last lines enter S[-1] and
@@ -231,15 +228,21 @@ own bounds for the line loop, and stay in the list as misses:
   estimate even on a correct delay. Raw counts drove the delay a whole line
   to its clamp in the review case; differences leave one LSB.
 
-The reference model alone gives the same delays, so both misses concern the
-line loop as specified, not a difference between the RTL and the model. The
+The reference model gives the same delays, so both misses concern the line
+loop as specified, not a difference between the RTL and the model. The
 silhouette estimate of these scenes varies by a few 1/64 line from window to
-window. The specification gives no bound on the line loop's precision yet.
+window, and the specification gives no bound on the line loop's precision
+yet.
+
+Before the integrators were loaded in the middle of the LSB, ``residual``
+failed instead of ``endlag``: a line delay loaded one LSB low went a further
+LSB down on a -2/64 estimate, because with a zero fraction the smallest
+negative step crossed the integer boundary. That bias is fixed in the
+specification and the RTL.
 
 The simulator draws the scenes with ``$urandom``, so another simulator gives
-other scenes for the same seed. Under the project's own simulator the same
-ten runs gave ``residual`` and ``silhouette`` passing and ``endlag`` ending
-at 178 against 176, 2 LSB off, for the same reason.
+other scenes for the same seed. Under the project's own simulator
+``endlag`` misses its bound in the same way and ``silhouette`` passes.
 
 Because two runs fail, coverage, mutants and the gate-level runs of the
 sign-off command cannot be judged yet: each needs every run to pass.

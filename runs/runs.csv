@@ -17,3 +17,6 @@ layout-groute-4,2026-12-20,global route,,,,21,,,"33,318-cell netlist, 21 tracks 
 layout-groute-5,2026-12-20,global route,,,,0,,,"constant pins of fenced flip-flops tied inside the fences (372 ties, 53 buffers removed)"
 layout-route-3,2026-12-20,eco,0.926,0.000,0.083,0,0,1748411,"constant pins of capture flip-flops tied in the fences; ECO took one aclk root buffer out; layout sign-off 8 of 8 checks pass (setup +0.943, hold +0.081)"
 layout-route-4,2026-12-20,eco,0.812,0.000,0.075,2,0,1759747,"RTL of b62809b (33,608 cells); ECO took one aclk root buffer out; layout sign-off 8 of 8 checks pass (setup +0.773, hold +0.071)"
+signoff-1,2026-12-20,sign-off,,,,,,,"commit e960f84: structure (unread AXI address bits), gatesim and power on the final netlist (scan_out toggling); stopped in the extra DRC rules (see signoff_first_run.rst)"
+signoff-2,2026-12-20,sign-off,0.781,0.000,0.066,0,0,,"commit 603bad5: 24 passed; electrical failed on the scan_out port buffers (see signoff_second_run.rst)"
+signoff-3,2026-12-20,sign-off,1.054,0.000,0.088,0,0,3128080,"commit d9be6a1: SIGNOFF OPEN, 25 passed; open bench, coverage, mutants, gatesim; stage spread 1.961 ns, fanout 23 (see signoff_third_run.rst)"
