@@ -199,7 +199,7 @@ Results
 -------
 
 These results are from the bench check of the sign-off run of commit
-cdd372b (``make signoff``), which builds the bench with Verilator. The ten
+d9be6a1 (``make signoff``), which builds the bench with Verilator. The ten
 runs took about a minute to build and run.
 
 .. list-table::
