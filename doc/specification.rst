@@ -550,9 +550,11 @@ macro has a halo of at least 20 um.
 The core area is the synthesized cell area plus the SRAM area of
 6 x 784.48 x 191.34 = 900,614 um2, divided by the starting utilization of 53%.
 With the 633,765 um2 of cells of the first synthesis at LAGS = 5 that is
-2.90 mm2, for example a core of 2,084 x 1,389 um (aspect 1.5). The swap to
-scan flip-flops after the floorplan adds about 15 um2 for each flip-flop, so
-placement starts near 57%. The outline is fixed at RTL freeze.
+2.90 mm2, for example a core of 2,084 x 1,389 um (aspect 1.5). The floorplan
+derives the core from each synthesis in the same way; the RTL of the third
+sign-off run gave 2,109 x 1,410 um. The swap to scan flip-flops after the
+floorplan adds about 15 um2 for each flip-flop, so placement starts near 57%.
+The outline is fixed at RTL freeze, which has not been declared yet.
 
 Power and clock
 ---------------
