@@ -22,7 +22,7 @@ SRAM_LEF := $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 export FLOW_HOME
 export BUILD_DIR := $(BUILD)
 
-.PHONY: all synth floorplan pdn place cts route eco final picture picture-routed signoff-layout congestion check-floorplan check-floorplan-fault early ci ci-logs eqcheck eqcheck-place report versions FORCE
+.PHONY: all synth floorplan pdn place cts route eco final picture picture-routed signoff-layout congestion check-floorplan check-floorplan-fault early ci ci-logs equiv equiv-place report versions FORCE
 .PHONY: stage-report stage-report-fault fanout-report fanout-report-fault
 all: place
 
@@ -156,7 +156,7 @@ early: $(BUILD)/place/rfe.odb
 	signoff run signoff/rfe.toml --early $(BUILD)/place/rfe.def
 
 # What CI runs of the flow: through placement, its own checks, equivalence and the early sign-off
-ci: place check-floorplan check-floorplan-fault ci-logs eqcheck-place early
+ci: place check-floorplan check-floorplan-fault ci-logs equiv-place early
 
 ci-logs: place
 	@echo "Checking the stage logs for constraints that match nothing"
@@ -169,9 +169,9 @@ ci-logs: place
 	@echo "Stage logs are clean"
 
 # Equivalence of the synthesized and the placed netlist with the RTL
-# eqcheck refuses paths through links and inputs in its own folder, so it runs in the real build
+# The equivalence checker refuses paths through links and inputs in its own folder, so it runs in the real build
 # folder with its inputs one folder below. The placed netlist is compared without its scan outputs.
-EQUIV_DIR = $(realpath build)/rfe/eqcheck-$(1)
+EQUIV_DIR = $(realpath build)/rfe/equiv-$(1)
 define equiv_run
 	@rm -rf $(call EQUIV_DIR,$(1)) && mkdir -p $(call EQUIV_DIR,$(1))/inputs
 	cp -r $(BUILD)/synth/stages $(call EQUIV_DIR,$(1))/inputs/stages
@@ -182,10 +182,10 @@ define equiv_run
 	cd $(call EQUIV_DIR,$(1)) && $(EQUIV_CHECK) job.yaml
 endef
 
-eqcheck: $(BUILD)/synth/rfe_synth.v
+equiv: $(BUILD)/synth/rfe_synth.v
 	$(call equiv_run,synth,$(BUILD)/synth/rfe_synth.v,)
 
-eqcheck-place: $(BUILD)/place/rfe.odb
+equiv-place: $(BUILD)/place/rfe.odb
 	$(call equiv_run,place,$(BUILD)/place/rfe_placed_equiv.v,--remove-port scan_out)
 
 # Worst slack of each stage
