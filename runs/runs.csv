@@ -1,22 +1,22 @@
 run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
-synth-1,2026-12-20,synthesis,-1.508,-98.0,,,,1558536,"first synthesis, LAGS = 7, 33,256 cells; slack is the synthesis estimate (see first_synthesis.rst)"
+synth-1,2026-12-20,synthesis,-1.508,-98.0,,,,1558536,"first synthesis, LAGS = 7, 33,256 cells; slack is the synthesis estimate (record: first synthesis and the choice of LAGS)"
 synth-2,2026-12-20,synthesis,-1.297,,,,,1534379,"LAGS = 5, 31,669 cells, nearest the planned 32,000; LAGS set to 5"
 synth-3,2026-12-20,synthesis,-1.625,,,,,1587967,"LAGS = 9, 35,503 cells"
 place-1,2026-12-20,placement,0.300,0.000,-0.670,,,,"LAGS = 7, ideal clocks, slow corner; hold before the clock tree"
 place-2,2026-12-20,placement,0.210,0.000,-0.660,,,1547501,"stage bounds in synthesis and operand registers a stage earlier; stage spread 4.07 to 1.99 ns"
 place-3,2026-12-20,placement,0.450,0.000,-0.660,,,,"duplicated registers; worst flip-flop fanout 454 to 23 loads; stage spread 1.51 ns"
 place-4,2026-12-20,placement,0.510,0.000,-0.650,,,,"stage spread 2.28 ns on a clean build, then 1.55 ns after the ready, tap and product-half changes"
-layout-cts-1,2026-12-20,cts,-0.824,-9.864,-0.702,,,1722155,"first tree before repair: SRAM read data buffered 280 um away, SRAM input hold, aclk tree 0.66 ns early (see layout_clock_tree.rst)"
+layout-cts-1,2026-12-20,cts,-0.824,-9.864,-0.702,,,1722155,"first tree before repair: SRAM read data buffered 280 um away, SRAM input hold, aclk tree 0.66 ns early (record: clock tree)"
 layout-cts-2,2026-12-20,cts,1.078,0.000,0.100,,,1724789,"SRAM read nets unbuffered, SRAM clocks 0.85 ns early as skew, aclk root buffers; after repair"
-layout-groute-1,2026-12-20,global route,,,,9723,,,tie cells of the SRAM test pins outside the capture fences crowd the line-bank channels (see layout_channel_congestion.rst)
+layout-groute-1,2026-12-20,global route,,,,9723,,,tie cells of the SRAM test pins outside the capture fences crowd the line-bank channels (record: global route, the line-bank channels)
 layout-groute-2,2026-12-20,global route,,,,972,,,tie cells moved into the capture fences
 layout-groute-3,2026-12-20,global route,,,,4,,,layer adjustments 0.8/0.4/0.3/0.05/0.05 on Metal1 to Metal5
-layout-route-1,2026-12-20,route,1.474,0.000,0.074,0,0,1732831,first GDS; layout sign-off fails scan_en port buffer and shift hold -0.014 ns (see layout_first_signoff.rst)
+layout-route-1,2026-12-20,route,1.474,0.000,0.074,0,0,1732831,first GDS; layout sign-off fails scan_en port buffer and shift hold -0.014 ns (record: first routed layouts)
 layout-route-2,2026-12-20,eco,0.737,0.000,0.081,4,0,1744733,"both modes repaired, scan_en buffered, ECO took one aclk root buffer out; layout sign-off 8 of 8 checks pass (setup +0.753, hold +0.083)"
 layout-groute-4,2026-12-20,global route,,,,21,,,"33,318-cell netlist, 21 tracks on 12 gcell edges: reset pins of the capture flip-flops fed through buffer trees from outside the fences; stage stopped before detailed routing"
 layout-groute-5,2026-12-20,global route,,,,0,,,"constant pins of fenced flip-flops tied inside the fences (372 ties, 53 buffers removed)"
 layout-route-3,2026-12-20,eco,0.926,0.000,0.083,0,0,1748411,"constant pins of capture flip-flops tied in the fences; ECO took one aclk root buffer out; layout sign-off 8 of 8 checks pass (setup +0.943, hold +0.081)"
 layout-route-4,2026-12-20,eco,0.812,0.000,0.075,2,0,1759747,"RTL of b62809b (33,608 cells); ECO took one aclk root buffer out; layout sign-off 8 of 8 checks pass (setup +0.773, hold +0.071)"
-signoff-1,2026-12-20,sign-off,,,,,,,"commit e960f84: structure (unread AXI address bits), gatesim and power on the final netlist (scan_out toggling); stopped in the extra DRC rules (see signoff_first_run.rst)"
-signoff-2,2026-12-20,sign-off,0.781,0.000,0.066,0,0,,"commit 603bad5: 24 passed; electrical failed on the scan_out port buffers (see signoff_second_run.rst)"
-signoff-3,2026-12-20,sign-off,1.054,0.000,0.088,0,0,3128080,"commit d9be6a1: SIGNOFF OPEN, 25 passed; open bench, coverage, mutants, gatesim; stage spread 1.961 ns, fanout 23 (see signoff_third_run.rst)"
+signoff-1,2026-12-20,sign-off,,,,,,,"commit e960f84: structure (unread AXI address bits), gatesim and power on the final netlist (scan_out toggling); stopped in the extra DRC rules (record: first whole sign-off run)"
+signoff-2,2026-12-20,sign-off,0.781,0.000,0.066,0,0,,"commit 603bad5: 24 passed; electrical failed on the scan_out port buffers (record: second whole sign-off run)"
+signoff-3,2026-12-20,sign-off,1.054,0.000,0.088,0,0,3128080,"commit d9be6a1: SIGNOFF OPEN, 25 passed; open bench, coverage, mutants, gatesim; stage spread 1.961 ns, fanout 23 (record: third whole sign-off run)"
