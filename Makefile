@@ -22,7 +22,7 @@ SRAM_LEF := $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 export FLOW_HOME
 export BUILD_DIR := $(BUILD)
 
-.PHONY: all synth floorplan pdn place cts route eco final picture picture-routed signoff-layout congestion check-floorplan check-floorplan-fault early ci ci-logs equiv equiv-place report versions FORCE
+.PHONY: all synth floorplan pdn place cts route eco final views picture picture-routed signoff-layout congestion check-floorplan check-floorplan-fault early ci ci-logs equiv equiv-place report versions FORCE
 .PHONY: stage-report stage-report-fault fanout-report fanout-report-fault
 all: place
 
@@ -101,6 +101,40 @@ $(BUILD)/final/rfe.gds: $(BUILD)/final/rfe.def flow/gds.py
 	    --map $(PLATFORM)/sg13g2.map --allow-empty '$(SRAM_GDS_EMPTY)' --out $@ > $(@D)/gds.log 2>&1 \
 	    || { tail -20 $(@D)/gds.log; exit 1; }
 	@grep "^GDS" $(@D)/gds.log
+
+# Hand-off views for chip integration, from the routed database
+VIEWS := $(BUILD)/views
+VIEW_THREADS := 4
+views: $(addprefix $(VIEWS)/rfe,.gds .lef .v .spef .sdc _slow_1p08V_125C.lib _fast_1p32V_m40C.lib)
+
+$(VIEWS)/rfe.gds: $(BUILD)/final/rfe.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/rfe.v $(VIEWS)/rfe.spef: $(VIEWS)/rfe.%: $(BUILD)/final/rfe.def
+	@mkdir -p $(@D)
+	cp $(BUILD)/final/rfe.$* $@
+
+$(VIEWS)/rfe.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/rfe.lef: $(BUILD)/final/rfe.def flow/views.tcl
+	@mkdir -p $(@D)
+	VIEW=abstract VIEW_FILE=$@ VIEW_THREADS=$(VIEW_THREADS) $(LAYOUT) flow/views.tcl > $(VIEWS)/abstract.log 2>&1 \
+	    || { tail -20 $(VIEWS)/abstract.log; exit 1; }
+	@grep "^Views" $(VIEWS)/abstract.log
+
+# Write the timing models from the functional constraints without their port drivers
+$(VIEWS)/rfe_timing.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -v "^set_driving_cell" $< > $@
+	@! grep -q "set_driving_cell" $@
+
+$(VIEWS)/rfe_%.lib: $(BUILD)/final/rfe.def $(VIEWS)/rfe_timing.sdc flow/views.tcl
+	VIEW=$(firstword $(subst _, ,$*)) VIEW_FILE=$@ VIEW_SDC=$(VIEWS)/rfe_timing.sdc VIEW_THREADS=$(VIEW_THREADS) \
+	    $(LAYOUT) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
+	@grep "^Views" $(VIEWS)/$*.log
 
 # Picture of the routed layout
 picture-routed: $(BUILD)/final/rfe_routed.png
