@@ -245,4 +245,13 @@ other scenes for the same seed. Under the project's own simulator
 ``endlag`` misses its bound in the same way and ``silhouette`` passes.
 
 Because two runs fail, coverage, mutants and the gate-level runs of the
-sign-off command cannot be judged yet: each needs every run to pass.
+sign-off command cannot be judged yet: each needs every run to pass. To see
+where coverage stands, its check was also run on a scratch copy whose bench
+leaves out the two open runs. That is a probe, not a sign-off result: it
+reached 98.6% of the RTL's lines (1,251 of 1,269) and 97.3% of its branches
+(475 of 488), against bars of 90%. Among what no run reaches are the AXI
+slave waiting on ``rready`` or ``bready``, a core reset while a memory access
+waits, the line delay's abort of a cut-short line, the servo's line cut short
+before its commit point, the upper clamp of the overlap integrators, the
+resampler's saturation above 4,095, and the ``test_mode`` bypass of the
+reset synchronizers.
