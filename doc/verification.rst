@@ -252,6 +252,6 @@ reached 98.6% of the RTL's lines (1,251 of 1,269) and 97.3% of its branches
 (475 of 488), against bars of 90%. Among what no run reaches are the AXI
 slave waiting on ``rready`` or ``bready``, a core reset while a memory access
 waits, the line delay's abort of a cut-short line, the servo's line cut short
-before its commit point, the upper clamp of the overlap integrators, the
+before its commit point, the upper clamp of an integrator, the
 resampler's saturation above 4,095, and the ``test_mode`` bypass of the
 reset synchronizers.
