@@ -255,3 +255,13 @@ waits, the line delay's abort of a cut-short line, the servo's line cut short
 before its commit point, the upper clamp of an integrator, the
 resampler's saturation above 4,095, and the ``test_mode`` bypass of the
 reset synchronizers.
+
+The mutants check was probed on the same scratch copy: 27 of 30 mutants over
+all modules and 18 of 20 in control logic were caught (90% each, against
+bars of 85% and 70%). The survivors were an SRAM enable stuck at 1 (reads
+while idle), bit 14 of the ``OVERLAP_MIN_PEAK`` write merge stuck at 1, the
+read-back of ``SILHOUETTE_MIN_PEAK``, and lost resets of the peak servo's
+step counter and of the line delay's write word. The ``ordering`` run now
+writes and reads both minimum-peak registers with alternating bit patterns.
+No run resets the core while the peak servo is estimating or while a line is
+being written to a bank, which the last two would need.

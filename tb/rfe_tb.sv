@@ -1027,6 +1027,7 @@ module rfe_tb;
     logic [63:0] word;
     int windows[] = '{10, 300, 'h3FF, 'h1FF, 64, 256, 200};
     int unmapped[] = '{'h034, 'h03C, 'h04C, 'h05C, 'h0FC, 'h200, 'h0FFC, 'h3000, 'h3FFC};
+    logic [31:0] patterns[] = '{32'h1555_3AAA, 32'h2AAA_C555};
 
     bring_up(FRONT_DELTA, BACK_DELTA, LINE_LAG, 100, FRONT_TARGET, BACK_TARGET, LINE_TARGET);
     start_traffic();
@@ -1089,6 +1090,13 @@ module rfe_tb;
     reg_check(ADDR_OVERLAP_MIN_PEAK, '1, "OVERLAP_MIN_PEAK");
     reg_write(ADDR_SILHOUETTE_MIN_PEAK, 32'h2000_0000);
     reg_check(ADDR_SILHOUETTE_MIN_PEAK, '1, "SILHOUETTE_MIN_PEAK");
+    // alternating bit patterns, so that each bit is seen low and high
+    foreach (patterns[i]) begin
+      reg_write(ADDR_OVERLAP_MIN_PEAK, patterns[i]);
+      reg_write(ADDR_SILHOUETTE_MIN_PEAK, ~patterns[i]);
+      reg_check(ADDR_OVERLAP_MIN_PEAK, '1, "OVERLAP_MIN_PEAK pattern");
+      reg_check(ADDR_SILHOUETTE_MIN_PEAK, '1, "SILHOUETTE_MIN_PEAK pattern");
+    end
     reg_write(ADDR_CONTROL, 32'hFFFF_FFF8);
     reg_check(ADDR_CONTROL, '1, "CONTROL");
     reg_write(ADDR_ID, 0);
