@@ -62,7 +62,8 @@
       "+test=load +seed=7",
       "+test=ordering +seed=8",
       "+test=extremes +seed=9",
-      "+test=silhouette +seed=10"
+      "+test=silhouette +seed=10",
+      "+test=silhouette_ramp +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

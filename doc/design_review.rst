@@ -123,9 +123,10 @@ testbench run (see the verification plan) or flow report.
      - The silhouette correlates line-to-line differences of the counts, and
        equal peaks resolve towards lag 0, so a flat result reaches the fit
        and is rejected.
-     - ``silhouette``: correct delay, products entering the view for the
-       whole window; the delay now moves by one LSB instead of a line, which
-       the run's bound of no move does not allow (open, see the verification
+     - ``silhouette_ramp``: the case as found, one bin's count rising
+       through the window; the delay stays. ``silhouette``: several products
+       entering; the delay moves by one LSB instead of a line, which the
+       run's bound of no move does not allow (open, see the verification
        plan)
    * - 13
      - The reset synchronizer's output was asserted asynchronously, so a

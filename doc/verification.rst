@@ -185,6 +185,11 @@ correct delays 22 (front), -40 (back) and 120 (1.875 lines).
        entering the view through the whole window, line servo at gain
        shift 0; the line delay must not move
      - silhouette correlation
+   * - ``silhouette_ramp``
+     - the review case: line delay correct, both sides alike, one product
+       whose count in one bin rises by one pixel a line through the whole
+       window, line servo at gain shift 0; the line delay must not move
+     - silhouette correlation, review case 12
 
 Building and running
 --------------------
@@ -200,7 +205,8 @@ Results
 
 These results are from the bench check of the sign-off run of commit
 d9be6a1 (``make signoff``), which builds the bench with Verilator. The ten
-runs took about a minute to build and run.
+runs took about a minute to build and run (``silhouette_ramp`` was added after
+that run and passes in the bench check of the same RTL).
 
 .. list-table::
    :header-rows: 1
@@ -215,8 +221,8 @@ runs took about a minute to build and run.
    * - ``update_cycles``
      - 211 (commit point at 203 cycles, then the event's way to ``irq``)
 
-Eight runs pass. Every output pixel, register read and ``irq`` value that
-the bench compares equals the model in all ten runs. Two runs fail on their
+Nine of the eleven runs pass. Every output pixel, register read and ``irq`` value that
+the bench compares equals the model in all eleven runs. Two runs fail on their
 own bounds for the line loop, and stay in the list as misses:
 
 * ``endlag``: the line delay ends at 178 against 176, 2 LSB off. From 177

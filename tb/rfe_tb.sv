@@ -1181,6 +1181,22 @@ module rfe_tb;
     stop_traffic();
   endtask
 
+  // Review case: front and back aligned, one bin's count rising by one pixel a line
+  task automatic test_silhouette_ramp();
+
+    bring_up(0.5, 0.5, 2.0, 200, 16, 16, 128, 1, 0.2);
+    scene.clear_products();
+    scene.add_wedge(62.0, -20.0, 0.5);
+    reg_write(ADDR_CONTROL, 7);
+    reg_write(ADDR_GAIN, 32'h000);
+    start_traffic();
+    run_windows(1, "silhouette ramp");
+    if (model.live_delay(2) != 128)
+      fail($sformatf("line delay moved to %0d with one bin's count rising and the delay correct",
+                     model.live_delay(2)));
+    stop_traffic();
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -1193,6 +1209,7 @@ module rfe_tb;
       "ordering": test_ordering();
       "extremes": test_extremes();
       "silhouette": test_silhouette();
+      "silhouette_ramp": test_silhouette_ramp();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
