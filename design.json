@@ -51,7 +51,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 30,
+    "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=converge +seed=2",

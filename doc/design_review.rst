@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 the faults that they could show. A second reading of the plan added cases 12
-to 15. Each case is fixed in the specification and covered by the named
+to 15, and case 16 came from the bench after the silhouette correlator had
+been changed for case 12. Each case is fixed in the specification and covered by the named
 testbench run (see the verification plan) or flow report.
 
 .. list-table::
@@ -22,8 +23,9 @@ testbench run (see the verification plan) or flow report.
        grow by 2 pixels, and the silhouette lag had the same sign. Every
        integrator that adds its error ran away to its clamp.
      - high
-     - Lags defined as gA[j] gB'[j+k] and F[t-2] B[t-2-k], so the peak lag is
-       the needed change and every integrator adds.
+     - Lags defined as gA[j] gB'[j+k] for the overlaps and as front line t
+       against back line t - k for the silhouette, so the peak lag is the
+       needed change and every integrator adds.
      - ``converge``: overlaps start 2 pixels off, silhouette 1 line off; each
        settles within one LSB
    * - 2
@@ -49,8 +51,7 @@ testbench run (see the verification plan) or flow report.
      - An end-lag peak moves the delay by that lag without a fit and sets a
        status bit.
      - ``endlag``: start (LAGS-1)/2 - 0.25 pixels off, 1.75 pixels at the
-       chosen LAGS of 5; the overlaps converge, the line loop ends 2 LSB off
-       its one-LSB bound (open, see the verification plan)
+       chosen LAGS of 5, and the line delay 1.75 lines off
    * - 5
      - With a floor shift of e >> gain_shift, a residual of +15/32 pixel was
        never corrected while -1 was, so noise walked the delay one way.
@@ -125,9 +126,7 @@ testbench run (see the verification plan) or flow report.
        and is rejected.
      - ``silhouette_ramp``: the case as found, one bin's count rising
        through the window; the delay stays. ``silhouette``: several products
-       entering; the delay moves by one LSB instead of a line, which the
-       run's bound of no move does not allow (open, see the verification
-       plan)
+       entering; the delay stays
    * - 13
      - The reset synchronizer's output was asserted asynchronously, so a
        core reset could change the address and write enable of a coefficient
@@ -153,3 +152,18 @@ testbench run (see the verification plan) or flow report.
        accepted only after those reads.
      - ``core_reset``: reset with live delays away from the initial ones and
        a new correction word 0
+   * - 16
+     - With the front line fixed at t - 2 and only the back line moved, the
+       first and last lines of a window entered S[-1] and S[+1] unequally.
+       With the sides aligned and three products entering during a 64-line
+       window, the estimate read +1/64 line and moved a correct delay at gain
+       shift 0. Differences over one line also gave the correlation a cusp at
+       its peak, for which the parabolic fit returned about half the offset,
+       so from 1.75 lines off the line delay stopped 2 LSB short after five
+       windows.
+     - medium
+     - Lag k pairs front line t - f(k) with back line t - f(k) - k, f(k) =
+       floor((2 - k) / 2), so S[k] and S[-k] add the same pairs of lines when
+       the sides are aligned; the counts are differenced over three lines.
+     - ``silhouette`` (correct delay, products entering) and ``endlag``
+       (1.75 lines off); both now pass

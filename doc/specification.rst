@@ -135,17 +135,27 @@ Silhouette correlation
 
 Each stitched line is cut into 16 bins of 124 pixels. F[t][b] and B[t][b]
 count the pixels of bin b of the front and the delayed back stitched line t
-whose value is below ``THRESHOLD``. The correlator uses the line-to-line
-differences, which are signed 8-bit::
+whose value is below ``THRESHOLD``. The correlator uses differences over
+three lines, which are signed 8-bit. Lag k pairs the front difference of line
+t - f(k) with the back difference of line t - f(k) - k::
 
-   dF[t][b] = F[t][b] - F[t-1][b]
-   dB[t][b] = B[t][b] - B[t-1][b]
-   S[k] += sum over b = 0 .. 15 of dF[t-2][b] * dB[t-2-k][b]     k = -2 .. 2
+   dF[t][b] = F[t][b] - F[t-3][b]
+   dB[t][b] = B[t][b] - B[t-3][b]
+   f(k) = floor((2 - k) / 2)                                     k = -2 .. 2
+   S[k] += sum over b = 0 .. 15 of dF[t-f(k)][b] * dB[t-f(k)-k][b]
+
+so f is 2, 1, 1, 0 and 0 for k = -2 to 2. S[k] peaks at the change of the
+line delay, in lines, that registers the back side.
 
 Raw counts would favour the lag at which the back counts are larger, so a
 product that enters the view during the window would pull a correct delay
-away. Differences follow only the edges of the product. S[k] peaks at the
-change of the line delay, in lines, that registers the back side.
+away. Differences follow only the edges of the product. When front and back
+are aligned, S[k] and S[-k] add the same pairs of lines, so a correct delay
+gives a symmetric correlation and an estimate of 0, whatever enters or leaves
+the view at the ends of the window. Differences over three lines rather than
+one round the peak of the correlation, so the parabolic fit returns most of
+an offset instead of about half of it. The run records (line-loop estimator)
+give the estimate's noise and gain on the test scenes.
 
 Estimate
 ~~~~~~~~

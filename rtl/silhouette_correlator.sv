@@ -19,8 +19,12 @@ module silhouette_correlator (
 );
 
   localparam int LAGS = 5;
-  localparam int FRONT_ROWS = 3;
-  localparam int BACK_ROWS = 5;
+  localparam int SPAN = 3;
+  localparam int ROWS = 2 + SPAN;
+
+  // lines back of the front and back differences for each lag
+  localparam int FRONT_BACK [LAGS] = '{2, 1, 1, 0, 0};
+  localparam int BACK_BACK [LAGS] = '{0, 0, 1, 1, 2};
 
   logic              busy;
   logic              busy_delayed;
@@ -33,10 +37,10 @@ module silhouette_correlator (
   logic              sum_clock;
   logic [6:0]        front_bin;
   logic [6:0]        back_bin;
-  logic [6:0]        front_row [1:FRONT_ROWS][16];
-  logic [6:0]        back_row [1:BACK_ROWS][16];
-  logic [6:0]        back_head [0:BACK_ROWS];
-  logic signed [7:0] front_delta;
+  logic [6:0]        front_row [1:ROWS][16];
+  logic [6:0]        back_row [1:ROWS][16];
+  logic [6:0]        front_head [0:ROWS];
+  logic [6:0]        back_head [0:ROWS];
   logic signed [7:0] front_difference [LAGS];
   logic signed [7:0] back_difference [LAGS];
   logic signed [14:0] product_next [LAGS];
@@ -107,39 +111,41 @@ module silhouette_correlator (
   // Push the profiles through the history one bin at a time. After the 16
   // steps every row holds the line that the row before it held.
   always_ff @(posedge history_clock) begin
-    for (int r = 1; r <= FRONT_ROWS; r++)
+    for (int r = 1; r <= ROWS; r++)
       for (int i = 0; i < 15; i++)
         front_row[r][i] <= front_row[r][i+1];
     front_row[1][15] <= front_bin;
-    for (int r = 2; r <= FRONT_ROWS; r++)
+    for (int r = 2; r <= ROWS; r++)
       front_row[r][15] <= front_row[r-1][0];
 
-    for (int r = 1; r <= BACK_ROWS; r++)
+    for (int r = 1; r <= ROWS; r++)
       for (int i = 0; i < 15; i++)
         back_row[r][i] <= back_row[r][i+1];
     back_row[1][15] <= back_bin;
-    for (int r = 2; r <= BACK_ROWS; r++)
+    for (int r = 2; r <= ROWS; r++)
       back_row[r][15] <= back_row[r-1][0];
   end
 
-  // Form dF[t-2] and dB[t-i] for the bin at the heads
-  assign front_delta = $signed({1'b0, front_row[2][0]}) - $signed({1'b0, front_row[3][0]});
-
+  // Take the bin of line t-r at head r
   always_comb begin
+    front_head[0] = front_bin;
     back_head[0] = back_bin;
-    for (int r = 1; r <= BACK_ROWS; r++)
+    for (int r = 1; r <= ROWS; r++) begin
+      front_head[r] = front_row[r][0];
       back_head[r] = back_row[r][0];
+    end
   end
 
-  // Give every lag its own copy of dF, because each multiplier loads some
-  // of its bits more than ten times.
+  // Form the differences of each lag. Lag k pairs dF[t-f] with dB[t-f-k]
+  // and f = (2 - k) / 2, so that S[k] and S[-k] add the same pairs of lines
+  // when the sides are aligned.
   always_ff @(posedge history_clock)
     for (int i = 0; i < LAGS; i++) begin
-      front_difference[i] <= front_delta;
-      back_difference[i] <= $signed({1'b0, back_head[i]}) - $signed({1'b0, back_head[i+1]});
+      front_difference[i] <= $signed({1'b0, front_head[FRONT_BACK[i]]}) - $signed({1'b0, front_head[FRONT_BACK[i]+SPAN]});
+      back_difference[i] <= $signed({1'b0, back_head[BACK_BACK[i]]}) - $signed({1'b0, back_head[BACK_BACK[i]+SPAN]});
     end
 
-  // Multiply dF[t-2] by dB[t-2-k]
+  // Multiply the differences
   always_comb
     for (int i = 0; i < LAGS; i++)
       product_next[i] = front_difference[i] * back_difference[i];

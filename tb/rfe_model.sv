@@ -11,6 +11,7 @@ package rfe_model_pkg;
   localparam int BINS = 16;
   localparam int BIN_PIXELS = 124;
   localparam int HOLDOFF = 8;
+  localparam int SPAN = 3;
 
   // register offsets
   localparam int ADDR_ID = 'h000;
@@ -557,6 +558,7 @@ package rfe_model_pkg;
 
     // Add one line of silhouette difference products
     function void silhouette_line();
+      int front_back;
       int front_difference;
       int back_difference;
 
@@ -568,12 +570,16 @@ package rfe_model_pkg;
       for (int i = 0; i <= 5; i++)
         if (!back_bins_valid[i])
           window_undefined = 1;
-      for (int k = -2; k <= 2; k++)
+
+      // lag k pairs dF[t-f] with dB[t-f-k], f = (2 - k) / 2 rounded down
+      for (int k = -2; k <= 2; k++) begin
+        front_back = (2 - k) / 2;
         for (int b = 0; b < BINS; b++) begin
-          front_difference = front_bins[2][b] - front_bins[3][b];
-          back_difference = back_bins[2 + k][b] - back_bins[3 + k][b];
+          front_difference = front_bins[front_back][b] - front_bins[front_back + SPAN][b];
+          back_difference = back_bins[front_back + k][b] - back_bins[front_back + k + SPAN][b];
           silhouette_sum[k + 2] += front_difference * back_difference;
         end
+      end
     endfunction
 
     // Events of the commit point of the current line

@@ -839,6 +839,17 @@ module rfe_tb;
     reg_write(ADDR_LOAD, 1);
     reset_in_line(ACCEPT_CYCLES);
     run_windows(1, "line delay 1.0");
+
+    // a core reset while the estimates of the next window are computed
+    while (!(model.window_open && model.line_number == model.window_start + model.window_length - 1))
+      @(negedge clk);
+    wait_line_cycle(2140);
+    $display("[%0d] core reset at line cycle 2140 of a window's last line", cycle);
+    core_reset_assert();
+    wait_cycles(2);
+    core_reset_release();
+    wait_lines(3);
+    check_state("reset while estimating");
     writer_run = 0;
     check_tables("after core resets");
     stop_traffic();
