@@ -517,6 +517,12 @@ the 1,200 first planned. ``LAGS`` is therefore 5, 331 cells under the plan.
 The cells per unit, each synthesized alone, are recorded with the first
 synthesis in the run records.
 
+At RTL freeze the block synthesizes to 34,008 cells with 8,923 flip-flops.
+The growth since the first synthesis comes mostly from the registers
+duplicated for the fanout limit and from the operand registers moved a stage
+earlier to balance the pixel-path stages, so the planned size is corrected to
+about 34,000 cells.
+
 Floorplan
 ---------
 
@@ -559,12 +565,21 @@ macro has a halo of at least 20 um.
 
 The core area is the synthesized cell area plus the SRAM area of
 6 x 784.48 x 191.34 = 900,614 um2, divided by the starting utilization of 53%.
-With the 633,765 um2 of cells of the first synthesis at LAGS = 5 that is
-2.90 mm2, for example a core of 2,084 x 1,389 um (aspect 1.5). The floorplan
-derives the core from each synthesis in the same way; the RTL of the third
-sign-off run gave 2,109 x 1,410 um. The swap to scan flip-flops after the
-floorplan adds about 15 um2 for each flip-flop, so placement starts near 57%.
-The outline is fixed at RTL freeze, which has not been declared yet.
+The width is taken at an aspect of 1.5 and rounded down to the 0.48 um site,
+and the height is rounded up to whole rows of 3.78 um. At RTL freeze the
+synthesized netlist holds 677,867 um2 of cells, which gives a core of
+2,113.44 x 1,409.94 um (aspect 1.499, starting utilization 52.97%). This
+outline is fixed. The die adds 20.16 um on the east and west and 22.68 um on
+the north and south for the core ring, so it measures 2,153.76 x 1,455.30 um.
+The swap to scan flip-flops after the floorplan adds about 15 um2 for each
+flip-flop, so placement starts near 57%.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d2bf649, with every bench run passing and
+coverage at the sign-off bars. After freeze, an RTL change needs a reason
+from a report, a review or a failing test, and the run records give it.
 
 Power and clock
 ---------------

@@ -16,7 +16,7 @@ link_design $design_top
 read_sdc $func_sdc
 set_dont_use $dont_use_cells
 
-# Size the core from the synthesized cell area and the SRAMs
+# Report the starting utilization of the frozen outline
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -32,11 +32,9 @@ foreach inst [$block getInsts] {
 }
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {floor(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.4f" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Make the die with room for the core ring
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]

@@ -24,8 +24,12 @@ set dont_use_cells {
 }
 
 # Floorplan
+# The outline was fixed at RTL freeze from 677,867 um2 of synthesized cells
+# and 900,614 um2 of SRAM at 53% utilization and an aspect of 1.5.
 set core_utilization 0.53
 set core_aspect 1.5
+set core_width 2113.44
+set core_height 1409.94
 set core_margin 20.0
 set macro_halo 20.0
 set line_bank_channel 70.0

@@ -71,6 +71,8 @@ proc srams {} {
 puts "Flow settings"
 check {abs($core_utilization - 0.53) < 1e-9} "starting utilization is 53% ($core_utilization)"
 check {$core_aspect <= 1.5} "aspect at most 1.5 ($core_aspect)"
+set frozen_width $core_width
+set frozen_height $core_height
 check {$macro_halo >= 20.0} "macro halo at least 20 um ($macro_halo)"
 check {$signal_layers eq "Metal1-Metal5"} "signal layers Metal1 to Metal5 ($signal_layers)"
 check {$scan_chain_count == 8} "eight scan chains ($scan_chain_count)"
@@ -96,6 +98,8 @@ set utilization [expr {$area / ($core_width * $core_height)}]
 check {abs($utilization - 0.53) <= 0.01} [format "utilization of the synthesized cells %.3f" $utilization]
 check {$core_width >= $core_height && $core_width / $core_height <= 1.5} \
     [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height [expr {$core_width / $core_height}]]
+check {abs($core_width - $frozen_width) < 0.005 && abs($core_height - $frozen_height) < 0.005} \
+    [format "core is the frozen outline %.2f x %.2f um" $frozen_width $frozen_height]
 odb::dbChip_destroy [[ord::get_db] getChip]
 
 # Check the placed design

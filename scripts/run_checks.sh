@@ -5,9 +5,9 @@ cd "$(dirname "$0")/.."
 source scripts/check_lib.sh
 mkdir -p build/ci
 
-# Mutants join once every run of the bench passes; two runs are still open (signoff/pending).
-check "sign-off lock, design and bench" \
-    signoff_check build/ci/function.log signoff/rfe.toml --only lock,design,bench --out build/signoff/ci-function
+check "sign-off lock, design, bench, coverage and mutants" \
+    signoff_check build/ci/function.log signoff/rfe.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff/ci-function
 check "four-state simulation of the RTL" make four-state
 check "four-state check fails without a reset" make four-state-fault
 check "flow through placement, floorplan and scan check, equivalence, early sign-off" make ci
