@@ -517,7 +517,8 @@ the 1,200 first planned. ``LAGS`` is therefore 5, 331 cells under the plan.
 The cells per unit, each synthesized alone, are recorded with the first
 synthesis in the run records.
 
-At RTL freeze the block synthesizes to 34,008 cells with 8,923 flip-flops.
+At RTL freeze the synthesis log counts 34,008 cells with 8,923 flip-flops
+(the sign-off command counts 34,002).
 The growth since the first synthesis comes mostly from the registers
 duplicated for the fanout limit and from the operand registers moved a stage
 earlier to balance the pixel-path stages, so the planned size is corrected to

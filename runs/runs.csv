@@ -8,7 +8,7 @@ place-3,2026-12-20,placement,0.450,0.000,-0.660,,,,"duplicated registers; worst 
 place-4,2026-12-20,placement,0.510,0.000,-0.650,,,,"stage spread 2.28 ns on a clean build, then 1.55 ns after the ready, tap and product-half changes"
 layout-cts-1,2026-12-20,cts,-0.824,-9.864,-0.702,,,1722155,"first tree before repair: SRAM read data buffered 280 um away, SRAM input hold, aclk tree 0.66 ns early (record: clock tree)"
 layout-cts-2,2026-12-20,cts,1.078,0.000,0.100,,,1724789,"SRAM read nets unbuffered, SRAM clocks 0.85 ns early as skew, aclk root buffers; after repair"
-layout-groute-1,2026-12-20,global route,,,,9723,,,tie cells of the SRAM test pins outside the capture fences crowd the line-bank channels (record: global route, the line-bank channels)
+layout-groute-1,2026-12-20,global route,,,,9723,,,"tie cells of the SRAM test pins outside the capture fences crowd the line-bank channels (record: global route, the line-bank channels)"
 layout-groute-2,2026-12-20,global route,,,,972,,,tie cells moved into the capture fences
 layout-groute-3,2026-12-20,global route,,,,4,,,layer adjustments 0.8/0.4/0.3/0.05/0.05 on Metal1 to Metal5
 layout-route-1,2026-12-20,route,1.474,0.000,0.074,0,0,1732831,first GDS; layout sign-off fails scan_en port buffer and shift hold -0.014 ns (record: first routed layouts)
@@ -20,3 +20,5 @@ layout-route-4,2026-12-20,eco,0.812,0.000,0.075,2,0,1759747,"RTL of b62809b (33,
 signoff-1,2026-12-20,sign-off,,,,,,,"commit e960f84: structure (unread AXI address bits), gatesim and power on the final netlist (scan_out toggling); stopped in the extra DRC rules (record: first whole sign-off run)"
 signoff-2,2026-12-20,sign-off,0.781,0.000,0.066,0,0,,"commit 603bad5: 24 passed; electrical failed on the scan_out port buffers (record: second whole sign-off run)"
 signoff-3,2026-12-20,sign-off,1.054,0.000,0.088,0,0,3128080,"commit d9be6a1: SIGNOFF OPEN, 25 passed; open bench, coverage, mutants, gatesim; stage spread 1.961 ns, fanout 23 (record: third whole sign-off run)"
+synth-4,2026-12-20,synthesis,-1.453,,,,,1578370,"frozen RTL of d2bf649 (silhouette pairs and three-line differences), 34,008 cells, 8,923 flip-flops; the outline is derived from this run (record: line-loop estimator)"
+signoff-4,2026-12-20,sign-off,1.090,0.000,0.078,0,0,3134370,"commit 34797b9, frozen outline: SIGNOFF PASS, 29 passed; stage spread 1.717 ns, fanout 23 (record: fourth whole sign-off run)"
