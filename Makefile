@@ -69,13 +69,13 @@ route: $(BUILD)/route/rfe.odb
 eco: $(BUILD)/eco/rfe.odb
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/rfe.odb FORCE
-	$(call stamp,$(LAYOUT) $(THREADS),flow/cts.tcl flow/report.tcl $(FLOW) $(LAYOUT_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) $<)
+	$(call stamp,$(LAYOUT) $(THREADS),flow/cts.tcl flow/read_stage.tcl flow/report.tcl $(FLOW) $(LAYOUT_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) $<)
 
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/rfe.odb FORCE
-	$(call stamp,$(LAYOUT) $(THREADS),flow/route.tcl flow/report.tcl $(FLOW) $(LAYOUT_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) $<)
+	$(call stamp,$(LAYOUT) $(THREADS),flow/route.tcl flow/read_stage.tcl flow/report.tcl $(FLOW) $(LAYOUT_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) $<)
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/rfe.odb FORCE
-	$(call stamp,$(LAYOUT) $(THREADS),flow/eco.tcl flow/report.tcl $(FLOW) $(LAYOUT_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) $<)
+	$(call stamp,$(LAYOUT) $(THREADS),flow/eco.tcl flow/read_stage.tcl flow/report.tcl $(FLOW) $(LAYOUT_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) $<)
 
 $(BUILD)/%/rfe.odb: $(BUILD)/%/inputs.sha
 	@echo "Layout stage $*"
