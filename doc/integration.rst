@@ -6,6 +6,10 @@ Liberty at the slow and fast corners, netlist, SPEF and SDC. This document
 lists what you must provide around it at chip level. Ports and registers are
 in the interface document.
 
+The macro measures 2,153.76 x 1,455.30 um, with the core of
+2,113.44 x 1,409.94 um inside a margin for its power ring. The outline is
+fixed.
+
 Clocks
 ------
 
@@ -64,6 +68,13 @@ Power
 
 The supply pins are the vertical TopMetal1 stripes of VDD and VSS. Join them
 from TopMetal2, which the block leaves free. Signals use Metal1 to Metal5.
+
+The block's own static IR drop was 0.06% on each rail in the fourth whole
+sign-off run, computed with every TopMetal1 stripe fed. The drops of the chip's
+grid and of the block add, so the chip's grid must keep its drop to the
+stripes within the rest of the 3% budget, and it should feed every stripe,
+as the block's figure assumes. The block drew 48.6 mW on the workload run at
+the typical corner.
 
 Test
 ----
