@@ -174,7 +174,9 @@ correct delays 22 (front), -40 (back) and 120 (1.875 lines).
        taps word in mid-line (unused bits) and to correction words in the
        blanking, after an AXI reset, after a read and after a write; field
        clamps, byte strobes, read-only and unmapped addresses, ``STATUS``
-       clearing and ``irq``
+       clearing and ``irq``; ``rready`` and ``bready`` held low for three
+       cycles on a register, a correction word and an unmapped address, with
+       the response checked to stay valid and unchanged
      - AXI behaviour, memory words
    * - ``extremes``
      - strip-B delays -128 and 127 and line delays 64 and 192 in four

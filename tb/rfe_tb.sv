@@ -158,6 +158,23 @@ module rfe_tb;
   bit axi_aborted;
   bit last_kind_write = 1;
 
+  // aclk cycles that the master holds off rready and bready
+  int ready_stall = 0;
+
+  // Hold off a response for ready_stall cycles; it must stay valid and unchanged
+  task automatic stall_response(input bit read, input logic [31:0] data, input logic [1:0] resp);
+    for (int stalled = 0; stalled < ready_stall; stalled++) begin
+      to_early();
+      to_late();
+      if (!aresetn)
+        return;
+      if (read && (s_axi_rvalid !== 1'b1 || s_axi_rdata !== data || s_axi_rresp !== resp))
+        fail($sformatf("read response changed while rready was low (cycle %0d of the stall)", stalled + 1));
+      if (!read && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== resp))
+        fail($sformatf("write response changed while bready was low (cycle %0d of the stall)", stalled + 1));
+    end
+  endtask
+
   // One write, abandoned when aresetn falls, which sets axi_aborted
   task automatic axi_write_raw(input logic [13:0] address, input logic [31:0] data,
                                input logic [3:0] strobe, output logic [1:0] resp);
@@ -182,13 +199,22 @@ module rfe_tb;
     to_early();
     s_axi_awvalid = 0;
     s_axi_wvalid = 0;
+    s_axi_bready = ready_stall == 0;
     last_kind_write = 1;
     forever begin
       to_late();
-      if (!aresetn)
+      if (!aresetn) begin
+        s_axi_bready = 1;
         return;
+      end
       if (s_axi_bvalid) begin
         resp = s_axi_bresp;
+        if (ready_stall > 0) begin
+          stall_response(0, 0, resp);
+          s_axi_bready = 1;
+          if (!aresetn)
+            return;
+        end
         axi_aborted = 0;
         to_early();
         return;
@@ -215,14 +241,23 @@ module rfe_tb;
     end
     to_early();
     s_axi_arvalid = 0;
+    s_axi_rready = ready_stall == 0;
     last_kind_write = 0;
     forever begin
       to_late();
-      if (!aresetn)
+      if (!aresetn) begin
+        s_axi_rready = 1;
         return;
+      end
       if (s_axi_rvalid) begin
         data = s_axi_rdata;
         resp = s_axi_rresp;
+        if (ready_stall > 0) begin
+          stall_response(1, data, resp);
+          s_axi_rready = 1;
+          if (!aresetn)
+            return;
+        end
         axi_aborted = 0;
         to_early();
         return;
@@ -1128,6 +1163,20 @@ module rfe_tb;
       reg_write(address, 32'hFFFF_FFFF);
       reg_check(address, '1, "unmapped");
     end
+
+    // responses held off by the master, from a register, a memory and an unmapped address
+    $display("[%0d] rready and bready held low for 3 aclk cycles", cycle);
+    ready_stall = 3;
+    reg_write(ADDR_THRESHOLD, 1234);
+    reg_check(ADDR_THRESHOLD, '1, "THRESHOLD with rready held low");
+    wait_line_cycle(2100);
+    write_word(ADDR_BACK_CORRECTION + 8 * 77, 64'h0123_4567_89AB_CDEF ^ model.correction[1][77]);
+    write_word(ADDR_BACK_CORRECTION + 8 * 77, model.correction[1][77] ^ 64'h0123_4567_89AB_CDEF);
+    reg_check(ADDR_BACK_CORRECTION + 8 * 77 + 4, '1, "correction word with rready held low");
+    reg_write(14'h3000, 32'h5555_5555);
+    reg_check(14'h3000, '1, "unmapped with rready held low");
+    ready_stall = 0;
+    reg_write(ADDR_THRESHOLD, 2048);
 
     // STATUS clears by byte and drives irq
     $display("[%0d] STATUS and irq", cycle);
