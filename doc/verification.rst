@@ -207,9 +207,9 @@ Results
 
 These results are from the sign-off checks of the bench, coverage and
 mutants (``signoff run signoff/rfe.toml --only
-lock,design,bench,coverage,mutants``) on commit d2bf649, the frozen RTL.
-The bench is built with Verilator, and its eleven runs take about 38 s
-together on this machine.
+lock,design,bench,coverage,mutants``) on commit 33499d6, the frozen RTL with
+the latest testbench. The bench is built with Verilator, and its eleven runs
+take about 33 s together on this machine.
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +228,7 @@ together on this machine.
    * - line coverage
      - 98.7% (1,255 of 1,271 lines), bar 90%
    * - branch coverage
-     - 97.5% (476 of 488 branches), bar 90%
+     - 98.0% (478 of 488 branches), bar 90%
    * - mutants caught, all modules
      - 29 of 30, bar 26
    * - mutants caught, control logic
@@ -250,8 +250,7 @@ Under the project's own simulator ``endlag`` with seed 3 ends at 179 against
 ``converge`` and ``residual`` pass at seeds 3, 10, 21 and 22. This is a known
 weakness of the line loop, not a difference between the RTL and the model.
 
-Among what no run reaches are the AXI slave waiting on ``rready`` or
-``bready``, a core reset while a memory access waits, the line delay's abort
+Among what no run reaches are a core reset while a memory access waits, the line delay's abort
 of a cut-short line, the servo's line cut short before its commit point, the
 upper clamp of an integrator, the resampler's saturation above 4,095, and
 the ``test_mode`` bypass of the reset synchronizers.

@@ -22,3 +22,4 @@ signoff-2,2026-12-20,sign-off,0.781,0.000,0.066,0,0,,"commit 603bad5: 24 passed;
 signoff-3,2026-12-20,sign-off,1.054,0.000,0.088,0,0,3128080,"commit d9be6a1: SIGNOFF OPEN, 25 passed; open bench, coverage, mutants, gatesim; stage spread 1.961 ns, fanout 23 (record: third whole sign-off run)"
 synth-4,2026-12-20,synthesis,-1.453,,,,,1578370,"frozen RTL of d2bf649 (silhouette pairs and three-line differences), 34,008 cells, 8,923 flip-flops; the outline is derived from this run (record: line-loop estimator)"
 signoff-4,2026-12-20,sign-off,1.090,0.000,0.078,0,0,3134370,"commit 34797b9, frozen outline: SIGNOFF PASS, 29 passed; stage spread 1.717 ns, fanout 23 (record: fourth whole sign-off run)"
+signoff-5,2026-12-20,sign-off,1.090,0.000,0.078,0,0,3134370,"commit 0e2f7d8, after the clock tree, routing and ECO stages were given one script to read a saved stage: the same final DEF to the bit, SIGNOFF PASS, 29 passed (record: fourth whole sign-off run)"

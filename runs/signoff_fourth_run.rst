@@ -85,3 +85,14 @@ Left open after this run
   verification plan).
 * The IR figure rests on feeding every TopMetal1 strap, and the kit's extra
   DRC rules were not run on this layout.
+
+Repeat on commit 0e2f7d8
+------------------------
+
+After the clock tree, routing and ECO stages were given one script to read a
+saved stage, ``SIGNOFF_ARGS=--record make signoff`` ran again from an empty
+build folder on commit 0e2f7d8. The final DEF had the same SHA-256 as in the
+fourth run (04831e45...), the verdict was again ``SIGNOFF PASS rfe: 29
+passed``, every recorded figure was unchanged, and the project's own checks
+passed with the same stage spread of 1.717 ns. The sign-off run took 23
+minutes, beside a DRC run of the kit's extra rules.
