@@ -76,6 +76,18 @@ stripes within the rest of the 3% budget, and it should feed every stripe,
 as the block's figure assumes. The block drew 48.6 mW on the workload run at
 the typical corner.
 
+Fill
+----
+
+The GDS holds filler cells in every row but no density fill. On the block
+alone, a run of the kit's DRC script with its standard tables on the GDS of
+commit 34797b9 reported the density rules AFil.g (Activ), M1.j, M2.j to M5.j
+and M2Fil.h to M5Fil.h (metal), TM1.c and TM2.c, each once for the whole
+block or once for each window, besides 6,144 off-grid Metal1 pin markers that
+all lie inside the kit's SRAM layout. Run the kit's fill on the chip's merged
+GDS, which fills the free space inside the block too, and keep TopMetal2 over
+the block for the chip's grid and fill.
+
 Test
 ----
 
