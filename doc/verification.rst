@@ -247,8 +247,36 @@ shift 2 holds on some scenes and not on others. The simulator draws the scenes
 with ``$urandom``, so another simulator gives other scenes for the same seed.
 Under the project's own simulator ``endlag`` with seed 3 ends at 179 against
 176 and fails, while seeds 10, 21 and 22 pass, and ``silhouette``,
-``converge`` and ``residual`` pass at seeds 3, 10, 21 and 22. This is a known
-weakness of the line loop, not a difference between the RTL and the model.
+``converge`` and ``residual`` pass at seeds 3, 10, 21 and 22. The Verilator
+bench of commit 33499d6, run by hand with the seeds 20 to 29 in place of each
+run's own, gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - run
+     - passing
+     - misses
+   * - ``endlag``
+     - 8 of 10
+     - seeds 20 and 27 end at 178 against 176
+   * - ``converge``
+     - 9 of 10
+     - seed 26 ends at 118 against 120, after an estimate of -2/64 line at
+       the correct delay
+   * - ``silhouette``
+     - 10 of 10
+     -
+   * - ``residual``
+     - 10 of 10
+     -
+
+In the misses the estimate either read 2/64 line on a correct delay or read 0
+on a delay 2/64 line off, because the fit's quotient is truncated towards
+zero. This is a known weakness of the line loop, not a difference between
+the RTL and the model. A window of 256 lines (``WINDOW``) instead of 64
+should halve the noise, which was not measured.
 
 Among what no run reaches are a core reset while a memory access waits, the line delay's abort
 of a cut-short line, the servo's line cut short before its commit point, the
