@@ -92,3 +92,10 @@ max = 20
 [[goal]]
 figure = "bench_max_update_cycles"
 max = 352
+
+# outline fixed at RTL freeze: core 2,113.44 x 1,409.94 um (53% starting
+# utilization, aspect 1.499) in a die of 2,153.76 x 1,455.30 um
+[[goal]]
+figure = "die_area_um2"
+min = 3134300
+max = 3134400
