@@ -4,10 +4,11 @@
 # The input register and the stores are left out, because their paths start at ports or are storage.
 set stage_inputs [get_pins {
     u_*_correction.level*/D
-    u_*_correction.gain*/D
+    u_*_correction.gain\[*/D
+    u_*_correction.gain_copy*/D
     u_*_correction.product_*/D
     u_*_correction.partial*/D
-    u_*_correction.round_carry*/D
+    u_*_correction.round_*/D
     u_*_correction.data_out*/D
     u_*_resampler.operand*/D
     u_*_resampler.tap\[*/D
@@ -19,7 +20,6 @@ set stage_inputs [get_pins {
     u_line_delay.sum\[*/D
     u_line_delay.carry*/D
     u_line_delay.data_out*/D
-    u_*_stitcher.difference*/D
     u_*_stitcher.offset*/D
     u_*_stitcher.weight*/D
     u_*_stitcher.sum\[*/D
@@ -32,3 +32,8 @@ set stage_inputs [get_pins {
 # 8.333 ns clock on area and stretch some stages to over 6 ns. This file is read by synthesis alone, so
 # sign-off times these paths at the clock period.
 set_max_delay 3.5 -from [all_registers] -to $stage_inputs
+
+# Bound the stitcher subtraction tighter
+# Its minuend comes straight from the output register of the resampler or the line delay, which the
+# placer keeps beside its own unit, so the wire to the stitcher takes about 0.8 ns of the stage.
+set_max_delay 2.7 -from [all_registers] -to [get_pins u_*_stitcher.difference*/D]

@@ -477,7 +477,10 @@ paths from an SRAM to its capture flip-flop are storage, not stages. Each
 stage is planned at 1.5 to 3.5 ns at the slow corner, so that the worst
 register-to-register delays of all stages lie within 2 ns of each other, as
 the specification requires. A stage that would be short is merged with its
-neighbour.
+neighbour. The stitcher's subtraction is planned at 2.7 ns, because its
+minuend comes over a long wire from the output register of the resampler or
+the line delay. Decodes of a count that select an operand, such as the lane
+of the correction word, are held in registers a cycle ahead of their stage.
 
 Size
 ----

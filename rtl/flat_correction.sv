@@ -193,14 +193,36 @@ module flat_correction (
   end
 
   // Lane of the current pixel
-  // The lane comes from the count alone, to keep the start off the subtraction path. The count is 0 at
-  // every start that follows a complete line or a reset, and the first group of a line that starts in
-  // mid-line has no prefetched word 0 anyway.
-  logic [15:0] coefficient;
+  // The lane follows the count alone, and the count is 0 at every start that follows a complete line or
+  // a reset. The first group of a line that starts in mid-line has no prefetched word 0 anyway. The
+  // lane is held one-hot a cycle ahead, to keep the decode of the count off the subtraction path, and
+  // the offset has a copy of its own.
+  logic [1:0]  next_lane;
+  logic [3:0]  offset_select;
+  logic [3:0]  gain_select;
   logic [5:0]  offset;
+  logic [9:0]  coefficient_gain;
 
-  assign coefficient = word[16*pixel_count[1:0] +: 16];
-  assign offset      = coefficient[15:10];
+  assign next_lane = valid ? position[1:0] + 2'd1 : pixel_count[1:0];
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      offset_select <= 4'b0001;
+      gain_select   <= 4'b0001;
+    end else begin
+      offset_select <= 4'b0001 << next_lane;
+      gain_select   <= 4'b0001 << next_lane;
+    end
+  end
+
+  always_comb begin
+    offset           = '0;
+    coefficient_gain = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      offset           = offset | (word[16*lane+10 +: 6] & {6{offset_select[lane]}});
+      coefficient_gain = coefficient_gain | (word[16*lane +: 10] & {10{gain_select[lane]}});
+    end
+  end
 
   // Qualifier delay line
   logic [3:0] valid_line;
@@ -223,32 +245,40 @@ module flat_correction (
   logic [12:0] difference;
   logic [11:0] level;
   logic [9:0]  gain;
-  logic [4:0]  gain_copy;
+  logic [9:0]  gain_copy;
 
   assign difference = {1'b0, data} - {7'd0, offset};
 
   always_ff @(posedge clk) begin
     level     <= difference[12] ? 12'd0 : difference[11:0];
-    gain      <= coefficient[9:0];
-    gain_copy <= coefficient[4:0];
+    gain      <= coefficient_gain;
+    gain_copy <= coefficient_gain;
   end
 
   // First multiply stage
   // The gain is split at bit 5 into partial products, and the low one again at level bit 6. The two
   // low halves are added in the next stage. Bits 4 to 0 of the lower half cannot carry into the
-  // rounded result, so they are dropped. The upper half of the level multiplies with a copy of the low
-  // gain bits, which would otherwise drive more than the fanout limit.
+  // rounded result, so they are dropped. The upper half of the level multiplies with a copy of the
+  // gain, because one gain register would drive the partial products of all twelve level bits.
   logic [10:0] low_upper;
   logic [10:0] low_lower;
+  logic [11:0] high_rows [5];
   logic [16:0] product_low;
   logic [16:0] product_high;
 
-  assign low_upper = level[11:6] * gain_copy;
+  assign low_upper = level[11:6] * gain_copy[4:0];
   assign low_lower = level[5:0] * gain[4:0];
+
+  always_comb begin
+    for (int j = 0; j < 5; j++) begin
+      high_rows[j] = {level[11:6] & {6{gain_copy[5+j]}}, level[5:0] & {6{gain[5+j]}}};
+    end
+  end
 
   always_ff @(posedge clk) begin
     product_low  <= {low_upper, low_lower[10:5]};
-    product_high <= level * gain[9:5];
+    product_high <= 17'(high_rows[0]) + (17'(high_rows[1]) << 1) + (17'(high_rows[2]) << 2)
+                    + (17'(high_rows[3]) << 3) + (17'(high_rows[4]) << 4);
   end
 
   // Second multiply stage

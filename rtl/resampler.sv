@@ -19,10 +19,11 @@ module resampler (
   localparam int Positions = 11;
 
   // Line settings
-  // The integer part of the delay and the taps are loaded once per line, at the start.
-  logic              settings_clock;
-  logic signed [2:0] shift;
-  logic        [9:0] line_tap [4];
+  // The taps and the window entry that each tap reads in mid-line are loaded once per line, at the
+  // start. The entry is 6 - k - s for tap k and the integer part s of the delay.
+  logic       settings_clock;
+  logic [3:0] line_entry [4];
+  logic [9:0] line_tap [4];
 
   clock_gate u_settings_gate (
     .clk        (clk),
@@ -34,9 +35,13 @@ module resampler (
 
   always_ff @(posedge settings_clock or negedge reset_n) begin
     if (!reset_n) begin
-      shift <= '0;
+      for (int k = 0; k < 4; k++) begin
+        line_entry[k] <= 4'(6 - k);
+      end
     end else begin
-      shift <= delay[7:5];
+      for (int k = 0; k < 4; k++) begin
+        line_entry[k] <= 4'(6 - k) - 4'($signed(delay[7:5]));
+      end
     end
   end
 
@@ -115,29 +120,27 @@ module resampler (
   assign column_low = column[2:0];
 
   // Tap positions with edge clamping
-  // Tap k reads strip-B pixel column + shift - 1 + k, clamped to 0 to 1023. Strip A is passed through
-  // tap 1 with the identity tap 256 and the other taps zero.
+  // Tap k reads strip-B pixel column + s - 1 + k, which is window entry line_entry[k] in mid-line. Near
+  // either end the pixel number is clamped to 0 to 1023, which holds the entry at column_low + 5 or at
+  // column_low - 2. Strip A is passed through tap 1 with the identity tap 256 and the other taps zero.
   logic [Positions-1:0] select_next [4];
   logic [9:0]           tap_next [4];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      logic signed [4:0] offset;
-      logic        [3:0] position;
-
-      offset = $signed({2'b00, column_low}) + 5'(shift) + 5'(k - 1);
+      logic [3:0] entry;
 
       if (!strip_b[k]) begin
-        position = 4'(7 - k);
-      end else if (near_start && offset < 0) begin
-        position = 4'(column_low) + 4'd6;
-      end else if (near_end && offset > 7) begin
-        position = 4'(column_low) - 4'd1;
+        entry = 4'(6 - k);
+      end else if (near_start && 4'(column_low) + 4'd5 < line_entry[k]) begin
+        entry = 4'(column_low) + 4'd5;
+      end else if (near_end && 4'(column_low) > line_entry[k] + 4'd2) begin
+        entry = 4'(column_low) - 4'd2;
       end else begin
-        position = 4'(7 - k) - 4'(shift);
+        entry = line_entry[k];
       end
 
-      select_next[k] = Positions'(1) << (position - 4'd1);
+      select_next[k] = Positions'(1) << entry;
 
       if (strip_b[k]) begin
         tap_next[k] = line_tap[k];

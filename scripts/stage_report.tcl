@@ -37,7 +37,7 @@ foreach side {front back} {
     lappend stages [list $side pixel_input input "^u_${side}_input\\."]
     lappend stages [list $side flat_correction subtract "^u_${side}_correction\\.(level|gain|gain_copy)\\\["]
     lappend stages [list $side flat_correction multiply_1 "^u_${side}_correction\\.product_(low|high)\\\["]
-    lappend stages [list $side flat_correction multiply_2 "^u_${side}_correction\\.(partial|round_carry)\\\["]
+    lappend stages [list $side flat_correction multiply_2 "^u_${side}_correction\\.(partial|round_high|round_upper|round_lower)\\\["]
     lappend stages [list $side flat_correction round "^u_${side}_correction\\.data_out\\\["]
     lappend stages [list $side resampler select "^u_${side}_resampler\\.(operand|tap)\\\["]
     lappend stages [list $side resampler multiply_1 "^u_${side}_resampler\\.product_(low|high)\\\["]
