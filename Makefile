@@ -103,9 +103,22 @@ $(BUILD)/final/rfe.gds: $(BUILD)/final/rfe.def flow/gds.py
 	@grep "^GDS" $(@D)/gds.log
 
 # Hand-off views for chip integration, from the routed database
+# Each view is a plain file of its format. Logs and the files that only build or check the views stay
+# in a folder of their own.
 VIEWS := $(BUILD)/views
+VIEW_WORK := $(BUILD)/views-work
 VIEW_THREADS := 4
-views: $(addprefix $(VIEWS)/rfe,.gds .lef .v .spef .sdc _slow_1p08V_125C.lib _fast_1p32V_m40C.lib)
+CELL_LIB_FAST := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_LIB_FAST := $(PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+VIEW_LIBRARIES_slow := $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
+VIEW_LIBRARIES_fast := $(CELL_LIB_FAST) $(SRAM_LIB_FAST)
+STA := sta -no_init -exit
+VIEW_MODEL_slow := $(VIEWS)/rfe_slow_1p08V_125C.lib
+VIEW_MODEL_fast := $(VIEWS)/rfe_fast_1p32V_m40C.lib
+VIEW_MODELS := $(VIEW_MODEL_slow) $(VIEW_MODEL_fast)
+VIEW_CONSTRAINTS := $(addprefix $(VIEWS)/rfe,_func.sdc _shift.sdc)
+VIEW_REPORTS := $(addprefix $(VIEWS)/rfe,_stages.rpt _fanout.rpt _clocks.rpt)
+views: $(addprefix $(VIEWS)/rfe,.gds .lef .v .spef) $(VIEW_CONSTRAINTS) $(VIEW_MODELS) $(VIEW_REPORTS)
 
 $(VIEWS)/rfe.gds: $(BUILD)/final/rfe.gds
 	@mkdir -p $(@D)
@@ -115,26 +128,154 @@ $(VIEWS)/rfe.v $(VIEWS)/rfe.spef: $(VIEWS)/rfe.%: $(BUILD)/final/rfe.def
 	@mkdir -p $(@D)
 	cp $(BUILD)/final/rfe.$* $@
 
-$(VIEWS)/rfe.sdc: $(FUNC_SDC)
-	@mkdir -p $(@D)
-	cp $< $@
-
 $(VIEWS)/rfe.lef: $(BUILD)/final/rfe.def flow/views.tcl
-	@mkdir -p $(@D)
-	VIEW=abstract VIEW_FILE=$@ VIEW_THREADS=$(VIEW_THREADS) $(LAYOUT) flow/views.tcl > $(VIEWS)/abstract.log 2>&1 \
-	    || { tail -20 $(VIEWS)/abstract.log; exit 1; }
-	@grep "^Views" $(VIEWS)/abstract.log
+	@mkdir -p $(@D) $(VIEW_WORK)
+	VIEW=abstract VIEW_FILE=$@ VIEW_THREADS=$(VIEW_THREADS) $(LAYOUT) flow/views.tcl > $(VIEW_WORK)/abstract.log 2>&1 \
+	    || { tail -20 $(VIEW_WORK)/abstract.log; exit 1; }
+	@grep "^Views" $(VIEW_WORK)/abstract.log
+
+# Write each mode's constraints as the timer reads them on the routed database
+$(VIEWS)/rfe_%.sdc: constraints/rfe_%.sdc $(BUILD)/final/rfe.def flow/views.tcl
+	@mkdir -p $(@D) $(VIEW_WORK)
+	VIEW=constraints VIEW_FILE=$@ VIEW_SDC=$< VIEW_THREADS=$(VIEW_THREADS) $(LAYOUT) flow/views.tcl \
+	    > $(VIEW_WORK)/$*_sdc.log 2>&1 || { tail -20 $(VIEW_WORK)/$*_sdc.log; exit 1; }
+	@grep "^Views" $(VIEW_WORK)/$*_sdc.log
 
 # Write the timing models from the functional constraints without their port drivers
-$(VIEWS)/rfe_timing.sdc: $(FUNC_SDC)
+$(VIEW_WORK)/rfe_model.sdc: $(VIEWS)/rfe_func.sdc
 	@mkdir -p $(@D)
 	grep -v "^set_driving_cell" $< > $@
 	@! grep -q "set_driving_cell" $@
 
-$(VIEWS)/rfe_%.lib: $(BUILD)/final/rfe.def $(VIEWS)/rfe_timing.sdc flow/views.tcl
-	VIEW=$(firstword $(subst _, ,$*)) VIEW_FILE=$@ VIEW_SDC=$(VIEWS)/rfe_timing.sdc VIEW_THREADS=$(VIEW_THREADS) \
-	    $(LAYOUT) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
-	@grep "^Views" $(VIEWS)/$*.log
+$(VIEWS)/rfe_%.lib: $(BUILD)/final/rfe.def $(VIEW_WORK)/rfe_model.sdc flow/views.tcl
+	VIEW=$(firstword $(subst _, ,$*)) VIEW_FILE=$@ VIEW_SDC=$(VIEW_WORK)/rfe_model.sdc VIEW_THREADS=$(VIEW_THREADS) \
+	    $(LAYOUT) flow/views.tcl > $(VIEW_WORK)/$*.log 2>&1 || { tail -20 $(VIEW_WORK)/$*.log; exit 1; }
+	@grep "^Views" $(VIEW_WORK)/$*.log
+
+# Pixel-path stage delays on the extracted wires and flip-flop fanout of the routed design
+# Only the report itself goes into the view, without the tool's messages.
+$(VIEWS)/rfe_stages.rpt: $(BUILD)/final/rfe.def scripts/stage_report.tcl $(FUNC_SDC) $(FLOW)
+	@mkdir -p $(@D) $(VIEW_WORK)
+	STAGE_DESIGN=$(BUILD)/eco/rfe.odb STAGE_SPEF=$(BUILD)/final/rfe.spef $(LAYOUT) scripts/stage_report.tcl \
+	    > $(VIEW_WORK)/stages.log 2>&1 || { tail -20 $(VIEW_WORK)/stages.log; exit 1; }
+	sed -n '/^Pixel-path stages/,$$p' $(VIEW_WORK)/stages.log | grep -v '^\[' > $@
+	@tail -2 $@
+
+$(VIEWS)/rfe_fanout.rpt: $(BUILD)/final/rfe.def scripts/fanout_report.tcl $(FLOW)
+	@mkdir -p $(@D) $(VIEW_WORK)
+	FANOUT_DESIGN=$(BUILD)/eco/rfe.odb $(LAYOUT) scripts/fanout_report.tcl > $(VIEW_WORK)/fanout.log 2>&1 \
+	    || { tail -20 $(VIEW_WORK)/fanout.log; exit 1; }
+	sed -n '/^Flip-flop fanout/,$$p' $(VIEW_WORK)/fanout.log | grep -v '^\[' > $@
+	@tail -1 $@
+
+# Clock insertion delays and the skew between the clock pins, on the views at both corners
+$(VIEWS)/rfe_clocks.rpt: $(VIEW_WORK)/clocks_slow.log $(VIEW_WORK)/clocks_fast.log
+	for log in $^; do sed -n '/^Clock insertion delays/,$$p' $$log; done > $@
+	@grep "^aclk may" $@
+
+$(VIEW_WORK)/clocks_%.log: $(VIEWS)/rfe.v $(VIEWS)/rfe.spef $(VIEWS)/rfe_func.sdc scripts/clock_report.tcl
+	@mkdir -p $(@D)
+	CLOCK_CORNER=$* CLOCK_LIBRARIES="$(VIEW_LIBRARIES_$*)" CLOCK_SDC=$(VIEWS)/rfe_func.sdc \
+	CLOCK_NETLIST=$(VIEWS)/rfe.v CLOCK_SPEF=$(VIEWS)/rfe.spef $(STA) scripts/clock_report.tcl > $@.new 2>&1 \
+	    || { tail -20 $@.new; exit 1; }
+	@mv $@.new $@
+
+# Checks of the views in the open timer, with nothing but the views and the kit's Liberty
+# The hand-off constraints must give the same worst slack as the project's, the models the same port
+# timing as the netlist, and the abstract its pins on their edges.
+VIEW_CHECK := $(VIEW_WORK)/check
+VIEW_SLACKS := $(foreach source,project handoff,$(foreach mode,func shift,$(foreach corner,slow fast,\
+    $(VIEW_CHECK)/slack_$(source)_$(mode)_$(corner).txt)))
+VIEW_PORTS := $(foreach design,netlist model,$(foreach corner,slow fast,$(VIEW_CHECK)/ports_$(design)_$(corner).txt))
+
+.PHONY: views-check views-check-fault
+views-check: $(VIEW_SLACKS) $(VIEW_PORTS) $(VIEWS)/rfe.lef scripts/check_views.py
+	@status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	    $(PYTHON_EXE) scripts/check_views.py sdc "$$mode $$corner" $(VIEWS)/rfe_$$mode.sdc \
+	        $(VIEW_CHECK)/slack_project_$${mode}_$$corner.txt \
+	        $(VIEW_CHECK)/slack_handoff_$${mode}_$$corner.txt || status=1; \
+	done; done; \
+	for corner in slow fast; do \
+	    $(PYTHON_EXE) scripts/check_views.py models $$corner $(VIEW_CHECK)/ports_netlist_$$corner.txt \
+	        $(VIEW_CHECK)/ports_model_$$corner.txt || status=1; \
+	done; \
+	$(PYTHON_EXE) scripts/check_views.py abstract $(VIEWS)/rfe.lef || status=1; \
+	exit $$status
+
+# Worst slack of the view netlist under the project's and the hand-off constraints
+# $(1) project or handoff, $(2) constraints, $(3) corner, $(4) table
+define view_slack
+	@mkdir -p $(@D)
+	SLACK_SOURCE=$(1) SLACK_SDC=$(2) SLACK_CORNER=$(3) SLACK_TABLE=$(4) SLACK_LIBRARIES="$(VIEW_LIBRARIES_$(3))" \
+	SLACK_NETLIST=$(VIEWS)/rfe.v SLACK_SPEF=$(VIEWS)/rfe.spef \
+	    $(STA) scripts/sdc_slack.tcl > $(basename $(4)).log 2>&1 || { tail -20 $(basename $(4)).log; rm -f $(4); exit 1; }
+endef
+slack_mode = $(word 1,$(subst _, ,$*))
+slack_corner = $(word 2,$(subst _, ,$*))
+
+$(VIEW_CHECK)/slack_project_%.txt: $(VIEWS)/rfe.v $(VIEWS)/rfe.spef $(FUNC_SDC) $(SHIFT_SDC) scripts/sdc_slack.tcl
+	$(call view_slack,project,constraints/rfe_$(slack_mode).sdc,$(slack_corner),$@)
+
+$(VIEW_CHECK)/slack_handoff_%.txt: $(VIEWS)/rfe.v $(VIEWS)/rfe.spef $(VIEW_CONSTRAINTS) scripts/sdc_slack.tcl
+	$(call view_slack,handoff,$(VIEWS)/rfe_$(slack_mode).sdc,$(slack_corner),$@)
+
+# Setup, hold and clock-to-output times of each port in the view netlist and in the model
+# $(1) netlist or model, $(2) corner, $(3) model, $(4) table
+define view_ports
+	@mkdir -p $(@D)
+	PORT_DESIGN=$(1) PORT_CORNER=$(2) PORT_MODEL=$(3) PORT_TABLE=$(4) PORT_LIBRARIES="$(VIEW_LIBRARIES_$(2))" \
+	PORT_NETLIST=$(VIEWS)/rfe.v PORT_SPEF=$(VIEWS)/rfe.spef \
+	    $(STA) scripts/port_timing.tcl > $(basename $(4)).log 2>&1 || { tail -20 $(basename $(4)).log; rm -f $(4); exit 1; }
+endef
+
+$(VIEW_CHECK)/ports_netlist_%.txt: $(VIEWS)/rfe.v $(VIEWS)/rfe.spef scripts/port_timing.tcl
+	$(call view_ports,netlist,$*,,$@)
+
+$(VIEW_CHECK)/ports_model_%.txt: $(VIEW_MODELS) scripts/port_timing.tcl
+	$(call view_ports,model,$*,$(VIEW_MODEL_$*),$@)
+
+# Run a check that must fail, show its result and look for the line that names the fault
+# $(1) command, $(2) output, $(3) pattern of the failure line, $(4) pattern of the lines shown
+define expect_failure
+	@$(1) > $(2) 2>&1; status=$$?; grep -E '$(4)' $(2); test $$status -ne 0 && grep -q -E '$(3)' $(2)
+endef
+
+# See each check fail once: on a model with one clock-to-output arc 50 ps late, an abstract with one
+# input pin on the east edge, constraints with 100 ps more setup uncertainty on clk, constraints that
+# source a file, and 250 ps more hold uncertainty on aclk, which the clock report must refuse
+VIEW_FAULT := $(VIEW_WORK)/fault
+views-check-fault: $(VIEW_PORTS) $(VIEW_SLACKS) $(VIEWS)/rfe.lef scripts/check_views.py scripts/clock_report.tcl
+	@rm -rf $(VIEW_FAULT) && mkdir -p $(VIEW_FAULT)
+	$(PYTHON_EXE) scripts/check_views.py alter-model $(VIEW_MODEL_slow) 'out_front_data[0]' 0.05 $(VIEW_FAULT)/model.lib
+	$(call view_ports,model,slow,$(VIEW_FAULT)/model.lib,$(VIEW_FAULT)/ports_model.txt)
+	$(call expect_failure,$(PYTHON_EXE) scripts/check_views.py models "slow with the altered model" \
+	    $(VIEW_CHECK)/ports_netlist_slow.txt $(VIEW_FAULT)/ports_model.txt,$(VIEW_FAULT)/models.out,\
+	    out_front_data.0.  FAIL: outside,.)
+	@echo "Model check failed on the altered arc, as it should"
+	sed '/PIN in_front_valid/,/END in_front_valid/s/RECT  0 \([0-9.]*\) 0.72 /RECT  2153.04 \1 2153.76 /' \
+	    $(VIEWS)/rfe.lef > $(VIEW_FAULT)/rfe.lef
+	$(call expect_failure,$(PYTHON_EXE) scripts/check_views.py abstract $(VIEW_FAULT)/rfe.lef,\
+	    $(VIEW_FAULT)/abstract.out,^FAIL: pin in_front_valid is not on the west edge,.)
+	@echo "Abstract check failed on the moved pin, as it should"
+	sed 's/^set_clock_uncertainty -setup 0.2500 clk$$/set_clock_uncertainty -setup 0.3500 clk/' \
+	    $(VIEWS)/rfe_func.sdc > $(VIEW_FAULT)/rfe_func.sdc
+	$(call view_slack,handoff,$(VIEW_FAULT)/rfe_func.sdc,slow,$(VIEW_FAULT)/slack.txt)
+	$(call expect_failure,$(PYTHON_EXE) scripts/check_views.py sdc "func slow with larger setup uncertainty" \
+	    $(VIEW_FAULT)/rfe_func.sdc $(VIEW_CHECK)/slack_project_func_slow.txt $(VIEW_FAULT)/slack.txt,\
+	    $(VIEW_FAULT)/uncertainty.out,setup: .*FAIL: outside,.)
+	@echo "Constraints check failed on the larger setup uncertainty, as it should"
+	{ echo "source /opt/signoff/sdc.tcl"; cat $(VIEWS)/rfe_func.sdc; } > $(VIEW_FAULT)/rfe_func_source.sdc
+	$(call expect_failure,$(PYTHON_EXE) scripts/check_views.py sdc "func slow with a sourced file" \
+	    $(VIEW_FAULT)/rfe_func_source.sdc $(VIEW_CHECK)/slack_project_func_slow.txt \
+	    $(VIEW_CHECK)/slack_handoff_func_slow.txt,$(VIEW_FAULT)/source.out,line 1 sources a file,.)
+	@echo "Constraints check failed on the sourced file, as it should"
+	sed 's/^set_clock_uncertainty -hold 0.0500 aclk$$/set_clock_uncertainty -hold 0.3000 aclk/' \
+	    $(VIEWS)/rfe_func.sdc > $(VIEW_FAULT)/rfe_func_hold.sdc
+	$(call expect_failure,CLOCK_CORNER=fast CLOCK_LIBRARIES="$(VIEW_LIBRARIES_fast)" \
+	    CLOCK_SDC=$(VIEW_FAULT)/rfe_func_hold.sdc CLOCK_NETLIST=$(VIEWS)/rfe.v CLOCK_SPEF=$(VIEWS)/rfe.spef \
+	    $(STA) scripts/clock_report.tcl,$(VIEW_FAULT)/clocks.out,^FAIL: the paths between the clocks,^(aclk may|FAIL))
+	@echo "Clock report failed on the larger hold uncertainty, as it should"
 
 # Picture of the routed layout
 picture-routed: $(BUILD)/final/rfe_routed.png

@@ -1,41 +1,167 @@
 Thunderbird-RFE integration notes
 =================================
 
-The block is delivered as one hard macro, ``rfe_top``, with its GDS, LEF,
-Liberty at the slow and fast corners, netlist, SPEF and SDC. This document
-lists what you must provide around it at chip level. Ports and registers are
-in the interface document.
+The block is delivered as one hard macro, ``rfe_top``, which measures
+2,153.76 x 1,455.30 um with its core of 2,113.44 x 1,409.94 um inside a margin
+for the power ring. The outline is fixed. This document gives what you must
+provide around the macro at chip level, working from the hand-off views alone.
+Ports and registers are in the interface document.
 
-The macro measures 2,153.76 x 1,455.30 um, with the core of
-2,113.44 x 1,409.94 um inside a margin for its power ring. The outline is
-fixed.
+Figures come from two runs. Sign-off run signoff-5 (commit 0e2f7d8) built the
+layout, and its final DEF is identical to that of sign-off run signoff-4
+(commit 34797b9, run record Fourth whole sign-off run). The hand-off views run
+(run record Hand-off views) wrote the views from that layout and measured the
+clock, port and scan figures on them in the open timer, OpenSTA. Both runs are
+repeated at release, and the figures below are refreshed from the runs of that
+name.
+
+Views
+-----
+
+``make views`` writes every view into ``build/rfe/views`` once the layout
+flow has run, and ``make views-check`` compares them with the routed design.
+Each view is a plain text file of its format, apart from the GDS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 44
+
+   * - file
+     - corner and mode
+     - content
+   * - ``rfe.gds``
+     - none
+     - layout with filler cells and the SRAM layouts, without density fill
+   * - ``rfe.lef``
+     - none
+     - abstract with pins, antenna data and obstructions
+   * - ``rfe.v``
+     - none
+     - routed netlist, filler cells included
+   * - ``rfe.spef``
+     - the kit's nominal extraction rules
+     - parasitics of every routed net
+   * - ``rfe_slow_1p08V_125C.lib``
+     - slow, 1.08 V, 125 C (SRAM slow, 1.08 V, 125 C), functional
+     - timing model
+   * - ``rfe_fast_1p32V_m40C.lib``
+     - fast, 1.32 V, -40 C (SRAM fast, 1.32 V, -55 C), functional
+     - timing model
+   * - ``rfe_func.sdc``
+     - functional
+     - the block's constraints as the timer reads them
+   * - ``rfe_shift.sdc``
+     - scan shift
+     - the same for scan shift at 25 MHz
+   * - ``rfe_stages.rpt``
+     - slow, functional
+     - pixel-path stage delays on the extracted wires
+   * - ``rfe_fanout.rpt``
+     - none
+     - the flip-flop outputs with the most loads
+   * - ``rfe_clocks.rpt``
+     - slow and fast, functional
+     - clock insertion delays and the skew allowed between the clock pins
+
+The kit has no fast SRAM model at -40 C, so the fast model combines the cells
+at -40 C with the SRAMs at -55 C. The SDC files hold no sourced file and no
+file path, and each port budget refers to the clock pin of one named register
+near the mean clock arrival at both corners. The timing models describe
+functional mode only (``scan_en`` and ``test_mode`` low).
 
 Clocks
 ------
 
 Drive ``clk`` at 120 MHz and ``aclk`` at 60 MHz, divided by two from the same
 source, so that every rising edge of ``aclk`` coincides with a rising edge of
-``clk``. The block times the two clocks together and has no synchronizer on
-their data paths, so the two clock ports must be balanced at chip level as
-they are inside the block: the mean arrival of ``aclk`` at its registers is
-set within 100 ps of that of ``clk``. Both clock pins are at the centre of the
-north edge.
+``clk`` at the block's pins. Both clock pins are at the centre of the north
+edge. The block times the paths between the two clocks as ordinary paths of
+one core period and has no synchronizer on them. These paths lie inside the
+timing models, so your timing of the chip cannot see them. You must therefore
+deliver the two rising edges to the ``clk`` and ``aclk`` pins within 100 ps
+of each other at every corner.
 
-Resets
-------
-
-``rst_n`` and ``aresetn`` are asynchronous, active-low inputs, each sampled by
-two flip-flops of its own clock domain, so a running clock is needed for a
-reset to act. Hold each reset low for at least four cycles of its clock. The
-constraints bound both ports with a maximum delay of 5 ns from the pin to the
-synchronizers.
-
-Port timing
------------
+The limit comes from the worst slack of the paths between the two clocks in
+the hand-off views run (``rfe_clocks.rpt``). A late ``aclk`` first breaks hold
+from ``clk`` to ``aclk`` and an early ``aclk`` hold from ``aclk`` to ``clk``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 18 46
+   :widths: 40 30 30
+
+   * - skew at the pins
+     - slow corner
+     - fast corner
+   * - ``aclk`` later than ``clk``, at most
+     - 422 ps
+     - 156 ps
+   * - ``aclk`` earlier than ``clk``, at most
+     - 658 ps
+     - 211 ps
+
+The insertion delays of the two trees, from the pin to the flip-flops' clock
+pins, are below. They were measured in the hand-off views run on the view
+netlist and SPEF, as the mean of the early and late arrival of each pin. The
+SRAMs are clocked ahead of the flip-flops on purpose, to cover their hold
+time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - clock pins
+     - corner
+     - least (ns)
+     - mean (ns)
+     - most (ns)
+   * - ``clk``, 8,574 flip-flops
+     - slow
+     - 1.707
+     - 1.799
+     - 1.981
+   * - ``aclk``, 349 flip-flops
+     - slow
+     - 1.856
+     - 1.889
+     - 1.921
+   * - ``clk``, 6 SRAMs
+     - slow
+     - 0.957
+     - 1.014
+     - 1.062
+   * - ``clk``, 8,574 flip-flops
+     - fast
+     - 0.750
+     - 0.791
+     - 0.865
+   * - ``aclk``, 349 flip-flops
+     - fast
+     - 0.801
+     - 0.811
+     - 0.821
+   * - ``clk``, 6 SRAMs
+     - fast
+     - 0.422
+     - 0.452
+     - 0.470
+
+Sign-off run signoff-5 measured mean arrivals of 1.938 ns on ``clk`` and
+1.965 ns on ``aclk`` at the slow corner with its own extraction at maximum RC.
+The timing models give the insertion delay of each tree on its clock pin
+(``min_clock_tree_path`` and ``max_clock_tree_path``), so that your clock tree
+can be balanced against the block's registers.
+
+Ports
+-----
+
+Every input drives one buffer, and every output is driven from a flip-flop
+through a buffer. The block was timed with an ``sg13g2_buf_2`` driving each
+input and 20 fF on each output, within these budgets outside the block, which
+count from the mean clock arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 14 50
 
    * - ports
      - edge
@@ -53,28 +179,179 @@ Port timing
      - north
      - ``aclk``
      - 7.5 ns each way
+   * - ``rst_n``, ``aresetn``
+     - north
+     - none
+     - 5 ns from the pin to the reset synchronizers
    * - ``scan_*``, ``test_mode``
      - south
      - both
      - 20 ns each way at the 40 ns shift clock
 
-The budgets count from the mean clock arrival at the block's registers. Every
-input drives one buffer, and every output is driven from a flip-flop through
-a buffer. The block was timed with a ``sg13g2_buf_2`` driving each input and
-20 fF on each output.
+At the pins, with the clock edge at the clock pin, an ideal driver and 20 fF,
+the timing models give the times below (worst port of each group, hand-off
+views run). Each lies within 10 ps of the same time on the routed netlist,
+port by port. A negative setup time means that data may arrive after the
+clock edge at the pin, because the tree delays the capturing clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - time at the pins (ns)
+     - slow corner
+     - fast corner
+   * - ``in_*`` setup
+     - -0.587
+     - -0.295
+   * - ``in_*`` hold
+     - 1.222
+     - 0.552
+   * - ``s_axi_*`` inputs, setup
+     - 1.534
+     - 0.599
+   * - ``s_axi_*`` inputs, hold
+     - 1.181
+     - 0.531
+   * - ``out_*`` clock to output, most
+     - 4.134
+     - 1.728
+   * - ``out_*`` clock to output, least
+     - 2.441
+     - 1.052
+   * - ``s_axi_*`` outputs and ``irq``, most
+     - 3.421
+     - 1.433
+   * - ``s_axi_*`` outputs and ``irq``, least
+     - 2.473
+     - 1.055
+
+The hold times at the inputs follow from the tree's insertion delay. Your
+clock tree must bring the launching registers' clock close enough to the
+block's insertion delay to meet them. The models' clock-to-output arcs are
+written without the block's 5% derates, which your timing applies to them as
+to any cell (``set_timing_derate -cell_delay``). Their setup and hold arcs
+already contain the derates. ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``
+reach no register and have no arcs.
+
+Resets
+------
+
+``rst_n`` and ``aresetn`` are active-low inputs, each sampled by two
+flip-flops of its own clock domain, so a running clock is needed for a reset
+to act. Either may fall at any time. The domain enters reset at the second
+rising edge of its clock after the pin falls, and leaves it at the second
+rising edge after the pin rises (the third, where the pin changes close to an
+edge). Hold each reset low for at least four cycles of its clock.
+
+After ``rst_n`` rises, the block reads its correction word 0 and the taps
+before it takes a line. The first line accepted is the first whose start is at
+the input port 8 or more ``clk`` cycles after the first cycle in which
+``rst_n`` is sampled high. An earlier start is ignored with the rest of its
+line. After ``aresetn`` rises, ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` stay low for two ``aclk`` cycles.
+
+Scan
+----
+
+In scan test, set ``test_mode`` high, which bypasses both reset
+synchronizers, opens every clock gate's test enable and holds the SRAMs
+disabled. ``scan_en`` high selects shift. Drive both clock ports at 25 MHz
+while shifting. The eight chains each hold flip-flops of one clock domain, so
+no lockup latch is needed. Their lengths come from the scan chain report of
+the placement in sign-off run signoff-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - chain (``scan_in``, ``scan_out``)
+     - clock
+     - flip-flops
+   * - 0, 1, 2, 4, 5 and 6
+     - ``clk``
+     - 1,225 each
+   * - 7
+     - ``clk``
+     - 1,224
+   * - 3
+     - ``aclk``
+     - 349
+
+A load of the longest chain takes 1,225 shift cycles, or 49 us at 25 MHz. In
+functional mode each ``scan_out`` is held low by ``test_mode``.
+
+The timing models cover functional mode only. Time scan shift on the block's
+netlist and SPEF with ``rfe_shift.sdc``, either on the block alone, where the
+SDC's budgets of 20 ns each way apply at its pins, or flat within your own
+scan timing. In the hand-off views run this gave a worst slack of +13.544 ns
+setup and +0.362 ns hold at the slow corner and +17.198 ns setup and
++0.113 ns hold at the fast corner.
+
+SRAM test pins
+--------------
+
+Each SRAM's built-in self-test port (``A_BIST_CLK``, ``A_BIST_EN``,
+``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``,
+``A_BIST_DIN`` and ``A_BIST_BM``) is tied low inside the block, and
+``A_DLY`` is tied high as the SRAM's datasheet requires. None of them reaches
+a pin, so the chip cannot run the SRAMs' self-test. Through the AXI port,
+software can write and read back every word of the two correction SRAMs and
+the tap words (480 to 511) of line bank 0. The other words of the four line
+banks hold the stored back lines and cannot be reached from the AXI port, so
+only the back output of the pixel path shows their faults.
 
 Power
 -----
 
-The supply pins are the vertical TopMetal1 stripes of VDD and VSS. Join them
-from TopMetal2, which the block leaves free. Signals use Metal1 to Metal5.
+The supply pins are the vertical TopMetal1 stripes of ``VDD`` and ``VSS``,
+each 3.2 um wide and 1,442.94 um long (y = 6.18 to 1,449.12 um), with 50.4 um
+between stripes of one net. Join them from TopMetal2 through TopVia2, which
+the block leaves free. The two sides of the core ring are supply pins too.
 
-The block's own static IR drop was 0.06% on each rail in the fourth whole
-sign-off run, computed with every TopMetal1 stripe fed. The drops of the chip's
-grid and of the block add, so the chip's grid must keep its drop to the
-stripes within the rest of the 3% budget, and it should feed every stripe,
-as the block's figure assumes. The block drew 48.6 mW on the workload run at
-the typical corner.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 22 36
+
+   * - net
+     - stripes
+     - width (um)
+     - left edge x (um)
+   * - ``VDD``
+     - 42
+     - 3.2
+     - 56.36 + 50.4 n, n = 0 to 41
+   * - ``VSS``
+     - 42
+     - 3.2
+     - 31.16 + 50.4 n, n = 0 to 41
+   * - ``VDD`` ring
+     - 2
+     - 5.0
+     - 3.66 and 2,145.10
+   * - ``VSS`` ring
+     - 2
+     - 5.0
+     - 10.66 and 2,138.10 (y = 13.18 to 1,442.12 um)
+
+Inside the block, the TopMetal1 stripes connect down to the Metal1 rails of
+the rows, to the Metal5 side of the ring and to the Metal5 straps over the
+SRAMs, which cross the SRAMs' Metal4 supply pins. The abstract shows only the
+TopMetal1 stripes and ring sides, as the supply pins. The Metal5 straps and
+ring and the Metal1 rails lie under the abstract's obstructions.
+
+The specification allows a static IR drop of 3% (36 mV) on each rail. In
+sign-off runs signoff-4 and signoff-5 the block's own drop was 0.052% on
+``VDD`` and 0.061% (0.73 mV) on ``VSS``, with every TopMetal1 stripe fed. The
+drops of the chip's grid and of the block add, so your grid must keep its drop
+to the stripes within the remaining 2.9% and should feed every stripe, as the
+block's figure assumes. The block drew 48.6 mW on the workload run of the same
+sign-off runs.
+
+Both figures are estimates. They rest on the typical corner (1.20 V, 25 C),
+with the kit's typical Liberty for the cells and for the SRAMs, and on the
+activity of a simulation without cell delays, which leaves out glitch power.
+No power or drop was computed at the slow or fast corner.
 
 Fill
 ----
@@ -88,12 +365,13 @@ all lie inside the kit's SRAM layout. Run the kit's fill on the chip's merged
 GDS, which fills the free space inside the block too, and keep TopMetal2 over
 the block for the chip's grid and fill.
 
-Test
-----
+Keep-outs
+---------
 
-In scan test, set ``test_mode`` high, which bypasses both reset
-synchronizers, opens every clock gate's test enable and disables the SRAMs.
-``scan_en`` selects shift. The eight chains each hold flip-flops of one clock
-domain: seven on ``clk`` and one on ``aclk``. Drive both clock ports at
-25 MHz while shifting. The SRAMs' built-in self-test pins are tied inactive
-inside the block.
+The abstract blocks Metal1 to Metal5 over the whole outline and TopMetal1
+everywhere except on the supply pins. TopMetal2 and TopVia2 carry nothing of
+the block, so your grid and your wires may cross the block on TopMetal2. Place
+no cell and route no wire of the chip on the lower layers inside the outline.
+The signal pins lie on the block's edge, on Metal3 on the west and east edges
+and on Metal4 on the north and south edges, and the abstract gives each pin's
+antenna areas for your antenna repair.

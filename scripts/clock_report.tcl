@@ -1,0 +1,52 @@
+# Clock insertion delays and pin skew limits of the routed block
+
+set corner $::env(CLOCK_CORNER)
+
+# Read the views of one corner
+foreach library $::env(CLOCK_LIBRARIES) { read_liberty $library }
+read_verilog $::env(CLOCK_NETLIST)
+link_design rfe_top
+read_spef $::env(CLOCK_SPEF)
+read_sdc $::env(CLOCK_SDC)
+
+# Report the arrival at the clock pins of each clock, flip-flops and SRAMs apart
+# Each pin's arrival is the mean of its early and late arrival.
+puts "Clock insertion delays at the $corner corner, $::env(CLOCK_SDC)"
+puts [format "%-6s %-10s %6s %9s %9s %9s" clock sinks pins least_ns mean_ns most_ns]
+foreach clock {clk aclk} {
+    set arrivals {flip-flops {} SRAMs {}}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set kind [expr {[string match RM_* [get_property [get_cells -of_objects $pin] ref_name]] ? "SRAMs" : "flip-flops"}]
+        set time [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+        dict lappend arrivals $kind $time
+    }
+    dict for {kind times} $arrivals {
+        if {![llength $times]} continue
+        set times [lsort -real $times]
+        puts [format "%-6s %-10s %6d %9.3f %9.3f %9.3f" $clock $kind [llength $times] [lindex $times 0] \
+            [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $times end]]
+    }
+}
+
+# Report the worst slack between the two clocks and the skew at the pins that it allows
+# A later aclk at its pin takes its lateness from the hold slack of paths from clk to aclk and from
+# the setup slack of paths from aclk to clk. An earlier aclk takes it from the other two.
+proc crossing_slack {from to check} {
+    set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $check]
+    if {![llength $paths]} { error "no $check path from $from to $to" }
+    return [get_property [lindex $paths 0] slack]
+}
+puts "Worst slack between the clocks at the $corner corner"
+puts [format "%-14s %9s %9s" paths setup_ns hold_ns]
+foreach {from to} {clk aclk aclk clk} {
+    set setup($from) [crossing_slack $from $to max]
+    set hold($from) [crossing_slack $from $to min]
+    puts [format "%-14s %9.3f %9.3f" "$from to $to" $setup($from) $hold($from)]
+}
+set late [expr {min($hold(clk), $setup(aclk))}]
+set early [expr {min($hold(aclk), $setup(clk))}]
+puts [format "aclk may reach its pin up to %.3f ns after and %.3f ns before clk at the %s corner" $late $early $corner]
+if {$late < 0.0 || $early < 0.0} {
+    puts "FAIL: the paths between the clocks miss with both pins on one edge"
+    exit 1
+}
