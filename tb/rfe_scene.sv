@@ -10,6 +10,24 @@ package rfe_scene_pkg;
   localparam real PRODUCT_LEVEL = 900.0;
   localparam real EDGE_RAMP = 24.0;
 
+  // State of the scene generator
+  int unsigned draw_state = 32'h2545_F491;
+
+  // Seed the scene generator from the run's seed
+  function automatic void scene_seed(int seed);
+    draw_state = (32'(seed) * 32'h9E37_79B9) ^ 32'h2545_F491;
+    if (draw_state == 0)
+      draw_state = 32'h2545_F491;
+  endfunction
+
+  // Draw the next 32-bit value (xorshift)
+  function automatic int unsigned draw();
+    draw_state ^= draw_state << 13;
+    draw_state ^= draw_state >> 17;
+    draw_state ^= draw_state << 5;
+    return draw_state;
+  endfunction
+
   typedef struct {
     real across;
     real along;
@@ -76,18 +94,23 @@ package rfe_scene_pkg;
     product_t products[$];
 
     function real uniform(real low, real high);
-      return low + (high - low) * ($urandom() % 1000000) / 1000000.0;
+      return low + (high - low) * (draw() % 1000000) / 1000000.0;
     endfunction
 
     // Draw the belt, the cameras and the products
     function new(real front_delta, real back_delta, real lag, int lines, bit same = 0,
                  real product_rate = 0.25);
       real v;
+      int lag_error;
 
       delta[0] = front_delta;
       delta[1] = back_delta;
       line_lag = lag;
       same_sides = same;
+
+      // Move the back lead off its target by lag_error/64 line, to see the line checks fail
+      if ($value$plusargs("lag_error=%d", lag_error))
+        line_lag += lag_error / 64.0;
 
       for (int side = 0; side < 2; side++) begin
         for (int i = 0; i < COMPONENTS; i++) begin
@@ -97,8 +120,8 @@ package rfe_scene_pkg;
           phase[side][i] = uniform(0.0, 2.0 * PI);
         end
         for (int x = 0; x < LINE_PIXELS; x++) begin
-          gain[side][x] = 440 + $urandom() % 160;
-          offset[side][x] = $urandom() % 64;
+          gain[side][x] = 440 + draw() % 160;
+          offset[side][x] = draw() % 64;
         end
       end
       if (same_sides) begin
@@ -138,6 +161,41 @@ package rfe_scene_pkg;
         product.wedge = 0;
         products.push_back(product);
       end
+      $display("scene checksum %08h", checksum());
+    endfunction
+
+    // Fold the drawn values and the raw pixels of belt line 0 into one word
+    function int unsigned checksum();
+      int unsigned sum;
+      line_t raw;
+
+      sum = 0;
+      for (int side = 0; side < 2; side++) begin
+        for (int i = 0; i < COMPONENTS; i++) begin
+          sum = fold(sum, $realtobits(amplitude[side][i]));
+          sum = fold(sum, $realtobits(frequency_across[side][i]));
+          sum = fold(sum, $realtobits(frequency_along[side][i]));
+          sum = fold(sum, $realtobits(phase[side][i]));
+        end
+        for (int x = 0; x < LINE_PIXELS; x++)
+          sum = fold(sum, 64'(gain[side][x] * 64 + offset[side][x]));
+        render(side, 0.0, raw);
+        for (int x = 0; x < LINE_PIXELS; x++)
+          sum = fold(sum, 64'(raw[x]));
+      end
+      foreach (products[n]) begin
+        sum = fold(sum, $realtobits(products[n].across));
+        sum = fold(sum, $realtobits(products[n].along));
+        sum = fold(sum, $realtobits(products[n].half_width));
+        sum = fold(sum, $realtobits(products[n].half_length));
+      end
+      return sum;
+    endfunction
+
+    function int unsigned fold(int unsigned sum, logic [63:0] value);
+      sum = {sum[26:0], sum[31:27]} ^ value[31:0];
+      sum = {sum[26:0], sum[31:27]} ^ value[63:32];
+      return sum;
     endfunction
 
     // Add a product that grows by slope pixels a line from line start on

@@ -1288,7 +1288,7 @@ module rfe_tb;
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
+    scene_seed(seed);
     $display("test %s seed %0d", test_name, seed);
     run_test(test_name);
 
