@@ -18,6 +18,9 @@ EQUIV_VERSION = eqcheck --version
 SIMULATE = poppy sim
 SIM_VERSION = poppy --version
 
+# Simulation of one bench run on one thread, for runs side by side
+SIMULATE_RUN = poppy sim --threads 1 --build-threads 1
+
 # Write the equivalence job for a reference, a netlist and the synthesis stages
 # $(1) reference, $(2) netlist, $(3) stages folder, $(4) job file
 define equiv_job
