@@ -45,6 +45,20 @@ scan-shift-fault: $(SCAN_NETLIST)
 	! $(MAKE) --no-print-directory scan-shift SCAN_LENGTH_ERROR=1 BUILD=$(BUILD)
 	@echo "Scan shift check failed on the wrong chain lengths, as it should"
 
+# Line-loop runs of the bench over 24 seeds that no sign-off run uses
+.PHONY: line-loop-seeds line-loop-seeds-fault
+line-loop-seeds:
+	SIMULATE_RUN="$(SIMULATE_RUN)" PDK_ROOT=$(PDK_ROOT) scripts/line_loop_seeds.sh --build $(BUILD)/line_loop
+
+# See the line-loop check fail once, with the back lead 4/64 line off every run's target
+line-loop-seeds-fault:
+	@mkdir -p $(BUILD)
+	SIMULATE_RUN="$(SIMULATE_RUN)" PDK_ROOT=$(PDK_ROOT) scripts/line_loop_seeds.sh \
+	    --build $(BUILD)/line_loop_fault --seeds "101 102" --plusargs +lag_error=4 \
+	    | tee $(BUILD)/line_loop_fault.log
+	@grep -q "^LINE LOOP SEEDS FAIL" $(BUILD)/line_loop_fault.log
+	@echo "Line-loop check failed with the back lead off its target, as it should"
+
 # Whole sign-off: every stage to GDS, the sign-off run and the own checks
 .PHONY: signoff
 signoff: final

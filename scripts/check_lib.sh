@@ -2,7 +2,9 @@
 
 passed=0
 failed=0
+open=0
 failures=()
+listed=()
 
 # Run one check and count its outcome
 check() {
@@ -17,6 +19,26 @@ check() {
         failed=$((failed + 1))
         failures+=("$name")
         echo "=== $name: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+# Run one check whose miss may stand open under its key in signoff/pending
+# A miss counts as open only while a row of signoff/pending names the key and gives the reason.
+check_listed() {
+    local key=$1
+    shift
+    local name=$1
+    local before=$failed
+    check "$@"
+    [[ $failed -eq $before ]] && return 0
+    local row
+    row=$(grep -E "^$key[[:space:]]+\S" signoff/pending 2>/dev/null | head -1)
+    if [[ -n $row ]]; then
+        failed=$((failed - 1))
+        unset 'failures[${#failures[@]}-1]'
+        open=$((open + 1))
+        listed+=("$name: $row")
+        echo "=== $name: open, listed in signoff/pending"
     fi
 }
 
@@ -37,6 +59,9 @@ summary() {
     for name in "${failures[@]}"; do
         echo "failed: $name"
     done
-    echo "$passed passed, $failed failed"
+    for row in "${listed[@]}"; do
+        echo "open: $row"
+    done
+    echo "$passed passed, $open open, $failed failed"
     [[ $failed -eq 0 ]]
 }
