@@ -61,7 +61,7 @@ $(BUILD)/pdn/inputs.sha: $(BUILD)/floorplan/rfe.odb FORCE
 	$(call stamp,$(LAYOUT) $(THREADS),flow/pdn.tcl $(FLOW) $<)
 
 $(BUILD)/place/inputs.sha: $(BUILD)/pdn/rfe.odb FORCE
-	$(call stamp,$(LAYOUT) $(THREADS),flow/place.tcl flow/scan.tcl $(FLOW) $(LAYOUT_SETTINGS) $(FUNC_SDC) $<)
+	$(call stamp,$(LAYOUT) $(THREADS),flow/place.tcl flow/scan.tcl $(FLOW) $(LAYOUT_SETTINGS) $(FUNC_SDC) $(STAGES_SDC) $<)
 
 # Clock tree, routing and ECO, each from the saved database of the one before
 cts: $(BUILD)/cts/rfe.odb
@@ -69,10 +69,10 @@ route: $(BUILD)/route/rfe.odb
 eco: $(BUILD)/eco/rfe.odb
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/rfe.odb FORCE
-	$(call stamp,$(LAYOUT) $(THREADS),flow/cts.tcl flow/read_stage.tcl flow/report.tcl $(FLOW) $(LAYOUT_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) $<)
+	$(call stamp,$(LAYOUT) $(THREADS),flow/cts.tcl flow/read_stage.tcl flow/report.tcl $(FLOW) $(LAYOUT_SETTINGS) $(FUNC_SDC) $(STAGES_SDC) $(SHIFT_SDC) $<)
 
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/rfe.odb FORCE
-	$(call stamp,$(LAYOUT) $(THREADS),flow/route.tcl flow/read_stage.tcl flow/report.tcl $(FLOW) $(LAYOUT_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) $<)
+	$(call stamp,$(LAYOUT) $(THREADS),flow/route.tcl flow/read_stage.tcl flow/report.tcl $(FLOW) $(LAYOUT_SETTINGS) $(FUNC_SDC) $(STAGES_SDC) $(SHIFT_SDC) $<)
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/rfe.odb FORCE
 	$(call stamp,$(LAYOUT) $(THREADS),flow/eco.tcl flow/read_stage.tcl flow/report.tcl $(FLOW) $(LAYOUT_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) $<)

@@ -1,8 +1,10 @@
-# Pixel-path stage bounds for synthesis
+# Pixel-path stage bounds for synthesis and layout
 
 # Capture registers of the pixel-path stages
-# The input register and the stores are left out, because their paths start at ports or are storage.
+# The stores are left out, because their paths are storage. Only paths that start at a register are
+# bounded, so the input registers' paths from the ports are not.
 set stage_inputs [get_pins {
+    u_*_input.*/D
     u_*_correction.level*/D
     u_*_correction.gain\[*/D
     u_*_correction.gain_copy*/D
@@ -20,6 +22,7 @@ set stage_inputs [get_pins {
     u_line_delay.sum\[*/D
     u_line_delay.carry*/D
     u_line_delay.data_out*/D
+    u_*_stitcher.difference*/D
     u_*_stitcher.offset*/D
     u_*_stitcher.weight*/D
     u_*_stitcher.sum\[*/D
@@ -29,11 +32,6 @@ set stage_inputs [get_pins {
 
 # Bound every pixel-path stage to its planned 3.5 ns
 # The stages must lie within 2 ns of each other, and synthesis would otherwise spend the slack of the
-# 8.333 ns clock on area and stretch some stages to over 6 ns. This file is read by synthesis alone, so
-# sign-off times these paths at the clock period.
+# 8.333 ns clock on area and stretch some stages to over 6 ns. Synthesis reads this file, and the layout
+# flow adds it only while it places and repairs, so sign-off times these paths at the clock period.
 set_max_delay 3.5 -from [all_registers] -to $stage_inputs
-
-# Bound the stitcher subtraction tighter
-# Its minuend comes straight from the output register of the resampler or the line delay, which the
-# placer keeps beside its own unit, so the wire to the stitcher takes about 0.8 ns of the stage.
-set_max_delay 2.7 -from [all_registers] -to [get_pins u_*_stitcher.difference*/D]

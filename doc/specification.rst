@@ -477,10 +477,13 @@ paths from an SRAM to its capture flip-flop are storage, not stages. Each
 stage is planned at 1.5 to 3.5 ns at the slow corner, so that the worst
 register-to-register delays of all stages lie within 2 ns of each other, as
 the specification requires. A stage that would be short is merged with its
-neighbour. The stitcher's subtraction is planned at 2.7 ns, because its
-minuend comes over a long wire from the output register of the resampler or
-the line delay. Decodes of a count that select an operand, such as the lane
-of the correction word, are held in registers a cycle ahead of their stage.
+neighbour. Decodes of a count that select an operand, such as the lane of
+the correction word, are held in registers a cycle ahead of their stage.
+Synthesis bounds every stage to 3.5 ns, and the layout flow adds the same
+bounds while it places and repairs setup, because the wires of a long stage
+(the stitcher's minuend from the unit before it, the line banks' read data)
+would otherwise add up to 0.8 ns after synthesis. Sign-off times these paths
+at the clock period alone.
 
 Size
 ----

@@ -89,7 +89,9 @@ report_stage tree $out_dir
 
 # Repair setup, then hold with a margin
 repair_design
+add_stage_bounds -mode func
 repair_timing -setup
+remove_stage_bounds
 repair_timing -hold -hold_margin $hold_margin
 
 # Legalize

@@ -27,8 +27,10 @@ if {[info exists ::env(LAYOUT_SETTINGS)]} { source $::env(LAYOUT_SETTINGS) }
 set sram_outputs [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "direction == output"]
 set_dont_touch [get_nets -of_objects $sram_outputs]
 
-# Place globally, driven by timing
+# Place globally, driven by timing with the stage bounds
+add_stage_bounds
 global_placement -timing_driven -density $placement_density
+remove_stage_bounds
 
 # Stitch the scan chains by location
 source flow/scan.tcl

@@ -39,7 +39,9 @@ estimate_parasitics -global_routing
 report_stage global_route $out_dir
 global_route -start_incremental
 repair_design
+add_stage_bounds -mode func
 repair_timing -setup
+remove_stage_bounds
 repair_timing -hold -hold_margin $hold_margin
 
 # Legalize the repairs and route them globally

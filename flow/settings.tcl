@@ -15,6 +15,7 @@ set slow_libraries [lmap file [list $cell_lib_slow $sram_lib_slow] {file rootnam
 set fast_libraries [lmap file [list $cell_lib_fast $sram_lib_fast] {file rootname [file tail $file]}]
 set func_sdc constraints/rfe_func.sdc
 set shift_sdc constraints/rfe_shift.sdc
+set stage_sdc constraints/rfe_synth_stages.sdc
 set thread_count 8
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set signal_layers Metal1-Metal5
@@ -79,3 +80,16 @@ set rcx_rules $platform_dir/rcx_patterns.rules
 # On extracted wires the hold repair aims at a small margin, so that ends that meet narrowly do not
 # fill the routed rows with buffers.
 set eco_hold_margin 0.03
+
+# Pixel-path stage bounds during placement and repair
+# The specification keeps the stage delays within 2 ns of each other, which the clock period alone does
+# not ask for, and wire on a long stage adds up to 0.8 ns after synthesis. The bounds of synthesis are
+# added while the placer weighs nets and while setup is repaired, and taken off again, so that every
+# report and the saved stage see the functional constraints alone.
+proc add_stage_bounds {args} {
+    read_sdc {*}$args $::stage_sdc
+}
+
+proc remove_stage_bounds {} {
+    unset_path_exceptions -from [all_registers] -to $::stage_inputs
+}
