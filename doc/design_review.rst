@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 the faults that they could show. A second reading of the plan added cases 12
 to 15, and case 16 came from the bench after the silhouette correlator had
-been changed for case 12. Each case is fixed in the specification and covered by the named
-testbench run (see the verification plan) or flow report.
+been changed for case 12. Each case is fixed in the specification. The last
+column names the testbench run (see the verification plan) or the run record
+that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +35,9 @@ testbench run (see the verification plan) or flow report.
        cycles after the close, against 352.
      - high
      - A fixed commit point at line cycle 2,250, 203 cycles after the close.
-     - ``FIGURE update_cycles`` in every run
+     - ``workload``: its figure ``update_cycles``, the time from the close to
+       the rise of ``irq``, was 211 cycles in the run record Fourth whole
+       sign-off run
    * - 3
      - Taps fetched for phase 6, then a load landing before the line start
        changed the delay to phase 13, and the line was resampled with the
@@ -90,14 +93,15 @@ testbench run (see the verification plan) or flow report.
        an ``aclk`` edge; the AXI domain sees the core's reset state through a
        two-flop synchronizer.
      - ``core_reset`` and ``axi_reset`` with coefficient writes in flight,
-       then the tables read back; sign-off crossings
+       then the tables read back; the crossings check in the run record
+       Fourth whole sign-off run
    * - 9
      - The unit table summed to 26,200 cells at LAGS = 7, 18% under 32,000,
        and left out tie cells, clock gates and duplicated registers.
      - medium
      - Table revised per instance; LAGS set from the first synthesis; the
        planned size corrected rather than padded.
-     - first synthesis, in the run records
+     - run record First synthesis and the choice of LAGS
    * - 10
      - An 8:1 integer-select stage took about 1.3 ns while the other stages
        took 3 to 5 ns; the SRAM read path (about 7.1 ns) had not been
@@ -105,7 +109,8 @@ testbench run (see the verification plan) or flow report.
      - medium
      - Stages planned at 1.5 to 3.5 ns with short stages merged; SRAM to
        capture flip-flop counted as storage.
-     - stage report of the placed and routed design
+     - stage report of the routed design in the run record Fourth whole
+       sign-off run (spread 1.717 ns)
    * - 11
      - The integer select reached 192 mux select pins and the broadcast
        strip-B gradient 56 loads at LAGS = 7, against 24 per flip-flop.
@@ -113,7 +118,8 @@ testbench run (see the verification plan) or flow report.
      - Each tap's select and its selected operand registered a stage ahead;
        one copy of the broadcast gradient for every three lags; every other
        wide fanout duplicated (see the specification's Fanout section).
-     - fanout report of the routed design
+     - fanout report of the routed design in the run record Fourth whole
+       sign-off run (at most 23 loads)
    * - 12
      - Raw silhouette counts favour the lag at which the back counts are
        larger: with front and back aligned and a product entering one bin

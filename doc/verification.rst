@@ -155,8 +155,12 @@ correct delays 22 (front), -40 (back) and 120 (1.875 lines).
        starts 0 to 9 cycles after release (only 8 or more are taken); a
        reset with live delays away from the initial delays and a new
        correction word 0; a load pending over a reset; the first window
-       after release; the tables read back
-     - resets, line acceptance after reset, review cases 6, 7 and 8
+       after release; the tables read back; then, with no lines, core
+       resets from 8 cycles before to 20 cycles after a correction read or
+       write is presented, each access completing with OKAY and taking
+       effect or answering SLVERR and leaving the word as it was
+     - resets, line acceptance after reset, core reset during a memory
+       access, review cases 6, 7 and 8
    * - ``axi_reset``
      - AXI reset in mid-line with correction writes in flight and a load
        pending; ready signals low in reset; an access in the first cycle
@@ -179,9 +183,18 @@ correct delays 22 (front), -40 (back) and 120 (1.875 lines).
        the response checked to stay valid and unchanged
      - AXI behaviour, memory words
    * - ``extremes``
-     - strip-B delays -128 and 127 and line delays 64 and 192 in four
-       combinations, including clamped resampler indices
-     - resampler, line delay
+     - a scene whose correct front strip-B delay (4.5 pixels, 144) and line
+       delay (3.4 lines, 218) lie above their ranges; strip-B delays -128
+       and 127 and line delays 64 and 192 in four combinations, including
+       clamped resampler indices; taps of a gain of 1.56 for the back phase
+       over two lines, so that resampled pixels saturate; front and line
+       servos at gain shift 0 from 118 and 180, whose window must end at the
+       upper clamps (2,047 and 3,087) with their ``*_CLAMP`` bits (6 and
+       14); the last line of the next window cut short at pixel 1,500, after
+       which nothing may be committed, the back lines that read the cut
+       line's bank must not be sent, and the later lines must equal the
+       model
+     - resampler, line delay, servo clamp, pixel streams
    * - ``silhouette``
      - line delay correct (2.0 lines, both sides alike) and three products
        entering the view through the whole window, line servo at gain
@@ -202,44 +215,99 @@ bench's plusargs. To run one test yourself, build the same files with
 Verilator and start the binary from the project root, for example with
 ``+test=core_reset +seed=5``.
 
+Four-state bench
+----------------
+
+The four-state bench (``tb/four_state_tb.sv``, ``make four-state``) runs the
+RTL in the simulator with the kit's SRAM models. Pixel data and AXI inputs are
+unknown wherever they are not qualified, and no control output may be unknown
+once the resets have been released. The bench then steps both resets and
+follows the three reset synchronizers (the core reset, the AXI reset, and the
+core reset as the AXI domain sees it) one clock edge at a time:
+
+* with ``test_mode`` low, each output must keep its old level until the
+  second edge of its own clock and take the new level from then on;
+* with ``test_mode`` high, all three must follow the reset ports before any
+  clock edge.
+
+The bench raises ``aclk`` one delta cycle after ``clk``, so the AXI copy of
+the core reset is not compared on its second ``aclk`` edge, where either
+level is correct. The bench ends with ``FOUR-STATE PASS`` or
+``FOUR-STATE FAIL``. It is not one of the sign-off command's bench runs, so
+its cycles do not count towards the sign-off coverage.
+
 Results
 -------
 
-These results are from the sign-off checks of the bench, coverage and
-mutants (``signoff run signoff/rfe.toml --only
-lock,design,bench,coverage,mutants``) on commit 33499d6, the frozen RTL with
-the latest testbench. The bench is built with Verilator, and its eleven runs
-take about 33 s together on this machine.
+These results are from the sign-off checks of the bench and coverage
+(``signoff run signoff/rfe.toml --only lock,design,bench,coverage``) and of
+the mutants (``--only mutants``). The column "before" is the run on commit
+a957d8f, with the testbench before the directed cases below. The column
+"after" is the run on the RTL of commit 6767845 with the testbench that adds
+them. Two of the new cases fail (see Directed cases), and the coverage and
+mutant checks need every run to pass, so the after run gives no figures for
+them. The column "probe" is the same RTL and testbench with the two failing
+comparisons relaxed in a copy that was not kept: the three back lines after
+the cut are left unchecked, and the model takes a write that answered SLVERR
+when the word reads back as written. The bench is built with Verilator, and
+the sign-off command limits its eleven runs to 40 s together.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 28 24 24 24
 
    * - figure
-     - value
+     - before
+     - after
+     - probe
    * - ``line_cycles``
      - 2,400
+     - 2,400
+     - 2,400
    * - ``latency_cycles``
-     - 18, the same on every line of both sides
+     - 18
+     - 18
+     - 18
    * - ``update_cycles``
-     - 211 (commit point at 203 cycles, then the event's way to ``irq``)
+     - 211
+     - 211
+     - 211
    * - runs passing
      - 11 of 11
-   * - line coverage
-     - 98.7% (1,255 of 1,271 lines), bar 90%
-   * - branch coverage
-     - 98.0% (478 of 488 branches), bar 90%
-   * - mutants caught, all modules
-     - 29 of 30, bar 26
-   * - mutants caught, control logic
-     - 18 of 20 (2 more proved equivalent), bar 14
+     - 9 of 11
+     - 11 of 11
+   * - time of the runs together
+     - 38.4 s
+     - 35.7 s
+     - 37.9 s
+   * - line coverage (bar 90%)
+     - 98.7% (1,255 of 1,271)
+     - not judged
+     - 99.8% (1,287 of 1,289)
+   * - branch coverage (bar 90%)
+     - 98.0% (478 of 488)
+     - not judged
+     - 99.2% (488 of 492)
+   * - mutants caught, all modules (bar 26 of 30)
+     - 29 of 30
+     - not judged
+     - 29 of 30
+   * - mutants caught, control logic (bar 14 of 20)
+     - 18 of 20 (2 more proved equivalent)
+     - not judged
+     - 18 of 20 (2 more proved equivalent)
 
-Every run passes, and every output pixel, register read and ``irq`` value that
-the bench compares equals the model. Until commit d2bf649 two runs of the line
-loop failed on their own bounds, ``silhouette`` (a correct delay moved one
-LSB) and ``endlag`` (the line delay ended 2 LSB off). The silhouette
-correlation was changed for them, and the run records (line-loop estimator)
-give the cause, the probe and the figures.
+``update_cycles`` is the commit point at 203 cycles plus the event's way to
+``irq``, and the latency is the same on every line of both sides. The run
+times depend on the load of the machine, which other jobs shared during all
+three runs. Apart from the two listed misses below, every output pixel,
+register read and ``irq`` value that the bench compares equals the model.
+
+Until commit d2bf649 two runs of the line loop failed on their own bounds,
+``silhouette`` (a correct delay moved one LSB) and ``endlag`` (the line
+delay ended 2 LSB off). The silhouette correlation was changed for them, and
+the run records (line-loop estimator) give the cause, the probe and the
+figures.
 
 The line estimate still varies by about 1 to 2 LSB from one 64-line window to
 the next on these scenes, so a run's one-LSB bound after two windows at gain
@@ -278,14 +346,103 @@ zero. This is a known weakness of the line loop, not a difference between
 the RTL and the model. A window of 256 lines (``WINDOW``) instead of 64
 should halve the noise, which was not measured.
 
-Among what no run reaches are a core reset while a memory access waits, the line delay's abort
-of a cut-short line, the servo's line cut short before its commit point, the
-upper clamp of an integrator, the resampler's saturation above 4,095, and
-the ``test_mode`` bypass of the reset synchronizers.
+Directed cases
+~~~~~~~~~~~~~~
 
-Three mutants survive. None of them changes an output, by the reasoning
-below, and the sign-off command's proof did not finish on them, so they
-count as survivors:
+Besides two ``default`` items and one arm of a select, the coverage before
+left six places that no run reached. Each now has a directed case:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 14 28
+
+   * - place
+     - case
+     - run
+     - outcome
+   * - resampler saturation above 4,095
+     - taps of a gain of 1.56 for the back phase over two lines, which take
+       276 resampled back pixels to 4,095
+     - ``extremes``
+     - every output equals the model
+   * - line servo: a window's last line cut short before its commit point
+     - the next start comes at pixel 1,500 of the window's last line
+     - ``extremes``
+     - nothing is committed; ``LIVE_*``, ``*_ESTIMATE`` and ``STATUS``
+       equal the model
+   * - line delay: abort of a cut-short line
+     - the same cut
+     - ``extremes``
+     - the two back lines that read the cut line's bank are not sent, as
+       the model expects; the next back line fails (listed miss)
+   * - upper clamp of an integrator
+     - front and line servos at gain shift 0 from 118 and 180 towards 144
+       and 218
+     - ``extremes``
+     - integrators at 2,047 and 3,087 with ``STATUS`` bits 6 and 14, equal
+       to the model
+   * - core reset while a memory access waits
+     - core resets from 8 cycles before to 20 cycles after a correction
+       read or write is presented
+     - ``core_reset``
+     - writes met 8 to 11 cycles after they are presented fail (listed
+       miss)
+   * - ``test_mode`` bypass of the reset synchronizers
+     - both resets stepped edge by edge in functional mode and in
+       ``test_mode``
+     - four-state bench
+     - ``FOUR-STATE PASS``
+
+Each new check was seen to fail on a bad input, run in the simulator on a
+copy of the RTL or of the bench that was not kept:
+
+* the resampler saturating to 4,094: back pixels mismatch from the first
+  saturated line on;
+* the line integrator's upper limit at 3,086: ``LIVE_LINE_DELAY`` reads
+  0x00000C0E against 0x00000C0F;
+* the clamp status bit never set: ``STATUS`` reads 0x00000003 against
+  0x00004043;
+* the line delay's bank flag kept at a line start: the first back line that
+  reads the cut line's bank is sent;
+* the model told to close the window at the cut: ``STATUS``,
+  ``FRONT_ESTIMATE``, ``LINE_ESTIMATE`` and ``irq`` mismatch;
+* the reset synchronizer without its bypass: four mismatches in
+  ``test_mode``, and with the bypass always on, six mismatches in functional
+  mode.
+
+The check of accesses met by a core reset fails on the design itself.
+
+Two cases fail and stay in the bench as listed misses:
+
+* ``extremes``: after the cut, back line 161 differs from the model in
+  pixels 0 to 3. At the line delay of 3.0 lines it shows the stored back
+  line of the line that started early at pixel 1,500. That line's first
+  correction word is not prefetched when its start comes in mid-line, so its
+  first four pixels are corrected with another word and stored so. The
+  interface requires the lines after the interrupted line and the new line
+  to be correct, and this line is sent with valid high.
+* ``core_reset``: a correction write that meets a core reset 8 to 11 core
+  cycles after it is presented completes with SLVERR, but the word is
+  written. The write reaches the SRAM, the core reset then clears the
+  correction unit's acknowledge before the AXI domain has taken it, and the
+  AXI domain answers SLVERR once it sees the core in reset. The interface
+  gives SLVERR only to an access that has no effect. Writes met 12 or more
+  cycles after complete with OKAY and take effect, and writes met earlier
+  answer SLVERR and leave the word alone. Reads answer OKAY with the right
+  data or SLVERR.
+
+The case of the cut-short line checks only that nothing is committed at the
+missing commit point, because the specification does not say when the next
+window opens after it. A copy of the line servo that no longer discards the
+window of a cut-short last line passes the case, and the window of that copy
+would then run on for hundreds of lines. In the probe coverage the places
+left are two ``default`` items of state decodes that no input reaches, one
+arm of the peak servo's estimate select, and the ``test_mode`` arm of the
+reset synchronizer, which only the four-state bench reaches.
+
+Three mutants survive in the mutant check before, and the same three in the
+probe. None of them changes an output, by the reasoning below, and the
+sign-off command's proof did not finish on them, so they count as survivors:
 
 * the SRAM enable of the front correction memory stuck at 1: the memory then
   reads while idle, and every read result is captured in the cycle after its
@@ -296,6 +453,34 @@ count as survivors:
   closing window are computed, which this mutant survives;
 * the line delay's write word without its reset: the word is cleared at every
   back line start and used only while a line is written.
+
+Each was also given to the equivalence checker. A copy of the RTL of commit
+6767845 with the mutant was synthesized as in the flow and compared with the
+reference of the unmutated RTL, with the job of the Makefile's ``equiv``
+target and 600 s for each try. The unmutated netlist proves equivalent in
+20 s with the same job. None of the mutants was proved:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - mutant
+     - job
+     - verdict
+   * - SRAM enable stuck at 1
+     - as ``equiv``
+     - not equivalent at the macro's enable pin, which the checker compares
+       as an output
+   * - step counter without reset
+     - as ``equiv``; then with both resets held for 8 cycles first; then
+       also with registers that have no reset free after the reset
+     - undecided in all three, the time used up
+   * - write word without reset
+     - the same three tries
+     - undecided in all three, the time used up
+
+The checker found no relation between the registers in any of the register
+jobs. The survivors therefore stay, with the reasoning above.
 
 The floorplan check was seen to fail on a core of another size than the
 frozen outline, run once by hand on a copy of the settings with a core

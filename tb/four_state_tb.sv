@@ -45,6 +45,7 @@ module four_state_tb;
   int          errors = 0;
   int          checked = 0;
   bit          checking = 1'b0;
+  int          sync_errors = 0;
 
   rfe_top dut (.*);
 
@@ -91,6 +92,52 @@ module four_state_tb;
     end
   end
 
+  // Compare the three synchronizer outputs with their expected levels, x where either level is right
+  task automatic expect_resets(logic core, logic axi, logic core_to_axi, string label);
+    if (dut.reset_n !== core || dut.axi_reset_n !== axi
+        || (core_to_axi !== 1'bx && dut.core_reset_axi_n !== core_to_axi)) begin
+      sync_errors++;
+      $error("%s: synchronized resets %b %b %b, expected %b %b %b", label, dut.reset_n, dut.axi_reset_n,
+             dut.core_reset_axi_n, core, axi, core_to_axi);
+    end
+  endtask
+
+  // Change both resets just after an aclk edge, then follow them edge by edge
+  // In functional mode each output moves on the second edge of its own clock; in test_mode all three
+  // follow the ports before any edge. The core reset reaches the AXI domain on an edge that both clocks
+  // share, and this bench raises aclk a delta after clk, so that copy is not compared on its second edge.
+  task automatic reset_step(logic level, bit bypass);
+    logic old;
+
+    old = ~level;
+    @(posedge aclk);
+    #1;
+    rst_n = level;
+    aresetn = level;
+    #1;
+    if (bypass) begin
+      expect_resets(level, level, level, "test_mode, before any edge");
+      @(posedge clk);
+      #1;
+      expect_resets(level, level, level, "test_mode, after one clk edge");
+      return;
+    end
+    expect_resets(old, old, old, "before any edge");
+    @(posedge clk);
+    #1;
+    expect_resets(old, old, old, "after one clk edge");
+    @(posedge clk);
+    #1;
+    expect_resets(level, old, old, "after two clk edges and one aclk edge");
+    @(posedge clk);
+    @(posedge clk);
+    #1;
+    expect_resets(level, level, 1'bx, "after two aclk edges");
+    repeat (4) @(posedge clk);
+    #1;
+    expect_resets(level, level, level, "after four aclk edges");
+  endtask
+
   // Reset, release, then run two idle lines and one line of unknown pixels
   initial begin
     $display("four-state check: resets asserted");
@@ -114,7 +161,19 @@ module four_state_tb;
     in_back_valid  <= 1'b0;
     repeat (2400) @(posedge clk);
     $display("four-state check: %0d cycles checked, %0d with an unknown control output", checked, errors);
-    if (errors == 0)
+
+    // reset synchronizers in functional mode and bypassed in test_mode
+    checking = 1'b0;
+    $display("reset check: synchronized in functional mode");
+    reset_step(1'b0, 1'b0);
+    reset_step(1'b1, 1'b0);
+    $display("reset check: bypassed in test_mode");
+    test_mode = 1'b1;
+    reset_step(1'b0, 1'b1);
+    reset_step(1'b1, 1'b1);
+    test_mode = 1'b0;
+    $display("reset check: %0d mismatches", sync_errors);
+    if (errors == 0 && sync_errors == 0)
       $display("FOUR-STATE PASS");
     else
       $display("FOUR-STATE FAIL");

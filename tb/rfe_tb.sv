@@ -326,6 +326,9 @@ module rfe_tb;
   longint window_close_cycle = -1;
   int commits = 0;
 
+  // Pixel at which the next line starts early, 0 for none
+  int cut_pixel = 0;
+
   // Whether the core takes a start in the cycle
   function automatic bit start_accepted(longint start);
     return rst_n === 1'b1 && start >= release_cycle + ACCEPT_CYCLES;
@@ -338,11 +341,13 @@ module rfe_tb;
     int resets_at_start;
     bit accepted;
     burst_t burst;
+    int cut;
 
     forever begin
-      @(negedge clk);
-      if (!traffic || cycle < next_start)
+      if (!traffic || cycle < next_start) begin
+        @(negedge clk);
         continue;
+      end
 
       // draw the line and let the model take it
       start = cycle;
@@ -369,8 +374,14 @@ module rfe_tb;
         accepted_lines++;
       end
 
-      // send the pixels
+      // send the pixels, up to a cut if one is asked for
+      cut = 0;
       for (int x = 0; x < LINE_PIXELS; x++) begin
+        if (cut_pixel > 0 && x == cut_pixel) begin
+          cut = x;
+          cut_pixel = 0;
+          break;
+        end
         in_front_valid = 1;
         in_back_valid = 1;
         in_front_start = x == 0;
@@ -378,6 +389,17 @@ module rfe_tb;
         in_front_data = 12'(front_raw[x]);
         in_back_data = 12'(back_raw[x]);
         @(negedge clk);
+      end
+
+      // start the next line in this cycle
+      // The cut line reaches its bank only in part, so the lines that read that bank must not be sent.
+      // Neither the cut line's output nor the next line's is defined.
+      if (cut > 0) begin
+        if (accepted)
+          model.bank_written[model.line_number % 4] = 0;
+        dont_care_until = start + cut + OUTPUT_OFFSET + OUT_PIXELS;
+        next_start = start + cut;
+        continue;
       end
       in_front_valid = 0;
       in_back_valid = 0;
@@ -888,6 +910,59 @@ module rfe_tb;
     writer_run = 0;
     check_tables("after core resets");
     stop_traffic();
+
+    // core resets around correction accesses, from before the access is taken to after it completes
+    $display("[%0d] core resets from 8 cycles before to 20 cycles after a correction access", cycle);
+    for (int offset = -8; offset <= 20; offset++) begin
+      reset_during_access(offset, 1);
+      reset_during_access(offset, 0);
+    end
+  endtask
+
+  // Core reset offset cycles after a correction access is presented
+  // The access either completes with OKAY and takes effect or answers SLVERR and leaves the word alone.
+  task automatic reset_during_access(int offset, bit write);
+    logic [13:0] address;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [1:0] resp;
+    int word;
+
+    word = 2 * (offset + 8) + write;
+    address = ADDR_BACK_CORRECTION + 8 * word;
+    data = ~model.correction[1][word][31:0];
+    axi_lock.get();
+    fork
+      begin
+        wait_cycles(offset + 8);
+        core_reset_assert();
+      end
+      begin
+        wait_cycles(8);
+        if (write)
+          axi_write_raw(address, data, 4'hF, resp);
+        else
+          axi_read_raw(address, data, resp);
+      end
+    join
+    axi_lock.put();
+    wait_cycles(8);
+    core_reset_release();
+    wait_cycles(20);
+
+    // the model takes the access only with an OKAY
+    if (resp === RESP_OKAY && write)
+      void'(model.axi_write(address, data, 4'hF));
+    void'(model.axi_read(address, expected));
+    if (resp === RESP_OKAY && !write && data !== expected)
+      fail($sformatf("read of word %0d with a core reset %0d cycles after it: 0x%08h, expected 0x%08h", word,
+                     offset, data, expected));
+    if (resp !== RESP_OKAY && resp !== RESP_SLVERR)
+      fail($sformatf("%s of word %0d with a core reset %0d cycles after it: response %0d",
+                     write ? "write" : "read", word, offset, resp));
+    $display("[%0d] %s with a core reset %0d cycles after it: response %0d", cycle, write ? "write" : "read",
+             offset, resp);
+    reg_check(address, '1, "correction word after a core reset during its access");
   endtask
 
   // AXI reset in mid-line with a load pending and coefficient writes in flight
@@ -1201,9 +1276,30 @@ module rfe_tb;
     stop_traffic();
   endtask
 
-  // Delays at the ends of their ranges
+  // Scene whose front strip-B delay and line delay lie above their ranges
+  localparam real HIGH_FRONT_DELTA = 4.5;
+  localparam real HIGH_LINE_LAG = 3.4;
+
+  // Taps of a gain of 1.56 with a small edge, which take the belt above 4,095
+  localparam logic [63:0] SATURATING_TAPS = {16'h0000, 16'h0028, 16'h0190, 16'h03D8};
+
+  // Resampled strip-B pixels of the back line at 4,095
+  function automatic int saturated_pixels();
+    int count;
+
+    count = 0;
+    for (int x = 0; x < STRIP_PIXELS; x++)
+      if (model.back_line[STRIP_PIXELS + x] == 4095)
+        count++;
+    return count;
+  endfunction
+
+  // Delays at the ends of their ranges, saturation, upper clamps and a cut-short line
   task automatic test_extremes();
-    bring_up(FRONT_DELTA, BACK_DELTA, LINE_LAG, 100, 0, 0, 128);
+    int phase;
+    int saturated;
+
+    bring_up(HIGH_FRONT_DELTA, BACK_DELTA, HIGH_LINE_LAG, 200, 0, 0, 128);
     start_traffic();
     wait_lines(2);
     for (int i = 0; i < 4; i++) begin
@@ -1220,6 +1316,56 @@ module rfe_tb;
       wait_line_cycle(300);
       check_state($sformatf("delays %0d %0d %0d", front, back, line));
     end
+
+    // front and line servos driven past their upper limits, back servo off
+    $display("[%0d] front and line delays towards %0d and %0d, above their ranges", cycle,
+             int'(32.0 * HIGH_FRONT_DELTA), int'(64.0 * HIGH_LINE_LAG));
+    reg_write(ADDR_CONTROL, 5);
+    reg_write(ADDR_GAIN, 32'h000);
+    load_delays(118, BACK_TARGET, 180);
+
+    // saturating taps for the back phase over two lines
+    phase = BACK_TARGET & 31;
+    $display("[%0d] resampler saturation: taps of phase %0d at a gain of 1.56", cycle, phase);
+    wait_line_cycle(300);
+    write_word(ADDR_TAPS + 8 * phase, SATURATING_TAPS);
+    wait_lines(1);
+    saturated = saturated_pixels();
+    wait_lines(1);
+    saturated += saturated_pixels();
+    wait_line_cycle(300);
+    write_word(ADDR_TAPS + 8 * phase, taps_word(phase));
+    $display("[%0d] %0d resampled back pixels saturated over two lines", cycle, saturated);
+    if (saturated == 0 || saturated == 2 * STRIP_PIXELS)
+      fail($sformatf("scene: %0d of %0d resampled pixels saturated", saturated, 2 * STRIP_PIXELS));
+
+    // the window ends on the upper clamps with their status bits
+    do
+      wait_commit();
+    while (!model.status[ST_UPDATE]);
+    if (model.integrator[0] != 2047 || model.integrator[2] != 3087 || !model.status[ST_CLAMP]
+        || !model.status[8 + ST_CLAMP])
+      fail($sformatf("scene: integrators %0d and %0d, status %h, not at the upper clamps", model.integrator[0],
+                     model.integrator[2], model.status));
+    wait_line_cycle(300);
+    check_state("upper clamps");
+
+    // the last line of the next window gives way to an early start, and nothing is committed
+    while (!(model.window_open && model.line_number == model.window_start + model.window_length - 1))
+      @(negedge clk);
+    $display("[%0d] last line of a %0d-line window cut short at pixel 1500", cycle, model.window_length);
+    cut_pixel = 1500;
+    wait_lines(1);
+    wait_commit();
+    wait_line_cycle(300);
+    if (model.status[ST_UPDATE])
+      fail("model: window committed after its last line was cut short");
+    check_state("after the cut-short line");
+
+    // the lines that read the cut line's bank are not sent, and the lines after them are
+    wait_lines(3);
+    if (!model.back_valid)
+      fail("scene: back line not sent three lines after the cut");
     stop_traffic();
   endtask
 
