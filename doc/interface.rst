@@ -112,7 +112,11 @@ input pixel arrives, for every line and both sides. Outside the burst,
 The back output of a line is sent only when both stored back lines that it
 reads were written completely since the core reset was last released. Until
 then ``out_back_valid`` stays low for that line (two lines at a line delay of
-1.0 to 1.98 lines, three lines at 2.0 to 3.0 lines).
+1.0 to 1.98 lines, three lines at 2.0 to 3.0 lines). A line that starts
+before the line before it is complete does not count as written, because its
+first four pixels are corrected with a word fetched for the interrupted line.
+So after a start that arrives too soon, the back output of every line that
+reads the interrupted or the new line from the store is not sent either.
 
 Registers
 ---------

@@ -139,18 +139,32 @@ module flat_correction (
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       axi_pending <= 1'b0;
-      mem_ack     <= 1'b0;
-    end else begin
-      if (axi_access) begin
-        axi_pending <= 1'b1;
-      end else if (axi_return[2]) begin
-        axi_pending <= 1'b0;
-      end
-      if (axi_return[2]) begin
-        mem_ack <= 1'b1;
-      end else if (!mem_request) begin
-        mem_ack <= 1'b0;
-      end
+    end else if (axi_access) begin
+      axi_pending <= 1'b1;
+    end else if (axi_return[2]) begin
+      axi_pending <= 1'b0;
+    end
+  end
+
+  // Acknowledge a taken write through a core reset
+  // A core reset that comes after the memory has taken a write would otherwise clear the return and
+  // leave the port to answer SLVERR for a write that took effect. The two flip-flops have no reset,
+  // because the port's own request clears them once it has seen the acknowledge.
+  logic write_taken;
+
+  always_ff @(posedge clk) begin
+    if (memory_write) begin
+      write_taken <= 1'b1;
+    end else if (!mem_request) begin
+      write_taken <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (axi_return[2] || (write_taken && !reset_n)) begin
+      mem_ack <= 1'b1;
+    end else if (!mem_request) begin
+      mem_ack <= 1'b0;
     end
   end
 

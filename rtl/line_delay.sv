@@ -70,6 +70,7 @@ module line_delay (
   logic [1:0] write_bank;
   logic [3:0] bank_written;
   logic       writing;
+  logic       write_intact;
   logic [8:0] write_word;
   logic       write_now;
 
@@ -86,7 +87,7 @@ module line_delay (
       for (int bank = 0; bank < 4; bank++)
         if (front_line_start && 2'(bank) == line_index + 2'd1)
           bank_written[bank] <= 1'b0;
-        else if (write_now && write_word == 9'(LAST_WORD) && 2'(bank) == write_bank)
+        else if (write_now && write_word == 9'(LAST_WORD) && 2'(bank) == write_bank && write_intact)
           bank_written[bank] <= 1'b1;
 
   // Split the line delay into whole lines and weight
@@ -201,6 +202,15 @@ module line_delay (
 
   always_ff @(posedge clk)
     pack <= {back_data, pack[59:12]};
+
+  // Mark a line that starts before the one before it is complete
+  // Its first group of pixels was corrected with a word fetched for the interrupted line, so the
+  // line is stored but never read as a source.
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n)
+      write_intact <= 1'b1;
+    else if (back_line_start)
+      write_intact <= ~writing;
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
@@ -587,10 +597,20 @@ module line_delay (
   always_ff @(posedge read_data_clock)
     mem_read_data <= tap_capture;
 
-  always_ff @(posedge clk or negedge reset_n)
-    if (!reset_n)
-      mem_ack <= 1'b0;
-    else if (axi_delay[3])
+  // Acknowledge a taken write through a core reset
+  // A core reset that comes after the memory has taken a write would otherwise clear the return and
+  // leave the port to answer SLVERR for a write that took effect. The two flip-flops have no reset,
+  // because the port's own request clears them once it has seen the acknowledge.
+  logic write_taken;
+
+  always_ff @(posedge clk)
+    if (axi_delay[1] && bank_write)
+      write_taken <= 1'b1;
+    else if (!mem_request)
+      write_taken <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (axi_delay[3] || (write_taken && !reset_n))
       mem_ack <= 1'b1;
     else if (!mem_request)
       mem_ack <= 1'b0;
