@@ -136,6 +136,7 @@ package rfe_model_pkg;
     logic [63:0] taps[32];
     line_t bank[4];
     bit bank_written[4];
+    bit early_start;
 
     // AXI registers
     logic [2:0] control;
@@ -233,6 +234,7 @@ package rfe_model_pkg;
         estimate_word[loop] = 0;
       foreach (bank_written[b])
         bank_written[b] = 0;
+      early_start = 0;
       line_number = -1;
       next_open = HOLDOFF;
       window_open = 0;
@@ -453,6 +455,14 @@ package rfe_model_pkg;
              && bank_written[((line_number - 2 - m) % 4 + 4) % 4];
     endfunction
 
+    // Cut the current line short, the next start coming early
+    // Neither line counts as written. The early line's first pixels are corrected with a word fetched
+    // for the cut line.
+    function void line_cut();
+      bank_written[line_number % 4] = 0;
+      early_start = 1;
+    endfunction
+
     // Take the configuration at an accepted line start
     function void line_begin();
       line_number++;
@@ -512,7 +522,8 @@ package rfe_model_pkg;
       for (int k = 0; k < OUT_PIXELS; k++)
         back_out[k] = back_valid ? stitch_pixel(delayed_line, k) : 0;
       bank[line_number % 4] = back_line;
-      bank_written[line_number % 4] = 1;
+      bank_written[line_number % 4] = !early_start;
+      early_start = 0;
 
       // profiles
       profile(front_out, front_count);

@@ -392,11 +392,11 @@ module rfe_tb;
       end
 
       // start the next line in this cycle
-      // The cut line reaches its bank only in part, so the lines that read that bank must not be sent.
-      // Neither the cut line's output nor the next line's is defined.
+      // Neither the cut line nor the early one counts as written, so the back lines that read either
+      // are not sent. The outputs of both lines are not defined.
       if (cut > 0) begin
         if (accepted)
-          model.bank_written[model.line_number % 4] = 0;
+          model.line_cut();
         dont_care_until = start + cut + OUTPUT_OFFSET + OUT_PIXELS;
         next_start = start + cut;
         continue;
@@ -427,6 +427,11 @@ module rfe_tb;
   int latency_max[2] = '{-1, -1};
   int pixels_checked = 0;
 
+  // back output of each line, by line number
+  bit back_expected[int];
+  int back_sent[int];
+  int back_matched[int];
+
   initial begin : monitor
     logic previous_valid[2];
     logic valid[2];
@@ -437,8 +442,12 @@ module rfe_tb;
     int expect_data;
     int k;
     int latency;
+    int counted_line;
+    int sent_count;
+    int matched_count;
 
     previous_valid = '{0, 0};
+    counted_line = -1;
     forever begin
       @(negedge clk);
       valid = '{out_front_valid, out_back_valid};
@@ -488,13 +497,33 @@ module rfe_tb;
           expect_start = expect_valid && k == 0;
           expect_data = !expect_valid ? 0 : (side == 0 ? bursts[0].front[k] : bursts[0].back[k]);
         end
+
+        // count the back pixels of the line
+        if (side == 1 && k == 0) begin
+          counted_line = bursts[0].line;
+          sent_count = 0;
+          matched_count = 0;
+        end
+        if (side == 1 && k >= 0 && valid[side] === 1'b1)
+          sent_count++;
+
         if (valid[side] !== expect_valid || start[side] !== expect_start || data[side] !== 12'(expect_data)) begin
           fail($sformatf("%s line %0d pixel %0d: valid %b start %b data %0d, expected %b %b %0d",
                          side == 0 ? "front" : "back", k >= 0 ? bursts[0].line : -1, k,
                          valid[side], start[side], data[side], expect_valid, expect_start, expect_data));
         end
-        else if (expect_valid)
+        else if (expect_valid) begin
           pixels_checked++;
+          if (side == 1)
+            matched_count++;
+        end
+
+        // keep the counts of a line seen from its first pixel
+        if (side == 1 && k == OUT_PIXELS - 1 && counted_line == bursts[0].line) begin
+          back_expected[counted_line] = expect_valid;
+          back_sent[counted_line] = sent_count;
+          back_matched[counted_line] = matched_count;
+        end
       end
     end
   end
@@ -1298,6 +1327,10 @@ module rfe_tb;
   task automatic test_extremes();
     int phase;
     int saturated;
+    int cut_line;
+    int whole_lines;
+    int first;
+    int last;
 
     bring_up(HIGH_FRONT_DELTA, BACK_DELTA, HIGH_LINE_LAG, 200, 0, 0, 128);
     start_traffic();
@@ -1353,6 +1386,7 @@ module rfe_tb;
     // the last line of the next window gives way to an early start, and nothing is committed
     while (!(model.window_open && model.line_number == model.window_start + model.window_length - 1))
       @(negedge clk);
+    cut_line = model.line_number;
     $display("[%0d] last line of a %0d-line window cut short at pixel 1500", cycle, model.window_length);
     cut_pixel = 1500;
     wait_lines(1);
@@ -1362,10 +1396,34 @@ module rfe_tb;
       fail("model: window committed after its last line was cut short");
     check_state("after the cut-short line");
 
-    // the lines that read the cut line's bank are not sent, and the lines after them are
-    wait_lines(3);
-    if (!model.back_valid)
-      fail("scene: back line not sent three lines after the cut");
+    // find the back lines that read the cut or the early line
+    // Line t reads lines t - 1 - m and t - 2 - m, so lines cut + 1 + m to cut + 3 + m read one of them.
+    whole_lines = (model.line_delay_lines - 64) >>> 6;
+    if (whole_lines > 1)
+      whole_lines = 1;
+    first = cut_line + 1 + whole_lines;
+    last = cut_line + 3 + whole_lines;
+    $display("[%0d] back lines %0d to %0d read line %0d or %0d at a line delay of %0d", cycle, first, last,
+             cut_line, cut_line + 1, model.line_delay_lines);
+
+    // those are not sent, and the next one is sent and equals the model
+    while (model.line_number <= last + 1)
+      @(negedge clk);
+    for (int line = first; line <= last + 1; line++) begin
+      bit sent;
+      int pixels;
+
+      sent = line > last;
+      pixels = sent ? OUT_PIXELS : 0;
+      if (!back_expected.exists(line))
+        fail($sformatf("back line %0d was not compared", line));
+      else if (back_expected[line] != sent)
+        fail($sformatf("model: back line %0d sent %b, expected %b", line, back_expected[line], sent));
+      else if (back_sent[line] != pixels || back_matched[line] != pixels)
+        fail($sformatf("back line %0d: %0d pixels sent, %0d equal to the model, expected %0d", line,
+                       back_sent[line], back_matched[line], pixels));
+    end
+    $display("[%0d] back lines %0d to %0d not sent, line %0d sent", cycle, first, last, last + 1);
     stop_traffic();
   endtask
 
