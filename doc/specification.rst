@@ -587,6 +587,30 @@ RTL freeze
 The RTL is frozen at commit d2bf649, with every bench run passing and
 coverage at the sign-off bars. After freeze, an RTL change needs a reason
 from a report, a review or a failing test, and the run records give it.
+The outline stays fixed through such changes. Three changes followed the
+freeze:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - commit
+     - change
+     - reason
+   * - 6767845
+     - the correction unit's lane select held a cycle ahead and its gain
+       copied in full, the resampler's tap entries loaded once per line
+     - the stage spread of 1.717 ns left too little margin (run records,
+       pixel-path stage spread)
+   * - 5d0d518
+     - the acknowledge of a write that a memory has taken is kept through a
+       core reset
+     - the ``core_reset`` run answered SLVERR for a write that took effect
+   * - 5d0d518
+     - a line that starts before the line before it is complete is not
+       counted as stored
+     - the ``extremes`` run received a back line that read such a line, with
+       its first four pixels corrected by the wrong word
 
 Power and clock
 ---------------
