@@ -328,15 +328,21 @@ delay ended 2 LSB off). The silhouette correlation was changed for them, and
 the run records (line-loop estimator) give the cause, the probe and the
 figures.
 
-The line estimate still varies by about 1 to 2 LSB from one 64-line window to
-the next on these scenes, so a run's one-LSB bound after two windows at gain
-shift 2 holds on some scenes and not on others. The simulator draws the scenes
-with ``$urandom``, so another simulator gives other scenes for the same seed.
-Under the project's own simulator ``endlag`` with seed 3 ends at 179 against
-176 and fails, while seeds 10, 21 and 22 pass, and ``silhouette``,
-``converge`` and ``residual`` pass at seeds 3, 10, 21 and 22. The Verilator
-bench of commit 33499d6, run by hand with the seeds 20 to 29 in place of each
-run's own, gave:
+The scenes are drawn by the testbench's own 32-bit xorshift generator,
+seeded from ``+seed``, so every simulator gives the same scene for a seed, and
+each run prints a checksum of its scene (seed 3 gives ``ea770cf2`` under
+Verilator and under the project's simulator). Until then the scenes were
+drawn with ``$urandom``, and the seeds 20 to 29 on commit 33499d6 gave
+``endlag`` 8 of 10 and ``converge`` 9 of 10.
+
+``make line-loop-seeds`` runs ``endlag``, ``converge``, ``silhouette`` and
+``residual`` with the seeds 101 to 124, which no sign-off run uses, under the
+project's simulator, two runs at a time, in about 160 s. It prints the passes
+of each run and fails on any miss, and ``make line-loop-seeds-fault`` shows it
+failing when the back lead is 4/64 line off every run's target. It runs in
+``make signoff``, where its miss stands open in ``signoff/pending`` under the
+key ``line-loop-seeds``. On the testbench of commit a957d8f with the new
+generator, and again in the whole sign-off runs (see the run table), it gave:
 
 .. list-table::
    :header-rows: 1
@@ -346,24 +352,30 @@ run's own, gave:
      - passing
      - misses
    * - ``endlag``
-     - 8 of 10
-     - seeds 20 and 27 end at 178 against 176
+     - 21 of 24
+     - seeds 112, 117 and 121 end at 178 against 176
    * - ``converge``
-     - 9 of 10
-     - seed 26 ends at 118 against 120, after an estimate of -2/64 line at
-       the correct delay
+     - 24 of 24
+     -
    * - ``silhouette``
-     - 10 of 10
+     - 24 of 24
      -
    * - ``residual``
-     - 10 of 10
+     - 24 of 24
      -
 
-In the misses the estimate either read 2/64 line on a correct delay or read 0
-on a delay 2/64 line off, because the fit's quotient is truncated towards
-zero. This is a known weakness of the line loop, not a difference between
-the RTL and the model. A window of 256 lines (``WINDOW``) instead of 64
-should halve the noise, which was not measured.
+The misses come from the fit's quotient, which is truncated towards zero and
+so leaves a one-LSB offset uncorrected in about half of the windows, together
+with a per-window noise of 0.7 to 1.1 LSB in 64-line windows. The two fine
+windows at gain shift 2 then move the delay by a quarter of their estimate
+each. A rounded quotient and a fit matched to a triangular peak were tried on
+the model over the seeds 101 to 140 and did no better (157, 157, 137 and 130
+of 160 runs pass for the specified fit, the rounded quotient, the triangular
+fit and the triangular fit rounded), so the fit is unchanged. The run records
+(line-loop estimator attempts) give the figures. This is a known weakness of
+the line loop, not a difference between the RTL and the model. A window of
+256 lines (``WINDOW``) instead of 64 should lower the noise, which was not
+measured.
 
 Directed cases
 ~~~~~~~~~~~~~~
