@@ -7,13 +7,11 @@ for the power ring. The outline is fixed. This document gives what you must
 provide around the macro at chip level, working from the hand-off views alone.
 Ports and registers are in the interface document.
 
-Figures come from two runs. Sign-off run signoff-5 (commit 0e2f7d8) built the
-layout, and its final DEF is identical to that of sign-off run signoff-4
-(commit 34797b9, run record Fourth whole sign-off run). The hand-off views run
-(run record Hand-off views) wrote the views from that layout and measured the
-clock, port and scan figures on them in the open timer, OpenSTA. Both runs are
-repeated at release, and the figures below are refreshed from the runs of that
-name.
+Figures come from two runs. Sign-off run signoff-6 (commit af5fd00) built the
+layout from an empty build folder. The hand-off views run of release 1.0
+(commit af5fd00, run record Hand-off views) wrote the views from that layout
+and measured the clock, port and scan figures on them in the open timer,
+OpenSTA.
 
 Views
 -----
@@ -93,11 +91,11 @@ from ``clk`` to ``aclk`` and an early ``aclk`` hold from ``aclk`` to ``clk``.
      - slow corner
      - fast corner
    * - ``aclk`` later than ``clk``, at most
-     - 422 ps
-     - 156 ps
+     - 469 ps
+     - 164 ps
    * - ``aclk`` earlier than ``clk``, at most
-     - 658 ps
-     - 211 ps
+     - 406 ps
+     - 134 ps
 
 The insertion delays of the two trees, from the pin to the flip-flops' clock
 pins, are below. They were measured in the hand-off views run on the view
@@ -114,39 +112,39 @@ time.
      - least (ns)
      - mean (ns)
      - most (ns)
-   * - ``clk``, 8,574 flip-flops
+   * - ``clk``, 8,630 flip-flops
      - slow
-     - 1.707
-     - 1.799
-     - 1.981
+     - 1.471
+     - 1.557
+     - 1.731
    * - ``aclk``, 349 flip-flops
      - slow
-     - 1.856
-     - 1.889
-     - 1.921
+     - 1.569
+     - 1.597
+     - 1.621
    * - ``clk``, 6 SRAMs
      - slow
-     - 0.957
-     - 1.014
-     - 1.062
-   * - ``clk``, 8,574 flip-flops
+     - 0.770
+     - 0.799
+     - 0.818
+   * - ``clk``, 8,630 flip-flops
      - fast
-     - 0.750
-     - 0.791
-     - 0.865
+     - 0.637
+     - 0.678
+     - 0.748
    * - ``aclk``, 349 flip-flops
      - fast
-     - 0.801
-     - 0.811
-     - 0.821
+     - 0.684
+     - 0.695
+     - 0.703
    * - ``clk``, 6 SRAMs
      - fast
-     - 0.422
-     - 0.452
-     - 0.470
+     - 0.337
+     - 0.347
+     - 0.354
 
-Sign-off run signoff-5 measured mean arrivals of 1.938 ns on ``clk`` and
-1.965 ns on ``aclk`` at the slow corner with its own extraction at maximum RC.
+Sign-off run signoff-6 measured mean arrivals of 1.647 ns on ``clk`` and
+1.655 ns on ``aclk`` at the slow corner with its own extraction at maximum RC.
 The timing models give the insertion delay of each tree on its clock pin
 (``min_clock_tree_path`` and ``max_clock_tree_path``), so that your clock tree
 can be balanced against the block's registers.
@@ -191,8 +189,10 @@ count from the mean clock arrival at the block's registers.
 At the pins, with the clock edge at the clock pin, an ideal driver and 20 fF,
 the timing models give the times below (worst port of each group, hand-off
 views run). Each lies within 10 ps of the same time on the routed netlist,
-port by port. A negative setup time means that data may arrive after the
-clock edge at the pin, because the tree delays the capturing clock.
+port by port, except the hold time of ``s_axi_wdata[7]`` at the slow corner,
+which the model gives 10.1 ps above the netlist's 0.881 ns. A negative setup
+time means that data may arrive after the clock edge at the pin, because the
+tree delays the capturing clock.
 
 .. list-table::
    :header-rows: 1
@@ -202,29 +202,29 @@ clock edge at the pin, because the tree delays the capturing clock.
      - slow corner
      - fast corner
    * - ``in_*`` setup
-     - -0.587
-     - -0.295
+     - -0.403
+     - -0.210
    * - ``in_*`` hold
-     - 1.222
-     - 0.552
+     - 1.046
+     - 0.473
    * - ``s_axi_*`` inputs, setup
-     - 1.534
-     - 0.599
+     - 1.589
+     - 0.610
    * - ``s_axi_*`` inputs, hold
-     - 1.181
-     - 0.531
+     - 0.962
+     - 0.436
    * - ``out_*`` clock to output, most
-     - 4.134
-     - 1.728
+     - 4.344
+     - 1.782
    * - ``out_*`` clock to output, least
-     - 2.441
-     - 1.052
+     - 2.385
+     - 1.008
    * - ``s_axi_*`` outputs and ``irq``, most
-     - 3.421
-     - 1.433
+     - 3.323
+     - 1.401
    * - ``s_axi_*`` outputs and ``irq``, least
-     - 2.473
-     - 1.055
+     - 2.000
+     - 0.861
 
 The hold times at the inputs follow from the tree's insertion delay. Your
 clock tree must bring the launching registers' clock close enough to the
@@ -259,7 +259,7 @@ synchronizers, opens every clock gate's test enable and holds the SRAMs
 disabled. ``scan_en`` high selects shift. Drive both clock ports at 25 MHz
 while shifting. The eight chains each hold flip-flops of one clock domain, so
 no lockup latch is needed. Their lengths come from the scan chain report of
-the placement in sign-off run signoff-5.
+the placement in sign-off run signoff-6 (commit af5fd00).
 
 .. list-table::
    :header-rows: 1
@@ -270,23 +270,23 @@ the placement in sign-off run signoff-5.
      - flip-flops
    * - 0, 1, 2, 4, 5 and 6
      - ``clk``
-     - 1,225 each
+     - 1,233 each
    * - 7
      - ``clk``
-     - 1,224
+     - 1,232
    * - 3
      - ``aclk``
      - 349
 
-A load of the longest chain takes 1,225 shift cycles, or 49 us at 25 MHz. In
+A load of the longest chain takes 1,233 shift cycles, or 49 us at 25 MHz. In
 functional mode each ``scan_out`` is held low by ``test_mode``.
 
 The timing models cover functional mode only. Time scan shift on the block's
 netlist and SPEF with ``rfe_shift.sdc``, either on the block alone, where the
 SDC's budgets of 20 ns each way apply at its pins, or flat within your own
-scan timing. In the hand-off views run this gave a worst slack of +13.544 ns
-setup and +0.362 ns hold at the slow corner and +17.198 ns setup and
-+0.113 ns hold at the fast corner.
+scan timing. In the hand-off views run this gave a worst slack of +14.504 ns
+setup and +0.322 ns hold at the slow corner and +17.617 ns setup and
++0.099 ns hold at the fast corner.
 
 SRAM test pins
 --------------
@@ -341,12 +341,12 @@ TopMetal1 stripes and ring sides, as the supply pins. The Metal5 straps and
 ring and the Metal1 rails lie under the abstract's obstructions.
 
 The specification allows a static IR drop of 3% (36 mV) on each rail. In
-sign-off runs signoff-4 and signoff-5 the block's own drop was 0.052% on
-``VDD`` and 0.061% (0.73 mV) on ``VSS``, with every TopMetal1 stripe fed. The
+sign-off run signoff-6 the block's own drop was 0.048% (0.57 mV) on ``VDD``
+and 0.047% (0.56 mV) on ``VSS``, with every TopMetal1 stripe fed. The
 drops of the chip's grid and of the block add, so your grid must keep its drop
 to the stripes within the remaining 2.9% and should feed every stripe, as the
-block's figure assumes. The block drew 48.6 mW on the workload run of the same
-sign-off runs.
+block's figure assumes. The block drew 48.1 mW on the workload run of the same
+sign-off run.
 
 Both figures are estimates. They rest on the typical corner (1.20 V, 25 C),
 with the kit's typical Liberty for the cells and for the SRAMs, and on the
@@ -358,10 +358,11 @@ Fill
 
 The GDS holds filler cells in every row but no density fill. On the block
 alone, a run of the kit's DRC script with its standard tables on the GDS of
-commit 34797b9 reported the density rules AFil.g (Activ), M1.j, M2.j to M5.j
-and M2Fil.h to M5Fil.h (metal), TM1.c and TM2.c, each once for the whole
-block or once for each window, besides 6,144 off-grid Metal1 pin markers that
-all lie inside the kit's SRAM layout. Run the kit's fill on the chip's merged
+commit 0e2f7d8 reported the density rules AFil.g (Activ), M1.j to M5.j and
+M1Fil.h to M5Fil.h (metal), TM1.c and TM2.c, each once for the whole block or
+once for each window, besides 6,144 off-grid Metal1 pin markers that all lie
+inside the kit's SRAM layout. That run was not repeated on the GDS of commit
+af5fd00. Run the kit's fill on the chip's merged
 GDS, which fills the free space inside the block too, and keep TopMetal2 over
 the block for the chip's grid and fill.
 

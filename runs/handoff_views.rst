@@ -1,14 +1,18 @@
 Hand-off views
 ==============
 
-The hand-off views were rebuilt and checked on the routed layout of sign-off
-run signoff-5 (commit 0e2f7d8, whose final DEF is the one of signoff-4 on
-commit 34797b9). The views were built on commit a957d8f, whose stage inputs
-all match those of that build, so ``make views`` wrote the views without
-rerunning a layout stage, and ``make -j4 views-check`` and ``make
-views-check-fault`` then ran in the open timer, OpenSTA, and Python. From an
-empty views folder, ``make views`` took 1 minute, ``make -j4 views-check`` 1
-minute 38 seconds and ``make views-check-fault`` 48 seconds.
+The hand-off views run of release 1.0 built and checked the views on commit
+af5fd00, from the routed layout of sign-off run signoff-6 (commit af5fd00),
+which was built from an empty build folder. The stage inputs all matched that
+build, so ``make views`` wrote the views without rerunning a layout stage, and
+``make views-check`` and ``make views-check-fault`` then ran in the open
+timer, OpenSTA, and Python. From an empty views folder, ``make views`` took
+1 minute 14 seconds, ``make views-check`` 5 minutes 8 seconds on one job and
+``make views-check-fault`` 50 seconds.
+
+``make views-check`` failed on one port. The model gives ``s_axi_wdata[7]`` a
+hold time 10.1 ps above the netlist's at the slow corner, against a tolerance
+of 10 ps. Every other comparison passed, and every check failed on its fault.
 
 What changed
 ------------
@@ -44,7 +48,7 @@ corner, the view netlist and the SPEF, and compared with the project's own
 constraints read in the same way, with the sign-off command's SDC procedures
 that they source. The tolerance is 1 ps. The project's constraints pick the
 reference register at each corner alone, the hand-off ones at both corners
-together, and the two choices move the worst slack by 0.2 ps at most.
+together, and the two choices move the worst slack by 0.7 ps at most.
 
 .. list-table::
    :header-rows: 1
@@ -56,28 +60,28 @@ together, and the two choices move the worst slack by 0.2 ps at most.
      - hold, project (ns)
      - hold, hand-off (ns)
    * - func, slow
-     - 1.0717
-     - 1.0717
-     - 0.1043
-     - 0.1043
+     - 0.2884
+     - 0.2884
+     - 0.1596
+     - 0.1596
    * - func, fast
-     - 2.1682
-     - 2.1683
-     - 0.0657
-     - 0.0657
+     - 2.1926
+     - 2.1922
+     - 0.0778
+     - 0.0778
    * - shift, slow
-     - 13.5442
-     - 13.5444
-     - 0.3621
-     - 0.3621
+     - 14.5031
+     - 14.5038
+     - 0.3226
+     - 0.3220
    * - shift, fast
-     - 17.1976
-     - 17.1977
-     - 0.1131
-     - 0.1131
+     - 17.6177
+     - 17.6173
+     - 0.0987
+     - 0.0987
 
-The largest difference is 0.2 ps. Neither file holds a ``source`` command or
-an absolute path.
+The largest difference is 0.7 ps, in the shift mode's setup slack at the slow
+corner. Neither file holds a ``source`` command or an absolute path.
 
 Timing models against the netlist
 ---------------------------------
@@ -95,31 +99,47 @@ The first comparison applied the derates to the netlist only and put the
 outputs outside it. The model's clock-to-output times were 131 to 190 ps short
 of the longest and 128 to 185 ps over the shortest, which is 5% of about 3 ns.
 The model writer leaves the derates out of clock-to-output arcs and applies
-them to the setup and hold arcs, which already agreed within 8.1 ps. Timed as
-a chip times every cell, with the derates applied to the model too, all groups
-are within the tolerance (hand-off views run, worst port of each group,
-difference model less netlist)::
+them to the setup and hold arcs, which already agreed within 8.1 ps in the
+views of commit 0e2f7d8. Timed as a chip times every cell, with the derates
+applied to the model too, all groups but one are within the tolerance
+(hand-off views run of release 1.0, worst port of each group, difference
+model less netlist)::
 
    Timing model against the routed netlist, slow
    group          figure               ports netlist_ns  model_ns  worst_ps  port
-   axi_inputs     setup                   65     1.5336    1.5340      +1.2  s_axi_awaddr[9]
-   axi_inputs     hold                    65     1.1813    1.1814      +8.1  s_axi_wdata[1]
-   axi_outputs    clock-to-output max     42     3.4208    3.4213      +2.5  s_axi_arready
-   axi_outputs    clock-to-output min     42     2.4729    2.4730      +0.7  s_axi_rdata[9]
-   pixel_inputs   setup                   28    -0.5866   -0.5866      +0.3  in_back_data[9]
-   pixel_inputs   hold                    28     1.2220    1.2219      -0.3  in_back_data[1]
-   pixel_outputs  clock-to-output max     28     4.1271    4.1344      +7.3  out_back_data[10]
-   pixel_outputs  clock-to-output min     28     2.4412    2.4406      -3.9  out_back_data[1]
+   axi_inputs     setup                   65     1.5885    1.5889      +1.1  s_axi_awaddr[5]
+   axi_inputs     hold                    65     0.9615    0.9617     +10.1  s_axi_wdata[7]  FAIL: outside 10 ps
+   axi_outputs    clock-to-output max     42     3.3218    3.3225      +1.2  s_axi_rdata[9]
+   axi_outputs    clock-to-output min     42     2.0002    2.0004      +0.5  s_axi_rdata[26]
+   pixel_inputs   setup                   28    -0.4033   -0.4034      -0.3  in_front_data[9]
+   pixel_inputs   hold                    28     1.0459    1.0461      +0.3  in_front_data[4]
+   pixel_outputs  clock-to-output max     28     4.3356    4.3436      +8.0  out_back_data[10]
+   pixel_outputs  clock-to-output min     28     2.3853    2.3851      -2.5  out_back_data[11]
+   View check FAILED (1 failures)
 
    Timing model against the routed netlist, fast
-   axi_inputs     setup                   65     0.5987    0.5993      +1.7  s_axi_awaddr[4]
-   axi_inputs     hold                    65     0.5306    0.5305      +2.5  s_axi_wdata[1]
-   axi_outputs    clock-to-output max     42     1.4333    1.4333      +1.2  s_axi_arready
-   axi_outputs    clock-to-output min     42     1.0555    1.0554      -0.2  s_axi_rdata[8]
-   pixel_inputs   setup                   28    -0.2950   -0.2951      -0.1  in_front_data[8]
-   pixel_inputs   hold                    28     0.5522    0.5523      -0.1  in_back_start
-   pixel_outputs  clock-to-output max     28     1.7261    1.7277      +1.6  out_back_data[10]
-   pixel_outputs  clock-to-output min     28     1.0521    1.0524      -1.3  out_back_data[8]
+   axi_inputs     setup                   65     0.6095    0.6097      +1.4  s_axi_awaddr[6]
+   axi_inputs     hold                    65     0.4347    0.4361      +3.4  s_axi_wdata[7]
+   axi_outputs    clock-to-output max     42     1.4014    1.4014      +0.3  s_axi_awready
+   axi_outputs    clock-to-output min     42     0.8615    0.8614      -0.2  s_axi_rdata[12]
+   pixel_inputs   setup                   28    -0.2099   -0.2099      +0.1  in_front_data[9]
+   pixel_inputs   hold                    28     0.4731    0.4730      -0.1  in_front_data[6]
+   pixel_outputs  clock-to-output max     28     1.7802    1.7817      +1.9  out_back_data[3]
+   pixel_outputs  clock-to-output min     28     1.0084    1.0083      -1.0  out_back_data[2]
+   View check passed
+
+The miss is on the falling data edge. The netlist needs 0.8811 ns of hold at
+``s_axi_wdata[7]``, on the path through ``input6773``, an ``sg13g2_a22oi_1``
+and an inverter to ``u_axi_registers.access_data[7]``. The model's hold table
+gives 0.8912 ns at zero slew on both pins, its first entry, so the table itself
+holds the difference and no interpolation adds to it. The model asks for more
+hold than the block needs, which is the safe side for the chip. Of the 65
+timed AXI inputs at the slow corner, 42 agree within 0.6 ps and 23 lie 2.8 to
+10.1 ps above the netlist, the largest after ``s_axi_wdata[7]`` being
+``s_axi_awaddr[3]`` and ``s_axi_araddr[3]`` (8.9 ps). Writing the session's
+derates in the form of the hand-off SDC (without ``-cell_delay``) left the
+netlist's figure unchanged, so they are not the cause. The cause was not found
+in this run, and neither the tolerance nor the model was changed.
 
 The netlist and model columns give the worst port of the group, and the
 difference column the largest difference of any port. ``s_axi_awaddr[1:0]``
@@ -136,16 +156,18 @@ clock pins. The arrival of each clock pin is the mean of its early and late
 arrival::
 
    clock  sinks        pins  least_ns   mean_ns   most_ns
-   clk    flip-flops   8574     1.707     1.799     1.981     (slow)
-   aclk   flip-flops    349     1.856     1.889     1.921     (slow)
-   clk    flip-flops   8574     0.750     0.791     0.865     (fast)
-   aclk   flip-flops    349     0.801     0.811     0.821     (fast)
-   aclk may reach its pin up to 0.422 ns after and 0.658 ns before clk at the slow corner
-   aclk may reach its pin up to 0.156 ns after and 0.211 ns before clk at the fast corner
+   clk    flip-flops   8630     1.471     1.557     1.731     (slow)
+   clk    SRAMs           6     0.770     0.799     0.818     (slow)
+   aclk   flip-flops    349     1.569     1.597     1.621     (slow)
+   clk    flip-flops   8630     0.637     0.678     0.748     (fast)
+   clk    SRAMs           6     0.337     0.347     0.354     (fast)
+   aclk   flip-flops    349     0.684     0.695     0.703     (fast)
+   aclk may reach its pin up to 0.469 ns after and 0.406 ns before clk at the slow corner
+   aclk may reach its pin up to 0.164 ns after and 0.134 ns before clk at the fast corner
 
-The fast corner binds, through hold from ``clk`` to ``aclk`` (156 ps) and
-from ``aclk`` to ``clk`` (211 ps). The integration notes ask the chip for
-100 ps between the two clock pins, which leaves 56 ps of these.
+The fast corner binds, through hold from ``clk`` to ``aclk`` (164 ps) and
+from ``aclk`` to ``clk`` (134 ps). The integration notes ask the chip for
+100 ps between the two clock pins, which leaves 34 ps of these.
 
 Abstract
 --------
@@ -166,22 +188,25 @@ Each check seen to fail
 
 ``make views-check-fault`` gave::
 
-   pixel_outputs  clock-to-output max     28     4.1271    4.1344     +51.8  out_front_data[0]  FAIL: outside 10 ps
+   pixel_outputs  clock-to-output max     28     4.3356    4.3436     +51.8  out_front_data[0]  FAIL: outside 10 ps
    Model check failed on the altered arc, as it should
-   FAIL: pin in_front_valid is not on the west edge: [(2153.04, 768.5, 2153.76, 768.7)]
+   FAIL: pin in_front_valid is not on the west edge: [(2153.04, 830.66, 2153.76, 830.86)]
    Abstract check failed on the moved pin, as it should
-   func slow with larger setup uncertainty setup: project 1.0717 ns, hand-off 0.9717 ns, difference -100.0 ps, FAIL: outside 1.0 ps
+   func slow with larger setup uncertainty setup: project 0.2884 ns, hand-off 0.1884 ns, difference -100.0 ps, FAIL: outside 1.0 ps
    Constraints check failed on the larger setup uncertainty, as it should
    FAIL: build/rfe/views-work/fault/rfe_func_source.sdc line 1 sources a file
    Constraints check failed on the sourced file, as it should
-   aclk may reach its pin up to -0.094 ns after and 0.211 ns before clk at the fast corner
+   aclk may reach its pin up to -0.086 ns after and 0.134 ns before clk at the fast corner
    FAIL: the paths between the clocks miss with both pins on one edge
    Clock report failed on the larger hold uncertainty, as it should
 
 The altered model has 50 ps added to the first clock-to-output table of
 ``out_front_data[0]``. The moved pin is ``in_front_valid``, placed on the
 east edge. The clock report was given 250 ps more hold uncertainty on
-``aclk``, which leaves the paths from ``clk`` to ``aclk`` 94 ps short.
+``aclk``, which leaves the paths from ``clk`` to ``aclk`` 86 ps short. The
+model check on the altered model also reported the ``s_axi_wdata[7]`` hold
+miss, but the target looks for the failure line of ``out_front_data[0]``,
+which only the altered arc produces.
 
 Left unchecked
 --------------
@@ -190,15 +215,20 @@ Left unchecked
   and 20 fF, not across the range of slews and loads that a chip will use.
 * The SPEF is the flow's extraction with the kit's nominal rules. Sign-off
   extracts afresh at maximum RC for the slow corner and minimum RC for the
-  fast one, so the views' slacks differ from sign-off's (+1.090 ns setup and
-  +0.078 ns hold in signoff-5).
+  fast one, so the views' slacks differ from sign-off's (+0.242 ns setup and
+  +0.079 ns hold in signoff-6).
 * Each hand-off SDC names its reference registers by their names inside the
   block. Read in flat chip timing, they need the block instance's path in
   front, which no run tried.
 * The abstract was not read by a chip-level router. Its TopMetal1 blockages
   abut the supply pins without a spacing margin.
-* The power (48.6 mW) and IR drop figures in the integration notes are those
-  of signoff-4 and signoff-5 at the typical corner, not recomputed here.
+* The power (48.1 mW) and IR drop figures in the integration notes are those
+  of signoff-6 at the typical corner, not recomputed here.
+* The kit's DRC with its standard tables, whose density results the
+  integration notes give, was run on the GDS of commit 0e2f7d8 and not on
+  that of commit af5fd00.
+* The cause of the 10.1 ps hold difference at ``s_axi_wdata[7]`` was not
+  found, and the model check stays failed on it.
 * ``make views`` keeps the default thread count of the layout stages, because
   that count is part of each stage's input stamp, and a different count would
   rebuild the layout from synthesis. The views themselves run on 4 threads.
