@@ -66,132 +66,165 @@ does not exist; later runs count the rounding registers of that stage too.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - stage
      - fourth whole run (34797b9)
      - RTL change alone (6767845)
      - RTL and flow bounds (4db36f0)
+     - signoff-6 (af5fd00)
    * - front input
      - 2.438
      - 2.793
      - 2.326
+     - 2.336
    * - front correction, subtract
      - 3.831
      - 3.241
      - 2.526
+     - 2.665
    * - front correction, multiply 1
      - 4.155
      - 3.198
      - 2.808
+     - 2.755
    * - front correction, multiply 2
      - 2.998
      - 2.889
      - 2.644
+     - 2.756
    * - front correction, round
      - 2.574
      - 2.796
      - 2.601
+     - 2.662
    * - front resampler, select
      - 3.994
      - 4.389
      - 2.962
+     - 2.886
    * - front resampler, multiply 1
      - 3.861
      - 3.647
      - 2.877
+     - 2.822
    * - front resampler, multiply 2
      - 2.963
      - 2.965
      - 2.732
+     - 2.727
    * - front resampler, sum and round
      - 3.708
      - 3.454
      - 2.851
+     - 2.775
    * - front stitcher, subtract
      - 3.567
      - 3.010
      - 2.529
+     - 2.573
    * - front stitcher, compress
      - 2.919
      - 3.121
      - 2.766
+     - 2.679
    * - front stitcher, output
      - 2.483
      - 2.581
      - 2.503
+     - 2.457
    * - back input
      - 2.471
      - 2.553
      - 2.448
+     - 2.330
    * - back correction, subtract
      - 3.239
      - 3.163
      - 2.618
+     - 2.642
    * - back correction, multiply 1
      - 3.672
      - 3.139
      - 2.842
+     - 2.720
    * - back correction, multiply 2
      - 2.884
      - 2.832
      - 2.758
+     - 2.637
    * - back correction, round
      - 2.643
      - 2.832
      - 2.438
+     - 2.682
    * - back resampler, select
      - 3.615
      - 4.128
      - 2.822
+     - 2.867
    * - back resampler, multiply 1
      - 3.725
      - 3.943
      - 2.823
+     - 2.832
    * - back resampler, multiply 2
      - 2.962
      - 2.808
      - 2.685
+     - 2.676
    * - back resampler, sum and round
      - 3.329
      - 3.567
      - 2.794
+     - 2.871
    * - back line delay, lane
      - 3.759
      - 4.577
      - 2.982
+     - 2.694
    * - back line delay, subtract
      - 3.184
      - 3.017
      - 2.566
+     - 2.652
    * - back line delay, compress
      - 3.161
      - 3.182
      - 2.697
+     - 2.749
    * - back line delay, add
      - 2.733
      - 2.782
      - 2.535
+     - 2.220
    * - back stitcher, subtract
      - 3.081
      - 2.667
      - 2.705
+     - 2.701
    * - back stitcher, compress
      - 2.874
      - 3.062
      - 2.722
+     - 2.693
    * - back stitcher, output
      - 2.482
      - 2.603
      - 2.683
+     - 2.522
    * - spread
      - 1.717
      - 2.024
      - 0.656
+     - 0.666
 
 Synthesis grew from 34,008 to 34,453 cells with the RTL change and to 34,498
 with the input unit bounded. A copy of the resampler's operand registers for
 the low and high tap rows was also tried at placement and dropped, because the
 two copies were placed apart and the select stage rose to 4.43 ns. The
-trial builds are not sign-off runs; the whole runs that followed give the
-figures in the run table.
+trial builds are not sign-off runs. The recorded whole run signoff-6 on the
+layout of commit af5fd00, which also holds the two RTL fixes of 5d0d518,
+routed at a spread of 0.666 ns (longest 2.886 ns, front resampler select;
+shortest 2.220 ns, back line delay add) with setup slack +0.242 ns, and the
+release run signoff-7 rebuilt the same layout.
