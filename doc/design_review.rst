@@ -36,8 +36,7 @@ that covers it.
      - high
      - A fixed commit point at line cycle 2,250, 203 cycles after the close.
      - ``workload``: its figure ``update_cycles``, the time from the close to
-       the rise of ``irq``, was 211 cycles in the run record Fourth whole
-       sign-off run
+       the rise of ``irq``, was 211 cycles in the run record Release 1.0
    * - 3
      - Taps fetched for phase 6, then a load landing before the line start
        changed the delay to phase 13, and the line was resampled with the
@@ -94,7 +93,7 @@ that covers it.
        two-flop synchronizer.
      - ``core_reset`` and ``axi_reset`` with coefficient writes in flight,
        then the tables read back; the crossings check in the run record
-       Fourth whole sign-off run
+       Release 1.0
    * - 9
      - The unit table summed to 26,200 cells at LAGS = 7, 18% under 32,000,
        and left out tie cells, clock gates and duplicated registers.
@@ -109,8 +108,8 @@ that covers it.
      - medium
      - Stages planned at 1.5 to 3.5 ns with short stages merged; SRAM to
        capture flip-flop counted as storage.
-     - stage report of the routed design in the run record Fourth whole
-       sign-off run (spread 1.717 ns)
+     - stage report of the routed design in the run record Release 1.0
+       (spread 0.666 ns), and the run record Pixel-path stage spread
    * - 11
      - The integer select reached 192 mux select pins and the broadcast
        strip-B gradient 56 loads at LAGS = 7, against 24 per flip-flop.
@@ -118,8 +117,8 @@ that covers it.
      - Each tap's select and its selected operand registered a stage ahead;
        one copy of the broadcast gradient for every three lags; every other
        wide fanout duplicated (see the specification's Fanout section).
-     - fanout report of the routed design in the run record Fourth whole
-       sign-off run (at most 23 loads)
+     - fanout report of the routed design in the run record Release 1.0
+       (at most 23 loads)
    * - 12
      - Raw silhouette counts favour the lag at which the back counts are
        larger: with front and back aligned and a product entering one bin

@@ -322,6 +322,13 @@ the testbench before the change, so the load alone moves the total by about
 2 s. In the fixed run every output pixel, register read and ``irq`` value
 that the bench compares equals the model.
 
+The recorded whole sign-off run signoff-6 (layout of commit af5fd00, the
+RTL and testbench of the fixed run) gave the same figures in its bench,
+coverage and mutant checks, with the eleven runs taking 42 s together while
+the layout flow's other checks ran beside them, and the bench passed at gate
+level on the synthesized and the final netlist from all four starts (22 of
+22 runs).
+
 Until commit d2bf649 two runs of the line loop failed on their own bounds,
 ``silhouette`` (a correct delay moved one LSB) and ``endlag`` (the line
 delay ended 2 LSB off). The silhouette correlation was changed for them, and
