@@ -26,3 +26,4 @@ signoff-5,2026-12-20,sign-off,1.090,0.000,0.078,0,0,3134370,"commit 0e2f7d8, aft
 layout-trial-5,2026-12-21,eco,1.101,0.000,0.072,0,0,,"trial make final of commit 6767845 (pipeline balance in the correction unit and resampler, 34,453 cells): stage spread 2.024 ns routed, 1.512 ns placed (record: pixel-path stage spread)"
 layout-trial-6,2026-12-21,eco,0.303,0.000,0.070,2,0,,"trial make final of commit 4db36f0, stage bounds during placement and setup repair (34,498 cells): stage spread 0.656 ns routed (record: pixel-path stage spread)"
 signoff-6,2026-12-21,sign-off,0.242,0.000,0.079,0,0,3134367,"commit af5fd00 (sign-off part on 0cb9459, documents only), make signoff --record from an empty build folder: SIGNOFF PASS, 29 passed; stage spread 0.666 ns, fanout 23; line-loop seeds open, endlag 21 of 24 (record: release 1.0)"
+signoff-7,2026-12-21,sign-off,0.242,0.000,0.079,0,0,3134367,"release 1.0, commit ed37bc7 (layout of af5fd00), make signoff --release from an empty build folder: the same final DEF to the bit, SIGNOFF PASS, 30 passed with record; line-loop seeds open, endlag 21 of 24 (record: release 1.0)"
