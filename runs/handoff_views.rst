@@ -10,6 +10,11 @@ timer, OpenSTA, and Python. From an empty views folder, ``make views`` took
 1 minute 14 seconds, ``make views-check`` 5 minutes 8 seconds on one job and
 ``make views-check-fault`` 50 seconds.
 
+On a clean clone of commit 02f0dc1, after ``make test``, ``make views``
+rebuilt the flow from placement to GDS (the same final DEF to the bit as the
+release) and every view in 5 minutes, and ``make views-check`` gave the same
+figures and the same single miss.
+
 ``make views-check`` failed on one port. The model gives ``s_axi_wdata[7]`` a
 hold time 10.1 ps above the netlist's at the slow corner, against a tolerance
 of 10 ps. Every other comparison passed, and every check failed on its fault.
