@@ -361,10 +361,12 @@ alone, a run of the kit's DRC script with its standard tables on the GDS of
 commit 0e2f7d8 reported the density rules AFil.g (Activ), M1.j to M5.j and
 M1Fil.h to M5Fil.h (metal), TM1.c and TM2.c, each once for the whole block or
 once for each window, besides 6,144 off-grid Metal1 pin markers that all lie
-inside the kit's SRAM layout. That run was not repeated on the GDS of commit
-af5fd00. Run the kit's fill on the chip's merged
-GDS, which fills the free space inside the block too, and keep TopMetal2 over
-the block for the chip's grid and fill.
+inside the kit's SRAM layout. The same run on the release GDS (commit
+af5fd00) gave the same markers, except that M1Fil.h had none. Run the kit's
+fill on the chip's merged GDS, which fills the free space inside the block
+too, and keep TopMetal2 over the block for the chip's grid and fill. The
+kit's extra rule set did not finish on the block's GDS (run records, extra
+DRC rules of the kit).
 
 Keep-outs
 ---------

@@ -1,0 +1,89 @@
+Extra DRC rules of the kit
+==========================
+
+The sign-off run checks the GDS with the kit's KLayout deck but leaves out the
+deck's extra rule set (``sg13g2_maximal``), as it does at any release of over
+10,000 cells (``[decks] extra_rules = false``). The kit's DRC script was
+therefore run by hand, with its extra rules, on the block's GDS::
+
+   python3 $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py \
+       --path=rfe.gds --run_dir=run --topcell=rfe_top --mp=2 --density_thr=N
+
+The script runs the standard tables, the density deck and the extra rule set
+side by side. It was started at the beginning of a session in the background,
+beside the other work of that session, and stopped before the session ended.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 26 24
+
+   * - GDS
+     - started (UTC)
+     - extra rule set
+     - standard tables and density
+   * - commit 0e2f7d8 (sign-off run signoff-5), density threads 3
+     - 2026-12-21 00:33
+     - stopped after 2 h 18 min, not finished
+     - all 38 finished, the slowest (``angle``) in 19.5 min
+   * - commit af5fd00 (release 1.0: the GDS of signoff-6, whose final DEF
+       the release run rebuilt to the bit), density threads 2
+     - 2026-12-21 02:37
+     - stopped after 2 h 9 min, not finished
+     - all 38 finished, the slowest (``angle``) in 18.8 min
+
+The extra rule set writes no progress to its log between its start ("deep mode
+is enabled for sg13g2_maximal runset") and its end, and its report is written
+only at the end, so a stopped run gives no partial result. It ran on one core
+(2 h 28 min of processor time in the first run and 2 h 18 min in the
+second), so a run of several hours is needed at this size. It did not finish
+in either run, and the block's GDS has not been checked against the extra
+rules.
+
+Markers of the standard tables
+------------------------------
+
+On the GDS of commit 0e2f7d8 the standard tables and the density deck gave the
+markers below. The density rules fail because the block's GDS has no density
+fill, which the chip's fill of the merged GDS adds (see the integration
+notes). Each marker was compared with the six SRAM outlines, which the
+floorplan fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - rule
+     - markers
+     - inside an SRAM
+     - meaning
+   * - ``metal1_pin_Offgrid``
+     - 6,144
+     - 6,144
+     - Metal1 pin shapes of the kit's SRAM layout off the grid
+   * - ``AFil.g``
+     - 1
+     - 0
+     - Activ density of the whole block
+   * - ``M1.j``, ``M2.j`` to ``M5.j``
+     - 1 each
+     - 0
+     - metal density of the whole block
+   * - ``M1Fil.h``
+     - 1
+     - 0
+     - Metal1 density in a window
+   * - ``M2Fil.h``, ``M3Fil.h``, ``M4Fil.h``, ``M5Fil.h``
+     - 13, 12, 11, 15
+     - 0
+     - metal density in a window
+   * - ``TM1.c``, ``TM2.c``
+     - 1 each
+     - 0
+     - TopMetal1 and TopMetal2 density of the whole block
+
+No other rule of the standard tables has a marker. On the release GDS the
+standard tables and the density deck gave the same markers, except that
+``M1Fil.h`` had none.
