@@ -1,0 +1,106 @@
+Power recovery
+==============
+
+Release 1.0 draws 48.1 mW on the bench's workload (signoff-7, commit
+ed37bc7, typical corner). Flip-flops and the clock tree take 72% of it, on
+8,979 registers of which 58% sit behind a clock gate. This record measures
+where that power goes, before any change, and then gives the changes that
+recover it and the figures after them.
+
+Measurement of release 1.0
+--------------------------
+
+The tables below are printed by ``scripts/power_units.py`` from the report
+folder of signoff-7: the power check's instance table, the workload's pin
+activity and the final netlist. A unit is one instance of a module, and an
+SRAM counts in the unit that holds it. The clock buffers and the clock gate
+cells stand apart, and so do the combinational cells, which carry no unit
+name after synthesis. Clocked is the share of cycles in which the unit's
+registers see a clock edge, and loads is the share of cycles in which a
+register's output changes, both averaged over the unit's registers.
+
+=========================== ======
+part                        mW
+=========================== ======
+flip-flops                  25.28
+clock tree and gates         9.34
+SRAMs                        9.76
+other cells                  3.76
+total                       48.14
+=========================== ======
+
+================================ ====== ======= ========== ========== ========== ======== ======
+unit                             mW     of it,  registers  register   behind a   clocked  loads
+                                        SRAMs              mW         gate (%)   (%)      (%)
+================================ ====== ======= ========== ========== ========== ======== ======
+line delay                       9.78   5.82    884        3.96       21.7       79.4     11.2
+front correction                 4.34   1.97    480        2.37       13.3       86.7     12.2
+back correction                  4.34   1.97    480        2.38       13.3       86.7     12.2
+front resampler                  3.09           588        3.09       9.5        90.5     12.1
+back resampler                   3.11           588        3.11       9.5        90.5     11.6
+front stitcher                   2.94           874        2.94       86.5       50.3     13.6
+back stitcher                    2.91           874        2.91       86.5       49.8     13.6
+peak servo                       1.29           422        1.29       36.5       63.5     0.0
+front profile                    0.64           148        0.64       0.0        100.0    2.0
+back profile                     0.61           142        0.61       0.0        100.0    2.0
+register file                    0.53           345        0.53       38.3       61.7     0.1
+front overlap correlator         0.44           819        0.44       96.5       7.9      1.4
+back overlap correlator          0.45           819        0.45       96.5       7.9      1.4
+front input                      0.16           26         0.16       0.0        100.0    21.3
+back input                       0.16           26         0.16       0.0        100.0    21.4
+silhouette correlator            0.12           1,439      0.12       99.4       1.2      0.2
+line timer                       0.10           19         0.10       0.0        100.0    9.3
+reset synchronizers (three)      0.03           6          0.03       0.0        100.0    0.0
+clock tree and gates             9.34
+cells without a unit name        3.76
+================================ ====== ======= ========== ========== ========== ======== ======
+
+The 21 clock gates cover 5,240 of the 8,979 registers (58.4%). Their enables
+are open for these shares of the workload's cycles:
+
+=================================== ========== ============
+gate                                registers  enable (%)
+=================================== ========== ============
+register file, configuration        132        0.00
+front and back correction, read     64 each    0.01
+front and back overlap, store       640 each   5.09
+front and back overlap, sums        150 each   2.19
+front and back resampler, settings  56 each    0.05
+front stitcher, store               756        42.54
+back stitcher, store                756        41.95
+line delay, front and back taps     40 each    3.04
+line delay, hold                    48         16.04
+line delay, read data               64         0.02
+peak servo, configuration           72         0.05
+peak servo, estimate                34         0.01
+peak servo, servo                   48         0.01
+silhouette, history                 1,200      0.63
+silhouette, pipeline                80         0.63
+silhouette, sums                    150        0.56
+=================================== ========== ============
+
+A flip-flop whose clock runs every cycle costs 4.0 to 4.5 uW while it holds
+its value and 6 to 8 uW when it changes often. Behind a closed gate it costs
+almost nothing, and a gate cell costs about 2 uW. The register groups that pay
+most for holding or shifting are:
+
+================================================ ===== ====== ======== =======
+registers (per instance)                         count mW     clocked  loads
+                                                              (%)      (%)
+================================================ ===== ====== ======== =======
+stitcher strip-A store, a 63-stage shift         756   2.23   43       13.3
+line delay, SRAM output capture                  240   1.09   100      3.4
+resampler window                                 132   0.96   100      25.2
+profile bin counters                             112   0.45   100      0.2
+line delay, bank write data and mask             128   0.75   100      15.0
+correction, memory write data and mask           128   0.58   100      0.3
+correction, SRAM output capture and word         128   0.67   100      10.0
+resampler tap entries                            80    0.36   100      0.0
+peak servo, divider and fit                      151   0.69   100      0.1
+================================================ ===== ====== ======== =======
+
+So the stitchers' store shifts every stored pixel on every pixel of strip A,
+where an addressed store would write one row a pixel. Registers that load
+once a word, once a line or once a window (SRAM captures, write data, tap
+entries, the divider) are clocked on every cycle, and so are the profile
+counters, which change on 0.2% of cycles.
