@@ -9,6 +9,9 @@ LAYOUT_SETTINGS = tools/layout_settings.tcl
 LAYOUT = LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) laypnr -exit
 LAYOUT_VERSION = laypnr -version
 
+# Timing models: the layout tool's own settings for the sessions that write them
+MODEL_SETTINGS = tools/model_settings.tcl
+
 # Equivalence: a flat reference of the RTL, then a job file
 EQUIV_REFERENCE = gatesyn ref --threads $(THREADS)
 EQUIV_CHECK = eqcheck --config
