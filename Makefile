@@ -147,9 +147,9 @@ $(VIEW_WORK)/rfe_model.sdc: $(VIEWS)/rfe_func.sdc
 	grep -v "^set_driving_cell" $< > $@
 	@! grep -q "set_driving_cell" $@
 
-$(VIEWS)/rfe_%.lib: $(BUILD)/final/rfe.def $(VIEW_WORK)/rfe_model.sdc flow/views.tcl
+$(VIEWS)/rfe_%.lib: $(BUILD)/final/rfe.def $(VIEW_WORK)/rfe_model.sdc flow/views.tcl $(MODEL_SETTINGS)
 	VIEW=$(firstword $(subst _, ,$*)) VIEW_FILE=$@ VIEW_SDC=$(VIEW_WORK)/rfe_model.sdc VIEW_THREADS=$(VIEW_THREADS) \
-	    $(LAYOUT) flow/views.tcl > $(VIEW_WORK)/$*.log 2>&1 || { tail -20 $(VIEW_WORK)/$*.log; exit 1; }
+	MODEL_SETTINGS=$(MODEL_SETTINGS) $(LAYOUT) flow/views.tcl > $(VIEW_WORK)/$*.log 2>&1 || { tail -20 $(VIEW_WORK)/$*.log; exit 1; }
 	@grep "^Views" $(VIEW_WORK)/$*.log
 
 # Pixel-path stage delays on the extracted wires and flip-flop fanout of the routed design

@@ -189,10 +189,10 @@ count from the mean clock arrival at the block's registers.
 At the pins, with the clock edge at the clock pin, an ideal driver and 20 fF,
 the timing models give the times below (worst port of each group, hand-off
 views run). Each lies within 10 ps of the same time on the routed netlist,
-port by port, except the hold time of ``s_axi_wdata[7]`` at the slow corner,
-which the model gives 10.1 ps above the netlist's 0.881 ns. A negative setup
-time means that data may arrive after the clock edge at the pin, because the
-tree delays the capturing clock.
+port by port, because the models are timed as OpenSTA times the netlist, with
+the inputs of each gate switching one at a time. A negative setup time means
+that data may arrive after the clock edge at the pin, because the tree delays
+the capturing clock.
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +212,7 @@ tree delays the capturing clock.
      - 0.610
    * - ``s_axi_*`` inputs, hold
      - 0.962
-     - 0.436
+     - 0.435
    * - ``out_*`` clock to output, most
      - 4.344
      - 1.782

@@ -183,6 +183,9 @@ if {$view eq "abstract"} {
     set_propagated_clock [all_clocks]
     source $rc_script
     read_spef $build_dir/final/rfe.spef
+
+    # Time the model as OpenSTA times the netlist
+    if {[info exists ::env(MODEL_SETTINGS)]} { source $::env(MODEL_SETTINGS) }
     puts [format "Views: %s corner setup_wns %.3f hold_wns %.3f" $view [worst_slack -max] [worst_slack -min]]
 
     # Write the timing model

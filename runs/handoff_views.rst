@@ -15,9 +15,11 @@ rebuilt the flow from placement to GDS (the same final DEF to the bit as the
 release) and every view in 5 minutes, and ``make views-check`` gave the same
 figures and the same single miss.
 
-``make views-check`` failed on one port. The model gives ``s_axi_wdata[7]`` a
+``make views-check`` failed on one port. The model gave ``s_axi_wdata[7]`` a
 hold time 10.1 ps above the netlist's at the slow corner, against a tolerance
 of 10 ps. Every other comparison passed, and every check failed on its fault.
+The models are now written with the inputs of each gate timed one at a time,
+and the check passes (see the hold at ``s_axi_wdata[7]`` below).
 
 What changed
 ------------
@@ -143,8 +145,7 @@ timed AXI inputs at the slow corner, 42 agree within 0.6 ps and 23 lie 2.8 to
 10.1 ps above the netlist, the largest after ``s_axi_wdata[7]`` being
 ``s_axi_awaddr[3]`` and ``s_axi_araddr[3]`` (8.9 ps). Writing the session's
 derates in the form of the hand-off SDC (without ``-cell_delay``) left the
-netlist's figure unchanged, so they are not the cause. The cause was not found
-in this run, and neither the tolerance nor the model was changed.
+netlist's figure unchanged, so they are not the cause.
 
 The netlist and model columns give the worst port of the group, and the
 difference column the largest difference of any port. ``s_axi_awaddr[1:0]``
@@ -152,6 +153,82 @@ and ``s_axi_araddr[1:0]`` reach no register in either. The models describe
 functional mode, with ``scan_en`` and ``test_mode`` low. Scan shift must be
 timed on the netlist and SPEF with the shift SDC, at 25 MHz on both clock
 ports.
+
+Hold at ``s_axi_wdata[7]``
+--------------------------
+
+The path was reported in both timers at the slow corner, in OpenSTA on the
+netlist and in the layout tool's session that writes the model. Both give the
+same clock arrival at the capture register (1.6197 and 1.6199 ns), no clock
+reconvergence pessimism, the same 5% derates, zero slew at the port and the
+same extracted capacitances on every net of the path. They part at the gate.
+The ``sg13g2_a22oi_1`` is the register's load mux, and its inputs ``A2`` and
+``B2`` carry the enable and its inverse. The layout tool times such inputs as
+switching together and makes their early edges faster (18 ps on the slew of
+``A2`` to ``Y``). The early slew at ``Y`` is the least over all four inputs,
+so that faster edge also reaches the path from the port through ``B1``::
+
+   pin                 OpenSTA on the netlist    model session
+   _27588_/Y slew      0.1027                    0.0849
+   _27589_/Y delay     0.1251                    0.1164
+   library hold time  -0.2559                   -0.2547
+   hold at the port    0.8811                    0.8912
+
+The data arrives 8.6 ps earlier, mostly in the inverter, the register's
+hold time is 1.2 ps larger at the faster data slew, and the clock arrives
+0.2 ps later, which makes the 10.1 ps. With the inputs timed one at a time in the same
+session, the port needs 0.8813 ns. The other AXI inputs that lay 2.8 to
+8.9 ps above the netlist came within 0.4 ps with the same change.
+
+The model sessions now set the layout tool to time the inputs of each gate
+one at a time, as OpenSTA does, through a settings file of their own. Only
+the hold arcs of the AXI inputs changed. Rebuilt from the release layout,
+the models compare as below (difference model less netlist, largest of any
+port of the group):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - group, corner
+     - before (ps)
+     - port before
+     - after (ps)
+     - port after
+   * - AXI input hold, slow
+     - +10.1
+     - ``s_axi_wdata[7]``
+     - +0.4
+     - ``s_axi_wstrb[0]``
+   * - AXI input hold, fast
+     - +3.4
+     - ``s_axi_wdata[7]``
+     - -0.2
+     - ``s_axi_wdata[1]``
+
+Every other group kept its figures, and ``make views-check`` passed::
+
+   Timing model against the routed netlist, slow
+   group          figure               ports netlist_ns  model_ns  worst_ps  port
+   axi_inputs     setup                   65     1.5885    1.5889      +1.1  s_axi_awaddr[5]
+   axi_inputs     hold                    65     0.9615    0.9617      +0.4  s_axi_wstrb[0]
+   axi_outputs    clock-to-output max     42     3.3218    3.3225      +1.2  s_axi_rdata[9]
+   axi_outputs    clock-to-output min     42     2.0002    2.0004      +0.5  s_axi_rdata[26]
+   pixel_inputs   setup                   28    -0.4033   -0.4034      -0.3  in_front_data[9]
+   pixel_inputs   hold                    28     1.0459    1.0461      +0.3  in_front_data[4]
+   pixel_outputs  clock-to-output max     28     4.3356    4.3436      +8.0  out_back_data[10]
+   pixel_outputs  clock-to-output min     28     2.3853    2.3851      -2.5  out_back_data[11]
+   View check passed
+
+``make views-check-fault`` still saw each check fail on its fault, and the
+altered model now fails on ``out_front_data[0]`` alone.
+
+The closest port is now ``out_back_data[10]``, whose longest clock-to-output
+time is 8.0 ps over the netlist's. The layout tool's own path report gives
+4.3361 ns there, within 0.5 ps of OpenSTA's 4.3356 ns, and at the load of a
+table point the model is still 8.2 ps over. The difference therefore lies in
+the model's arc and not in the timing of the session or in interpolation. It
+is on the late side, so a chip would see that output 8 ps later than it is.
 
 Clocks
 ------
@@ -210,8 +287,8 @@ The altered model has 50 ps added to the first clock-to-output table of
 east edge. The clock report was given 250 ps more hold uncertainty on
 ``aclk``, which leaves the paths from ``clk`` to ``aclk`` 86 ps short. The
 model check on the altered model also reported the ``s_axi_wdata[7]`` hold
-miss, but the target looks for the failure line of ``out_front_data[0]``,
-which only the altered arc produces.
+miss of the models of that run, but the target looks for the failure line of
+``out_front_data[0]``, which only the altered arc produces.
 
 Left unchecked
 --------------
@@ -232,8 +309,8 @@ Left unchecked
 * The kit's DRC with its standard tables, whose density results the
   integration notes give, was run on the GDS of commit 0e2f7d8 and not on
   that of commit af5fd00.
-* The cause of the 10.1 ps hold difference at ``s_axi_wdata[7]`` was not
-  found, and the model check stays failed on it.
+* The cause of the 8.0 ps clock-to-output difference at
+  ``out_back_data[10]`` was not found.
 * ``make views`` keeps the default thread count of the layout stages, because
   that count is part of each stage's input stamp, and a different count would
   rebuild the layout from synthesis. The views themselves run on 4 threads.
