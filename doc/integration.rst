@@ -340,13 +340,60 @@ SRAMs, which cross the SRAMs' Metal4 supply pins. The abstract shows only the
 TopMetal1 stripes and ring sides, as the supply pins. The Metal5 straps and
 ring and the Metal1 rails lie under the abstract's obstructions.
 
-The specification allows a static IR drop of 3% (36 mV) on each rail. In
-sign-off run signoff-6 the block's own drop was 0.048% (0.57 mV) on ``VDD``
-and 0.047% (0.56 mV) on ``VSS``, with every TopMetal1 stripe fed. The
-drops of the chip's grid and of the block add, so your grid must keep its drop
-to the stripes within the remaining 2.9% and should feed every stripe, as the
-block's figure assumes. The block drew 48.1 mW on the workload run of the same
-sign-off run.
+The block is signed off with its supply fed from a chip grid of horizontal
+TopMetal2 straps across it. The straps are 10 um wide and alternate between
+``VDD`` and ``VSS`` every 80 um, so the straps of one net are 160 um apart. In
+the block's coordinates the ``VDD`` straps are centred at y = 40 + 160 n um
+and the ``VSS`` straps at y = 120 + 160 n um (n = 0 to 8). The 80 um step is
+the width of the kit's pad cells, so the straps stay on the slots of the
+chip's west and east pad rows, and a core supply pad can be placed at the end
+of any strap. A strap is joined through TopVia2 to every TopMetal1 stripe and
+ring side of its own net that it crosses. The IR check takes these crossings
+as ideal supplies, 396 points on each net at the centre of the stripe and of
+the strap. ``scripts/supply_feed.py`` generates the points from the final DEF,
+and they are kept in the ``[power]`` table of the sign-off configuration.
+
+As the worst case, each net was also fed only at the two ends of its TopMetal1
+stripes and ring sides (88 points on each net). This is a chip grid that
+reaches the block only over the north and south edges of its core ring.
+
+The specification allows a static IR drop of 3% (36 mV) on each rail. The
+power and IR checks of the sign-off were run on the release layout (commit
+af5fd00) with each feed. Each run gave a power of 48.1 mW, as in sign-off run
+signoff-6, and the drops below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - feed
+     - ``VDD`` drop
+     - ``VSS`` drop
+   * - TopMetal2 straps, 10 um wide, 160 um pitch (signed off)
+     - 0.048% (0.578 mV)
+     - 0.048% (0.570 mV)
+   * - ends of the stripes only (worst case)
+     - 0.160% (1.92 mV)
+     - 0.169% (2.02 mV)
+   * - every stripe over its whole length
+     - 0.048% (0.573 mV)
+     - 0.047% (0.559 mV)
+
+With the straps, the worst drop lies on the Metal1 rails of ``VDD`` near
+x = 434 um, y = 366 um, the same place as with every stripe fed over its whole
+length. The straps add 5 uV on ``VDD`` and 11 uV on ``VSS``, because nearly
+all of the drop is in the rails and the via stacks between two stripes rather
+than along the stripes. With the ends alone, the worst drop moves to the
+middle of the stripes' length (x = 1,325 um, y = 640 um), at the west edge of
+the line-delay SRAMs, and is 3.5 times higher.
+
+The drops of the chip's grid and of the block add. Your grid must therefore
+keep its own drop to the crossings within the rest of the limit, which is
+2.95% (35.4 mV) with straps like those above and 2.83% (34.0 mV) with a feed
+at the ends alone. If your straps differ in width, pitch or position, check
+the block with your own straps. Give their width, pitch and the centre of the
+first ``VDD`` strap to the script (``--width``, ``--pitch`` and ``--offset``)
+and replace the ``[power]`` table with its output.
 
 Both figures are estimates. They rest on the typical corner (1.20 V, 25 C),
 with the kit's typical Liberty for the cells and for the SRAMs, and on the
