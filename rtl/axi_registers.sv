@@ -305,7 +305,19 @@ module axi_registers (
   // Accepted access
   // The read and write decodes, the byte masks and the register merges take their own copies of the
   // index, the word select and the strobes, to keep every register within the fanout limit.
-  always_ff @(posedge aclk) begin
+  // The clock runs only while a read or a complete write is offered. The enable comes from the
+  // ports, which have more than half the AXI period left after their input budget.
+  logic access_clk;
+
+  clock_gate u_access_gate (
+    .clk         (aclk),
+    .reset_n     (reset_n),
+    .enable      (s_axi_arvalid | write_waiting),
+    .test_enable (clock_gate_test),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if (take_read) begin
       access_address   <= s_axi_araddr[13:2];
       register_index   <= s_axi_araddr[6:2];
@@ -337,7 +349,6 @@ module axi_registers (
       write_ready    <= 1'b0;
       s_axi_rvalid   <= 1'b0;
       s_axi_rresp    <= OKAY;
-      s_axi_rdata    <= 32'd0;
       s_axi_bvalid   <= 1'b0;
       s_axi_bresp    <= OKAY;
       memory_select  <= 3'd0;
@@ -400,19 +411,54 @@ module axi_registers (
       end else if (finish) begin
         s_axi_rvalid <= 1'b1;
         s_axi_rresp  <= finish_response;
-        s_axi_rdata  <= finish_data;
         state        <= READ_RESPONSE;
       end
+    end
+  end
+
+  // Load the read data only while a read is decoded or waits
+  // A read finishes only in the decode and memory states.
+  logic reading;
+  logic read_data_clk;
+
+  assign reading = (state == DECODE || state == MEMORY_START || state == MEMORY_WAIT) && !access_write;
+
+  clock_gate u_read_data_gate (
+    .clk         (aclk),
+    .reset_n     (reset_n),
+    .enable      (reading),
+    .test_enable (clock_gate_test),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      s_axi_rdata <= 32'd0;
+    end else if (finish && !access_write) begin
+      s_axi_rdata <= finish_data;
     end
   end
 
   assign s_axi_awready = write_ready;
   assign s_axi_wready  = write_ready;
 
+  // Clock the decode results only in the decode cycle and the cycle after a write decision
+  // The write selects return to zero in the cycle after they are set, and they are set only together
+  // with config_write, so the clock stops only while every select is already zero.
+  logic decode_clk;
+
+  clock_gate u_decode_gate (
+    .clk         (aclk),
+    .reset_n     (reset_n),
+    .enable      (state == DECODE || config_write),
+    .test_enable (clock_gate_test),
+    .gated_clk   (decode_clk)
+  );
+
   // Memory port words
   // Each port takes its own copy of the byte mask, so that no mask flip-flop drives more than the
   // fanout limit across the three memory units.
-  always_ff @(posedge aclk) begin
+  always_ff @(posedge decode_clk) begin
     if (state == DECODE) begin
       front_byte_mask <= mask_word_select ? {access_strobe, 4'd0} : {4'd0, access_strobe};
       back_byte_mask  <= mask_word_select ? {access_strobe, 4'd0} : {4'd0, access_strobe};
@@ -435,7 +481,7 @@ module axi_registers (
 
   assign register_write = state == DECODE && access_write && finish && !decode_error && !core_resource;
 
-  always_ff @(posedge aclk or negedge reset_n) begin
+  always_ff @(posedge decode_clk or negedge reset_n) begin
     if (!reset_n) begin
       config_select <= '0;
       config_write  <= 1'b0;

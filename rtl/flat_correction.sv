@@ -92,6 +92,23 @@ module flat_correction (
     end else begin
       memory_address <= mem_address;
     end
+  end
+
+  // Load the write word while a write is requested
+  // The memory reads its data and mask pins only in a write cycle, so between writes the two
+  // registers hold. The request and the write flag are flip-flops of the register file, which
+  // keeps the enable short.
+  logic write_clock;
+
+  clock_gate u_write_gate (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .enable     (mem_request && mem_write),
+    .test_enable(clock_gate_test),
+    .gated_clk  (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
     memory_write_data <= mem_write_data;
     memory_write_mask <= mem_write_mask;
   end
@@ -110,13 +127,6 @@ module flat_correction (
     .read_data (memory_read_data)
   );
 
-  // Capture at the memory pins
-  logic [63:0] capture;
-
-  always_ff @(posedge clk) begin
-    capture <= memory_read_data;
-  end
-
   // Access returns
   // A read decided in cycle n is in the capture register in cycle n + 3.
   logic [1:0] pixel_return;
@@ -133,6 +143,25 @@ module flat_correction (
       axi_return      <= {axi_return[1:0], axi_access};
       axi_read_return <= axi_return[1] && !mem_write;
     end
+  end
+
+  // Capture at the memory pins
+  // The gate opens in the cycle in which an access returns at the pins. The captured word is read
+  // only in the cycle after a read return, by the word register or the port read data, so it may
+  // hold at other times.
+  logic        capture_clock;
+  logic [63:0] capture;
+
+  clock_gate u_capture_gate (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .enable     (pixel_return[1] || axi_return[1]),
+    .test_enable(clock_gate_test),
+    .gated_clk  (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
+    capture <= memory_read_data;
   end
 
   // Memory port handshake
@@ -183,27 +212,33 @@ module flat_correction (
     mem_read_data <= capture;
   end
 
-  // Word load enables
-  // One copy for each byte of the word register keeps every enable under 24 loads.
-  logic [7:0] word_load;
+  // Word load enable
+  logic word_load;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      word_load <= '0;
+      word_load <= 1'b0;
     end else begin
-      word_load <= {8{pixel_return[1]}};
+      word_load <= pixel_return[1];
     end
   end
 
   // Coefficient word of the current group
+  // The word also loads while the reset is low, when the gate is open. That is harmless, because
+  // word 0 is read again before a line is taken after the reset.
+  logic        word_clock;
   logic [63:0] word;
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 8; b++) begin
-      if (word_load[b]) begin
-        word[8*b +: 8] <= capture[8*b +: 8];
-      end
-    end
+  clock_gate u_word_gate (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .enable     (word_load),
+    .test_enable(clock_gate_test),
+    .gated_clk  (word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
+    word <= capture;
   end
 
   // Lane of the current pixel
@@ -239,10 +274,31 @@ module flat_correction (
   end
 
   // Qualifier delay line
+  // The line shifts only while its contents or inputs differ, because a shift of equal bits
+  // changes nothing. The busy flag marks a line that is not uniform in the next cycle.
   logic [3:0] valid_line;
   logic [3:0] start_line;
+  logic       qualifier_busy;
+  logic       qualifier_clock;
 
   always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      qualifier_busy <= 1'b0;
+    end else begin
+      qualifier_busy <= |({valid_line[2:0], start_line[2:0]}
+                          ^ {valid_line[1:0], valid, start_line[1:0], start});
+    end
+  end
+
+  clock_gate u_qualifier_gate (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .enable     (qualifier_busy || (valid ^ valid_line[0]) || (start ^ start_line[0])),
+    .test_enable(clock_gate_test),
+    .gated_clk  (qualifier_clock)
+  );
+
+  always_ff @(posedge qualifier_clock or negedge reset_n) begin
     if (!reset_n) begin
       valid_line <= '0;
       start_line <= '0;

@@ -101,23 +101,29 @@ module line_delay (
   logic [6:0] weight;
   logic [1:0] near_bank;
   logic [1:0] far_bank;
+  logic [3:0] source_bank;
   logic [1:0] near_bank_control;
   logic [1:0] far_bank_control;
   logic       line_valid;
   logic       expected_start;
   logic       abort;
+  logic [1:0] near_next;
 
   assign abort = front_line_start & ~expected_start;
+  assign near_next = line_index - 2'(whole_lines);
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       weight <= 7'd0;
       near_bank <= 2'd0;
       far_bank <= 2'd0;
+      source_bank <= 4'b0000;
     end else if (line_begin[0]) begin
       weight <= weight_next;
       near_bank <= line_index - 2'(whole_lines);
       far_bank <= line_index - 2'(whole_lines) - 2'd1;
+      for (int bank = 0; bank < 4; bank++)
+        source_bank[bank] <= 2'(bank) == near_next || 2'(bank) == near_next - 2'd1;
     end
 
   always_ff @(posedge clk or negedge reset_n)
@@ -140,10 +146,23 @@ module line_delay (
   // Step the lane ring
   // Lane 0 of a word enters the lane register in line cycle 11 + 5n, so the ring starts at lane 3 in
   // cycle 4. The read of a word is issued at lane 2, three cycles ahead. Each bank has its own copy.
+  // The ring is read only while the line is read or held, so its clock stops in the blanking and the
+  // next line start sets it again.
   logic [4:0] lane_control;
   logic [4:0] lane_bank [4];
+  logic       ring_clock;
+  logic       reading;
+  logic       hold_valid;
 
-  always_ff @(posedge clk or negedge reset_n)
+  clock_gate u_ring_gate (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .enable      (line_begin[2] | reading | hold_valid),
+    .test_enable (clock_gate_test),
+    .gated_clk   (ring_clock)
+  );
+
+  always_ff @(posedge ring_clock or negedge reset_n)
     if (!reset_n) begin
       lane_control <= 5'b00001;
       for (int bank = 0; bank < 4; bank++)
@@ -155,7 +174,6 @@ module line_delay (
     end
 
   // Issue one read slot every five cycles
-  logic       reading;
   logic [8:0] read_word;
   logic       read_slot;
 
@@ -193,15 +211,34 @@ module line_delay (
     end
 
   // Pack five back pixels a word
-  // The shift runs every cycle, so three cycles after pixel 2047 the last word holds pixels 2045
-  // to 2047 in lanes 0 to 2 and is written at the usual slot.
-  logic [59:0] pack;
+  // Each lane register takes the pixel of its own cycle of the write ring, and lane 0 also takes the
+  // first pixel of a line. Lanes 3 and 4 of the last word take the two cycles after pixel 2047, as a
+  // shift register running every cycle would. The ring stops between lines, so one lane keeps loading
+  // there, which no write reads.
+  logic [4:0][11:0] pack;
+  logic [59:0] pack_word;
+  logic [4:0]  pack_clock;
+  logic [4:0]  pack_enable;
   logic [4:0]  write_lane;
   logic [5:0]  write_select;
   logic        write_pending;
 
-  always_ff @(posedge clk)
-    pack <= {back_data, pack[59:12]};
+  assign pack_enable = write_lane | {4'b0000, back_line_start};
+
+  for (genvar lane = 0; lane < 5; lane++) begin : g_pack_lane
+    clock_gate u_pack_gate (
+      .clk         (clk),
+      .reset_n     (reset_n),
+      .enable      (pack_enable[lane]),
+      .test_enable (clock_gate_test),
+      .gated_clk   (pack_clock[lane])
+    );
+
+    always_ff @(posedge pack_clock[lane])
+      pack[lane] <= back_data;
+
+    assign pack_word[12*lane +: 12] = pack[lane];
+  end
 
   // Mark a line that starts before the one before it is complete
   // Its first group of pixels was corrected with a word fetched for the interrupted line, so the
@@ -317,9 +354,22 @@ module line_delay (
     else
       bank_address <= {4'b1111, mem_address};
 
-  always_ff @(posedge clk) begin
+  // Load the write word only for a write
+  // The memory reads its data and mask inputs only in a write cycle, and every write follows a cycle
+  // with a pixel write or a pending port write, so the clock runs only in those cycles.
+  logic write_data_clock;
+
+  clock_gate u_write_data_gate (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .enable      (write_select[0] | (mem_request & mem_write & ~mem_ack)),
+    .test_enable (clock_gate_test),
+    .gated_clk   (write_data_clock)
+  );
+
+  always_ff @(posedge write_data_clock) begin
     for (int slice = 0; slice < 6; slice++) begin
-      bank_write_data[10*slice +: 10] <= write_select[slice] ? pack[10*slice +: 10] : mem_write_data[10*slice +: 10];
+      bank_write_data[10*slice +: 10] <= write_select[slice] ? pack_word[10*slice +: 10] : mem_write_data[10*slice +: 10];
       bank_write_mask[10*slice +: 10] <= mem_write_mask[10*slice +: 10] | {10{write_select[slice]}};
     end
     bank_write_data[63:60] <= mem_write_data[63:60];
@@ -374,15 +424,43 @@ module line_delay (
   );
 
   // Capture every bank at its pins
+  // A bank output changes only after a read of that bank and holds through writes and idle cycles,
+  // so each capture register is clocked only in the cycle after a read of its bank.
+  logic [3:0]  bank_read;
+  logic [3:0]  capture_clock;
   logic [3:0]  capture_top;
-  logic [59:0] capture [4];
+  logic [3:0][59:0] capture;
   logic [63:0] tap_capture;
 
-  always_ff @(posedge clk) begin
-    capture_top <= read_data[0][63:60];
-    for (int bank = 0; bank < 4; bank++)
-      capture[bank] <= read_data[bank][59:0];
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n)
+      bank_read <= 4'b0000;
+    else
+      bank_read <= bank_enable & {4{~bank_write}};
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_capture_gate
+    clock_gate u_capture_gate (
+      .clk         (clk),
+      .reset_n     (reset_n),
+      .enable      (bank_read[bank]),
+      .test_enable (clock_gate_test),
+      .gated_clk   (capture_clock[bank])
+    );
   end
+
+  always_ff @(posedge capture_clock[0]) begin
+    capture_top <= read_data[0][63:60];
+    capture[0] <= read_data[0][59:0];
+  end
+
+  always_ff @(posedge capture_clock[1])
+    capture[1] <= read_data[1][59:0];
+
+  always_ff @(posedge capture_clock[2])
+    capture[2] <= read_data[2][59:0];
+
+  always_ff @(posedge capture_clock[3])
+    capture[3] <= read_data[3][59:0];
 
   assign tap_capture = {capture_top, capture[0]};
 
@@ -404,7 +482,6 @@ module line_delay (
     hold <= capture[0][59:12];
 
   // Track the pixels of the lane stage
-  logic hold_valid;
   logic hold_first;
   logic hold_last;
 
@@ -446,13 +523,25 @@ module line_delay (
 
   // Register the lane of every bank
   // The captures of the four banks lie far apart, so each selected lane is registered before the
-  // banks are chosen.
-  logic [11:0] bank_pixel [4];
+  // banks are chosen. Only the near and far banks of the line are registered, and only for held
+  // pixels. The other two keep stale values that the bank selection never passes on.
+  logic [3:0][11:0] bank_pixel;
+  logic [3:0]  bank_pixel_clock;
   logic        lane_valid;
   logic        lane_first;
 
-  always_ff @(posedge clk)
-    bank_pixel <= lane_pixel;
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank_pixel
+    clock_gate u_bank_pixel_gate (
+      .clk         (clk),
+      .reset_n     (reset_n),
+      .enable      (hold_valid & source_bank[bank]),
+      .test_enable (clock_gate_test),
+      .gated_clk   (bank_pixel_clock[bank])
+    );
+
+    always_ff @(posedge bank_pixel_clock[bank])
+      bank_pixel[bank] <= lane_pixel[bank];
+  end
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
@@ -472,11 +561,23 @@ module line_delay (
   logic [WIDTH-1:0] offset;
   logic             stage_valid;
   logic             stage_start;
+  logic             difference_clock;
 
   assign near_pixel = bank_pixel[near_bank];
   assign far_pixel = bank_pixel[far_bank];
 
-  always_ff @(posedge clk) begin
+  // Clock the interpolation stages only for valid pixels
+  // The delayed line is read by the stitcher only while it is valid, so the stages keep their last
+  // pixel through the blanking.
+  clock_gate u_difference_gate (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .enable      (lane_valid),
+    .test_enable (clock_gate_test),
+    .gated_clk   (difference_clock)
+  );
+
+  always_ff @(posedge difference_clock) begin
     difference <= {1'b0, far_pixel} - {1'b0, near_pixel};
     offset <= {near_pixel, 6'b100000} - {weight[5:0], 12'd0};
   end
@@ -522,7 +623,17 @@ module line_delay (
     {level4[1], level4[0]} = carry_save(level3[0], level3[1], level2[3]);
   end
 
-  always_ff @(posedge clk) begin
+  logic sum_clock;
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .enable      (stage_valid),
+    .test_enable (clock_gate_test),
+    .gated_clk   (sum_clock)
+  );
+
+  always_ff @(posedge sum_clock) begin
     sum <= level4[0];
     carry <= level4[1];
   end
@@ -540,9 +651,19 @@ module line_delay (
   // The weights are 0 to 64 and sum to 64, so the result never leaves 0 to 4095.
   logic [WIDTH-1:0] total;
 
+  logic data_out_clock;
+
   assign total = sum + carry;
 
-  always_ff @(posedge clk)
+  clock_gate u_data_out_gate (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .enable      (sum_valid),
+    .test_enable (clock_gate_test),
+    .gated_clk   (data_out_clock)
+  );
+
+  always_ff @(posedge data_out_clock)
     data_out <= total[17:6];
 
   always_ff @(posedge clk or negedge reset_n)

@@ -126,11 +126,25 @@ module peak_servo #(
   assign missed_commit = line_start && closing;
   assign holdoff_busy = holdoff != 4'd0;
 
+  // Clock the window registers only at line events
+  // The window counters change only at a line start or a commit, and the clears only after a discard,
+  // which needs a line start, a commit or the reload. Every clear copy holds the same value, so one
+  // copy keeps the clock running for the cycle that clears them.
+  logic event_clock;
+
+  clock_gate u_event_gate (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .enable      (line_start | commit | reload | silhouette_clear[0]),
+    .test_enable (clock_gate_test),
+    .gated_clk   (event_clock)
+  );
+
   // Count the window and its holdoff
   // The window flag is a copy of accumulate for the local logic, so that the output drives only the
   // correlators. A line start that finds the last window line still open means that this line was cut
   // short before its commit point, and the window is then discarded like a commit at that line.
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge event_clock or negedge reset_n) begin
     if (!reset_n) begin
       holdoff     <= 4'(HOLDOFF_LINES);
       remaining   <= 9'd0;
@@ -170,7 +184,7 @@ module peak_servo #(
 
   assign discard = apply || reload || missed_commit;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge event_clock or negedge reset_n) begin
     if (!reset_n) begin
       reload           <= 1'b1;
       front_clear      <= '0;
@@ -228,6 +242,21 @@ module peak_servo #(
   assign last_scan_step = {half_width[2:0], 1'b0} + 4'd2;
   assign last_divide_step = (source == 2'd2) ? 3'd5 : 3'd4;
 
+  // Clock the sequencer only while it runs
+  // The phase leaves IDLE only on an estimate start in a closing window. In IDLE the datapath
+  // registers load nothing that a later phase reads, and the stale step and source are set again by
+  // the start cycle, which runs the clock.
+  logic running;
+  logic sequencer_clock;
+
+  clock_gate u_sequencer_gate (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .enable      (running | (estimate_start & closing)),
+    .test_enable (clock_gate_test),
+    .gated_clk   (sequencer_clock)
+  );
+
   // Read port of the sums
   // Every sum goes through one registered selection, so the compare works from a flip-flop.
   logic [29:0]           candidate [2**INDEX_BITS];
@@ -283,7 +312,7 @@ module peak_servo #(
 
   assign read_index_next = read_minimum ? minimum_index : center_index + {read_lag_next[3], read_lag_next};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequencer_clock) begin
     read_index <= INDEX_BITS'(read_index_next);
     read_lag   <= read_lag_next;
     value      <= candidate[read_index];
@@ -363,7 +392,7 @@ module peak_servo #(
   assign first_compare = step == 4'd2;
   assign scan_compare = step >= 4'd2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequencer_clock) begin
     case (phase)
       SCAN: begin
         if (scan_compare && (first_compare || adder_negative)) begin
@@ -399,7 +428,7 @@ module peak_servo #(
     localparam int REMAINDER_LOW = part * 33 / PARTS;
     localparam int REMAINDER_WIDTH = (part + 1) * 33 / PARTS - REMAINDER_LOW;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sequencer_clock) begin
       if (load_divisor[part]) begin
         divisor[DIVISOR_LOW +: DIVISOR_WIDTH] <= adder_sum[DIVISOR_LOW +: DIVISOR_WIDTH];
       end
@@ -499,8 +528,9 @@ module peak_servo #(
   assign load_remainder_next = phase_next == UPPER || phase_next == NUMERATOR || phase_next == DIVIDE;
   assign dividing_next = phase_next == DIVIDE;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge sequencer_clock or negedge reset_n) begin
     if (!reset_n) begin
+      running        <= 1'b0;
       phase          <= IDLE;
       source         <= 2'd0;
       step           <= 4'd0;
@@ -512,6 +542,7 @@ module peak_servo #(
       load_remainder <= '0;
       dividing       <= '0;
     end else begin
+      running        <= phase_next != IDLE;
       phase          <= phase_next;
       source         <= source_next;
       step           <= step_next;
@@ -540,7 +571,7 @@ module peak_servo #(
   logic [2:0] result_end;
   logic [2:0] result_reject;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge sequencer_clock or negedge reset_n) begin
     if (!reset_n) begin
       result_end    <= 3'd0;
       result_reject <= 3'd0;
@@ -550,7 +581,7 @@ module peak_servo #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequencer_clock) begin
     if (finish) begin
       result_value[source] <= estimate_next;
     end

@@ -52,10 +52,31 @@ module resampler (
   end
 
   // Qualifier delay line
+  // The line shifts only while its contents or inputs differ, because a shift of equal bits
+  // changes nothing. The busy flag marks a line that is not uniform in the next cycle.
   logic [Latency-1:0] valid_line;
   logic [Latency-1:0] start_line;
+  logic               qualifier_busy;
+  logic               qualifier_clock;
 
   always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      qualifier_busy <= 1'b0;
+    end else begin
+      qualifier_busy <= |({valid_line[Latency-2:0], start_line[Latency-2:0]}
+                          ^ {valid_line[Latency-3:0], valid, start_line[Latency-3:0], start});
+    end
+  end
+
+  clock_gate u_qualifier_gate (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .enable     (qualifier_busy || (valid ^ valid_line[0]) || (start ^ start_line[0])),
+    .test_enable(clock_gate_test),
+    .gated_clk  (qualifier_clock)
+  );
+
+  always_ff @(posedge qualifier_clock or negedge reset_n) begin
     if (!reset_n) begin
       valid_line <= '0;
       start_line <= '0;
@@ -68,12 +89,49 @@ module resampler (
   assign valid_out = valid_line[Latency-1];
   assign start_out = start_line[Latency-1];
 
+  // Stage enables
+  // An output is needed while valid_out is high and in the two cycles after, because the line delay
+  // packs those two into the last word of a back line. Each stage enable is high while such an
+  // output passes the stage, and data_out holds at other times. The window shifts from the input
+  // valid until the entries read by the last needed output are filled. Entries from before a line
+  // start are read only with a zero tap.
+  logic window_tail;
+  logic operand_enable;
+  logic multiply_enable;
+  logic product_enable;
+  logic output_enable;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      window_tail     <= 1'b0;
+      operand_enable  <= 1'b0;
+      multiply_enable <= 1'b0;
+      product_enable  <= 1'b0;
+      output_enable   <= 1'b0;
+    end else begin
+      window_tail     <= valid || |valid_line[5:0];
+      operand_enable  <= |valid_line[6:4];
+      multiply_enable <= |valid_line[7:5];
+      product_enable  <= |valid_line[8:6];
+      output_enable   <= |valid_line[9:7];
+    end
+  end
+
   // Pixel window
   // When output pixel u is selected, entry i holds input pixel u + 5 - i, so entries 0 to 10 reach
   // five pixels ahead of u and five behind.
+  logic        window_clock;
   logic [11:0] window [Window];
 
-  always_ff @(posedge clk) begin
+  clock_gate u_window_gate (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .enable     (valid || window_tail),
+    .test_enable(clock_gate_test),
+    .gated_clk  (window_clock)
+  );
+
+  always_ff @(posedge window_clock) begin
     window[0] <= data;
     for (int i = 1; i < Window; i++) begin
       window[i] <= window[i-1];
@@ -166,14 +224,49 @@ module resampler (
     end
   end
 
-  // Operand and tap registers
-  // Each tap is held twice, one copy for each half of the operand, because one register would drive
-  // the partial products of all twelve operand bits.
+  // Operand register
+  logic        operand_clock;
   logic [11:0] operand [4];
-  logic [9:0]  tap [4][2];
 
-  always_ff @(posedge clk) begin
+  clock_gate u_operand_gate (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .enable     (operand_enable),
+    .test_enable(clock_gate_test),
+    .gated_clk  (operand_clock)
+  );
+
+  always_ff @(posedge operand_clock) begin
     operand <= operand_next;
+  end
+
+  // Tap registers
+  // Each tap is held twice, one copy for each half of the operand, because one register would drive
+  // the partial products of all twelve operand bits. The next taps change only in the cycle after
+  // a start, when the strip-B flags clear, and in the cycle after column -1, when they set. The load
+  // flag is set through the reset so that the taps follow the line settings loaded while the reset
+  // is low.
+  logic       tap_load;
+  logic       tap_clock;
+  logic [9:0] tap [4][2];
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      tap_load <= 1'b1;
+    end else begin
+      tap_load <= start || column == -12'sd1;
+    end
+  end
+
+  clock_gate u_tap_gate (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .enable     (tap_load),
+    .test_enable(clock_gate_test),
+    .gated_clk  (tap_clock)
+  );
+
+  always_ff @(posedge tap_clock) begin
     for (int k = 0; k < 4; k++) begin
       tap[k][0] <= tap_next[k];
       tap[k][1] <= tap_next[k];
@@ -230,10 +323,19 @@ module resampler (
     end
   end
 
+  logic               multiply_clock;
   logic        [16:0] product_low [4];
   logic signed [16:0] product_high [4];
 
-  always_ff @(posedge clk) begin
+  clock_gate u_multiply_gate (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .enable     (multiply_enable),
+    .test_enable(clock_gate_test),
+    .gated_clk  (multiply_clock)
+  );
+
+  always_ff @(posedge multiply_clock) begin
     for (int k = 0; k < 4; k++) begin
       product_low[k]  <= low_level3[k][0] + low_level3[k][1];
       product_high[k] <= high_level3[k][0] + high_level3[k][1];
@@ -241,9 +343,18 @@ module resampler (
   end
 
   // Second multiply stage
+  logic               product_clock;
   logic signed [21:0] product [4];
 
-  always_ff @(posedge clk) begin
+  clock_gate u_product_gate (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .enable     (product_enable),
+    .test_enable(clock_gate_test),
+    .gated_clk  (product_clock)
+  );
+
+  always_ff @(posedge product_clock) begin
     for (int k = 0; k < 4; k++) begin
       product[k] <= (22'(product_high[k]) <<< 5) + $signed({5'd0, product_low[k]});
     end
@@ -259,7 +370,17 @@ module resampler (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic output_clock;
+
+  clock_gate u_output_gate (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .enable     (output_enable),
+    .test_enable(clock_gate_test),
+    .gated_clk  (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
     if (sum[23]) begin
       data_out <= '0;
     end else if (|sum[22:20]) begin

@@ -355,26 +355,28 @@ module rfe_top #(
   logic [149:0] silhouette_sums;
 
   silhouette_profile u_front_profile (
-    .clk          (clk),
-    .reset_n      (reset_n),
-    .threshold    (threshold),
-    .valid        (out_front_valid),
-    .start        (out_front_start),
-    .data         (out_front_data),
-    .counts       (front_counts),
-    .counts_valid (front_counts_valid)
+    .clk             (clk),
+    .reset_n         (reset_n),
+    .clock_gate_test (clock_gate_test),
+    .threshold       (threshold),
+    .valid           (out_front_valid),
+    .start           (out_front_start),
+    .data            (out_front_data),
+    .counts          (front_counts),
+    .counts_valid    (front_counts_valid)
   );
 
   // The back profile ends on the same cycle as the front one, so its own pulse is not used.
   silhouette_profile u_back_profile (
-    .clk          (clk),
-    .reset_n      (reset_n),
-    .threshold    (threshold),
-    .valid        (out_back_valid),
-    .start        (out_back_start),
-    .data         (out_back_data),
-    .counts       (back_counts),
-    .counts_valid ()
+    .clk             (clk),
+    .reset_n         (reset_n),
+    .clock_gate_test (clock_gate_test),
+    .threshold       (threshold),
+    .valid           (out_back_valid),
+    .start           (out_back_start),
+    .data            (out_back_data),
+    .counts          (back_counts),
+    .counts_valid    ()
   );
 
   silhouette_correlator u_silhouette (

@@ -3,6 +3,7 @@
 module silhouette_profile (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         clock_gate_test,
   input  logic [11:0]  threshold,
 
   // stitched stream of the side
@@ -27,11 +28,20 @@ module silhouette_profile (
   logic        line_last;
   logic [6:0]  bin_count;
   logic [6:0]  bin_total;
+  logic        threshold_clock;
+  logic        counts_clock;
 
   // Take the threshold at the line start
-  always_ff @(posedge clk)
-    if (valid && start)
-      threshold_line <= threshold;
+  clock_gate u_threshold_gate (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .enable      (valid & start),
+    .test_enable (clock_gate_test),
+    .gated_clk   (threshold_clock)
+  );
+
+  always_ff @(posedge threshold_clock)
+    threshold_line <= threshold;
 
   // Compare with both thresholds
   // Pixel 0 compares with the new value directly. The start picks one of the two results, because as
@@ -77,9 +87,17 @@ module silhouette_profile (
       bin_count <= bin_total;
 
   // Shift each finished bin in from the top
-  always_ff @(posedge clk)
-    if (counting && bin_last)
-      counts <= {bin_total, counts[111:7]};
+  // Every bin moves at each shift, so one gate serves all of them.
+  clock_gate u_counts_gate (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .enable      (counting & bin_last),
+    .test_enable (clock_gate_test),
+    .gated_clk   (counts_clock)
+  );
+
+  always_ff @(posedge counts_clock)
+    counts <= {bin_total, counts[111:7]};
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n)

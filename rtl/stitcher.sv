@@ -28,6 +28,7 @@ module stitcher (
   logic [10:0] position;
   logic [10:0] following_position;
   logic        next_in_overlap;
+  logic        next_in_store;
   logic        next_in_strip_b;
   logic        next_in_output;
   logic        next_is_first;
@@ -42,6 +43,7 @@ module stitcher (
       in_line <= 1'b0;
       next_position <= 11'd0;
       next_in_overlap <= 1'b0;
+      next_in_store <= 1'b1;
       next_in_strip_b <= 1'b0;
       next_in_output <= 1'b0;
       next_is_first <= 1'b0;
@@ -49,24 +51,40 @@ module stitcher (
       in_line <= position != 11'd2047;
       next_position <= following_position;
       next_in_overlap <= following_position[10] & (following_position[9:6] == 4'd0);
+      next_in_store <= ~following_position[10] | (following_position[9:6] == 4'd0);
       next_in_strip_b <= following_position[10] & (following_position[9:6] != 4'd0);
       next_in_output <= following_position[10:6] != 5'd0;
       next_is_first <= following_position == 11'd64;
     end
 
   // Delay strip A by 64 pixels
-  // The first stage loads every cycle and the others shift only while strip A and the overlap
-  // pass, so the enable of the gate can be a register.
-  logic        store_clock;
-  logic        shift_enable;
-  logic [11:0] store_input;
-  logic [11:0] store [1:DEPTH-1];
+  // The store is 63 rows written in turn, one row per shift, each row behind its own gate. The row
+  // that the next shift overwrites is copied at each shift into a register, so the subtract reads a
+  // register and the read multiplexer stays off its path.
+  localparam int ROWS = DEPTH - 1;
+  localparam int COPIES = 3;
 
+  logic        store_clock;
+  logic        input_clock;
+  logic        shift_enable;
+  logic        input_enable;
+  logic [11:0] store_input [COPIES];
+  logic [5:0]  write_row;
+  logic [5:0]  read_row;
+  logic [7:0]  write_group;
+  logic [7:0]  write_low;
+  logic [7:0]  read_group;
+  logic [7:0]  read_low;
+  logic [ROWS-1:0][11:0] store;
+  logic [11:0] oldest_next;
+  logic [11:0] oldest_pixel;
+
+  // Shift in the cycle after each pixel of strip A and the overlap
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n)
       shift_enable <= 1'b0;
     else
-      shift_enable <= pixel_valid & (line_start | ~next_position[10] | next_in_overlap);
+      shift_enable <= pixel_valid & (line_start | next_in_store);
 
   clock_gate u_store_gate (
     .clk         (clk),
@@ -76,14 +94,68 @@ module stitcher (
     .gated_clk   (store_clock)
   );
 
-  always_ff @(posedge clk)
-    store_input <= data;
+  // Load the input register in every cycle that can precede a shift
+  // Each of its three copies feeds 21 rows, to keep every bit within the fanout limit.
+  assign input_enable = valid & (start | next_in_store);
 
-  always_ff @(posedge store_clock) begin
-    store[1] <= store_input;
-    for (int stage = 2; stage < DEPTH; stage++)
-      store[stage] <= store[stage-1];
+  clock_gate u_input_gate (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .enable      (input_enable),
+    .test_enable (clock_gate_test),
+    .gated_clk   (input_clock)
+  );
+
+  always_ff @(posedge input_clock)
+    for (int copy = 0; copy < COPIES; copy++)
+      store_input[copy] <= data;
+
+  // Step both row pointers at each shift
+  always_ff @(posedge store_clock or negedge reset_n)
+    if (!reset_n) begin
+      write_row <= 6'd0;
+      read_row <= 6'd1;
+    end else begin
+      write_row <= read_row;
+      read_row <= (read_row == 6'(ROWS - 1)) ? 6'd0 : read_row + 6'd1;
+    end
+
+  // Decode both pointers in groups of three bits
+  // The shift enable goes into the eight group lines only, so each row gate takes its enable from
+  // one AND of two decoded lines.
+  for (genvar index = 0; index < 8; index++) begin : g_decode
+    assign write_group[index] = shift_enable & (write_row[5:3] == 3'(index));
+    assign write_low[index] = write_row[2:0] == 3'(index);
+    assign read_group[index] = read_row[5:3] == 3'(index);
+    assign read_low[index] = read_row[2:0] == 3'(index);
   end
+
+  // Write the shifted pixel into its row
+  for (genvar row = 0; row < ROWS; row++) begin : g_row
+    logic row_clock;
+
+    clock_gate u_row_gate (
+      .clk         (clk),
+      .reset_n     (reset_n),
+      .enable      (write_group[row / 8] & write_low[row % 8]),
+      .test_enable (clock_gate_test),
+      .gated_clk   (row_clock)
+    );
+
+    always_ff @(posedge row_clock)
+      store[row] <= store_input[row * COPIES / ROWS];
+  end
+
+  // Copy the row that the next shift overwrites
+  always_comb begin
+    oldest_next = '0;
+    for (int row = 0; row < ROWS; row++)
+      if (read_group[row / 8] && read_low[row % 8])
+        oldest_next = oldest_next | store[row];
+  end
+
+  always_ff @(posedge store_clock)
+    oldest_pixel <= oldest_next;
 
   // Choose the weight and base of the current pixel
   // Output pixel k = x - 64 takes A below 960 (weight 0), the cross-fade weight 2j + 1 in the
@@ -96,7 +168,7 @@ module stitcher (
   assign overlap = ~line_start & next_in_overlap;
   assign strip_b = ~line_start & next_in_strip_b;
   assign weight_next = overlap ? {next_position[5:0], 1'b1} : 7'd0;
-  assign base_pixel = strip_b ? data : store[DEPTH-1];
+  assign base_pixel = strip_b ? data : oldest_pixel;
 
   // Subtract the strip A pixel
   // The rows carry the difference with its sign bit inverted instead of a sign extension, and a
@@ -108,13 +180,44 @@ module stitcher (
   logic             weight_copy;
   logic             stage_valid;
   logic             stage_start;
+  logic             overlap_clock;
+  logic             overlap_enable;
+  logic             output_clock;
+  logic             output_enable;
 
-  always_ff @(posedge clk) begin
-    difference <= {1'b0, data} - {1'b0, store[DEPTH-1]};
-    offset <= base_pixel;
+  // Gate the weight and difference outside the overlap
+  // Outside the overlap the weight is zero and the difference is not read. A weight inside it is
+  // odd, so its low bit keeps the gate open one cycle more to load the zero.
+  assign overlap_enable = next_in_overlap | weight[0];
+
+  clock_gate u_overlap_gate (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .enable      (overlap_enable),
+    .test_enable (clock_gate_test),
+    .gated_clk   (overlap_clock)
+  );
+
+  always_ff @(posedge overlap_clock) begin
+    difference <= {1'b0, data} - {1'b0, oldest_pixel};
     weight <= weight_next;
     weight_copy <= weight_next[6];
   end
+
+  // Gate the base, sum and carry outside the output pixels
+  // Only an output pixel reads the sum and carry, and they read the base of the cycle before.
+  assign output_enable = next_in_output | stage_valid;
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .enable      (output_enable),
+    .test_enable (clock_gate_test),
+    .gated_clk   (output_clock)
+  );
+
+  always_ff @(posedge output_clock)
+    offset <= base_pixel;
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
@@ -164,7 +267,7 @@ module stitcher (
     {level4[1], level4[0]} = carry_save(level3[0], level3[1], level2[3]);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge output_clock) begin
     sum <= level4[0];
     carry <= level4[1];
   end
