@@ -88,7 +88,7 @@ estimate_parasitics -placement
 report_stage tree $out_dir
 
 # Repair setup, then hold with a margin
-repair_design
+repair_design -slew_margin $slew_margin
 add_stage_bounds -mode func
 repair_timing -setup
 remove_stage_bounds

@@ -32,6 +32,15 @@ set sram_outputs [get_pins -of_objects [get_cells -filter "ref_name == $sram_mas
 set capacitance_misses [expr {[sta::max_capacitance_violation_count] - [llength [get_nets -of_objects $sram_outputs]]}]
 incr misses [expr {[sta::max_slew_violation_count] + max(0, $capacitance_misses) + [sta::max_fanout_violation_count]}]
 
+# Count the SRAM inputs whose slew is not inside the repair margin
+set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "direction == input"]
+set slow_sram_inputs 0
+foreach pin $sram_inputs {
+    if {[get_property $pin slew_max] > $sram_input_max_slew} { incr slow_sram_inputs }
+}
+puts [format "ECO: %d SRAM inputs over %.3f ns of slew" $slow_sram_inputs $sram_input_max_slew]
+incr misses $slow_sram_inputs
+
 # Measure the balance of the two clock trees on the extracted wires
 # The tree step balances aclk against clk on estimated wires, on which the long trunks of the large
 # clk tree come out slower than routed. Each buffer at the aclk root that the lag makes up is taken
@@ -74,9 +83,12 @@ if {$misses > 0} {
         insert_buffer -net [get_nets aclk] -buffer_cell $clock_balance_buffer \
             -buffer_name aclk_balance_eco_$count -net_name aclk_balance_eco_net_$count
     }
-    repair_design
+    repair_design -slew_margin $slew_margin
     repair_timing -setup
     repair_timing -hold -hold_margin $eco_hold_margin
+
+    # Repair the slew of nets that hold repair lengthened
+    repair_design -slew_margin $slew_margin
     detailed_placement
     check_placement
 

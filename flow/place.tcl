@@ -45,7 +45,7 @@ buffer_ports -inputs -outputs
 # reach its tree through a buffer of its own.
 insert_buffer -net [get_nets scan_en] -buffer_cell $scan_enable_buffer \
     -buffer_name scan_en_port -net_name scan_en_port_net
-repair_design
+repair_design -slew_margin $slew_margin
 
 # Move the tie cells of the SRAM pins into the capture fences, under their pins
 # Each unused SRAM test pin has a tie cell of its own. Kept out of the exclusive fences, the tie cells

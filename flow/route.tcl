@@ -38,7 +38,7 @@ if {$overflow > $global_route_overflow_limit} { error "global route overflows on
 estimate_parasitics -global_routing
 report_stage global_route $out_dir
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 add_stage_bounds -mode func
 repair_timing -setup
 remove_stage_bounds

@@ -81,6 +81,13 @@ set rcx_rules $platform_dir/rcx_patterns.rules
 # fill the routed rows with buffers.
 set eco_hold_margin 0.03
 
+# Slew margin of repair
+# Sign-off times the slow corner on wires extracted at maximum RC, where the slew at an SRAM input read
+# 11% above the flow's own extraction. The SRAM view's input limit of 0.595 ns there is the tightest in
+# the design, so repair keeps every slew 15% inside its limit.
+set slew_margin 15
+set sram_input_max_slew [expr {0.5952 * (100 - $slew_margin) / 100.0}]
+
 # Pixel-path stage bounds during placement and repair
 # The specification keeps the stage delays within 2 ns of each other, which the clock period alone does
 # not ask for, and wire on a long stage adds up to 0.8 ns after synthesis. The bounds of synthesis are
