@@ -376,10 +376,53 @@ is needed. The scan ports are in the RTL with their outputs tied low, and the
 chains are stitched by location after the first global placement.
 
 Clock gates (``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, test enable
-from ``scan_en`` or ``test_mode``) stop the correlator sums outside their
-windows, the overlap and strip-A stores outside the overlap, the profile
-history, the integrators and estimates between commit points, and the
-configuration registers between writes.
+from ``scan_en`` or ``test_mode``) stop every register group that holds its
+value for most cycles. A gate's enable comes from a flip-flop, or from at most
+three gates after flip-flops, because the gate's clock pin is reached ahead of
+its registers. A register behind a gate may keep a stale value while its gate
+is closed only where nothing reads it then, so every output is the same in
+every cycle as with free-running clocks. Each gate is opened while its
+domain's reset is asserted, so that the registers behind it take their reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - unit
+     - registers behind gates
+     - a gate is open
+   * - stitcher
+     - strip-A store as 63 rows of one pixel, one gate per row, written in
+       turn; row pointers and the oldest pixel; store input; overlap
+       difference and weight; base, sum and carry
+     - for its row's write; at each shift; before each shift; in the overlap;
+       for output pixels
+   * - resampler
+     - tap entries; window; operands, partial products, products, output
+     - at a line start; while pixels pass and seven cycles after
+   * - flat correction
+     - memory write data and mask; SRAM capture; correction word
+     - on an AXI write; in the cycle after a read
+   * - line delay
+     - SRAM capture of each bank; bank write data and mask; packing lanes;
+       lane registers of each bank; interpolation stages
+     - after a read of that bank; for a write; for that lane's pixel; while
+       the bank is a source; while pixels pass
+   * - peak servo
+     - sequencer, divider and fit; window events
+     - while an estimate runs; at line starts and commit points
+   * - silhouette profile
+     - bin counters; threshold
+     - at the end of each bin; at a line start
+   * - overlap and silhouette correlators
+     - stores, sums, profile history
+     - inside their windows
+   * - register file
+     - configuration; access registers; read data; write decode
+     - on a write; during an access; on a read; on a write
+
+The input and output registers at the ports, the line timer and the reset
+synchronizers run on the free clock.
 
 Fanout
 ------

@@ -28,6 +28,53 @@ foreach clock {clk aclk} {
     }
 }
 
+# Report each clock gate with the registers below it
+# A gate placed by its registers has a short gated branch, so the branch delay from the gate's clock
+# pin to the mean arrival at its registers stays near that of one or two buffers.
+proc mean_arrival {pin} {
+    return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+}
+
+proc gated_sinks {pin} {
+    set sinks {}
+    set buffers 0
+    set pending [list $pin]
+    while {[llength $pending]} {
+        set pending [lassign $pending driver]
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            if {[get_property $load is_register_clock]} {
+                lappend sinks $load
+            } elseif {[regexp {_(buf|inv)_} [get_property $cell ref_name]]} {
+                incr buffers
+                lappend pending {*}[get_pins -of_objects $cell -filter "direction == output"]
+            }
+        }
+    }
+    return [list $sinks $buffers]
+}
+
+set gates [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *]
+puts "Clock gates at the $corner corner"
+puts [format "%-40s %9s %7s %8s %9s" gate registers buffers gate_ns branch_ns]
+set gated 0
+foreach gate [lsort [lmap cell $gates {get_full_name $cell}]] {
+    set clock_pin [get_pins $gate/CLK]
+    lassign [gated_sinks [get_pins $gate/GCLK]] sinks buffers
+    if {![llength $sinks]} { error "clock gate $gate drives no register" }
+    set times [lmap sink $sinks {mean_arrival $sink}]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set start [mean_arrival $clock_pin]
+    incr gated [llength $sinks]
+    puts [format "%-40s %9d %7d %8.3f %9.3f" [regsub {\.u_cell$} $gate {}] [llength $sinks] $buffers $start [expr {$mean - $start}]]
+}
+set total 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} { incr total }
+}
+puts [format "%d gates, %d of %d register clock pins behind a gate (%.1f%%)" [llength $gates] $gated $total \
+    [expr {100.0 * $gated / $total}]]
+
 # Report the worst slack between the two clocks and the skew at the pins that it allows
 # A later aclk at its pin takes its lateness from the hold slack of paths from clk to aclk and from
 # the setup slack of paths from aclk to clk. An earlier aclk takes it from the other two.
