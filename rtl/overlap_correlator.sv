@@ -22,7 +22,6 @@ module overlap_correlator #(
 
   localparam int HALF = (LAGS - 1) / 2;
   localparam int DEPTH = 65 + HALF;
-  localparam int COPIES = (LAGS + 2) / 3;
 
   // Pixel positions of the stream
   localparam logic [10:0] STORE_FIRST = 11'(961 - HALF);
@@ -46,8 +45,7 @@ module overlap_correlator #(
   logic signed [12:0] difference;
   logic signed [7:0]  gradient;
   logic signed [7:0]  store [DEPTH];
-  logic [6:0]         broadcast [COPIES];
-  logic               broadcast_sign [LAGS];
+  logic signed [7:0]  broadcast [LAGS];
   logic signed [15:0] product_next [LAGS];
   logic signed [15:0] product [LAGS];
   logic               product_sign [LAGS];
@@ -149,21 +147,17 @@ module overlap_correlator #(
       store[i] <= store[i-1];
   end
 
-  // Copy the strip-B gradient, one copy for every three lags
-  always_ff @(posedge store_clock)
-    for (int c = 0; c < COPIES; c++)
-      broadcast[c] <= gradient[6:0];
-
-  // The multipliers load the sign bit about three times as often as the
-  // other bits, so it gets a copy for every lag.
+  // Copy the strip-B gradient, one copy for every lag
+  // Each bit of a copy reaches up to 14 gates of its multiplier, so a copy shared by more lags can
+  // pass the fanout limit.
   always_ff @(posedge store_clock)
     for (int i = 0; i < LAGS; i++)
-      broadcast_sign[i] <= gradient[7];
+      broadcast[i] <= gradient;
 
   // Multiply each lag's tap by the broadcast gradient
   always_comb
     for (int i = 0; i < LAGS; i++)
-      product_next[i] = store[64 - HALF + i] * $signed({broadcast_sign[i], broadcast[i / 3]});
+      product_next[i] = store[64 - HALF + i] * broadcast[i];
 
   always_ff @(posedge store_clock)
     for (int i = 0; i < LAGS; i++) begin

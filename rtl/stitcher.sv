@@ -58,26 +58,25 @@ module stitcher (
     end
 
   // Delay strip A by 64 pixels
-  // The store is 63 rows written in turn, one row per shift, each row behind its own gate. The row
-  // that the next shift overwrites is copied at each shift into a register, so the subtract reads a
-  // register and the read multiplexer stays off its path.
-  localparam int ROWS = DEPTH - 1;
-  localparam int COPIES = 3;
+  // The 63 stages of the store are nine blocks of seven, and only the block that a shift writes moves,
+  // behind its own gate. A block moves for seven shifts in turn, so its last stage gives out the pixels
+  // in the order they came in. The pixel that the next shift gives out is copied into a register at
+  // each shift, so the subtract reads a register and the block select stays off its path.
+  localparam int BLOCKS = 9;
+  localparam int STAGES = 7;
 
-  logic        store_clock;
-  logic        input_clock;
-  logic        shift_enable;
-  logic        input_enable;
-  logic [11:0] store_input [COPIES];
-  logic [5:0]  write_row;
-  logic [5:0]  read_row;
-  logic [7:0]  write_group;
-  logic [7:0]  write_low;
-  logic [7:0]  read_group;
-  logic [7:0]  read_low;
-  logic [ROWS-1:0][11:0] store;
-  logic [11:0] oldest_next;
-  logic [11:0] oldest_pixel;
+  logic              store_clock;
+  logic              input_clock;
+  logic              shift_enable;
+  logic              input_enable;
+  logic [11:0]       store_input;
+  logic [BLOCKS-1:0] block;
+  logic [BLOCKS-1:0] next_block;
+  logic [2:0]        stage_count;
+  logic              block_last;
+  logic [11:0]       oldest_next;
+  logic [11:0]       oldest_pixel;
+  logic [BLOCKS-1:0][STAGES-1:0][11:0] store;
 
   // Shift in the cycle after each pixel of strip A and the overlap
   always_ff @(posedge clk or negedge reset_n)
@@ -95,7 +94,6 @@ module stitcher (
   );
 
   // Load the input register in every cycle that can precede a shift
-  // Each of its three copies feeds 21 rows, to keep every bit within the fanout limit.
   assign input_enable = valid & (start | next_in_store);
 
   clock_gate u_input_gate (
@@ -107,51 +105,49 @@ module stitcher (
   );
 
   always_ff @(posedge input_clock)
-    for (int copy = 0; copy < COPIES; copy++)
-      store_input[copy] <= data;
+    store_input <= data;
 
-  // Step both row pointers at each shift
+  // Step the block after its seventh shift
+  // The block select is one-hot, so each block gate takes its enable from one AND.
+  assign block_last = stage_count == 3'(STAGES - 1);
+  assign next_block = {block[BLOCKS-2:0], block[BLOCKS-1]};
+
   always_ff @(posedge store_clock or negedge reset_n)
     if (!reset_n) begin
-      write_row <= 6'd0;
-      read_row <= 6'd1;
+      block <= BLOCKS'(1);
+      stage_count <= 3'd0;
     end else begin
-      write_row <= read_row;
-      read_row <= (read_row == 6'(ROWS - 1)) ? 6'd0 : read_row + 6'd1;
+      block <= block_last ? next_block : block;
+      stage_count <= block_last ? 3'd0 : stage_count + 3'd1;
     end
 
-  // Decode both pointers in groups of three bits
-  // The shift enable goes into the eight group lines only, so each row gate takes its enable from
-  // one AND of two decoded lines.
-  for (genvar index = 0; index < 8; index++) begin : g_decode
-    assign write_group[index] = shift_enable & (write_row[5:3] == 3'(index));
-    assign write_low[index] = write_row[2:0] == 3'(index);
-    assign read_group[index] = read_row[5:3] == 3'(index);
-    assign read_low[index] = read_row[2:0] == 3'(index);
-  end
+  // Shift the selected block
+  for (genvar index = 0; index < BLOCKS; index++) begin : g_block
+    logic block_clock;
 
-  // Write the shifted pixel into its row
-  for (genvar row = 0; row < ROWS; row++) begin : g_row
-    logic row_clock;
-
-    clock_gate u_row_gate (
+    clock_gate u_block_gate (
       .clk         (clk),
       .reset_n     (reset_n),
-      .enable      (write_group[row / 8] & write_low[row % 8]),
+      .enable      (shift_enable & block[index]),
       .test_enable (clock_gate_test),
-      .gated_clk   (row_clock)
+      .gated_clk   (block_clock)
     );
 
-    always_ff @(posedge row_clock)
-      store[row] <= store_input[row * COPIES / ROWS];
+    always_ff @(posedge block_clock) begin
+      store[index][0] <= store_input;
+      for (int stage = 1; stage < STAGES; stage++)
+        store[index][stage] <= store[index][stage-1];
+    end
   end
 
-  // Copy the row that the next shift overwrites
+  // Copy the pixel that the next shift gives out
+  // Within a block that is the stage before the last, which moves into the last stage now; after
+  // the seventh shift it is the last stage of the next block.
   always_comb begin
     oldest_next = '0;
-    for (int row = 0; row < ROWS; row++)
-      if (read_group[row / 8] && read_low[row % 8])
-        oldest_next = oldest_next | store[row];
+    for (int index = 0; index < BLOCKS; index++)
+      if (block_last ? next_block[index] : block[index])
+        oldest_next = oldest_next | store[index][block_last ? STAGES - 1 : STAGES - 2];
   end
 
   always_ff @(posedge store_clock)
