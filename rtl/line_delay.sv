@@ -51,18 +51,18 @@ module line_delay (
   // Detect the line start from the idle fall
   // The fall comes in line cycle 2, which leaves time to read the first words ahead of the front
   // stream. A start inside a line gives no fall, so that line is caught at its front start below.
-  // One copy each for the interpolation settings, the read control and the two halves of the lane
-  // rings keeps every copy under 24 loads.
+  // One copy each for the interpolation settings, the read control, the two halves of the lane
+  // rings and the source banks keeps every copy under 24 loads.
   logic       idle_previous;
-  logic [3:0] line_begin;
+  logic [4:0] line_begin;
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       idle_previous <= 1'b0;
-      line_begin <= 4'b0000;
+      line_begin <= 5'b00000;
     end else begin
       idle_previous <= idle;
-      line_begin <= {4{idle_previous & ~idle}};
+      line_begin <= {5{idle_previous & ~idle}};
     end
 
   // Count front lines and track written banks
@@ -117,14 +117,18 @@ module line_delay (
       weight <= 7'd0;
       near_bank <= 2'd0;
       far_bank <= 2'd0;
-      source_bank <= 4'b0000;
     end else if (line_begin[0]) begin
       weight <= weight_next;
       near_bank <= line_index - 2'(whole_lines);
       far_bank <= line_index - 2'(whole_lines) - 2'd1;
+    end
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n)
+      source_bank <= 4'b0000;
+    else if (line_begin[4])
       for (int bank = 0; bank < 4; bank++)
         source_bank[bank] <= 2'(bank) == near_next || 2'(bank) == near_next - 2'd1;
-    end
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin

@@ -141,15 +141,20 @@ module resampler (
   // Output column
   // column is the strip-B pixel number of the output that enters the first multiply stage in the next
   // cycle, negative for strip A. The start is six pixels ahead of output 0 in the window.
+  // A copy of column finds the tap load, because column itself drives the window select of every tap.
   logic signed [11:0] column;
+  logic signed [11:0] column_copy;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       column <= 12'sd2047;
+      column_copy <= 12'sd2047;
     end else if (start) begin
       column <= -12'sd1029;
+      column_copy <= -12'sd1029;
     end else if (column != 12'sd2047) begin
       column <= column + 12'sd1;
+      column_copy <= column + 12'sd1;
     end
   end
 
@@ -254,7 +259,7 @@ module resampler (
     if (!reset_n) begin
       tap_load <= 1'b1;
     end else begin
-      tap_load <= start || column == -12'sd1;
+      tap_load <= start || column_copy == -12'sd1;
     end
   end
 
