@@ -115,8 +115,9 @@ that covers it.
        strip-B gradient 56 loads at LAGS = 7, against 24 per flip-flop.
      - medium
      - Each tap's select and its selected operand registered a stage ahead;
-       one copy of the broadcast gradient for every three lags; every other
-       wide fanout duplicated (see the specification's Fanout section).
+       one copy of the broadcast gradient for every three lags, and for
+       every lag since release 1.1; every other wide fanout duplicated (see
+       the specification's Fanout section).
      - fanout report of the routed design in the run record Release 1.0
        (at most 23 loads)
    * - 12

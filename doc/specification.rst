@@ -392,11 +392,11 @@ domain's reset is asserted, so that the registers behind it take their reset.
      - registers behind gates
      - a gate is open
    * - stitcher
-     - strip-A store as 63 rows of one pixel, one gate per row, written in
-       turn; row pointers and the oldest pixel; store input; overlap
-       difference and weight; base, sum and carry
-     - for its row's write; at each shift; before each shift; in the overlap;
-       for output pixels
+     - strip-A store as nine blocks of seven stages, one gate per block;
+       block select and the oldest pixel; store input; overlap difference
+       and weight; base, sum and carry
+     - for the seven shifts of its block in turn; at each shift; before each
+       shift; in the overlap; for output pixels
    * - resampler
      - tap entries; window; operands, partial products, products, output
      - at a line start; while pixels pass and seven cycles after
@@ -468,10 +468,7 @@ delay and taps, instead of sharing one register.
      - cross-fade weight bit 6
      - one for each half of its row
    * - ``overlap_correlator``
-     - strip-B gradient, bits 0 to 6
-     - one for every three lags
-   * - ``overlap_correlator``
-     - strip-B gradient, sign bit
+     - strip-B gradient
      - one for each lag
    * - ``overlap_correlator``
      - product sign bit
@@ -630,7 +627,7 @@ RTL freeze
 The RTL is frozen at commit d2bf649, with every bench run passing and
 coverage at the sign-off bars. After freeze, an RTL change needs a reason
 from a report, a review or a failing test, and the run records give it.
-The outline stays fixed through such changes. Three changes followed the
+The outline stays fixed through such changes. These changes followed the
 freeze:
 
 .. list-table::
@@ -654,6 +651,12 @@ freeze:
        counted as stored
      - the ``extremes`` run received a back line that read such a line, with
        its first four pixels corrected by the wrong word
+   * - 8391026, aac36f1
+     - clock gates on every register group that holds its value for most
+       cycles, the strip-A store in gated blocks, a strip-B gradient copy
+       for each overlap lag
+     - release 1.0 drew 48.1 mW on the workload, 72% of it in flip-flops
+       and the clock tree (run records, power recovery)
 
 Power and clock
 ---------------

@@ -104,3 +104,44 @@ where an addressed store would write one row a pixel. Registers that load
 once a word, once a line or once a window (SRAM captures, write data, tap
 entries, the divider) are clocked on every cycle, and so are the profile
 counters, which change on 0.2% of cycles.
+
+Changes
+-------
+
+Every change keeps each output the same in every cycle as release 1.0, and
+the latency at 18 cycles. The specification lists the gates by unit
+(Clocks, resets and modes); each takes the test enable, and each enable
+comes from a flip-flop or from at most three gates after one.
+
+* Stitcher. The strip-A store is nine shift blocks of seven stages, and only
+  the block that a shift writes moves, behind its own gate. A block moves for
+  seven shifts in turn, so its last stage still gives out the pixels in
+  order, and a stage is clocked on one shift in nine instead of every one.
+  The pixel that the next shift gives out is copied into a register at each
+  shift, so the subtract stage still starts at a register. The store input,
+  the overlap difference and weight, and the sum and carry have gates of
+  their own.
+* Resampler. The tap entries load once a line. The window and the multiply
+  stages are gated with the pixels passing, plus seven cycles for the
+  window's tail.
+* Flat correction. The memory write data and mask load with an AXI write,
+  the SRAM capture in the cycle after a read and the correction word with
+  its load.
+* Line delay. Each bank's SRAM capture loads in the cycle after that bank's
+  read, the bank write data and mask with a write, each packing lane with
+  its pixel, and the lane and interpolation stages while pixels pass.
+* Peak servo. The sequencer, divider and fit registers are gated while no
+  estimate runs, and the window events at line starts and commit points.
+* Silhouette profile. The bin counters load at the end of each bin.
+* Register file. The access, read data and write decode registers are gated
+  with the AXI traffic.
+
+The SRAM enables were read too. The macro enable is high only in an access
+cycle already. The read enable stays high in the idle cycles, which the
+SRAM's Liberty charges 0.35 pJ a cycle, about 0.04 mW for each SRAM. Tying it
+to the macro enable was tried on a trial layout and left out: the power
+analysis takes the macro's pins as independent when it evaluates the states
+of the SRAM's power table, so with the read enable following the macro enable
+it read the SRAMs at 2.55 mW instead of about 9.8 mW, a saving that does not
+exist. With the read enable as in release 1.0 that error is below 2% of the
+SRAM power, because a write cycle is rare.
