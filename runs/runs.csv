@@ -27,3 +27,7 @@ layout-trial-5,2026-12-21,eco,1.101,0.000,0.072,0,0,,"trial make final of commit
 layout-trial-6,2026-12-21,eco,0.303,0.000,0.070,2,0,,"trial make final of commit 4db36f0, stage bounds during placement and setup repair (34,498 cells): stage spread 0.656 ns routed (record: pixel-path stage spread)"
 signoff-6,2026-12-21,sign-off,0.242,0.000,0.079,0,0,3134367,"commit af5fd00 (sign-off part on 0cb9459, documents only), make signoff --record from an empty build folder: SIGNOFF PASS, 29 passed; stage spread 0.666 ns, fanout 23; line-loop seeds open, endlag 21 of 24 (record: release 1.0)"
 signoff-7,2026-12-21,sign-off,0.242,0.000,0.079,0,0,3134367,"release 1.0, commit ed37bc7 (layout of af5fd00), make signoff --release from an empty build folder: the same final DEF to the bit, SIGNOFF PASS, 30 passed with record; line-loop seeds open, endlag 21 of 24 (record: release 1.0)"
+layout-trial-7,2026-12-21,eco,0.490,0.000,0.085,0,0,,"trial make final of the first clock-gating RTL before commit 8391026 (with an SRAM read-enable change later dropped, unpacked stores): power check 27.6 mW, of which the SRAMs 2.55 mW, an error of the power analysis on the read enable (record: power recovery); electrical failed on two line-bank mask inputs, 0.639 ns against 0.595 ns"
+layout-trial-8,2026-12-21,sign-off,0.619,0.000,0.084,0,0,,"trial make final of commit 8391026 with the slew margin of fc7fe7c, 36,421 cells: a sign-off run of every check passed but record, whose figures were release 1.0's; 32.3 mW on the workload, IR 0.055% with the TopMetal2 straps; mutants 29 of 30 and 17 of 20; own checks: fanout 41 on an overlap gradient copy and synthesized cells at 54.3% of the core failed (record: power recovery)"
+layout-trial-9,2026-12-21,eco,0.622,0.000,0.082,0,0,,"trial make final of commit aac36f1 (gated blocks of seven stages in the stitcher, a gradient copy for each lag), 34,476 cells at 53.5% of the core: stage spread 0.445 ns; fanout 26 on a line-begin copy and a resampler column bit (record: power recovery)"
+signoff-8,2026-12-21,sign-off,0.639,0.000,0.079,0,0,3134367,"commit d928377, make signoff --record from an empty build folder: SIGNOFF PASS, 29 passed; 31.0 mW on the workload (48.1 mW in release 1.0), IR 0.049% with the chip's TopMetal2 straps, 34,705 cells, stage spread 0.428 ns, fanout 24; line-loop seeds open, endlag 21 of 24 (record: power recovery)"

@@ -2,16 +2,16 @@ name,figure,value
 rfe,bench_latency_cycles,18
 rfe,bench_line_cycles,2400
 rfe,bench_update_cycles,211
-rfe,cell_area_um2,896045
+rfe,cell_area_um2,907699
 rfe,core_area_um2,2.97982e+06
 rfe,die_area_um2,3.13437e+06
 rfe,excepted_endpoints,10
 rfe,exceptions,5
-rfe,hold_slack_ns,0.078985
+rfe,hold_slack_ns,0.079063
 rfe,max_delays_ns,5
 rfe,period_ns,8.333
-rfe,power_mw,48.1366
-rfe,setup_slack_ns,0.242328
-rfe,synth_cells,34397
-rfe,timed_endpoints,48720
-rfe,wire_length_um,2.50671e+06
+rfe,power_mw,31.0375
+rfe,setup_slack_ns,0.638922
+rfe,synth_cells,34705
+rfe,timed_endpoints,49630
+rfe,wire_length_um,2.54437e+06
