@@ -119,7 +119,7 @@ that covers it.
        every lag since release 1.1; every other wide fanout duplicated (see
        the specification's Fanout section).
      - fanout report of the routed design in the run record Release 1.0
-       (at most 23 loads)
+       (at most 23 loads) and in sign-off run signoff-8 (at most 24 loads)
    * - 12
      - Raw silhouette counts favour the lag at which the back counts are
        larger: with front and back aligned and a product entering one bin

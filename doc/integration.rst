@@ -7,9 +7,9 @@ for the power ring. The outline is fixed. This document gives what you must
 provide around the macro at chip level, working from the hand-off views alone.
 Ports and registers are in the interface document.
 
-Figures come from two runs. Sign-off run signoff-6 (commit af5fd00) built the
-layout from an empty build folder. The hand-off views run of release 1.0
-(commit af5fd00, run record Hand-off views) wrote the views from that layout
+Figures come from two runs of release 1.1. Sign-off run signoff-9 (commit
+e8e72bc) built the layout from an empty build folder. The hand-off views run
+of release 1.1 (run record Hand-off views) wrote the views from that layout
 and measured the clock, port and scan figures on them in the open timer,
 OpenSTA.
 
@@ -91,11 +91,11 @@ from ``clk`` to ``aclk`` and an early ``aclk`` hold from ``aclk`` to ``clk``.
      - slow corner
      - fast corner
    * - ``aclk`` later than ``clk``, at most
-     - 469 ps
-     - 164 ps
+     - 378 ps
+     - 130 ps
    * - ``aclk`` earlier than ``clk``, at most
-     - 406 ps
-     - 134 ps
+     - 470 ps
+     - 154 ps
 
 The insertion delays of the two trees, from the pin to the flip-flops' clock
 pins, are below. They were measured in the hand-off views run on the view
@@ -112,42 +112,53 @@ time.
      - least (ns)
      - mean (ns)
      - most (ns)
-   * - ``clk``, 8,630 flip-flops
+   * - ``clk``, 8,758 flip-flops
      - slow
-     - 1.471
-     - 1.557
-     - 1.731
+     - 1.593
+     - 1.673
+     - 1.906
    * - ``aclk``, 349 flip-flops
      - slow
-     - 1.569
-     - 1.597
-     - 1.621
+     - 1.701
+     - 1.740
+     - 1.752
    * - ``clk``, 6 SRAMs
      - slow
-     - 0.770
-     - 0.799
-     - 0.818
-   * - ``clk``, 8,630 flip-flops
+     - 0.845
+     - 0.892
+     - 0.930
+   * - ``clk``, 8,758 flip-flops
      - fast
-     - 0.637
-     - 0.678
-     - 0.748
+     - 0.698
+     - 0.728
+     - 0.819
    * - ``aclk``, 349 flip-flops
      - fast
-     - 0.684
-     - 0.695
-     - 0.703
+     - 0.734
+     - 0.750
+     - 0.755
    * - ``clk``, 6 SRAMs
      - fast
-     - 0.337
-     - 0.347
-     - 0.354
+     - 0.364
+     - 0.388
+     - 0.402
 
-Sign-off run signoff-6 measured mean arrivals of 1.647 ns on ``clk`` and
-1.655 ns on ``aclk`` at the slow corner with its own extraction at maximum RC.
+Sign-off run signoff-9 measured mean arrivals of 1.792 ns on ``clk`` and
+1.777 ns on ``aclk`` at the slow corner with its own extraction at maximum RC.
 The timing models give the insertion delay of each tree on its clock pin
 (``min_clock_tree_path`` and ``max_clock_tree_path``), so that your clock tree
 can be balanced against the block's registers.
+
+Of the 9,107 flip-flops, 8,295 sit behind 94 clock gates
+(``sg13g2_slgcp_1``), which stop every register group that holds its value
+for most cycles. The clock report lists each gate with its registers, the
+buffers below it, its clock arrival and the delay of its branch. The gates
+change nothing that you see at the pins: the ports' registers, the line
+timer and the reset synchronizers run on the free clock, and the timing
+models and the insertion delays above include the gated branches. In scan
+test every gate is open, so shift clocks every flip-flop. The free-running
+part of the tree and the ungated registers switch on every cycle, so stop
+``clk`` and ``aclk`` at chip level if an idle block must draw less.
 
 Ports
 -----
@@ -202,29 +213,29 @@ the capturing clock.
      - slow corner
      - fast corner
    * - ``in_*`` setup
-     - -0.403
-     - -0.210
+     - -0.480
+     - -0.242
    * - ``in_*`` hold
-     - 1.046
-     - 0.473
+     - 1.035
+     - 0.464
    * - ``s_axi_*`` inputs, setup
-     - 1.589
-     - 0.610
+     - 1.252
+     - 0.480
    * - ``s_axi_*`` inputs, hold
-     - 0.962
-     - 0.435
+     - 1.130
+     - 0.499
    * - ``out_*`` clock to output, most
-     - 4.344
-     - 1.782
+     - 4.268
+     - 1.823
    * - ``out_*`` clock to output, least
-     - 2.385
-     - 1.008
+     - 2.315
+     - 0.986
    * - ``s_axi_*`` outputs and ``irq``, most
-     - 3.323
-     - 1.401
+     - 3.176
+     - 1.335
    * - ``s_axi_*`` outputs and ``irq``, least
-     - 2.000
-     - 0.861
+     - 2.202
+     - 0.943
 
 The hold times at the inputs follow from the tree's insertion delay. Your
 clock tree must bring the launching registers' clock close enough to the
@@ -259,7 +270,7 @@ synchronizers, opens every clock gate's test enable and holds the SRAMs
 disabled. ``scan_en`` high selects shift. Drive both clock ports at 25 MHz
 while shifting. The eight chains each hold flip-flops of one clock domain, so
 no lockup latch is needed. Their lengths come from the scan chain report of
-the placement in sign-off run signoff-6 (commit af5fd00).
+the placement in sign-off run signoff-9 (commit e8e72bc).
 
 .. list-table::
    :header-rows: 1
@@ -270,23 +281,23 @@ the placement in sign-off run signoff-6 (commit af5fd00).
      - flip-flops
    * - 0, 1, 2, 4, 5 and 6
      - ``clk``
-     - 1,233 each
+     - 1,252 each
    * - 7
      - ``clk``
-     - 1,232
+     - 1,246
    * - 3
      - ``aclk``
      - 349
 
-A load of the longest chain takes 1,233 shift cycles, or 49 us at 25 MHz. In
+A load of the longest chain takes 1,252 shift cycles, or 50 us at 25 MHz. In
 functional mode each ``scan_out`` is held low by ``test_mode``.
 
 The timing models cover functional mode only. Time scan shift on the block's
 netlist and SPEF with ``rfe_shift.sdc``, either on the block alone, where the
 SDC's budgets of 20 ns each way apply at its pins, or flat within your own
-scan timing. In the hand-off views run this gave a worst slack of +14.504 ns
-setup and +0.322 ns hold at the slow corner and +17.617 ns setup and
-+0.099 ns hold at the fast corner.
+scan timing. In the hand-off views run this gave a worst slack of +14.336 ns
+setup and +0.329 ns hold at the slow corner and +17.546 ns setup and
++0.106 ns hold at the fast corner.
 
 SRAM test pins
 --------------
@@ -358,9 +369,10 @@ stripes and ring sides (88 points on each net). This is a chip grid that
 reaches the block only over the north and south edges of its core ring.
 
 The specification allows a static IR drop of 3% (36 mV) on each rail. The
-power and IR checks of the sign-off were run on the release layout (commit
-af5fd00) with each feed. Each run gave a power of 48.1 mW, as in sign-off run
-signoff-6, and the drops below.
+block draws 31.0 mW on the bench's workload (sign-off run signoff-9; 48.1 mW
+in release 1.0, before its clock gates). The power and IR checks gave the
+drops below, with the straps in sign-off run signoff-9 and with the ends
+alone in run ir-ends-1, the same two checks on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -370,27 +382,25 @@ signoff-6, and the drops below.
      - ``VDD`` drop
      - ``VSS`` drop
    * - TopMetal2 straps, 10 um wide, 160 um pitch (signed off)
-     - 0.048% (0.578 mV)
-     - 0.048% (0.570 mV)
+     - 0.034% (0.40 mV)
+     - 0.049% (0.58 mV)
    * - ends of the stripes only (worst case)
-     - 0.160% (1.92 mV)
-     - 0.169% (2.02 mV)
-   * - every stripe over its whole length
-     - 0.048% (0.573 mV)
-     - 0.047% (0.559 mV)
+     - 0.128% (1.53 mV)
+     - 0.145% (1.74 mV)
 
-With the straps, the worst drop lies on the Metal1 rails of ``VDD`` near
-x = 434 um, y = 366 um, the same place as with every stripe fed over its whole
-length. The straps add 5 uV on ``VDD`` and 11 uV on ``VSS``, because nearly
-all of the drop is in the rails and the via stacks between two stripes rather
-than along the stripes. With the ends alone, the worst drop moves to the
-middle of the stripes' length (x = 1,325 um, y = 640 um), at the west edge of
-the line-delay SRAMs, and is 3.5 times higher.
+With the straps, the worst drop lies on the Metal1 rails near x = 1,307 um,
+y = 530 um, at the west edge of the line-delay SRAMs. Nearly all of the drop
+is in the rails and the via stacks between two stripes rather than along the
+stripes. With the ends alone the worst drop is at the same place and 3 to 4
+times higher, because the current then also flows along the stripes from the
+core's edges. On the layout of release 1.0, at 48.1 mW, the straps gave
+0.048% on both rails, the ends alone 0.169%, and every stripe fed over its
+whole length 0.048% (runs ir-feed-1 to ir-feed-3).
 
 The drops of the chip's grid and of the block add. Your grid must therefore
 keep its own drop to the crossings within the rest of the limit, which is
-2.95% (35.4 mV) with straps like those above and 2.83% (34.0 mV) with a feed
-at the ends alone. If your straps differ in width, pitch or position, check
+2.95% (35.4 mV) with straps like those above and 2.86% (34.3 mV) with a
+feed at the ends alone. If your straps differ in width, pitch or position, check
 the block with your own straps. Give their width, pitch and the centre of the
 first ``VDD`` strap to the script (``--width``, ``--pitch`` and ``--offset``)
 and replace the ``[power]`` table with its output.

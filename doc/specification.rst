@@ -568,7 +568,8 @@ At RTL freeze the synthesis log counts 34,008 cells with 8,923 flip-flops
 The growth since the first synthesis comes mostly from the registers
 duplicated for the fanout limit and from the operand registers moved a stage
 earlier to balance the pixel-path stages, so the planned size is corrected to
-about 34,000 cells.
+about 34,000 cells. The clock gates of release 1.1 bring the count to 34,705 with
+9,107 flip-flops and 53.5% of the core (sign-off run signoff-8).
 
 Floorplan
 ---------

@@ -329,6 +329,25 @@ the layout flow's other checks ran beside them, and the bench passed at gate
 level on the synthesized and the final netlist from all four starts (22 of
 22 runs).
 
+For release 1.1 the testbench, the model and the scene generator were held
+exactly as above while clock gates went into the RTL (run records, power
+recovery). The recorded whole sign-off run signoff-8 (commit d928377) and the
+release run signoff-9 (commit e8e72bc) passed all 11 runs with the same
+figures, and the gate-level runs on the synthesized and the final netlist
+from all four starts (22 of 22). Line coverage is 99.9% (1,365 of 1,367) and
+branch coverage 99.2% (513 of 517), at the same four places as before. The
+eleven runs took 66 s together in signoff-8, beside the run's other checks.
+The mutant check draws its mutants from the new RTL, and caught 28 of 30 and
+17 of 20 in control logic, with three more proved equivalent. Of the five
+survivors, two open a clock gate more often than needed (``start_line[0]``
+stuck at 0 in a resampler's qualifier gate, ``window_tail`` stuck at 1 in its
+window gate), which changes power and no output. One inverts the clock at the
+profile counters' gate, which in a simulation without cell delays moves the
+counters' load by half a cycle with the same data, so only timing could see
+it. The other two are the SRAM enable stuck at 1 and the write word without
+its reset, described below. No test was added for them, because the
+testbench was held unchanged.
+
 Until commit d2bf649 two runs of the line loop failed on their own bounds,
 ``silhouette`` (a correct delay moved one LSB) and ``endlag`` (the line
 delay ended 2 LSB off). The silhouette correlation was changed for them, and

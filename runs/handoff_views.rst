@@ -290,6 +290,33 @@ model check on the altered model also reported the ``s_axi_wdata[7]`` hold
 miss of the models of that run, but the target looks for the failure line of
 ``out_front_data[0]``, which only the altered arc produces.
 
+Release 1.1
+-----------
+
+``make views``, ``make views-check`` and ``make views-check-fault`` ran again
+on the layout of release run signoff-9 (commit e8e72bc), whose final DEF
+equals that of signoff-8 to the bit. Every check passed with the models'
+settings above, and each planted fault failed its check. The hand-off SDCs
+gave the project's slack to within 0.8 ps in both modes at both corners. The
+worst model differences were:
+
+=============== ============================ ======== ========
+group           figure                       slow     fast
+=============== ============================ ======== ========
+AXI inputs      setup                        +2.9 ps  +2.8 ps
+AXI inputs      hold                         +0.2 ps  +0.1 ps
+AXI outputs     clock to output, most        +0.5 ps  +0.4 ps
+pixel inputs    setup                        +0.4 ps  +0.2 ps
+pixel inputs    hold                         -0.3 ps  -0.3 ps
+pixel outputs   clock to output, most        +4.3 ps  +1.6 ps
+pixel outputs   clock to output, least       -2.6 ps  -1.3 ps
+=============== ============================ ======== ========
+
+The clock report now lists the 94 clock gates with their registers and
+branch delays, and gives 8,295 of 9,107 register clock pins behind a gate.
+``aclk`` may reach its pin up to 378 ps after and 470 ps before ``clk`` at the
+slow corner, and 130 ps and 154 ps at the fast corner.
+
 Left unchecked
 --------------
 
@@ -298,19 +325,20 @@ Left unchecked
 * The SPEF is the flow's extraction with the kit's nominal rules. Sign-off
   extracts afresh at maximum RC for the slow corner and minimum RC for the
   fast one, so the views' slacks differ from sign-off's (+0.242 ns setup and
-  +0.079 ns hold in signoff-6).
+  +0.079 ns hold in signoff-6, +0.639 ns and +0.079 ns in signoff-9).
 * Each hand-off SDC names its reference registers by their names inside the
   block. Read in flat chip timing, they need the block instance's path in
   front, which no run tried.
 * The abstract was not read by a chip-level router. Its TopMetal1 blockages
   abut the supply pins without a spacing margin.
-* The power (48.1 mW) and IR drop figures in the integration notes are those
-  of signoff-6 at the typical corner, not recomputed here.
+* The power and IR drop figures in the integration notes are those of the
+  sign-off runs at the typical corner, not recomputed here.
 * The kit's DRC with its standard tables, whose density results the
   integration notes give, was run on the GDS of commit 0e2f7d8 and not on
   that of commit af5fd00.
 * The cause of the 8.0 ps clock-to-output difference at
-  ``out_back_data[10]`` was not found.
+  ``out_back_data[10]`` on the release 1.0 layout was not found (4.3 ps at
+  ``out_back_valid`` on release 1.1).
 * ``make views`` keeps the default thread count of the layout stages, because
   that count is part of each stage's input stamp, and a different count would
   rebuild the layout from synthesis. The views themselves run on 4 threads.

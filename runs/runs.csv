@@ -31,3 +31,8 @@ layout-trial-7,2026-12-21,eco,0.490,0.000,0.085,0,0,,"trial make final of the fi
 layout-trial-8,2026-12-21,sign-off,0.619,0.000,0.084,0,0,,"trial make final of commit 8391026 with the slew margin of fc7fe7c, 36,421 cells: a sign-off run of every check passed but record, whose figures were release 1.0's; 32.3 mW on the workload, IR 0.055% with the TopMetal2 straps; mutants 29 of 30 and 17 of 20; own checks: fanout 41 on an overlap gradient copy and synthesized cells at 54.3% of the core failed (record: power recovery)"
 layout-trial-9,2026-12-21,eco,0.622,0.000,0.082,0,0,,"trial make final of commit aac36f1 (gated blocks of seven stages in the stitcher, a gradient copy for each lag), 34,476 cells at 53.5% of the core: stage spread 0.445 ns; fanout 26 on a line-begin copy and a resampler column bit (record: power recovery)"
 signoff-8,2026-12-21,sign-off,0.639,0.000,0.079,0,0,3134367,"commit d928377, make signoff --record from an empty build folder: SIGNOFF PASS, 29 passed; 31.0 mW on the workload (48.1 mW in release 1.0), IR 0.049% with the chip's TopMetal2 straps, 34,705 cells, stage spread 0.428 ns, fanout 24; line-loop seeds open, endlag 21 of 24 (record: power recovery)"
+signoff-9,2026-12-21,sign-off,0.639,0.000,0.079,0,0,3134367,"release 1.1, commit e8e72bc, make signoff --release from an empty build folder: the same final DEF to the bit as signoff-8, SIGNOFF PASS, 30 passed with record and the power goal; 31.0 mW; line-loop seeds open, endlag 21 of 24 (record: release 1.1)"
+ir-feed-1,2026-12-21,power and IR,,,,,,,"power and ir checks only, on the final layout of release 1.0 (commit af5fd00), fed at the crossings with the chip's TopMetal2 straps (10 um, 160 um pitch for each net, 396 points a net): 48.1 mW, drop 0.048% on VDD and VSS"
+ir-feed-2,2026-12-21,power and IR,,,,,,,"as ir-feed-1, fed at the ends of the TopMetal1 stripes and ring sides only (88 points a net): drop 0.160% on VDD, 0.169% on VSS"
+ir-feed-3,2026-12-21,power and IR,,,,,,,"as ir-feed-1, fed over every TopMetal1 stripe (no feed points, the setting of release 1.0): drop 0.048% on VDD, 0.047% on VSS"
+ir-ends-1,2026-12-21,power and IR,,,,,,,"power and ir checks only, on the final layout of release 1.1 (signoff-9, commit e8e72bc), fed at the stripe ends only: 31.0 mW, drop 0.128% on VDD, 0.145% on VSS, at the west edge of the line-delay SRAMs"
