@@ -153,9 +153,10 @@ Of the 9,107 flip-flops, 8,295 sit behind 94 clock gates
 (``sg13g2_slgcp_1``), which stop every register group that holds its value
 for most cycles. The clock report lists each gate with its registers, the
 buffers below it, its clock arrival and the delay of its branch. The gates
-change nothing that you see at the pins: the ports' registers, the line
-timer and the reset synchronizers run on the free clock, and the timing
-models and the insertion delays above include the gated branches. In scan
+change nothing that you see at the pins. The pixel ports' registers, the
+line timer and the reset synchronizers run on the free clock, the AXI read
+data and access registers sit behind gates, and the timing models and the
+insertion delays above include the gated branches. In scan
 test every gate is open, so shift clocks every flip-flop. The free-running
 part of the tree and the ungated registers switch on every cycle, so stop
 ``clk`` and ``aclk`` at chip level if an idle block must draw less.

@@ -380,8 +380,8 @@ from ``scan_en`` or ``test_mode``) stop every register group that holds its
 value for most cycles. A gate's enable comes from a flip-flop, or from at most
 three gates after flip-flops, because the gate's clock pin is reached ahead of
 its registers. A register behind a gate may keep a stale value while its gate
-is closed only where nothing reads it then, so every output is the same in
-every cycle as with free-running clocks. Each gate is opened while its
+is closed only where nothing reads it then, so no output depends on whether
+a gate is open. Each gate is opened while its
 domain's reset is asserted, so that the registers behind it take their reset.
 
 .. list-table::
@@ -421,8 +421,8 @@ domain's reset is asserted, so that the registers behind it take their reset.
      - configuration; access registers; read data; write decode
      - on a write; during an access; on a read; on a write
 
-The input and output registers at the ports, the line timer and the reset
-synchronizers run on the free clock.
+The pixel input and output registers at the ports, the line timer and the
+reset synchronizers run on the free clock.
 
 Fanout
 ------

@@ -108,8 +108,11 @@ counters, which change on 0.2% of cycles.
 Changes
 -------
 
-Every change keeps each output the same in every cycle as release 1.0, and
-the latency at 18 cycles. The specification lists the gates by unit
+Every change is meant to keep each output as in release 1.0, and the latency
+at 18 cycles. The locked bench compares the outputs with the model in all
+11 runs, on the RTL and at gate level, and the sign-off proves the final
+netlist equal to the new RTL. No proof compares the new RTL with that of
+release 1.0. The specification lists the gates by unit
 (Clocks, resets and modes); each takes the test enable, and each enable
 comes from a flip-flop or from at most three gates after one.
 
