@@ -424,7 +424,8 @@ af5fd00) gave the same markers, except that M1Fil.h had none. Run the kit's
 fill on the chip's merged GDS, which fills the free space inside the block
 too, and keep TopMetal2 over the block for the chip's grid and fill. The
 kit's extra rule set did not finish on the block's GDS (run records, extra
-DRC rules of the kit).
+DRC rules of the kit). Neither run was repeated on the GDS of release 1.1,
+whose standard rules the sign-off's DRC check passed.
 
 Keep-outs
 ---------
