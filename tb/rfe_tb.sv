@@ -16,8 +16,8 @@ module rfe_tb;
   // clocks and resets
   logic clk = 0;
   logic aclk = 0;
-  logic rst_n = 0;
-  logic aresetn = 0;
+  logic rst_n = 1;
+  logic aresetn = 1;
   real period_ns = 8.333;
   longint cycle = 0;
 
@@ -613,6 +613,14 @@ module rfe_tb;
                           bit same = 0, real rate = 1.0);
     scene = new(front_delta, back_delta, lag, lines, same, rate);
     model = new();
+
+    // run the clocks with both resets high first
+    // A flip-flop's asynchronous reset acts in simulation only on an edge, so each synchronized
+    // reset must fall once. A reset that is low from the first cycle never reaches the registers
+    // behind a closed clock gate in simulation, while in silicon it acts as a level.
+    if (cycle < 4)
+      wait_cycles(4);
+
     model.core_reset_assert();
     rst_n = 0;
     aresetn = 0;
