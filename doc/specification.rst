@@ -381,8 +381,9 @@ value for most cycles. A gate's enable comes from a flip-flop, or from at most
 three gates after flip-flops, because the gate's clock pin is reached ahead of
 its registers. A register behind a gate may keep a stale value while its gate
 is closed only where nothing reads it then, so no output depends on whether
-a gate is open. Each gate is opened while its
-domain's reset is asserted, so that the registers behind it take their reset.
+a gate is open. A reset does not open the gates, because every register
+behind a gate that has a reset takes it asynchronously and needs no clock edge
+for it.
 
 .. list-table::
    :header-rows: 1

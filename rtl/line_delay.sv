@@ -160,7 +160,6 @@ module line_delay (
 
   clock_gate u_ring_gate (
     .clk         (clk),
-    .reset_n     (reset_n),
     .enable      (line_begin[2] | reading | hold_valid),
     .test_enable (clock_gate_test),
     .gated_clk   (ring_clock)
@@ -232,7 +231,6 @@ module line_delay (
   for (genvar lane = 0; lane < 5; lane++) begin : g_pack_lane
     clock_gate u_pack_gate (
       .clk         (clk),
-      .reset_n     (reset_n),
       .enable      (pack_enable[lane]),
       .test_enable (clock_gate_test),
       .gated_clk   (pack_clock[lane])
@@ -365,7 +363,6 @@ module line_delay (
 
   clock_gate u_write_data_gate (
     .clk         (clk),
-    .reset_n     (reset_n),
     .enable      (write_select[0] | (mem_request & mem_write & ~mem_ack)),
     .test_enable (clock_gate_test),
     .gated_clk   (write_data_clock)
@@ -445,7 +442,6 @@ module line_delay (
   for (genvar bank = 0; bank < 4; bank++) begin : g_capture_gate
     clock_gate u_capture_gate (
       .clk         (clk),
-      .reset_n     (reset_n),
       .enable      (bank_read[bank]),
       .test_enable (clock_gate_test),
       .gated_clk   (capture_clock[bank])
@@ -476,7 +472,6 @@ module line_delay (
 
   clock_gate u_hold_gate (
     .clk         (clk),
-    .reset_n     (reset_n),
     .enable      (slot_delay[3]),
     .test_enable (clock_gate_test),
     .gated_clk   (hold_clock)
@@ -537,7 +532,6 @@ module line_delay (
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank_pixel
     clock_gate u_bank_pixel_gate (
       .clk         (clk),
-      .reset_n     (reset_n),
       .enable      (hold_valid & source_bank[bank]),
       .test_enable (clock_gate_test),
       .gated_clk   (bank_pixel_clock[bank])
@@ -575,7 +569,6 @@ module line_delay (
   // pixel through the blanking.
   clock_gate u_difference_gate (
     .clk         (clk),
-    .reset_n     (reset_n),
     .enable      (lane_valid),
     .test_enable (clock_gate_test),
     .gated_clk   (difference_clock)
@@ -631,7 +624,6 @@ module line_delay (
 
   clock_gate u_sum_gate (
     .clk         (clk),
-    .reset_n     (reset_n),
     .enable      (stage_valid),
     .test_enable (clock_gate_test),
     .gated_clk   (sum_clock)
@@ -661,7 +653,6 @@ module line_delay (
 
   clock_gate u_data_out_gate (
     .clk         (clk),
-    .reset_n     (reset_n),
     .enable      (sum_valid),
     .test_enable (clock_gate_test),
     .gated_clk   (data_out_clock)
@@ -688,7 +679,6 @@ module line_delay (
 
   clock_gate u_front_tap_gate (
     .clk         (clk),
-    .reset_n     (reset_n),
     .enable      (front_tap_delay[3]),
     .test_enable (clock_gate_test),
     .gated_clk   (front_tap_clock)
@@ -696,7 +686,6 @@ module line_delay (
 
   clock_gate u_back_tap_gate (
     .clk         (clk),
-    .reset_n     (reset_n),
     .enable      (back_tap_delay[3]),
     .test_enable (clock_gate_test),
     .gated_clk   (back_tap_clock)
@@ -713,7 +702,6 @@ module line_delay (
   // Answer the memory port
   clock_gate u_read_data_gate (
     .clk         (clk),
-    .reset_n     (reset_n),
     .enable      (axi_delay[3]),
     .test_enable (clock_gate_test),
     .gated_clk   (read_data_clock)

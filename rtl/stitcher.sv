@@ -87,7 +87,6 @@ module stitcher (
 
   clock_gate u_store_gate (
     .clk         (clk),
-    .reset_n     (reset_n),
     .enable      (shift_enable),
     .test_enable (clock_gate_test),
     .gated_clk   (store_clock)
@@ -98,7 +97,6 @@ module stitcher (
 
   clock_gate u_input_gate (
     .clk         (clk),
-    .reset_n     (reset_n),
     .enable      (input_enable),
     .test_enable (clock_gate_test),
     .gated_clk   (input_clock)
@@ -127,7 +125,6 @@ module stitcher (
 
     clock_gate u_block_gate (
       .clk         (clk),
-      .reset_n     (reset_n),
       .enable      (shift_enable & block[index]),
       .test_enable (clock_gate_test),
       .gated_clk   (block_clock)
@@ -188,7 +185,6 @@ module stitcher (
 
   clock_gate u_overlap_gate (
     .clk         (clk),
-    .reset_n     (reset_n),
     .enable      (overlap_enable),
     .test_enable (clock_gate_test),
     .gated_clk   (overlap_clock)
@@ -206,7 +202,6 @@ module stitcher (
 
   clock_gate u_output_gate (
     .clk         (clk),
-    .reset_n     (reset_n),
     .enable      (output_enable),
     .test_enable (clock_gate_test),
     .gated_clk   (output_clock)
