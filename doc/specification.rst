@@ -381,9 +381,15 @@ value for most cycles. A gate's enable comes from a flip-flop, or from at most
 three gates after flip-flops, because the gate's clock pin is reached ahead of
 its registers. A register behind a gate may keep a stale value while its gate
 is closed only where nothing reads it then, so no output depends on whether
-a gate is open. A reset does not open the gates, because every register
-behind a gate that has a reset takes it asynchronously and needs no clock edge
-for it.
+a gate is open. Each gate is opened while its domain's reset is asserted.
+The registers with a reset take it asynchronously and need no clock for it,
+but a register without one is loaded only when its gate opens, and some are
+read before their gate first opens after a reset. The stitcher's weight is
+one: every output pixel reads it, and its gate loads the zero that holds
+outside the overlap only at the end of each overlap, so without the open gate
+the first line after power-up would be stitched with a random weight. The
+registers behind the other gates were not examined one by one, so every gate
+keeps the reset term.
 
 .. list-table::
    :header-rows: 1

@@ -311,6 +311,7 @@ module axi_registers (
 
   clock_gate u_access_gate (
     .clk         (aclk),
+    .reset_n     (reset_n),
     .enable      (s_axi_arvalid | write_waiting),
     .test_enable (clock_gate_test),
     .gated_clk   (access_clk)
@@ -424,6 +425,7 @@ module axi_registers (
 
   clock_gate u_read_data_gate (
     .clk         (aclk),
+    .reset_n     (reset_n),
     .enable      (reading),
     .test_enable (clock_gate_test),
     .gated_clk   (read_data_clk)
@@ -447,6 +449,7 @@ module axi_registers (
 
   clock_gate u_decode_gate (
     .clk         (aclk),
+    .reset_n     (reset_n),
     .enable      (state == DECODE || config_write),
     .test_enable (clock_gate_test),
     .gated_clk   (decode_clk)
@@ -543,6 +546,7 @@ module axi_registers (
   // Configuration registers, clocked only in write cycles
   clock_gate u_config_gate (
     .clk         (aclk),
+    .reset_n     (reset_n),
     .enable      (config_write),
     .test_enable (clock_gate_test),
     .gated_clk   (config_clk)

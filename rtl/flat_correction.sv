@@ -102,6 +102,7 @@ module flat_correction (
 
   clock_gate u_write_gate (
     .clk        (clk),
+    .reset_n    (reset_n),
     .enable     (mem_request && mem_write),
     .test_enable(clock_gate_test),
     .gated_clk  (write_clock)
@@ -153,6 +154,7 @@ module flat_correction (
 
   clock_gate u_capture_gate (
     .clk        (clk),
+    .reset_n    (reset_n),
     .enable     (pixel_return[1] || axi_return[1]),
     .test_enable(clock_gate_test),
     .gated_clk  (capture_clock)
@@ -200,6 +202,7 @@ module flat_correction (
 
   clock_gate u_read_gate (
     .clk        (clk),
+    .reset_n    (reset_n),
     .enable     (axi_read_return),
     .test_enable(clock_gate_test),
     .gated_clk  (read_clock)
@@ -221,11 +224,14 @@ module flat_correction (
   end
 
   // Coefficient word of the current group
+  // The word also loads while the reset is low, when the gate is open. That is harmless, because
+  // word 0 is read again before a line is taken after the reset.
   logic        word_clock;
   logic [63:0] word;
 
   clock_gate u_word_gate (
     .clk        (clk),
+    .reset_n    (reset_n),
     .enable     (word_load),
     .test_enable(clock_gate_test),
     .gated_clk  (word_clock)
@@ -286,6 +292,7 @@ module flat_correction (
 
   clock_gate u_qualifier_gate (
     .clk        (clk),
+    .reset_n    (reset_n),
     .enable     (qualifier_busy || (valid ^ valid_line[0]) || (start ^ start_line[0])),
     .test_enable(clock_gate_test),
     .gated_clk  (qualifier_clock)

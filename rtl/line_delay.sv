@@ -160,6 +160,7 @@ module line_delay (
 
   clock_gate u_ring_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (line_begin[2] | reading | hold_valid),
     .test_enable (clock_gate_test),
     .gated_clk   (ring_clock)
@@ -231,6 +232,7 @@ module line_delay (
   for (genvar lane = 0; lane < 5; lane++) begin : g_pack_lane
     clock_gate u_pack_gate (
       .clk         (clk),
+      .reset_n     (reset_n),
       .enable      (pack_enable[lane]),
       .test_enable (clock_gate_test),
       .gated_clk   (pack_clock[lane])
@@ -363,6 +365,7 @@ module line_delay (
 
   clock_gate u_write_data_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (write_select[0] | (mem_request & mem_write & ~mem_ack)),
     .test_enable (clock_gate_test),
     .gated_clk   (write_data_clock)
@@ -442,6 +445,7 @@ module line_delay (
   for (genvar bank = 0; bank < 4; bank++) begin : g_capture_gate
     clock_gate u_capture_gate (
       .clk         (clk),
+      .reset_n     (reset_n),
       .enable      (bank_read[bank]),
       .test_enable (clock_gate_test),
       .gated_clk   (capture_clock[bank])
@@ -472,6 +476,7 @@ module line_delay (
 
   clock_gate u_hold_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (slot_delay[3]),
     .test_enable (clock_gate_test),
     .gated_clk   (hold_clock)
@@ -532,6 +537,7 @@ module line_delay (
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank_pixel
     clock_gate u_bank_pixel_gate (
       .clk         (clk),
+      .reset_n     (reset_n),
       .enable      (hold_valid & source_bank[bank]),
       .test_enable (clock_gate_test),
       .gated_clk   (bank_pixel_clock[bank])
@@ -569,6 +575,7 @@ module line_delay (
   // pixel through the blanking.
   clock_gate u_difference_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (lane_valid),
     .test_enable (clock_gate_test),
     .gated_clk   (difference_clock)
@@ -624,6 +631,7 @@ module line_delay (
 
   clock_gate u_sum_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (stage_valid),
     .test_enable (clock_gate_test),
     .gated_clk   (sum_clock)
@@ -653,6 +661,7 @@ module line_delay (
 
   clock_gate u_data_out_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (sum_valid),
     .test_enable (clock_gate_test),
     .gated_clk   (data_out_clock)
@@ -679,6 +688,7 @@ module line_delay (
 
   clock_gate u_front_tap_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (front_tap_delay[3]),
     .test_enable (clock_gate_test),
     .gated_clk   (front_tap_clock)
@@ -686,6 +696,7 @@ module line_delay (
 
   clock_gate u_back_tap_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (back_tap_delay[3]),
     .test_enable (clock_gate_test),
     .gated_clk   (back_tap_clock)
@@ -702,6 +713,7 @@ module line_delay (
   // Answer the memory port
   clock_gate u_read_data_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (axi_delay[3]),
     .test_enable (clock_gate_test),
     .gated_clk   (read_data_clock)

@@ -112,6 +112,7 @@ module overlap_correlator #(
   // Gate the store and the sums
   clock_gate u_store_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (store_window),
     .test_enable (clock_gate_test),
     .gated_clk   (store_clock)
@@ -119,6 +120,7 @@ module overlap_correlator #(
 
   clock_gate u_sum_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (sum_enable),
     .test_enable (clock_gate_test),
     .gated_clk   (sum_clock)

@@ -82,6 +82,7 @@ module peak_servo #(
 
   clock_gate u_config_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (line_start),
     .test_enable (clock_gate_test),
     .gated_clk   (config_clock)
@@ -133,6 +134,7 @@ module peak_servo #(
 
   clock_gate u_event_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (line_start | commit | reload | silhouette_clear[0]),
     .test_enable (clock_gate_test),
     .gated_clk   (event_clock)
@@ -249,6 +251,7 @@ module peak_servo #(
 
   clock_gate u_sequencer_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (running | (estimate_start & closing)),
     .test_enable (clock_gate_test),
     .gated_clk   (sequencer_clock)
@@ -593,6 +596,7 @@ module peak_servo #(
 
   clock_gate u_estimate_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (window_apply),
     .test_enable (clock_gate_test),
     .gated_clk   (estimate_clock)
@@ -679,6 +683,7 @@ module peak_servo #(
 
   clock_gate u_servo_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (apply || reload),
     .test_enable (clock_gate_test),
     .gated_clk   (servo_clock)

@@ -27,6 +27,7 @@ module resampler (
 
   clock_gate u_settings_gate (
     .clk        (clk),
+    .reset_n    (reset_n),
     .enable     (start),
     .test_enable(clock_gate_test),
     .gated_clk  (settings_clock)
@@ -69,6 +70,7 @@ module resampler (
 
   clock_gate u_qualifier_gate (
     .clk        (clk),
+    .reset_n    (reset_n),
     .enable     (qualifier_busy || (valid ^ valid_line[0]) || (start ^ start_line[0])),
     .test_enable(clock_gate_test),
     .gated_clk  (qualifier_clock)
@@ -123,6 +125,7 @@ module resampler (
 
   clock_gate u_window_gate (
     .clk        (clk),
+    .reset_n    (reset_n),
     .enable     (valid || window_tail),
     .test_enable(clock_gate_test),
     .gated_clk  (window_clock)
@@ -232,6 +235,7 @@ module resampler (
 
   clock_gate u_operand_gate (
     .clk        (clk),
+    .reset_n    (reset_n),
     .enable     (operand_enable),
     .test_enable(clock_gate_test),
     .gated_clk  (operand_clock)
@@ -261,6 +265,7 @@ module resampler (
 
   clock_gate u_tap_gate (
     .clk        (clk),
+    .reset_n    (reset_n),
     .enable     (tap_load),
     .test_enable(clock_gate_test),
     .gated_clk  (tap_clock)
@@ -329,6 +334,7 @@ module resampler (
 
   clock_gate u_multiply_gate (
     .clk        (clk),
+    .reset_n    (reset_n),
     .enable     (multiply_enable),
     .test_enable(clock_gate_test),
     .gated_clk  (multiply_clock)
@@ -347,6 +353,7 @@ module resampler (
 
   clock_gate u_product_gate (
     .clk        (clk),
+    .reset_n    (reset_n),
     .enable     (product_enable),
     .test_enable(clock_gate_test),
     .gated_clk  (product_clock)
@@ -372,6 +379,7 @@ module resampler (
 
   clock_gate u_output_gate (
     .clk        (clk),
+    .reset_n    (reset_n),
     .enable     (output_enable),
     .test_enable(clock_gate_test),
     .gated_clk  (output_clock)

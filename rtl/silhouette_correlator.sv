@@ -82,6 +82,7 @@ module silhouette_correlator (
   // Gate the history, the pipeline and the sums
   clock_gate u_history_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (busy),
     .test_enable (clock_gate_test),
     .gated_clk   (history_clock)
@@ -89,6 +90,7 @@ module silhouette_correlator (
 
   clock_gate u_pipe_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (busy_delayed),
     .test_enable (clock_gate_test),
     .gated_clk   (pipe_clock)
@@ -96,6 +98,7 @@ module silhouette_correlator (
 
   clock_gate u_sum_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (add_product || clear[0]),
     .test_enable (clock_gate_test),
     .gated_clk   (sum_clock)

@@ -34,6 +34,7 @@ module silhouette_profile (
   // Take the threshold at the line start
   clock_gate u_threshold_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (valid & start),
     .test_enable (clock_gate_test),
     .gated_clk   (threshold_clock)
@@ -89,6 +90,7 @@ module silhouette_profile (
   // Every bin moves at each shift, so one gate serves all of them.
   clock_gate u_counts_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (counting & bin_last),
     .test_enable (clock_gate_test),
     .gated_clk   (counts_clock)

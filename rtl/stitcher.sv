@@ -87,6 +87,7 @@ module stitcher (
 
   clock_gate u_store_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (shift_enable),
     .test_enable (clock_gate_test),
     .gated_clk   (store_clock)
@@ -97,6 +98,7 @@ module stitcher (
 
   clock_gate u_input_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (input_enable),
     .test_enable (clock_gate_test),
     .gated_clk   (input_clock)
@@ -125,6 +127,7 @@ module stitcher (
 
     clock_gate u_block_gate (
       .clk         (clk),
+      .reset_n     (reset_n),
       .enable      (shift_enable & block[index]),
       .test_enable (clock_gate_test),
       .gated_clk   (block_clock)
@@ -185,6 +188,7 @@ module stitcher (
 
   clock_gate u_overlap_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (overlap_enable),
     .test_enable (clock_gate_test),
     .gated_clk   (overlap_clock)
@@ -202,6 +206,7 @@ module stitcher (
 
   clock_gate u_output_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (output_enable),
     .test_enable (clock_gate_test),
     .gated_clk   (output_clock)
