@@ -24,6 +24,9 @@ SIM_VERSION = poppy --version
 # Simulation of one bench run on one thread, for runs side by side
 SIMULATE_RUN = poppy sim --threads 1 --build-threads 1
 
+# Netlist simulation from a random start of every flip-flop, as a chip powers up
+SIM_RANDOM_START = -initreg random:1
+
 # Write the equivalence job for a reference, a netlist and the synthesis stages
 # $(1) reference, $(2) netlist, $(3) stages folder, $(4) job file
 define equiv_job
