@@ -68,3 +68,39 @@ signoff: final
 .PHONY: readme-picture
 readme-picture: $(BUILD)/final/rfe_routed.png
 	convert $< -resize 640x -strip -colors 128 doc/rfe_layout.png
+
+# Clock gate and SRAM activity against the specification's counts, on the RTL or on a flat netlist
+# ACTIVITY_DESIGN takes a netlist (the sign-off's mutated netlist with ACTIVITY_ARGS=+signoff_mutant=N);
+# activity-final runs the final netlist with the kit's cell models.
+ACTIVITY_DESIGN ?= $(RTL)
+ACTIVITY_MODELS ?= $(SIM_MODELS)
+ACTIVITY_ARGS ?=
+ACTIVITY_LOG ?= $(BUILD)/activity.log
+FINAL_NETLIST ?= $(BUILD)/final/rfe.v
+.PHONY: activity activity-final activity-fault
+activity:
+	@mkdir -p $(dir $(ACTIVITY_LOG))
+	$(SIMULATE) +define+FUNCTIONAL $(ACTIVITY_ARGS) --top activity_tb $(ACTIVITY_MODELS) $(ACTIVITY_DESIGN) \
+	    tb/activity_tb.sv 2>&1 | tee $(ACTIVITY_LOG)
+	@grep -q "^ACTIVITY PASS" $(ACTIVITY_LOG)
+
+activity-final: $(FINAL_NETLIST)
+	$(MAKE) --no-print-directory activity BUILD=$(BUILD) ACTIVITY_DESIGN=$(FINAL_NETLIST) \
+	    ACTIVITY_LOG=$(BUILD)/activity_final.log ACTIVITY_ARGS="-nospecify $(SIM_RANDOM_START)" \
+	    ACTIVITY_MODELS="$(CELL_MODEL_DIR)/sg13g2_stdcell.v $(CELL_MODEL_DIR)/sg13g2_udp.v $(SRAM_MODELS)"
+
+# See the activity check fail once, with the front correction memory enabled in every cycle
+activity-fault:
+	! $(MAKE) --no-print-directory activity BUILD=$(BUILD) ACTIVITY_ARGS=+define+ACTIVITY_FAULT \
+	    ACTIVITY_LOG=$(BUILD)/activity_fault.log > /dev/null
+	@grep "^ACTIVITY MISMATCH" $(BUILD)/activity_fault.log | head -3
+	@grep -q "^ACTIVITY MISMATCH: .*u_front_correction.u_sram [0-9]* enables" $(BUILD)/activity_fault.log
+	@echo "Activity check failed with the front correction memory always enabled, as it should"
+
+# The activity check on mutants of the sign-off's mutated netlist, given by number
+MUTATED ?= build/signoff/rfe/mutants/mutated.v
+MUTANTS ?=
+.PHONY: activity-mutants
+activity-mutants:
+	SIMULATE_RUN="$(SIMULATE_RUN)" PDK_ROOT=$(PDK_ROOT) scripts/activity_mutants.sh \
+	    --build $(BUILD)/activity_mutants --netlist $(MUTATED) --mutants "$(MUTANTS)"

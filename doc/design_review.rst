@@ -4,10 +4,11 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 the faults that they could show. A second reading of the plan added cases 12
-to 15, and case 16 came from the bench after the silhouette correlator had
-been changed for case 12. Each case is fixed in the specification. The last
-column names the testbench run (see the verification plan) or the run record
-that covers it.
+to 15, case 16 came from the bench after the silhouette correlator had been
+changed for case 12, and case 17 from the sign-off command's mutant check
+after the clock gates went in. Each case is fixed in the specification. The
+last column names the testbench run (see the verification plan), the check
+or the run record that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -173,3 +174,13 @@ that covers it.
        the sides are aligned; the counts are differenced over three lines.
      - ``silhouette`` (correct delay, products entering) and ``endlag``
        (1.75 lines off); both now pass
+   * - 17
+     - A clock gate that opened in more cycles than needed, a gated clock on
+       the falling edge and a memory enabled in every cycle changed no
+       output, so four mutants of the sign-off command's mutant check
+       survived every testbench run.
+     - low
+     - The specification gives the edges of every gate and the enabled
+       cycles of every memory on a steady line and for each AXI access, and
+       puts every gated clock edge on an edge of its domain clock.
+     - activity check: the four mutants fail it

@@ -315,6 +315,45 @@ access uses a cycle in which the pixel path does not use that memory, and a
 32-bit write to a 64-bit word uses the bit mask, so no read-modify-write is
 needed. The memories and the tap and correction tables are not reset.
 
+A memory is enabled only in the cycles of its accesses. On a steady line
+(lines every 2,400 cycles, and both source lines of the back output written
+since the core reset) each memory is enabled in these cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - memory
+     - enabled for
+     - cycles per line
+   * - front and back correction
+     - the next word at every fourth pixel (words 1 to 511, then word 0
+       for the next line), and word 0 in every fourth idle cycle
+     - 512 + 37 or 38 reads
+   * - bank t mod 4
+     - the 410 words of back line t
+     - 410 writes
+   * - banks of lines t-1-m and t-2-m
+     - the 410 words of each source line
+     - 410 reads each
+   * - bank 0, in addition
+     - the taps of one live phase in every other idle cycle, front and back
+       in turn
+     - 75 or 76 reads
+   * - any other bank
+     - nothing
+     - 0
+
+The idle cycles run from line cycle 2,251 to line cycle 1 of the next line,
+151 cycles, so the number of idle reads depends on where the read phase falls
+and stays the same for a run. The first line accepted after the core reset is
+line 1 and goes to bank 1. A line bank is read only once both of its source
+lines have been written since the core reset. An AXI access of a
+memory adds exactly one enabled cycle, a write cycle for a write, and moves
+no access of the pixel path. With the core idle and no line since the core
+reset, the correction memories are enabled in every fourth cycle and bank 0
+in every other cycle.
+
 Clocks, resets and modes
 ------------------------
 
@@ -430,6 +469,112 @@ keeps the reset term.
 
 The pixel input and output registers at the ports, the line timer and the
 reset synchronizers run on the free clock.
+
+Every rising edge of a gated clock falls on a rising edge of its domain clock
+(``aclk`` for the register file, ``clk`` for the rest). On a steady line, as
+for the memories above, the gates give these rising edges, each side alike
+where a unit has two instances. The back stitcher and the back profile count
+only in lines whose back output is sent. The overlap and silhouette sums count
+only in the lines of an estimation window, and the clear after a commit or a
+discard adds one edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 48 22
+
+   * - gate
+     - opens for
+     - edges per line
+   * - correction capture and word
+     - each read of the pixel path (Memories)
+     - 549 or 550
+   * - correction and resampler qualifier
+     - each cycle in which a stage of the 4-cycle or 10-cycle delay of valid
+       and start changes
+     - 9 and 21
+   * - resampler settings and taps
+     - the line start; the taps also at the first strip-B output
+     - 1 and 2
+   * - resampler window
+     - each input pixel and the seven cycles after the last
+     - 2,055
+   * - resampler operand, products and output
+     - each of the 2,050 outputs that fill the 410 words of the line store
+     - 2,050
+   * - line delay write word; hold
+     - each word write; each read slot
+     - 410
+   * - line delay packing lanes
+     - lane n for pixel n of each word; lane 0 also at the line start and
+       after word 409; lane 1, where the ring rests, in every cycle between
+       lines (lane 0 before the first line after the core reset)
+     - 410 (lanes 2 to 4), 411 (lane 0), 760 (lane 1)
+   * - line delay capture of bank b
+     - each read of bank b (Memories)
+     - as its reads
+   * - line delay lane ring
+     - each cycle from the line start to the last lane of word 409
+     - 2,056
+   * - line delay bank lanes
+     - each delayed pixel, in the two source banks of the line
+     - 2,048 (sources), 0
+   * - line delay interpolation stages
+     - each delayed pixel
+     - 2,048
+   * - line delay front and back taps
+     - each tap read of bank 0 for that side
+     - 37 or 38 each
+   * - stitcher store input and store
+     - each pixel of strip A and of the overlap
+     - 1,088
+   * - stitcher store blocks
+     - the seven shifts of the block in turn
+     - 1,088 together, 119 to 126 each
+   * - stitcher overlap; output
+     - the 64 overlap pixels; the 1,984 output pixels; one cycle more each
+     - 65; 1,985
+   * - overlap store
+     - pixels 961 - h to 1,088 (strip-A gradients with their lag reach, and
+       strip-B gradients 0 to 63)
+     - 130
+   * - overlap sums
+     - the 63 strip-B gradients of the overlap, in window lines
+     - 63
+   * - profile threshold; counts
+     - the stitched line start; the end of each bin
+     - 1; 16
+   * - silhouette history and products
+     - the 16 bins of each front profile
+     - 16
+   * - silhouette sums
+     - the 16 bins, in window lines
+     - 16
+   * - peak servo configuration; window events
+     - the line start; the line start, the commit point and the clear after
+       a commit or a discard
+     - 1; 2, or 3 in a window's last line
+   * - peak servo sequencer
+     - the estimates, in line cycles 2,130 to 2,249 of a window's last line
+     - 1 to 120 in that line, else 0
+   * - peak servo estimates; integrators
+     - a commit that closes a window; a commit that applies a window or a
+       load, and the first cycle after the core reset
+     - 1 in a window's last line
+   * - register file
+     - AXI accesses only
+     - 0 without accesses
+
+Each AXI access adds edges as follows. The register file's access gate opens
+in each ``aclk`` cycle in which a read, or a write with both address and data,
+is offered. Its decode gate opens once for every access and once more for a
+write to a configuration register, which also opens the configuration gate
+once. Its read data gate opens once for a register read and from the decode
+cycle to the acknowledge for a memory read, 4 to 6 ``aclk`` cycles. A
+correction access opens that side's capture gate once, its read data gate
+once for a read, and its write word gate in every ``clk`` cycle while a write
+request is pending, 5 to 8 cycles. A tap access opens the line delay's read
+data gate once, the capture of bank 0 once for a read, and the write word
+gate while a write request is pending, 4 to 8 cycles.
 
 Fanout
 ------

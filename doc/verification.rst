@@ -237,6 +237,177 @@ level is correct. The bench ends with ``FOUR-STATE PASS`` or
 ``FOUR-STATE FAIL``. It is not one of the sign-off command's bench runs, so
 its cycles do not count towards the sign-off coverage.
 
+Activity check
+--------------
+
+No output of the block depends on whether a clock gate is open or a memory
+is enabled in an idle cycle, so the top-level testbench cannot see a gate
+that opens too often, a memory enabled outside its accesses or a gated clock
+on the wrong edge. The activity check (``tb/activity_tb.sv``, ``make
+activity``) counts them against the specification's figures (sections
+Memories and Clocks, resets and modes). It reaches inside the design: a probe
+is bound to every ``sg13g2_slgcp_1`` cell and to every SRAM macro, so it finds
+the 94 gates and the six memories by their instance names in the RTL, in the
+sign-off command's flat mutated netlist and in the final netlist alike. The
+check fails when a gate or a macro is missing, doubled or left over.
+
+The probe of a gate counts the rising edges of ``GCLK`` and checks that each
+falls on a rising edge of ``clk``, or of ``aclk`` for the register file. The
+probe of a macro counts the cycles with ``A_MEN`` high and those with
+``A_WEN`` high as well. An unknown gated clock edge, enable or write after
+the reset fails the check. The testbench then runs these phases and compares
+the counts over each span with the rules below. A gate without a rule for a
+span must not open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - phase
+     - rules
+   * - tables
+     - 64 tap and 2,048 correction writes with the core idle: the
+       correction memories enabled in every fourth cycle and bank 0 in every
+       other cycle, plus one cycle for each write; the write word gates
+       within their range for each write
+   * - single accesses
+     - one access of each kind (register read, configuration write, status
+       write, correction read and write on each side, tap read and write)
+       in a 128-cycle idle span, against the idle counts plus that access
+   * - steady lines
+     - 84 lines, one every 2,400 cycles, with one register read in each;
+       lines 2 to 83 against the table of edges per line, with the back
+       output sent from line 4, the windows of lines 9 to 72 and from line
+       81, and the banks of the reset line delay of 2.0 lines
+   * - repeated starts
+     - starts on 40 cycles in a row, then the rest of the line; the
+       qualifier delay lines of the correction units and resamplers against
+       a model of their stages
+   * - whole run
+     - every gated clock edge on an edge of its domain clock
+
+The model of the qualifier delay lines follows the interface: a start with
+valid is accepted, valid stays high for the 2,048 pixels after the last
+accepted start, and a delay of 4 or 10 stages (the correction unit and the
+resampler) is clocked exactly in the cycles in which a stage changes. On a
+steady line this gives 9 and 21 edges. The repeated starts are there because
+a gate that also opened for a start while every stage already holds a start
+differs from the specified one only when a start stays high for ten cycles.
+
+``make activity`` prints its progress and ends with ``ACTIVITY PASS`` or
+``ACTIVITY FAIL``. ``make activity-fault`` plants a fault, the front
+correction memory's enable forced high after the reset, and sees the check
+fail on the memory's enabled cycles. ``make activity-final`` runs the same
+testbench on the final netlist with the kit's cell models, from a random
+start of every flip-flop, because the cell models keep an unknown state where
+the RTL resolves it on the first gated clock edge. ``make activity-mutants
+MUTATED=... MUTANTS="..."`` runs it on the sign-off command's mutated netlist
+with each mutant number given, four runs at a time, and reports for each
+whether the check fails.
+
+These figures are from runs on commit 791bcce:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 26 34
+
+   * - run
+     - result
+     - time
+   * - ``make activity``, RTL
+     - pass, 239,756 cycles
+     - 7 s
+   * - ``make activity-fault``
+     - fails as it should
+     - 6 s
+   * - ``make activity-final``, final netlist of a layout run of this RTL
+     - pass
+     - 87 s
+   * - the RTL built with Verilator, the same testbench
+     - pass
+     - 50 s build, 8.5 s run
+   * - ``make activity-mutants``, the five survivors below
+     - 4 of 5 fail
+     - 10 s
+
+The first run of the final netlist started every flip-flop unknown and
+failed with unknown edges on the stitchers' overlap gates and the peak
+servo's sequencer gate. The overlap gate's enable reads the weight register
+behind it, which has no reset: the RTL loads it on the first edge of the
+unknown gated clock, while the cell models keep it unknown. The sequencer
+gate was not traced further. With every flip-flop started at a random value
+the run passes with every count as in the RTL.
+
+Mutants
+~~~~~~~
+
+The sign-off command's mutant check (``signoff run signoff/rfe.toml --only
+design,bench,mutants``, commit 791bcce) caught 28 of 30 mutants drawn over
+all modules and 17 of 20 in control logic, with three more proved equivalent
+and replaced. Five survived. The activity check is not a sign-off bench run,
+because it reaches inside the design, so these figures stay as they are, and
+the table gives what the activity check adds on the same mutated netlist:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - mutant
+     - change
+     - activity check
+   * - 10
+     - front correction SRAM enable stuck at 1
+     - fails: the memory enabled in 29,576 of 29,576 cycles of the tables
+       phase, against 8,418
+   * - 11
+     - clock inverted at the CLK pin of the front profile's counts gate
+     - fails: all 1,360 edges of that gated clock fall on falling edges of
+       ``clk``; the count of edges is right
+   * - 95
+     - ``start_line[0]`` stuck at 0 in the front resampler's qualifier gate
+       enable
+     - fails: 60 edges over 40 starts in a row, against 30; on steady lines
+       the count is right
+   * - 104
+     - ``window_tail`` stuck at 1 in the back resampler's window gate enable
+     - fails: the window gate open in every cycle, 29,576 in the tables
+       phase against 0
+   * - 110
+     - the line delay's write word without its reset
+     - passes, see below
+
+Mutant 11 changes nothing at a port, a register read or a macro pin in a
+simulation without delays. The counters then load at the falling edge in the
+middle of the cycle in which their gate is open, with the same data as at the
+rising edge that ends it, and the silhouette correlator reads them only in
+the 16 cycles after the last bin of a line, when that gate is closed. Only
+the gated clock itself shows the change, and in the layout it would turn the
+paths into and out of the counters into half-cycle paths.
+
+Mutant 110 cannot change any port, register read or macro pin, with or
+without delays. The write word is read only in a cycle that writes a pixel
+word to a line bank, such a cycle needs a back line being written, and a
+line is written only from a back line start, which loads the word with 0 on
+the same edge. From a core reset to the next back line start the word is
+therefore never read, whatever it holds. It stays a survivor.
+
+Over all 53 mutants of that run the activity check fails on 28: four of the
+five survivors, 21 of the 42 that the testbench catches, two of the three
+that hang it, and one of the three proved equivalent. That one, mutant 103,
+opens the register file's read data gate in every ``aclk`` cycle after a
+read, where the register loads nothing new. Of the other 25, 22 are caught
+or hang the testbench, two are proved equivalent and one is mutant 110.
+
+The check has these limits. It counts edges per span and does not place each
+edge in its line cycle, except for the sequencer's bound and the alignment
+with the domain clock. The lines run at the reset line delay and window
+only, the memory accesses are made with the core idle, and no reset is
+applied in mid-line, so the rule that a reset opens no gate is not checked.
+The write word gates and the register file's read data gate for memory reads
+are held to ranges (5 to 8, 4 to 8 and 4 to 6 cycles), because the wait for
+a memory slot and the crossing of the acknowledge vary. Line 1 and the lines
+of the repeated starts are checked only where the table above says so.
+
 Results
 -------
 
@@ -346,7 +517,8 @@ profile counters' gate, which in a simulation without cell delays moves the
 counters' load by half a cycle with the same data, so only timing could see
 it. The other two are the SRAM enable stuck at 1 and the write word without
 its reset, described below. No test was added for them, because the
-testbench was held unchanged.
+testbench was held unchanged. The activity check (see Activity check) was
+added afterwards and catches four of them.
 
 Until commit d2bf649 two runs of the line loop failed on their own bounds,
 ``silhouette`` (a correct delay moved one LSB) and ``endlag`` (the line

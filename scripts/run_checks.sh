@@ -10,6 +10,8 @@ check "sign-off lock, design, bench, coverage and mutants" \
     --out build/signoff/ci-function
 check "four-state simulation of the RTL" make four-state
 check "four-state check fails without a reset" make four-state-fault
+check "clock gate and SRAM activity of the RTL" make activity
+check "activity check fails with a memory always enabled" make activity-fault
 check "flow through placement, floorplan and scan check, equivalence, early sign-off" make ci
 check "scan shift through every chain" make scan-shift
 check "scan shift check fails on wrong chain lengths" make scan-shift-fault
