@@ -218,10 +218,8 @@ package rfe_scene_pkg;
     function void render(int side, real v, output line_t raw);
       real wave_s[COMPONENTS];
       real wave_c[COMPONENTS];
-      real width[$];
-      real centre[$];
+      real coverage[LINE_PIXELS];
       real texture;
-      real coverage;
       real level;
       real distance;
       real bump;
@@ -231,20 +229,19 @@ package rfe_scene_pkg;
         wave_c[i] = amplitude[side][i] * $cos(2.0 * PI * frequency_along[side][i] * v + phase[side][i]);
       end
 
-      // half widths of the products on this line
+      // coverage of the products on this line
+      foreach (coverage[x])
+        coverage[x] = 0.0;
       foreach (products[n]) begin
         if (products[n].wedge) begin
-          if (v > products[n].along) begin
-            width.push_back(products[n].half_width * (v - products[n].along));
-            centre.push_back(products[n].across);
-          end
+          if (v > products[n].along)
+            cover_pixels(side, products[n].half_width * (v - products[n].along), products[n].across, coverage);
         end
         else begin
           distance = (v - products[n].along) / products[n].half_length;
           if (distance > -1.0 && distance < 1.0) begin
             bump = 1.0 - distance * distance;
-            width.push_back(products[n].half_width * bump * bump);
-            centre.push_back(products[n].across);
+            cover_pixels(side, products[n].half_width * bump * bump, products[n].across, coverage);
           end
         end
       end
@@ -253,26 +250,47 @@ package rfe_scene_pkg;
         texture = 0.0;
         for (int i = 0; i < COMPONENTS; i++)
           texture += wave_sin[side][i][x] * wave_c[i] + wave_cos[side][i][x] * wave_s[i];
-        coverage = 0.0;
-        foreach (width[n]) begin
-          distance = position[side][x] - centre[n];
-          if (distance < 0)
-            distance = -distance;
-          level = (width[n] - distance) / EDGE_RAMP + 0.5;
-          if (level > coverage)
-            coverage = level > 1.0 ? 1.0 : level;
-        end
 
         // the edge ramp carries no texture, so both sides see the same silhouette
-        if (coverage <= 0.0)
+        if (coverage[x] <= 0.0)
           level = BELT_LEVEL + texture;
-        else if (coverage >= 1.0)
+        else if (coverage[x] >= 1.0)
           level = PRODUCT_LEVEL + 0.5 * texture;
         else
-          level = BELT_LEVEL * (1.0 - coverage) + PRODUCT_LEVEL * coverage;
+          level = BELT_LEVEL * (1.0 - coverage[x]) + PRODUCT_LEVEL * coverage[x];
 
         // undo the camera's gain and dark offset
         raw[x] = sat12(longint'($rtoi($floor(level * 512.0 / gain[side][x] + 0.5)) + offset[side][x]));
+      end
+    endfunction
+
+    // Raise the coverage of the pixels near one product
+    // Only pixels within the half width plus half the edge ramp are reached, so each strip is
+    // visited over that span with a pixel to spare. A pixel keeps the largest level of all
+    // products, whatever their order.
+    function void cover_pixels(int side, real width, real centre, ref real coverage[LINE_PIXELS]);
+      real reach;
+      real first;
+      real last;
+      real distance;
+      real level;
+
+      reach = width + 0.5 * EDGE_RAMP + 1.0;
+      for (int strip = 0; strip < 2; strip++) begin
+        first = $floor(centre - reach) + (strip == 0 ? 0.0 : STRIP_PIXELS - 960.0 + delta[side]) - 1.0;
+        last = $ceil(centre + reach) + (strip == 0 ? 0.0 : STRIP_PIXELS - 960.0 + delta[side]) + 1.0;
+        if (first < strip * STRIP_PIXELS)
+          first = strip * STRIP_PIXELS;
+        if (last > (strip + 1) * STRIP_PIXELS - 1)
+          last = (strip + 1) * STRIP_PIXELS - 1;
+        for (int x = $rtoi(first); x <= $rtoi(last); x++) begin
+          distance = position[side][x] - centre;
+          if (distance < 0)
+            distance = -distance;
+          level = (width - distance) / EDGE_RAMP + 0.5;
+          if (level > coverage[x])
+            coverage[x] = level > 1.0 ? 1.0 : level;
+        end
       end
     endfunction
 

@@ -154,7 +154,20 @@ module rfe_tb;
   // ------------------------------------------------------------------
   // AXI4-Lite master
 
-  semaphore axi_lock = new(1);
+  // Master lock, held by one sequence from request to response
+  // A flag with a wait on it releases a waiting sequence in the same time step as a semaphore
+  // would, without the extra scheduler that a semaphore adds to every time step.
+  bit axi_busy = 0;
+
+  task automatic axi_lock();
+    wait (!axi_busy);
+    axi_busy = 1;
+  endtask
+
+  function automatic void axi_unlock();
+    axi_busy = 0;
+  endfunction
+
   bit axi_aborted;
   bit last_kind_write = 1;
 
@@ -270,10 +283,10 @@ module rfe_tb;
     logic [1:0] resp;
     logic [1:0] expected;
 
-    axi_lock.get();
+    axi_lock();
     axi_write_raw(address, data, strobe, resp);
     expected = model.axi_write(address, data, strobe);
-    axi_lock.put();
+    axi_unlock();
     if (resp !== expected)
       fail($sformatf("write 0x%04h: response %0d, expected %0d", address, resp, expected));
   endtask
@@ -285,10 +298,10 @@ module rfe_tb;
     logic [1:0] resp;
     logic [1:0] expected_resp;
 
-    axi_lock.get();
+    axi_lock();
     axi_read_raw(address, data, resp);
     expected_resp = model.axi_read(address, expected);
-    axi_lock.put();
+    axi_unlock();
     if (resp !== expected_resp)
       fail($sformatf("read 0x%04h %s: response %0d, expected %0d", address, name, resp, expected_resp));
     else if ((data & mask) !== (expected & mask))
@@ -296,9 +309,9 @@ module rfe_tb;
   endtask
 
   task automatic reg_read(logic [13:0] address, output logic [31:0] data, output logic [1:0] resp);
-    axi_lock.get();
+    axi_lock();
     axi_read_raw(address, data, resp);
-    axi_lock.put();
+    axi_unlock();
   endtask
 
   // ------------------------------------------------------------------
@@ -420,9 +433,11 @@ module rfe_tb;
   end
 
   // ------------------------------------------------------------------
-  // Output monitor
+  // Output and irq monitor
 
   longint dont_care_until = 8;
+  int update_max = -1;
+  int update_count = 0;
   int latency_min[2] = '{1000, 1000};
   int latency_max[2] = '{-1, -1};
   int pixels_checked = 0;
@@ -433,6 +448,8 @@ module rfe_tb;
   int back_matched[int];
 
   initial begin : monitor
+    logic previous_irq;
+    int update;
     logic previous_valid[2];
     logic valid[2];
     logic start[2];
@@ -447,9 +464,23 @@ module rfe_tb;
     int matched_count;
 
     previous_valid = '{0, 0};
+    previous_irq = 0;
     counted_line = -1;
     forever begin
       @(negedge clk);
+
+      // update time, from line cycle 2,047 of a window's last line to the rise of irq
+      if (irq === 1'b1 && previous_irq !== 1'b1 && window_close_cycle >= 0 && model.irq_enable == 15'h0001) begin
+        update = int'(cycle - window_close_cycle);
+        if (update < LINE_CYCLES) begin
+          if (update > update_max)
+            update_max = update;
+          update_count++;
+        end
+        window_close_cycle = -1;
+      end
+      previous_irq = irq;
+
       valid = '{out_front_valid, out_back_valid};
       start = '{out_front_start, out_back_start};
       data = '{out_front_data, out_back_data};
@@ -525,33 +556,6 @@ module rfe_tb;
           back_matched[counted_line] = matched_count;
         end
       end
-    end
-  end
-
-  // ------------------------------------------------------------------
-  // irq and the update time
-
-  int update_max = -1;
-  int update_count = 0;
-
-  initial begin : irq_monitor
-    logic previous;
-
-    previous = 0;
-    forever begin
-      @(negedge clk);
-      if (irq === 1'b1 && previous !== 1'b1 && window_close_cycle >= 0 && model.irq_enable == 15'h0001) begin
-        int update;
-
-        update = int'(cycle - window_close_cycle);
-        if (update < LINE_CYCLES) begin
-          if (update > update_max)
-            update_max = update;
-          update_count++;
-        end
-        window_close_cycle = -1;
-      end
-      previous = irq;
     end
   end
 
@@ -743,10 +747,10 @@ module rfe_tb;
       logic [63:0] value;
 
       value = model.correction[word % 2][(word / 2) % 512];
-      axi_lock.get();
+      axi_lock();
       axi_write_raw((word % 2 == 0 ? ADDR_FRONT_CORRECTION : ADDR_BACK_CORRECTION) + 8 * ((word / 2) % 512)
                     + 4 * ((word / 1024) % 2), (word / 1024) % 2 ? value[63:32] : value[31:0], 4'hF, resp);
-      axi_lock.put();
+      axi_unlock();
       word += 7;
 
       // leave the master free for the sequence between writes
@@ -827,7 +831,7 @@ module rfe_tb;
     logic [1:0] resp;
     logic [63:0] word;
 
-    axi_lock.get();
+    axi_lock();
     axi_read_raw(ADDR_LIVE_LINE_DELAY, data, resp);
     if (resp === RESP_OKAY) begin
       void'(model.axi_read(ADDR_LIVE_LINE_DELAY, expected));
@@ -844,7 +848,7 @@ module rfe_tb;
       void'(model.axi_write(ADDR_TAPS + 8 * 31 + 4, word[63:32] ^ 32'h8000_0000, 4'hF));
     else if (resp !== RESP_SLVERR)
       fail($sformatf("write after core reset: response %0d", resp));
-    axi_lock.put();
+    axi_unlock();
   endtask
 
   // Core reset in mid-line; the next start comes offset cycles after release
@@ -968,7 +972,7 @@ module rfe_tb;
     word = 2 * (offset + 8) + write;
     address = ADDR_BACK_CORRECTION + 8 * word;
     data = ~model.correction[1][word][31:0];
-    axi_lock.get();
+    axi_lock();
     fork
       begin
         wait_cycles(offset + 8);
@@ -982,7 +986,7 @@ module rfe_tb;
           axi_read_raw(address, data, resp);
       end
     join
-    axi_lock.put();
+    axi_unlock();
     wait_cycles(8);
     core_reset_release();
     wait_cycles(20);
@@ -1129,7 +1133,7 @@ module rfe_tb;
     longint read_taken;
     longint write_taken;
 
-    axi_lock.get();
+    axi_lock();
     read_first = last_kind_write;
     void'(model.axi_read(read_address, old_value));
     to_early();
@@ -1170,7 +1174,7 @@ module rfe_tb;
     void'(model.axi_write(write_address, write_data, 4'hF));
     void'(model.axi_read(read_address, new_value));
     last_kind_write = write_taken > read_taken;
-    axi_lock.put();
+    axi_unlock();
 
     if (read_resp !== RESP_OKAY || write_resp !== RESP_OKAY)
       fail($sformatf("%s: responses %0d %0d", label, read_resp, write_resp));
