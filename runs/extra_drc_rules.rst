@@ -3,8 +3,56 @@ Extra DRC rules of the kit
 
 The sign-off run checks the GDS with the kit's KLayout deck but leaves out the
 deck's extra rule set (``sg13g2_maximal``), as it does at any release of over
-10,000 cells (``[decks] extra_rules = false``). The kit's DRC script was
-therefore run by hand, with its extra rules, on the block's GDS::
+10,000 cells. Two hand runs of the kit's own DRC script with its extra rules
+did not finish, and the sign-off command, given ``[decks] extra_rules = true``,
+then ran them on the release GDS and finished with no marker.
+
+Sign-off run with the extra rules
+---------------------------------
+
+``signoff/rfe_extra.toml`` holds the project's configuration with the extra
+rules turned on, and was run alone::
+
+   signoff run signoff/rfe_extra.toml --only drc --out OUT
+
+The GDS was that of release 1.1 (the build folder of signoff-9). Release 1.2
+rebuilt the same final DEF to the bit, and its GDS has the same cells and
+shapes (KLayout's layout comparison), the two files differing only in the
+GDS time stamps. The run (drc-extra-1) started at 09:44 UTC on 2026-12-21,
+beside the other jobs of the session, and ended after 5,378 s::
+
+   PASS  drc          3 of 3 items passed, 5378 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+   deck: ran 862 KLayout rules (590 in the main run of signoff-9)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - rules
+     - rules run
+     - markers
+   * - main rules of the release run
+     - 590
+     - 0
+   * - extra rules: latch-up (``LU.a``, ``LU.c``, ``LU.c1``, ``LU.d``,
+       ``LU.d1``), wells and buried layers (``NW``, ``NBL``, ``PWB``),
+       wide-metal spacing and slots (``M1.c`` to ``M5.d``, ``Slt``), fill
+       shapes, vias, devices, pads and seal ring
+     - 272
+     - 0
+
+No rule of the extra set has a marker, so nothing was changed in the flow.
+The SRAMs are black boxes in this check as in the main one. Density was not
+checked, because the block's GDS has no fill (see below).
+
+Hand runs of the kit's script
+-----------------------------
+
+Before the sign-off run, the kit's DRC script was run by hand, with its extra
+rules, on the block's GDS::
 
    python3 $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py \
        --path=rfe.gds --run_dir=run --topcell=rfe_top --mp=2 --density_thr=N
@@ -13,8 +61,7 @@ The script runs the standard tables, the density deck and the extra rule set
 side by side. It was started at the beginning of a session in the background,
 beside the other work of that session, and stopped before the session ended.
 
-Runs
-----
+Runs of the kit's script:
 
 .. list-table::
    :header-rows: 1
@@ -39,8 +86,8 @@ is enabled for sg13g2_maximal runset") and its end, and its report is written
 only at the end, so a stopped run gives no partial result. It ran on one core
 (2 h 28 min of processor time in the first run and 2 h 18 min in the
 second), so a run of several hours is needed at this size. It did not finish
-in either run, and the block's GDS has not been checked against the extra
-rules.
+in either run. The sign-off command splits the extra rules over several
+processes and tiles, which is why its run finished.
 
 Markers of the standard tables
 ------------------------------
