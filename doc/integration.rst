@@ -423,9 +423,11 @@ inside the kit's SRAM layout. The same run on the release GDS (commit
 af5fd00) gave the same markers, except that M1Fil.h had none. Run the kit's
 fill on the chip's merged GDS, which fills the free space inside the block
 too, and keep TopMetal2 over the block for the chip's grid and fill. The
-kit's extra rule set did not finish on the block's GDS (run records, extra
-DRC rules of the kit). Neither run was repeated on the GDS of release 1.1,
-whose standard rules the sign-off's DRC check passed.
+kit's script was not run again on later releases. The sign-off's DRC check
+with the kit's extra rule set (``signoff/rfe_extra.toml``, 862 rules against
+590 in a release run) passed on the GDS of releases 1.1 and 1.2, which have
+the same shapes, with no marker (run records, extra DRC rules of the kit).
+Density was not part of it.
 
 Keep-outs
 ---------
