@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 the faults that they could show. A second reading of the plan added cases 12
 to 15, case 16 came from the bench after the silhouette correlator had been
-changed for case 12, and case 17 from the sign-off command's mutant check
-after the clock gates went in. Each case is fixed in the specification. The
+changed for case 12, case 17 from the sign-off command's mutant check
+after the clock gates went in, and case 18 from a trial without the clock
+gates' reset term. Each case is fixed in the specification. The
 last column names the testbench run (see the verification plan), the check
 or the run record that covers it.
 
@@ -184,3 +185,13 @@ or the run record that covers it.
        cycles of every memory on a steady line and for each AXI access, and
        puts every gated clock edge on an edge of its domain clock.
      - activity check: the four mutants fail it
+   * - 18
+     - With the clock gates closed during a reset, the stitcher's weight,
+       which has no reset, kept its power-up value until the end of the
+       first overlap, and the first stitched line after power-up was wrong
+       (pixel 0, in 28 of 64 bench runs from random register values).
+     - high
+     - Every gate opens while its domain's reset is asserted, so registers
+       without a reset are loaded during it.
+     - gate-level bench runs from random starts (sign-off ``gatesim``);
+       run records, reset term of the clock gates

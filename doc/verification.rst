@@ -305,8 +305,6 @@ MUTATED=... MUTANTS="..."`` runs it on the sign-off command's mutated netlist
 with each mutant number given, four runs at a time, and reports for each
 whether the check fails.
 
-These figures are from runs on commit 791bcce:
-
 .. list-table::
    :header-rows: 1
    :widths: 40 26 34
@@ -314,25 +312,29 @@ These figures are from runs on commit 791bcce:
    * - run
      - result
      - time
-   * - ``make activity``, RTL
+   * - ``make activity``, RTL, in signoff-10 (release 1.2, commit 7f3cbfe)
      - pass, 239,756 cycles
-     - 7 s
-   * - ``make activity-fault``
+     - 70 s with the next row
+   * - ``make activity-final``, final netlist, in signoff-10
+     - pass, 239,756 cycles
+     - see above
+   * - ``make activity-fault``, RTL of release 1.2
      - fails as it should
-     - 6 s
-   * - ``make activity-final``, final netlist of a layout run of this RTL
-     - pass
-     - 87 s
-   * - the RTL built with Verilator, the same testbench
+     - under 10 s
+   * - the RTL of commit 791bcce built with Verilator, the same testbench
      - pass
      - 50 s build, 8.5 s run
-   * - ``make activity-mutants``, the five survivors below
+   * - ``make activity-mutants``, the five survivors below, on the mutated
+       netlist of the RTL of release 1.2
      - 4 of 5 fail
-     - 10 s
+     - 12 s
 
-The first run of the final netlist started every flip-flop unknown and
-failed with unknown edges on the stitchers' overlap gates and the peak
-servo's sequencer gate. The overlap gate's enable reads the weight register
+Commit 791bcce is the trial without the clock gates' reset term (run
+records, reset term of the clock gates).
+
+On commit 791bcce, whose gates stayed closed during a reset, the first run
+of the final netlist started every flip-flop unknown and failed with unknown
+edges on the stitchers' overlap gates and the peak servo's sequencer gate. The overlap gate's enable reads the weight register
 behind it, which has no reset: the RTL loads it on the first edge of the
 unknown gated clock, while the cell models keep it unknown. The sequencer
 gate was not traced further. With every flip-flop started at a random value
@@ -341,12 +343,14 @@ the run passes with every count as in the RTL.
 Mutants
 ~~~~~~~
 
-The sign-off command's mutant check (``signoff run signoff/rfe.toml --only
-design,bench,mutants``, commit 791bcce) caught 28 of 30 mutants drawn over
-all modules and 17 of 20 in control logic, with three more proved equivalent
-and replaced. Five survived. The activity check is not a sign-off bench run,
+The sign-off command's mutant check caught 28 of 30 mutants drawn over all
+modules and 17 of 20 in control logic, with three more proved equivalent and
+replaced, in release 1.1 (signoff-9), on commit 791bcce (``signoff run
+signoff/rfe.toml --only design,bench,mutants``) and in release 1.2
+(signoff-10). The same five survived each time. The activity check is not a sign-off bench run,
 because it reaches inside the design, so these figures stay as they are, and
-the table gives what the activity check adds on the same mutated netlist:
+the table gives what the activity check adds on the mutated netlist of the
+RTL of release 1.2 (``make activity-mutants``):
 
 .. list-table::
    :header-rows: 1
@@ -361,7 +365,7 @@ the table gives what the activity check adds on the same mutated netlist:
        phase, against 8,418
    * - 11
      - clock inverted at the CLK pin of the front profile's counts gate
-     - fails: all 1,360 edges of that gated clock fall on falling edges of
+     - fails: all 1,376 edges of that gated clock fall on falling edges of
        ``clk``; the count of edges is right
    * - 95
      - ``start_line[0]`` stuck at 0 in the front resampler's qualifier gate
@@ -391,7 +395,7 @@ line is written only from a back line start, which loads the word with 0 on
 the same edge. From a core reset to the next back line start the word is
 therefore never read, whatever it holds. It stays a survivor.
 
-Over all 53 mutants of that run the activity check fails on 28: four of the
+Over all 53 mutants of the run on commit 791bcce the activity check fails on 28: four of the
 five survivors, 21 of the 42 that the testbench catches, two of the three
 that hang it, and one of the three proved equivalent. That one, mutant 103,
 opens the register file's read data gate in every ``aclk`` cycle after a
@@ -402,7 +406,10 @@ The check has these limits. It counts edges per span and does not place each
 edge in its line cycle, except for the sequencer's bound and the alignment
 with the domain clock. The lines run at the reset line delay and window
 only, the memory accesses are made with the core idle, and no reset is
-applied in mid-line, so the rule that a reset opens no gate is not checked.
+applied in mid-line, so the rule that every gate opens during a reset is
+not checked by this bench. The gate-level runs from random starts of the
+sign-off's bench fail without it (run records, reset term of the clock
+gates).
 The write word gates and the register file's read data gate for memory reads
 are held to ranges (5 to 8, 4 to 8 and 4 to 6 cycles), because the wait for
 a memory slot and the crossing of the acknowledge vary. Line 1 and the lines
@@ -519,6 +526,20 @@ it. The other two are the SRAM enable stuck at 1 and the write word without
 its reset, described below. No test was added for them, because the
 testbench was held unchanged. The activity check (see Activity check) was
 added afterwards and catches four of them.
+
+Release 1.2 keeps the RTL of release 1.1 and changes the testbench in three
+ways that keep every stimulus and check. The bench starts with both resets
+high for four cycles, so that each synchronized reset falls once in the
+simulation, the scene generator renders each product only over the pixels
+that it can reach, and the AXI master is held with a flag instead of a
+semaphore (run records, bench run time). The recorded whole run signoff-10
+(commit 7f3cbfe) passed all 11 runs with the figures above, the gate-level
+runs from all four starts (22 of 22), the same coverage (99.9% and 99.2%)
+and the same mutant figures. The eleven runs took 66 s together there,
+beside the run's other checks. Run one after the other on the same commit
+under the same load, they took 65.8 s before the testbench change and
+58.0 s after it, 7.3% fewer instructions, and the simulation of the clock
+gates now takes 85% of the time.
 
 Until commit d2bf649 two runs of the line loop failed on their own bounds,
 ``silhouette`` (a correct delay moved one LSB) and ``endlag`` (the line

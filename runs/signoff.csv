@@ -10,7 +10,7 @@ rfe,exceptions,5
 rfe,hold_slack_ns,0.079063
 rfe,max_delays_ns,5
 rfe,period_ns,8.333
-rfe,power_mw,31.0375
+rfe,power_mw,31.0374
 rfe,setup_slack_ns,0.638922
 rfe,synth_cells,34705
 rfe,timed_endpoints,49630
