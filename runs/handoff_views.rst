@@ -317,6 +317,16 @@ branch delays, and gives 8,295 of 9,107 register clock pins behind a gate.
 ``aclk`` may reach its pin up to 378 ps after and 470 ps before ``clk`` at the
 slow corner, and 130 ps and 154 ps at the fast corner.
 
+Release 1.2
+-----------
+
+``make views`` ran again on the layout of release run signoff-11 (commit
+680e245). The LEF, the netlist, the SPEF, both Liberty models, both SDCs and
+the stage, fanout and clock reports are byte for byte those of release 1.1,
+and the GDS has the same cells and shapes, differing only in its time stamps.
+``make views-check`` was therefore not run again, and its release 1.1
+results above stand for release 1.2.
+
 Left unchecked
 --------------
 

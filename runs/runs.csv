@@ -36,3 +36,10 @@ ir-feed-1,2026-12-21,power and IR,,,,,,,"power and ir checks only, on the final 
 ir-feed-2,2026-12-21,power and IR,,,,,,,"as ir-feed-1, fed at the ends of the TopMetal1 stripes and ring sides only (88 points a net): drop 0.160% on VDD, 0.169% on VSS"
 ir-feed-3,2026-12-21,power and IR,,,,,,,"as ir-feed-1, fed over every TopMetal1 stripe (no feed points, the setting of release 1.0): drop 0.048% on VDD, 0.047% on VSS"
 ir-ends-1,2026-12-21,power and IR,,,,,,,"power and ir checks only, on the final layout of release 1.1 (signoff-9, commit e8e72bc), fed at the stripe ends only: 31.0 mW, drop 0.128% on VDD, 0.145% on VSS, at the west edge of the line-delay SRAMs"
+gate-reset-1,2026-12-21,sign-off,0.494,0.000,0.076,0,,3134367,"commit 791bcce, the clock gates without their reset term, make signoff from an empty build folder, stopped in drc: gatesim 0 of 22 (front line 0 pixel 0 from random starts), electrical fails on A_DOUT[49] of the back correction SRAM at 66.69 fF (capture flip-flop 586 um away); bench 11 of 11; 31.32 mW (record: reset term of the clock gates)"
+place-capture-1,2026-12-21,sign-off,0.444,0.000,0.099,0,,3134367,"commit 0a12807 with a placement step that puts each capture flip-flop under its SRAM pin (not committed), make signoff stopped after the power check: electrical passes, worst pin to flip-flop 45 um, but 31.30 mW over the power goal of 31.1; not taken (record: reset term of the clock gates)"
+bench-time-before,2026-12-21,bench,,,,,,,"commit 791bcce, --only design,bench,coverage,mutants on 4 cores: the eleven runs took 65.8 s, 179.6 G instructions; 28 of 30 and 17 of 20 mutants (record: bench run time)"
+bench-time-after,2026-12-21,bench,,,,,,,"as bench-time-before with the faster scene generator and AXI lock: 58.0 s, 166.5 G instructions, the same logs, coverage and mutant verdicts (record: bench run time)"
+drc-extra-1,2026-12-21,sign-off DRC,,,,,0,,"signoff/rfe_extra.toml --only drc on the GDS of release 1.1, whose shapes release 1.2 rebuilt: 862 rules with the kit's extra set, no marker, 5,378 s (record: extra DRC rules of the kit)"
+signoff-10,2026-12-21,sign-off,0.639,0.000,0.079,0,0,3134367,"release 1.2 candidate, commit 7f3cbfe, make signoff --record from an empty build folder: the same final DEF to the bit as release 1.1, SIGNOFF PASS, 29 passed; 31.0 mW; bench 66 s; activity check of the RTL and the final netlist passes; line-loop seeds open, endlag 21 of 24 (record: release 1.2)"
+signoff-11,2026-12-21,sign-off,0.639,0.000,0.079,0,0,3134367,"release 1.2, commit 680e245, make signoff --release from an empty build folder: the same final DEF to the bit as signoff-10 and release 1.1, SIGNOFF PASS, 30 passed with record and the power goal; 31.0 mW; bench 61 s; activity check passes; line-loop seeds open, endlag 21 of 24 (record: release 1.2)"
