@@ -157,7 +157,10 @@ change nothing that you see at the pins. The pixel ports' registers, the
 line timer and the reset synchronizers run on the free clock, the AXI read
 data and access registers sit behind gates, and the timing models and the
 insertion delays above include the gated branches. In scan
-test every gate is open, so shift clocks every flip-flop. The free-running
+test every gate is open, so shift clocks every flip-flop. Every gate is also
+open while its domain's reset is asserted, so keep ``clk`` and ``aclk``
+running during a reset: registers without a reset behind the gates take their
+starting values then. The free-running
 part of the tree and the ungated registers switch on every cycle, so stop
 ``clk`` and ``aclk`` at chip level if an idle block must draw less.
 

@@ -402,6 +402,14 @@ opens the register file's read data gate in every ``aclk`` cycle after a
 read, where the register loads nothing new. Of the other 25, 22 are caught
 or hang the testbench, two are proved equivalent and one is mutant 110.
 
+Writing the counts showed three places where a gate opens more often than
+its registers need, which the specification now states as they are. The
+line delay's packing lane 1, where the lane ring rests between lines, loads
+in every idle cycle (760 edges a line against 410 for lanes 2 to 4). The
+correction capture gate also opens after AXI writes, and the line delay's
+read data gate after tap writes. The overlap sums' gate opens for 63 cycles
+of a window line, while each lag adds 59 products (j = 2 to 60 at h = 2). Each costs power only, and none was changed in release 1.2.
+
 The check has these limits. It counts edges per span and does not place each
 edge in its line cycle, except for the sequencer's bound and the alignment
 with the domain clock. The lines run at the reset line delay and window
