@@ -429,7 +429,8 @@ too, and keep TopMetal2 over the block for the chip's grid and fill. The
 kit's script was not run again on later releases. The sign-off's DRC check
 with the kit's extra rule set (``signoff/rfe_extra.toml``, 862 rules against
 590 in a release run) passed on the GDS of releases 1.1 and 1.2, which have
-the same shapes, with no marker (run records, extra DRC rules of the kit).
+the same shapes, with no marker (drc-extra-1 and drc-extra-2; run records,
+extra DRC rules of the kit).
 Density was not part of it.
 
 Keep-outs

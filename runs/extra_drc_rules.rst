@@ -44,9 +44,21 @@ beside the other jobs of the session, and ended after 5,378 s::
      - 272
      - 0
 
-No rule of the extra set has a marker, so nothing was changed in the flow.
-The SRAMs are black boxes in this check as in the main one. Density was not
-checked, because the block's GDS has no fill (see below).
+The run was repeated (drc-extra-2) on the GDS of signoff-12, the repeat of
+the release run on another machine of 15 cores, whose final DEF is again
+that of release 1.1 to the bit. It started at 13:06 UTC on 2026-12-21, beside
+the last six minutes of signoff-12 and two bench runs, and ended after
+1,835 s with the same result::
+
+   PASS  drc          3 of 3 items passed, 1835 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+   deck: ran 862 KLayout rules; drc_violations 0
+
+No rule of the extra set has a marker in either run, so nothing was changed
+in the flow. The SRAMs are black boxes in this check as in the main one.
+Density was not checked, because the block's GDS has no fill (see below).
 
 Hand runs of the kit's script
 -----------------------------

@@ -106,3 +106,32 @@ The sign-off's bench figure in a whole run depends on the checks beside it,
 so the two whole runs differ by less than the testbench change gained. The
 CI run on a clean clone of 680e245 (``.ci/run`` with an empty ``HOME``)
 passed its 12 checks in 14 min 50 s, with the bench's runs taking 55 s.
+
+Repeat of the release run
+-------------------------
+
+signoff-12 repeated the release run on commit 680e245 from a clean clone and
+an empty build folder, on another machine of 15 cores, on 2026-12-21. It took
+24 min and rebuilt the final DEF of release 1.1 to the bit again (SHA-256
+``2e7a47f3...``)::
+
+   SIGNOFF PASS rfe: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  bench        15 of 15 items passed, 149 s
+           note: the runs took 43 s in all; over 40 s makes gatesim and mutants slow
+   PASS  mutants      2 of 2 items passed, 1012 s
+   PASS  drc          3 of 3 items passed, 842 s
+   PASS  record       18 of 18 items passed, 0 s
+
+The clone lies outside the project's folder, where no lock can be compared,
+so ``lock`` was not applicable; the copied limits in ``signoff/`` were read as
+in every run. Every figure equals signoff-11's (power 31.037 mW, setup
++0.639 ns, hold +0.079 ns, 34,705 cells, the same five survivors), and the
+project's own checks gave 7 passed and the line-loop seeds open, as before.
+The extra rules ran on its GDS with no marker (drc-extra-2, 1,835 s).
+
+On that machine the bench's eleven runs took 43 s together inside the whole
+run, 46 s in the CI run on a clean clone of 68018ba beside signoff-12, and
+29.7 s and 36.9 s in two runs of ``--only lock,design,bench`` beside
+drc-extra-2 alone (bench-time-repeat-1 and -2, the sum of Verilator's CPU
+time over the eleven runs). The 40 s is met there only while the machine is
+not loaded by the sign-off's other checks.

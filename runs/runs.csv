@@ -43,3 +43,7 @@ bench-time-after,2026-12-21,bench,,,,,,,"as bench-time-before with the faster sc
 drc-extra-1,2026-12-21,sign-off DRC,,,,,0,,"signoff/rfe_extra.toml --only drc on the GDS of release 1.1, whose shapes release 1.2 rebuilt: 862 rules with the kit's extra set, no marker, 5,378 s (record: extra DRC rules of the kit)"
 signoff-10,2026-12-21,sign-off,0.639,0.000,0.079,0,0,3134367,"release 1.2 candidate, commit 7f3cbfe, make signoff --record from an empty build folder: the same final DEF to the bit as release 1.1, SIGNOFF PASS, 29 passed; 31.0 mW; bench 66 s; activity check of the RTL and the final netlist passes; line-loop seeds open, endlag 21 of 24 (record: release 1.2)"
 signoff-11,2026-12-21,sign-off,0.639,0.000,0.079,0,0,3134367,"release 1.2, commit 680e245, make signoff --release from an empty build folder: the same final DEF to the bit as signoff-10 and release 1.1, SIGNOFF PASS, 30 passed with record and the power goal; 31.0 mW; bench 61 s; activity check passes; line-loop seeds open, endlag 21 of 24 (record: release 1.2)"
+signoff-12,2026-12-21,sign-off,0.639,0.000,0.079,0,0,3134367,"repeat of the release run on commit 680e245 from a clean clone and an empty build folder on another machine of 15 cores: the same final DEF to the bit as release 1.1, SIGNOFF PASS, 29 passed (lock not applicable outside the project's folder); 31.0 mW; bench 43 s; line-loop seeds open, endlag 21 of 24 (record: release 1.2)"
+drc-extra-2,2026-12-21,sign-off DRC,,,,,0,,"signoff/rfe_extra.toml --only drc on the GDS of signoff-12: 862 rules with the kit's extra set, no marker, 1,835 s (record: extra DRC rules of the kit)"
+bench-time-repeat-1,2026-12-21,bench,,,,,,,"--only lock,design,bench on commit 680e245 beside drc-extra-2 on the machine of signoff-12: 11 of 11 runs pass, 29.7 s of Verilator CPU time together (record: release 1.2)"
+bench-time-repeat-2,2026-12-21,bench,,,,,,,"as bench-time-repeat-1, run again: 36.9 s (record: release 1.2)"
