@@ -21,13 +21,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.333,
-      "target_ns": 8.333
+      "period_ns": 6.944,
+      "target_ns": 6.944
     },
     {
       "port": "aclk",
-      "period_ns": 16.667,
-      "target_ns": 16.667
+      "period_ns": 13.888,
+      "target_ns": 13.888
     }
   ],
   "reset": {

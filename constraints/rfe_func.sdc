@@ -1,13 +1,13 @@
 # Functional mode constraints
 
 # Core clock
-create_clock -name clk -period 8.333 [get_ports clk]
+create_clock -name clk -period 6.944 [get_ports clk]
 
 # AXI clock
 # aclk is clk divided by two outside the block, so its period is written as exactly twice the core
-# period. With 16.667 the timer would look for the closest pair of edges over thousands of cycles and
+# period. With 13.889 the timer would look for the closest pair of edges over thousands of cycles and
 # find them 1 ps apart.
-create_clock -name aclk -period 16.666 [get_ports aclk]
+create_clock -name aclk -period 13.888 [get_ports aclk]
 
 # Margins of both clocks
 set_clock_uncertainty -setup 0.25 [all_clocks]
@@ -53,7 +53,8 @@ set_output_delay {*}$axi_clock -min 0.0 $axi_outputs
 
 # Scan ports, south edge
 # The chains are not used in this mode, but scan_in and scan_out stay wired to the first and last
-# flip-flop of each chain. They are timed at half the core period so that no endpoint is left open.
+# flip-flop of each chain. They keep the 4.2 ns budget of the 120 MHz grade so that no endpoint is left
+# open.
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
 set_input_delay {*}$core_clock -max 4.2 $scan_inputs

@@ -32,6 +32,6 @@ set stage_inputs [get_pins {
 
 # Bound every pixel-path stage to its planned 3.5 ns
 # The stages must lie within 2 ns of each other, and synthesis would otherwise spend the slack of the
-# 8.333 ns clock on area and stretch some stages to over 6 ns. Synthesis reads this file, and the layout
+# 6.944 ns clock on area and stretch some stages to over 6 ns. Synthesis reads this file, and the layout
 # flow adds it only while it places and repairs, so sign-off times these paths at the clock period.
 set_max_delay 3.5 -from [all_registers] -to $stage_inputs

@@ -44,8 +44,8 @@ if {$design eq "netlist"} {
 }
 
 # Clock the ports at their functional periods with an ideal boundary
-create_clock -name clk -period 8.333 [get_ports clk]
-create_clock -name aclk -period 16.666 [get_ports aclk]
+create_clock -name clk -period 6.944 [get_ports clk]
+create_clock -name aclk -period 13.888 [get_ports aclk]
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]

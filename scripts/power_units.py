@@ -11,7 +11,7 @@ import re
 import sys
 from collections import defaultdict
 
-CLOCK_HZ = {"clk": 120e6, "aclk": 60e6}
+CLOCK_HZ = {"clk": 144e6, "aclk": 72e6}
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 
