@@ -97,6 +97,43 @@ activity-fault:
 	@grep -q "^ACTIVITY MISMATCH: .*u_front_correction.u_sram [0-9]* enables" $(BUILD)/activity_fault.log
 	@echo "Activity check failed with the front correction memory always enabled, as it should"
 
+# Correlator sums after every line and window against the model's line functions, on the three units alone
+CARRY_RTL ?= $(filter %/clock_gate.sv %/overlap_correlator.sv %/silhouette_correlator.sv,$(RTL))
+CARRY_LOG ?= $(BUILD)/correlator_carry.log
+CARRY_ARGS ?=
+.PHONY: correlator-carry correlator-carry-fault
+correlator-carry:
+	@mkdir -p $(dir $(CARRY_LOG))
+	$(SIMULATE) +define+FUNCTIONAL $(CARRY_ARGS) --top correlator_carry_tb tb/models/sg13g2_slgcp_1.v $(CARRY_RTL) \
+	    tb/rfe_model.sv tb/correlator_carry_tb.sv 2>&1 | tee $(CARRY_LOG)
+	@grep -q "^CORRELATOR CARRY PASS" $(CARRY_LOG)
+
+# See the correlator check fail once, on a copy of the correlators whose sum gates close with the last product
+# Each gate's enable is masked with the product window (add_enable, add_product), which removes the cycle
+# that adds the carry of the last product.
+CARRY_FAULT_DIR = $(BUILD)/correlator_carry_fault
+CARRY_FAULT_RTL = $(addprefix $(CARRY_FAULT_DIR)/,$(notdir $(CARRY_RTL)))
+carry_tail_edit = /clock_gate u_sum_gate/,/);/ s/^\( *\.enable *\)(\(.*\)),$$/\1((\2) \&\& ($(1) || clear[0])),/
+correlator-carry-fault:
+	@rm -rf $(CARRY_FAULT_DIR)
+	@mkdir -p $(CARRY_FAULT_DIR)
+	cp $(CARRY_RTL) $(CARRY_FAULT_DIR)/
+	sed -i '$(call carry_tail_edit,add_enable)' $(CARRY_FAULT_DIR)/overlap_correlator.sv
+	sed -i '$(call carry_tail_edit,add_product)' $(CARRY_FAULT_DIR)/silhouette_correlator.sv
+	@for file in $(filter %/overlap_correlator.sv %/silhouette_correlator.sv,$(CARRY_RTL)); do \
+	    edits=$$(diff $$file $(CARRY_FAULT_DIR)/$$(basename $$file) | grep -c "^>"); \
+	    echo "$$(basename $$file): lines edited $$edits"; \
+	    [ $$edits -eq 1 ] || { echo "the edit does not match $$file"; exit 1; }; \
+	done
+	@echo "Running the correlator check on the edited copy"
+	@if $(MAKE) --no-print-directory correlator-carry BUILD=$(BUILD) CARRY_RTL="$(CARRY_FAULT_RTL)" \
+	    CARRY_LOG=$(CARRY_FAULT_DIR)/correlator_carry.log > /dev/null 2>&1; then \
+	    echo "Correlator check passed on the edited copy"; exit 1; fi
+	@grep "^CORRELATOR CARRY MISMATCH" $(CARRY_FAULT_DIR)/correlator_carry.log | head -4
+	@grep "^correlator carry: " $(CARRY_FAULT_DIR)/correlator_carry.log | tail -1
+	@grep -q "^CORRELATOR CARRY MISMATCH: .*difference -32768$$" $(CARRY_FAULT_DIR)/correlator_carry.log
+	@echo "Correlator check failed with the last carry of a line lost, as it should"
+
 # The activity check on mutants of the sign-off's mutated netlist, given by number
 MUTATED ?= build/signoff/rfe/mutants/mutated.v
 MUTANTS ?=

@@ -12,8 +12,11 @@ correct while the sorter runs.
 
 The block is one flat hard macro in IHP SG13G2 with the top module
 ``rfe_top``, about 32,000 standard cells and six 512x64 single-port SRAMs. It
-runs at 120 MHz, which gives 2,400 cycles for each line at 50,000 lines per
-second. Ports, registers and the memory map are in the interface document.
+comes in two speed grades from one layout: 144 MHz for 60,000 lines per
+second and 120 MHz for 50,000 lines per second. Every line has 2,400 cycles in
+both, so every count in cycles below holds for both grades. The layout is
+closed at 144 MHz, which also meets 120 MHz. Ports, registers and the memory
+map are in the interface document.
 
 Data path
 ---------
@@ -126,6 +129,10 @@ chosen LAGS of 5, see Size), each line of the window adds::
    C[k] += sum over j = h .. 62-h of gA[j] * gB[j + k]     k = -h .. h
 
 The sums are signed 30-bit and cannot overflow in a window of 256 lines.
+Each sum is held as a lower and an upper 15-bit half. The lower half keeps
+its carry in a register, which the upper half adds in the next cycle, so a
+line's sum is complete one cycle after its last product. The carry register
+is cleared with the sums.
 An edge that strip A shows at overlap pixel 40 and B' shows at 42 peaks at
 k = +2, which is the change of the strip-B delay in pixels that registers
 it.
@@ -145,7 +152,8 @@ t - f(k) with the back difference of line t - f(k) - k::
    S[k] += sum over b = 0 .. 15 of dF[t-f(k)][b] * dB[t-f(k)-k][b]
 
 so f is 2, 1, 1, 0 and 0 for k = -2 to 2. S[k] peaks at the change of the
-line delay, in lines, that registers the back side.
+line delay, in lines, that registers the back side. The sums are signed 30-bit
+and split into two halves with a carry register, as the overlap sums are.
 
 Raw counts would favour the lag at which the back counts are larger, so a
 product that enters the view during the window would pull a correct delay
@@ -176,6 +184,14 @@ H is h for the overlaps and 2 for the silhouette.
 
 A flat correlation has equal sums, so step 1 picks lag 0 and step 4 rejects
 it.
+
+The peak servo computes the three estimates in turn, front overlap, back
+overlap and silhouette, from line cycle 2,130 of a window's last line, with
+one shared 33-bit adder for the peak search, the minimum check, the fit terms
+and the divider. A step that decides on the adder's sum takes two cycles: the
+lower 17 bits and their carry are registered in the first and the upper 16
+bits are added in the second. All three estimates take at most 116 cycles
+and end by line cycle 2,245, before the commit point.
 
 Servo
 ~~~~~
@@ -227,7 +243,7 @@ from c = 2,048 to 2,399.
      - last stitched pixel at both output ports
    * - about 2,110
      - silhouette sums of the line are complete
-   * - 2,130 to about 2,200
+   * - 2,130 to about 2,240
      - the peak servo computes the three estimates in turn
    * - 2,250
      - commit point: the live delays change at the end of this cycle;
@@ -237,8 +253,9 @@ from c = 2,048 to 2,399.
        cycles
 
 The latency from the last input pixel to the last stitched pixel is 18
-cycles on both sides, against the specification's limit of 20. The parts are
-in the table under Data path. The stitcher delays strip A by 64 pixels so
+cycles on both sides, against the specification's limit of 20, which is
+125 ns at 144 MHz and 150 ns at 120 MHz. The parts are in the table under
+Data path. The stitcher delays strip A by 64 pixels so
 that each stitched line leaves as one burst.
 
 The time from the close of a window to the new delays is 2,250 - 2,047 = 203
@@ -367,12 +384,17 @@ Clocks, resets and modes
      - domain
    * - core
      - ``clk``
-     - 8.333 ns
+     - 6.944 ns (8.333 ns)
      - pixel path, SRAMs, estimators, live delays
    * - AXI
      - ``aclk``
-     - 16.667 ns
+     - 13.888 ns (16.667 ns)
      - AXI4-Lite slave and configuration registers
+
+The periods are those of the 144 MHz grade, with the 120 MHz grade in
+parentheses. The constraints write the ``aclk`` period as exactly twice the
+``clk`` period (13.888 ns), because with 13.889 ns the timer would find a pair
+of edges 1 ps apart and time every path between the clocks against it.
 
 ``aclk`` is divided by two from ``clk`` outside the block, and its rising
 edges coincide with every other rising edge of ``clk``. The two clocks are
@@ -382,6 +404,56 @@ other within 100 ps. Requests from the AXI domain to the core use a
 four-phase handshake (request level, acknowledge level), and events from the
 core reach the AXI domain as toggles, so neither depends on which core edge
 coincides with an ``aclk`` edge.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+Setup is met at the slow corner and hold at the fast corner, in both modes,
+with 250 ps of setup and 50 ps of hold uncertainty and 5% on-chip variation
+on every cell and net. The port budgets are fixed in nanoseconds, because
+the receiver that drives the pixel inputs launches at a fixed time after its
+clock and the chip's wiring to the classifier and the AXI master does not
+get faster with the clock. They count from the mean clock arrival at the
+block's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 20 18 18
+
+   * - ports
+     - edge
+     - delay outside
+     - left at 144 MHz
+     - left at 120 MHz
+   * - ``in_*`` (inputs)
+     - west
+     - 5.4 ns
+     - 1.544 ns
+     - 2.933 ns
+   * - ``out_*`` (outputs)
+     - east
+     - 3.7 ns
+     - 3.244 ns
+     - 4.633 ns
+   * - ``s_axi_*``, ``irq``
+     - north
+     - 7.5 ns each way
+     - 6.388 ns
+     - 9.167 ns
+   * - ``scan_in*``, ``scan_out*`` in ``func``
+     - south
+     - 4.2 ns each way
+     - 2.744 ns
+     - 4.133 ns
+
+The pixel input and output paths have too little margin to leave to the clock
+tree as it comes. The clock tree step therefore clocks the output registers
+about 0.2 ns before the mean arrival, which their hold margin of about 0.8 ns
+at the fast corner allows, and keeps the input registers at the mean
+arrival. Every register on a port path stays within 300 ps of the mean
+arrival at each corner. Each input flip-flop sits at its pin and is driven
+from one buffer. The SRAM read paths are held by clocking the SRAMs early
+(Power and clock).
 
 Each domain has its own active-low reset. Each passes through two flip-flops
 without a reset of their own, clocked by its domain, so it is asserted and
@@ -538,8 +610,9 @@ discard adds one edge.
        strip-B gradients 0 to 63)
      - 130
    * - overlap sums
-     - the 63 strip-B gradients of the overlap, in window lines
-     - 63
+     - the 63 strip-B gradients of the overlap and the carry of the last, in
+       window lines
+     - 64
    * - profile threshold; counts
      - the stitched line start; the end of each bin
      - 1; 16
@@ -547,15 +620,20 @@ discard adds one edge.
      - the 16 bins of each front profile
      - 16
    * - silhouette sums
-     - the 16 bins, in window lines
-     - 16
+     - the 16 bins and the carry of the last, in window lines
+     - 17
    * - peak servo configuration; window events
      - the line start; the line start, the commit point and the clear after
        a commit or a discard
      - 1; 2, or 3 in a window's last line
    * - peak servo sequencer
-     - the estimates, in line cycles 2,130 to 2,249 of a window's last line
+     - the estimates, in line cycles 2,130 to 2,249 of a window's last line,
+       except the first cycle of each adder step
      - 1 to 120 in that line, else 0
+   * - peak servo adder
+     - both cycles of each step that decides on the adder's sum, in the same
+       cycles
+     - 1 to 100 in that line, else 0
    * - peak servo estimates; integrators
      - a commit that closes a window; a commit that applies a window or a
        load, and the first cycle after the core reset

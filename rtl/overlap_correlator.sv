@@ -37,7 +37,8 @@ module overlap_correlator #(
   logic               keep_window;
   logic               add_window;
   logic               add_delayed;
-  logic               add_enable;
+  logic [LAGS-1:0]    add_enable;
+  logic               add_tail;
   logic               sum_enable;
   logic               store_clock;
   logic               sum_clock;
@@ -48,9 +49,11 @@ module overlap_correlator #(
   logic signed [7:0]  broadcast [LAGS];
   logic signed [15:0] product_next [LAGS];
   logic signed [15:0] product [LAGS];
-  logic               product_sign [LAGS];
-  logic signed [29:0] sum [LAGS];
-  logic signed [29:0] total [LAGS];
+  logic [14:0]        lower [LAGS];
+  logic [14:0]        upper [LAGS];
+  logic               carry [LAGS];
+  logic [15:0]        lower_total [LAGS];
+  logic [14:0]        upper_total [LAGS];
 
   // Count pixels, so that position is x while pixel x (x >= 1) is at the input
   always_ff @(posedge clk or negedge reset_n)
@@ -97,17 +100,20 @@ module overlap_correlator #(
         add_window <= 1'b0;
     end
 
-  // Align the add window with the products
+  // Align the add window with the products, one enable copy for every lag
+  // The sums complete one cycle after the last product, so the sum clock runs one cycle longer.
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       add_delayed <= 1'b0;
-      add_enable <= 1'b0;
+      add_enable <= '0;
+      add_tail <= 1'b0;
     end else begin
       add_delayed <= add_window;
-      add_enable <= add_delayed;
+      add_enable <= {LAGS{add_delayed}};
+      add_tail <= add_enable[0];
     end
 
-  assign sum_enable = add_enable || clear[0];
+  assign sum_enable = add_enable[0] || add_tail || clear[0];
 
   // Gate the store and the sums
   clock_gate u_store_gate (
@@ -160,32 +166,36 @@ module overlap_correlator #(
       product_next[i] = store[64 - HALF + i] * broadcast[i];
 
   always_ff @(posedge store_clock)
-    for (int i = 0; i < LAGS; i++) begin
+    for (int i = 0; i < LAGS; i++)
       product[i] <= product_next[i];
-      product_sign[i] <= product_next[i][15];
+
+  // Add the products in two halves
+  // A 30-bit carry chain takes longer than a 144 MHz cycle. The lower half keeps its carry in a
+  // register, and the upper half adds the product's sign extension and the carry of the cycle before.
+  // In the cycle after the last product only the carry is added.
+  always_comb
+    for (int i = 0; i < LAGS; i++) begin
+      lower_total[i] = {1'b0, lower[i]} + {1'b0, add_enable[i] ? product[i][14:0] : 15'd0};
+      upper_total[i] = upper[i] + {15{add_enable[i] & product[i][15]}} + 15'(carry[i]);
     end
 
-  // Add the products
-  // A copy of the sign bit extends each product into the top 8 bits of the sum, because the whole
-  // extension would take the sign bit to the fanout limit.
-  always_comb
-    for (int i = 0; i < LAGS; i++)
-      total[i] = sum[i] + {{8{product_sign[i]}}, 22'(product[i])};
-
-  // Accumulate, each half sum cleared by its own copy of the clear
+  // Accumulate, each half and the carry cleared by their own copy of the clear
   always_ff @(posedge sum_clock or negedge reset_n)
     if (!reset_n) begin
-      for (int i = 0; i < LAGS; i++)
-        sum[i] <= '0;
+      for (int i = 0; i < LAGS; i++) begin
+        lower[i] <= '0;
+        carry[i] <= 1'b0;
+        upper[i] <= '0;
+      end
     end else begin
       for (int i = 0; i < LAGS; i++) begin
-        sum[i][14:0] <= clear[2*i] ? 15'd0 : total[i][14:0];
-        sum[i][29:15] <= clear[2*i+1] ? 15'd0 : total[i][29:15];
+        {carry[i], lower[i]} <= clear[2*i] ? 16'd0 : lower_total[i];
+        upper[i] <= clear[2*i+1] ? 15'd0 : upper_total[i];
       end
     end
 
   always_comb
     for (int i = 0; i < LAGS; i++)
-      sums[i*30 +: 30] = sum[i];
+      sums[i*30 +: 30] = {upper[i], lower[i]};
 
 endmodule

@@ -245,16 +245,31 @@ module peak_servo #(
   // Clock the sequencer only while it runs
   // The phase leaves IDLE only on an estimate start in a closing window. In IDLE the datapath
   // registers load nothing that a later phase reads, and the stale step and source are set again by
-  // the start cycle, which runs the clock.
+  // the start cycle, which runs the clock. A step that decides on the shared adder takes two cycles,
+  // and the sequencer clock stops in the first of them while the adder's lower half is registered.
   logic running;
+  logic adder_step;
+  logic settled;
+  logic advance;
   logic sequencer_clock;
+  logic adder_clock;
+
+  assign advance = !adder_step || settled || line_start;
 
   clock_gate u_sequencer_gate (
     .clk         (clk),
     .reset_n     (reset_n),
-    .enable      (running | (estimate_start & closing)),
+    .enable      ((running & advance) | (estimate_start & closing)),
     .test_enable (clock_gate_test),
     .gated_clk   (sequencer_clock)
+  );
+
+  clock_gate u_adder_gate (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .enable      (running & adder_step),
+    .test_enable (clock_gate_test),
+    .gated_clk   (adder_clock)
   );
 
   // Read port of the sums
@@ -373,7 +388,21 @@ module peak_servo #(
     endcase
   end
 
-  assign adder_sum = operand_a + operand_b + 33'(carry_in);
+  // Add in two cycles
+  // The 33-bit carry chain takes longer than a 144 MHz cycle, so the lower 17 bits and their carry are
+  // registered with the operands' upper halves, and the upper half is added in the second cycle.
+  logic [16:0] lower_sum;
+  logic        lower_carry;
+  logic [15:0] upper_a;
+  logic [15:0] upper_b;
+
+  always_ff @(posedge adder_clock) begin
+    {lower_carry, lower_sum} <= {1'b0, operand_a[16:0]} + {1'b0, operand_b[16:0]} + 18'(carry_in);
+    upper_a <= operand_a[32:17];
+    upper_b <= operand_b[32:17];
+  end
+
+  assign adder_sum = {upper_a + upper_b + 16'(lower_carry), lower_sum};
   assign adder_negative = adder_sum[32];
 
   // A negative numerator is held as N - 1, the complement of its magnitude, so that every divide step
@@ -391,6 +420,24 @@ module peak_servo #(
 
   assign first_compare = step == 4'd2;
   assign scan_compare = step >= 4'd2;
+
+  // Steps that take the adder's result
+  always_comb begin
+    case (phase)
+      SCAN: adder_step = step > 4'd2;
+      MINIMUM, LOWER, UPPER, SIGN, NUMERATOR, DENOMINATOR, DIVIDE: adder_step = 1'b1;
+      default: adder_step = 1'b0;
+    endcase
+  end
+
+  // Mark the second cycle of an adder step
+  always_ff @(posedge adder_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      settled <= 1'b0;
+    end else begin
+      settled <= !settled && !line_start;
+    end
+  end
 
   always_ff @(posedge sequencer_clock) begin
     case (phase)

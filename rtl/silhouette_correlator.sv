@@ -31,7 +31,8 @@ module silhouette_correlator (
   logic [3:0]        step;
   logic              accumulate_line;
   logic              add_difference;
-  logic              add_product;
+  logic [LAGS-1:0]   add_product;
+  logic              add_tail;
   logic              history_clock;
   logic              pipe_clock;
   logic              sum_clock;
@@ -45,9 +46,11 @@ module silhouette_correlator (
   logic signed [7:0] back_difference [LAGS];
   logic signed [14:0] product_next [LAGS];
   logic signed [14:0] product [LAGS];
-  logic               product_sign [LAGS];
-  logic signed [29:0] sum [LAGS];
-  logic signed [29:0] total [LAGS];
+  logic [14:0]        lower [LAGS];
+  logic [14:0]        upper [LAGS];
+  logic               carry [LAGS];
+  logic [15:0]        lower_total [LAGS];
+  logic [14:0]        upper_total [LAGS];
 
   // Step through the 16 bins after each new profile
   always_ff @(posedge clk or negedge reset_n)
@@ -69,14 +72,17 @@ module silhouette_correlator (
       busy_delayed <= busy;
     end
 
-  // Align the add enable with the pipeline
+  // Align the add enable with the pipeline, one copy for every lag
+  // The sums complete one cycle after the last product, so the sum clock runs one cycle longer.
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       add_difference <= 1'b0;
-      add_product <= 1'b0;
+      add_product <= '0;
+      add_tail <= 1'b0;
     end else begin
       add_difference <= busy && accumulate_line;
-      add_product <= add_difference;
+      add_product <= {LAGS{add_difference}};
+      add_tail <= add_product[0];
     end
 
   // Gate the history, the pipeline and the sums
@@ -99,7 +105,7 @@ module silhouette_correlator (
   clock_gate u_sum_gate (
     .clk         (clk),
     .reset_n     (reset_n),
-    .enable      (add_product || clear[0]),
+    .enable      (add_product[0] || add_tail || clear[0]),
     .test_enable (clock_gate_test),
     .gated_clk   (sum_clock)
   );
@@ -151,32 +157,36 @@ module silhouette_correlator (
       product_next[i] = front_difference[i] * back_difference[i];
 
   always_ff @(posedge pipe_clock)
-    for (int i = 0; i < LAGS; i++) begin
+    for (int i = 0; i < LAGS; i++)
       product[i] <= product_next[i];
-      product_sign[i] <= product_next[i][14];
+
+  // Add the products in two halves
+  // A 30-bit carry chain takes longer than a 144 MHz cycle. The lower half keeps its carry in a
+  // register, and the upper half adds the product's sign extension and the carry of the cycle before.
+  // In the cycle after the last product only the carry is added.
+  always_comb
+    for (int i = 0; i < LAGS; i++) begin
+      lower_total[i] = {1'b0, lower[i]} + {1'b0, add_product[i] ? product[i] : 15'sd0};
+      upper_total[i] = upper[i] + {15{add_product[i] & product[i][14]}} + 15'(carry[i]);
     end
 
-  // Add the products
-  // A copy of the sign bit extends each product into the top 8 bits of the sum, because the whole
-  // extension would take the sign bit to the fanout limit.
-  always_comb
-    for (int i = 0; i < LAGS; i++)
-      total[i] = sum[i] + {{8{product_sign[i]}}, 22'(product[i])};
-
-  // Accumulate, each half sum cleared by its own copy of the clear
+  // Accumulate, each half and the carry cleared by their own copy of the clear
   always_ff @(posedge sum_clock or negedge reset_n)
     if (!reset_n) begin
-      for (int i = 0; i < LAGS; i++)
-        sum[i] <= '0;
+      for (int i = 0; i < LAGS; i++) begin
+        lower[i] <= '0;
+        carry[i] <= 1'b0;
+        upper[i] <= '0;
+      end
     end else begin
       for (int i = 0; i < LAGS; i++) begin
-        sum[i][14:0] <= clear[2*i] ? 15'd0 : total[i][14:0];
-        sum[i][29:15] <= clear[2*i+1] ? 15'd0 : total[i][29:15];
+        {carry[i], lower[i]} <= clear[2*i] ? 16'd0 : lower_total[i];
+        upper[i] <= clear[2*i+1] ? 15'd0 : upper_total[i];
       end
     end
 
   always_comb
     for (int i = 0; i < LAGS; i++)
-      sums[i*30 +: 30] = sum[i];
+      sums[i*30 +: 30] = {upper[i], lower[i]};
 
 endmodule

@@ -12,6 +12,8 @@ check "four-state simulation of the RTL" make four-state
 check "four-state check fails without a reset" make four-state-fault
 check "clock gate and SRAM activity of the RTL" make activity
 check "activity check fails with a memory always enabled" make activity-fault
+check "correlator sums against the model" make correlator-carry
+check "correlator check fails with the sum gates closed on the last product" make correlator-carry-fault
 check "flow through placement, floorplan and scan check, equivalence, early sign-off" make ci
 check "scan shift through every chain" make scan-shift
 check "scan shift check fails on wrong chain lengths" make scan-shift-fault

@@ -135,7 +135,7 @@ module activity_tb;
 
   localparam int LINE_CYCLES = 2400;
   localparam int PIXELS = 2048;
-  localparam int GATES = 94;
+  localparam int GATES = 95;
   localparam int MACROS = 6;
 
   logic        clk = 1'b0;
@@ -383,7 +383,8 @@ module activity_tb;
     end
     add_gates("u_silhouette", '{"u_history_gate", "u_pipe_gate", "u_sum_gate"});
     add_gates("u_peak_servo",
-              '{"u_config_gate", "u_event_gate", "u_sequencer_gate", "u_estimate_gate", "u_servo_gate"});
+              '{"u_config_gate", "u_event_gate", "u_sequencer_gate", "u_adder_gate", "u_estimate_gate",
+                "u_servo_gate"});
     add_gates("u_axi_registers", '{"u_access_gate", "u_read_data_gate", "u_decode_gate", "u_config_gate"});
   endfunction
 
@@ -587,9 +588,11 @@ module activity_tb;
       expect_count(rules, {unit, ".u_counts_gate"}, sent ? 16 : 0);
 
       // overlap correlator
+      // The sum gate opens once more than there are products, because the split sum adds the carry of its
+      // lower half one cycle after the last product.
       unit = {"u_", sides[s], "_overlap"};
       expect_count(rules, {unit, ".u_store_gate"}, 130);
-      expect_count(rules, {unit, ".u_sum_gate"}, (window ? 63 : 0) + last);
+      expect_count(rules, {unit, ".u_sum_gate"}, (window ? 64 : 0) + last);
     end
 
     // line delay
@@ -627,10 +630,13 @@ module activity_tb;
     // estimators
     expect_count(rules, "u_silhouette.u_history_gate", 16);
     expect_count(rules, "u_silhouette.u_pipe_gate", 16);
-    expect_count(rules, "u_silhouette.u_sum_gate", (window ? 16 : 0) + last);
+    // one edge after the last product for the carry of the split sum
+    expect_count(rules, "u_silhouette.u_sum_gate", (window ? 17 : 0) + last);
     expect_count(rules, "u_peak_servo.u_config_gate", 1);
     expect_count(rules, "u_peak_servo.u_event_gate", 2 + last);
     expect_count(rules, "u_peak_servo.u_sequencer_gate", last ? 1 : 0, last ? 120 : 0);
+    // both cycles of every step that decides on the adder's sum, which takes two cycles at 144 MHz
+    expect_count(rules, "u_peak_servo.u_adder_gate", last ? 1 : 0, last ? 100 : 0);
     expect_count(rules, "u_peak_servo.u_estimate_gate", last);
     expect_count(rules, "u_peak_servo.u_servo_gate", last);
 
