@@ -247,7 +247,7 @@ on the wrong edge. The activity check (``tb/activity_tb.sv``, ``make
 activity``) counts them against the specification's figures (sections
 Memories and Clocks, resets and modes). It reaches inside the design: a probe
 is bound to every ``sg13g2_slgcp_1`` cell and to every SRAM macro, so it finds
-the 94 gates and the six memories by their instance names in the RTL, in the
+the 95 gates and the six memories by their instance names in the RTL, in the
 sign-off command's flat mutated netlist and in the final netlist alike. The
 check fails when a gate or a macro is missing, doubled or left over.
 
@@ -422,6 +422,41 @@ The write word gates and the register file's read data gate for memory reads
 are held to ranges (5 to 8, 4 to 8 and 4 to 6 cycles), because the wait for
 a memory slot and the crossing of the acknowledge vary. Line 1 and the lines
 of the repeated starts are checked only where the table above says so.
+
+Correlator carry check
+----------------------
+
+For the 144 MHz grade every correlator sum is split at bit 15. The lower half
+adds each product's low 15 bits and keeps its carry in a register, and the
+upper half adds that carry in the next cycle, so a sum is complete one cycle
+after its last product. A sum gate that closed with the last product would
+lose that carry and leave the sum 32,768 too small, which the top-level
+testbench would see only through an estimate. The correlator carry check
+(``tb/correlator_carry_tb.sv``, ``make correlator-carry``) therefore drives
+the two overlap correlators and the silhouette correlator alone, as the top
+level does: a stream of 2,048 pixels and one pair of profiles in each line,
+the window flag taken at the line start, and a one-cycle clear after the
+commit point. Every sum is compared with the model's own line functions
+(``overlap_line`` and ``silhouette_line``) on the same line data after each
+line, at the end of each window and after each clear.
+
+Over 86 lines in ten windows, the last line of a window sets the last product
+and the lower half ahead of it: -100 at 5,000 and +100 at 32,700, which both
+carry, -100 at 50, which borrows, sums that cross zero, the largest products
+and a discarded window. Random lines, some of them saturated, fill the rest.
+In the overlaps only C[+h] has its last product in the gate's last cycle, so
+the set lines act on that lag. The silhouette's last products all come at bin
+15. You can change the random lines with ``CARRY_ARGS=+seed=N``. The run
+takes under a second and ends with ``CORRELATOR CARRY PASS`` or ``CORRELATOR
+CARRY FAIL``.
+
+``make correlator-carry-fault`` copies the three units into the build folder,
+masks each sum gate's enable with its product window so that the gate closes
+with the last product, and passes only if the check then fails with a sum
+exactly 32,768 too small. It fails with 203 mismatches. The check cannot see
+a carry register that is not cleared with the sums, because after a correct
+last cycle the carry is always 0 before the clear. The check holds the clock
+gates' test enable low and runs the module's five lags only.
 
 Results
 -------

@@ -10,6 +10,7 @@ check "sign-off run of every check" \
     signoff_check build/signoff/rfe.log signoff/rfe.toml --out build/signoff/rfe ${SIGNOFF_ARGS:-}
 check "four-state simulation of the RTL" make four-state
 check "clock gate and SRAM activity of the RTL and of the final netlist" make activity activity-final
+check "correlator sums against the model" make correlator-carry
 check_listed line-loop-seeds "line-loop runs over 24 more seeds" make line-loop-seeds
 check "scan shift through every chain of the routed netlist" \
     make scan-shift SCAN_NETLIST=$routed/rfe.v
