@@ -61,7 +61,7 @@ $(BUILD)/pdn/inputs.sha: $(BUILD)/floorplan/rfe.odb FORCE
 	$(call stamp,$(LAYOUT) $(THREADS),flow/pdn.tcl $(FLOW) $<)
 
 $(BUILD)/place/inputs.sha: $(BUILD)/pdn/rfe.odb FORCE
-	$(call stamp,$(LAYOUT) $(THREADS),flow/place.tcl flow/scan.tcl $(FLOW) $(LAYOUT_SETTINGS) $(FUNC_SDC) $(STAGES_SDC) $<)
+	$(call stamp,$(LAYOUT) $(THREADS),flow/place.tcl flow/scan.tcl flow/report.tcl $(FLOW) $(LAYOUT_SETTINGS) $(FUNC_SDC) $(STAGES_SDC) $<)
 
 # Clock tree, routing and ECO, each from the saved database of the one before
 cts: $(BUILD)/cts/rfe.odb

@@ -28,6 +28,144 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$clock_tree_opti
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 
+# Clock the pixel output registers ahead of the mean
+# The east outputs run from their registers along the line-bank channel to the pins and have the
+# least setup slack of any output, while their hold slack is several tenths of a nanosecond. The
+# port budgets count from the mean clock arrival, so the registers of each leaf net are moved to a
+# leaf buffer of their own, fed from higher up the tree, directly or through a second buffer. Of the
+# nets, stage counts and sizes tried, the one that brings them closest to the mean less the advance
+# is kept, unless it is more than the tolerance earlier. The tree builder can build the same advance
+# from pin latencies, but it then built the whole clk tree with larger buffers, which cost 0.9 mW of
+# clock power on the workload.
+proc input_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { return $iterm }
+    }
+}
+estimate_parasitics -placement
+set output_register_pins [port_register_clock_pins [get_ports out_*] slow]
+set target [expr {[mean_clock_arrival clk slow] - $output_register_advance}]
+set leaf_groups {}
+foreach pin $output_register_pins {
+    set iterm [$block findITerm [get_full_name $pin]]
+    dict lappend leaf_groups [[$iterm getNet] getName] $iterm
+}
+set count 0
+dict for {leaf_name iterms} $leaf_groups {
+    set leaf_driver [[[$block findNet $leaf_name] getFirstOutput] getInst]
+    set first_pin [get_pins [[[lindex $iterms 0] getInst] getName]/[[[lindex $iterms 0] getMTerm] getName]]
+
+    # List the tree nets of the same sense above the leaf, nearest first
+    set sources {}
+    set inverted 0
+    set inst $leaf_driver
+    while {$inst ne "NULL" && [regexp {_(buf|inv)_} [[$inst getMaster] getName]]} {
+        if {[regexp {_inv_} [[$inst getMaster] getName]]} { set inverted [expr {!$inverted}] }
+        set net [[input_iterm $inst] getNet]
+        if {!$inverted} { lappend sources $net }
+        set driver [$net getFirstOutput]
+        set inst [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+    }
+
+    # Move the registers to a new leaf buffer at their centre, with a lead buffer beside it
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+    }
+    set leaf [odb::dbInst_create $block [$leaf_driver getMaster] output_register_clock_$count]
+    set lead [odb::dbInst_create $block [[ord::get_db] findMaster $clock_balance_buffer] output_register_lead_$count]
+    set leaf_net [odb::dbNet_create $block output_register_clock_net_$count]
+    set lead_net [odb::dbNet_create $block output_register_lead_net_$count]
+    foreach inst [list $leaf $lead] {
+        $inst setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+        $inst setPlacementStatus PLACED
+    }
+    foreach net [list $leaf_net $lead_net] { $net setSigType CLOCK }
+    [$leaf getFirstOutput] connect $leaf_net
+    [$lead getFirstOutput] connect $lead_net
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $leaf_net
+    }
+
+    # Try each net further up, with one or two stages and each leaf size, until the target is reached
+    set tries {}
+    foreach source $sources {
+        if {[llength [$source getITerms]] > $cts_cluster_size} continue
+        foreach stages {1 2} {
+            if {$stages == 1} {
+                [input_iterm $leaf] connect $source
+            } else {
+                [input_iterm $lead] connect $source
+                [input_iterm $leaf] connect $lead_net
+            }
+            foreach cell $output_register_buffers {
+                $leaf swapMaster [[ord::get_db] findMaster $cell]
+                estimate_parasitics -placement
+                if {[get_property $first_pin slew_max] > $output_register_max_slew} continue
+                lappend tries [list [clock_arrival $first_pin slow middle] $source $stages $cell]
+            }
+            foreach inst [list $leaf $lead] { [input_iterm $inst] disconnect }
+        }
+        if {[llength $tries] > 0 && [tcl::mathfunc::min {*}[lmap try $tries { lindex $try 0 }]] <= $target} break
+    }
+    if {[llength $tries] == 0} { error "no tree net above $leaf_name can feed its output registers" }
+
+    # Keep the closest try that is not over the tolerance early, or else the latest
+    set choice [lindex [lsort -real -decreasing -index 0 $tries] 0]
+    foreach try [lsort -real -decreasing -index 0 $tries] {
+        set arrival [lindex $try 0]
+        if {$arrival < $target - $output_register_tolerance} break
+        if {abs($arrival - $target) < abs([lindex $choice 0] - $target)} { set choice $try }
+    }
+    lassign $choice arrival source stages cell
+    $leaf swapMaster [[ord::get_db] findMaster $cell]
+    if {$stages == 1} {
+        [input_iterm $leaf] connect $source
+        odb::dbInst_destroy $lead
+        odb::dbNet_destroy $lead_net
+    } else {
+        [input_iterm $lead] connect $source
+        [input_iterm $leaf] connect $lead_net
+    }
+    puts [format "Clock tree: %d output registers of %s from %s through %d buffers (%s), at %.3f ns against %.3f" \
+        [llength $iterms] $leaf_name [$source getName] $stages $cell $arrival $target]
+    incr count
+}
+global_connect
+
+# Pull far capture flip-flops back towards their SRAM data pins
+# The placer can slide a capture flip-flop along its fence, up to the SRAM width from its pin, while
+# the SRAM output drives at most 64 fF. Each one further along than the reach is moved back to it,
+# and the legalization after repair puts it in a free place nearby. Flip-flops placed right under
+# their pins crowded the mouth of the upper line-bank channel with their output wires. The moves come
+# after the tree is built: made before it, they led the tree builder to 130 more clock buffers and
+# 1.4 mW more clock power, for the gain of a few microns on nine flip-flops' clock wires.
+set sram_outputs [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "direction == output"]
+set dbu [$block getDbUnitsPerMicron]
+set site [[lindex [$block getRows] 0] getSpacing]
+set moved 0
+foreach pin $sram_outputs {
+    set iterm [$block findITerm [get_full_name $pin]]
+    if {[$iterm getNet] eq "NULL"} continue
+    set pin_x [lindex [$iterm getAvgXY] 1]
+    foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal] || ![[[$load getInst] getMaster] isSequential]} continue
+        set shift [expr {[lindex [$load getAvgXY] 1] - $pin_x}]
+        set excess [expr {abs($shift) - round($capture_reach * $dbu)}]
+        if {$excess <= 0} continue
+        set flop [$load getInst]
+        lassign [$flop getLocation] x y
+        set step [expr {int(ceil(double($excess) / $site)) * $site}]
+        $flop setLocation [expr {$shift > 0 ? $x - $step : $x + $step}] $y
+        incr moved
+    }
+}
+puts "Clock tree: $moved capture flip-flops moved to within $capture_reach um of their SRAM pins"
+
 # Delay the aclk tree to the clk tree
 # The tree builder balances each clock alone, and the smaller aclk tree comes out several tenths
 # of a nanosecond earlier. Every configuration read crosses between the two, so buffers go in at
@@ -86,6 +224,7 @@ foreach mode {func shift} {
 set_scene slow
 estimate_parasitics -placement
 report_stage tree $out_dir
+report_ports tree $out_dir
 
 # Repair setup, then hold with a margin
 repair_design -slew_margin $slew_margin
@@ -99,6 +238,8 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 report_stage cts $out_dir
+report_ports cts $out_dir
+report_sram_outputs cts $out_dir
 
 # Save
 write_db $out_dir/rfe.odb

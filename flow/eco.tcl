@@ -21,16 +21,12 @@ read_spef $out_dir/rfe_start.spef
 report_stage eco_start $out_dir
 
 # Decide whether anything is to be repaired
-# The SRAM read data outputs break the view's capacitance limit whatever their load, so they are
-# left out of the count.
 set misses 0
 foreach scene [sta::scenes] {
     if {[worst_slack -max -scene [$scene name]] < 0} { incr misses }
     if {[worst_slack -min -scene [$scene name]] < 0} { incr misses }
 }
-set sram_outputs [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "direction == output"]
-set capacitance_misses [expr {[sta::max_capacitance_violation_count] - [llength [get_nets -of_objects $sram_outputs]]}]
-incr misses [expr {[sta::max_slew_violation_count] + max(0, $capacitance_misses) + [sta::max_fanout_violation_count]}]
+incr misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 
 # Count the SRAM inputs whose slew is not inside the repair margin
 set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "direction == input"]
@@ -130,3 +126,5 @@ extract_parasitics -ext_model_file $rcx_rules
 write_spef $out_dir/rfe.spef
 read_spef $out_dir/rfe.spef
 report_stage eco $out_dir
+report_ports eco $out_dir
+report_sram_outputs eco $out_dir

@@ -1,6 +1,7 @@
 # Placement of the rfe block
 
 source flow/settings.tcl
+source flow/report.tcl
 set_thread_count $thread_count
 set out_dir $build_dir/place
 file mkdir $out_dir
@@ -20,17 +21,19 @@ set_routing_layers -signal $signal_layers
 # Apply the layout tool's own settings
 if {[info exists ::env(LAYOUT_SETTINGS)]} { source $::env(LAYOUT_SETTINGS) }
 
-# Keep the SRAM read data nets unbuffered
-# The SRAM view limits its data outputs to 6.4e-14 pF, which no load meets, so repair would buffer
-# every one of them, and with the channel full of capture flip-flops the buffers land far from the
-# pins. Each output drives its own capture flip-flop right at the pin.
+# Keep the SRAM read data nets unbuffered during global placement
+# The placer's own timing repair would buffer these nets, and a buffer lets the placer carry the
+# capture flip-flop away from the SRAM. The repairs after placement see the nets again.
 set sram_outputs [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "direction == output"]
-set_dont_touch [get_nets -of_objects $sram_outputs]
+set sram_read_nets [get_nets -of_objects $sram_outputs]
+set_dont_touch $sram_read_nets
 
 # Place globally, driven by timing with the stage bounds
 add_stage_bounds
 global_placement -timing_driven -density $placement_density
 remove_stage_bounds
+unset_dont_touch $sram_read_nets
+set block [ord::get_db_block]
 
 # Stitch the scan chains by location
 source flow/scan.tcl
@@ -50,7 +53,6 @@ repair_design -slew_margin $slew_margin
 # Move the tie cells of the SRAM pins into the capture fences, under their pins
 # Each unused SRAM test pin has a tie cell of its own. Kept out of the exclusive fences, the tie cells
 # of the line banks land beyond the channels, and their wires fill the channel mouths.
-set block [ord::get_db_block]
 foreach sram [$block getInsts] {
     if {[[$sram getMaster] getName] ne $sram_master} continue
     set region [$block findRegion "capture_[string map {. _} [$sram getName]]"]
@@ -140,6 +142,7 @@ check_placement
 
 # Report the placed timing
 estimate_parasitics -placement
+report_sram_outputs place $out_dir
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -8,9 +8,37 @@ set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set sram_lef $platform_dir/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 set cell_lib_slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set sram_lib_slow $platform_dir/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 set cell_lib_fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-set sram_lib_fast $platform_dir/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+
+# SRAM views with the output load limit in the library's unit
+# The SRAM views give the limit of their data outputs as "6.4e-14", a value in farads in a library
+# whose capacitive_load_unit is the picofarad, so the layout tool would hold every read data net to
+# 6.4e-14 pF and its repair could not tell a short net from a long one. Each stage reads a copy in the
+# build folder in which such a limit is written in picofarads, 0.064, the largest load of the
+# views' own tables. Sign-off reads the kit's views.
+proc sram_view {file} {
+    set copy $::build_dir/libraries/[file tail $file]
+    file mkdir [file dirname $copy]
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set changed 0
+    set start 0
+    while {[regexp -indices -start $start {max_capacitance\s*:\s*"([0-9.]+[eE]-1[0-9])"\s*;} $text match value]} {
+        set farads [string range $text {*}$value]
+        set text [string replace $text {*}$match [format "max_capacitance : %.6g ;" [expr {$farads * 1e12}]]]
+        set start [lindex $match 0]
+        incr changed
+    }
+    if {$changed == 0} { error "no load limit in farads in $file" }
+    set channel [open $copy.[pid] w]
+    puts -nonewline $channel $text
+    close $channel
+    file rename -force $copy.[pid] $copy
+    return $copy
+}
+set sram_lib_slow [sram_view $platform_dir/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib]
+set sram_lib_fast [sram_view $platform_dir/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib]
 set slow_libraries [lmap file [list $cell_lib_slow $sram_lib_slow] {file rootname [file tail $file]}]
 set fast_libraries [lmap file [list $cell_lib_fast $sram_lib_fast] {file rootname [file tail $file]}]
 set func_sdc constraints/rfe_func.sdc
@@ -50,18 +78,27 @@ set scan_twins {
 }
 
 # Placement
+# A capture flip-flop is kept within 100 um along the fence of its SRAM data pin, which holds the
+# SRAM output load to about 26 fF on estimated wires, against the view's limit of 64 fF.
 set placement_density 0.60
+set capture_reach 100.0
 set scan_enable_buffer sg13g2_buf_4
 set rc_script $platform_dir/setRC.tcl
 
 # Clock tree
 # The cell library limits every net to a fanout of 8, clock nets too. Hold into the SRAMs needs a
 # margin of 0.1 ns. The SRAM clocks come 0.85 ns ahead of the registers, which covers the SRAMs'
-# hold time of about 0.7 ns at the slow corner.
+# hold time of about 0.7 ns at the slow corner. The pixel output registers come 0.2 ns ahead of the
+# mean, which takes about 0.1 ns of their hold slack at the fast corner. Their own leaf buffers keep
+# the clock slew within 0.1 ns, like the leaves of the tree.
 set cts_cluster_size 8
 set cts_max_skew 0.10
 set hold_margin 0.10
 set sram_clock_advance 0.85
+set output_register_advance 0.20
+set output_register_tolerance 0.05
+set output_register_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set output_register_max_slew 0.10
 set clock_balance_buffer sg13g2_buf_2
 set clock_balance_step 0.10
 set clock_balance_limit 20
