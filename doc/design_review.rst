@@ -7,7 +7,9 @@ the faults that they could show. A second reading of the plan added cases 12
 to 15, case 16 came from the bench after the silhouette correlator had been
 changed for case 12, case 17 from the sign-off command's mutant check
 after the clock gates went in, and case 18 from a trial without the clock
-gates' reset term. Each case is fixed in the specification. The
+gates' reset term. Cases 19 to 23 come from the review of the 144 MHz speed
+grade, in which a reviewer had the requirements, the plan and the endpoint
+slacks of the routed release 1.2 layout timed at the new period. Each case is fixed in the specification. The
 last column names the testbench run (see the verification plan), the check
 or the run record that covers it.
 
@@ -195,3 +197,57 @@ or the run record that covers it.
        without a reset are loaded during it.
      - gate-level bench runs from random starts (sign-off ``gatesim``);
        run records, reset term of the clock gates
+   * - 19
+     - A 30-bit sum split into a lower and an upper part completes one cycle
+       after its last product, but a sum gate that closes with the last
+       product (63 and 16 edges a window line) leaves the carry of that
+       product unadded. A window whose last product is -100 with a lower part
+       of 5,000 gives C[k] 32,768 too small, and the fit no longer matches the
+       model.
+     - high
+     - The gate of a split sum opens one cycle longer (64 and 17 edges), its
+       carry register clears with the sums, and the activity table gives the
+       new counts with that reason.
+     - correlator carry check (windows whose last product is negative and
+       carries; fails with the gates closed on the last product) and the
+       activity check with 64 and 17 edges
+   * - 20
+     - With ``aclk`` written as 13.889 ns beside ``clk`` at 6.944 ns, an
+       ``aclk`` edge falls 1 ps after a ``clk`` edge, so every path from
+       ``clk`` to ``aclk`` (such as the memory acknowledge to
+       ``s_axi_rdata[21]``) is timed in 1 ps and fails by about 5 ns.
+     - medium
+     - ``aclk`` is written as exactly twice the ``clk`` period, 13.888 ns.
+     - sign-off timing in ``func`` at both corners (signoff-14 and signoff-15)
+   * - 21
+     - The east outputs (``out_back_start`` +0.05 ns at 144 MHz) were missing
+       from the budget table, and the west inputs had +0.10 ns of setup and
+       +0.09 ns of hold. A rebuilt clock tree moved the port registers by up
+       to 0.17 ns in release 1.0.
+     - medium
+     - The clock tree step clocks the output registers about 0.2 ns early and
+       keeps the input registers at the mean arrival, all within 300 ps of it
+       (the sign-off allows 500 ps in a block with macros), and the port slack
+       is reported after the clock tree.
+     - port timing report of the clock tree stage and the sign-off's clocks
+       and slack items (signoff-14 and signoff-15)
+   * - 22
+     - A goal of 38.0 mW at 144 MHz lets the shared layout draw 31.7 mW at
+       120 MHz, over release 1.1's goal of 31.1 mW, and was called within 2%
+       while it is 2.02%.
+     - medium
+     - One goal, 38.0 mW at 144 MHz (633 nJ a line, 2% over release 1.1's
+       621 nJ for the cells that timing repair upsizes), replaces the 120 MHz
+       goal, with that reason in the sign-off configuration.
+     - sign-off power goal in the release run (signoff-14 and signoff-15)
+   * - 23
+     - The plan gave the estimators 141 spare cycles, but the sequencer
+       starts at line cycle 2,130 and ended at 2,191 with the commit at 2,250,
+       which leaves 58. A later commit would change the 151 idle cycles and
+       the counts of tap and word-0 reads that the activity check compares.
+     - medium
+     - The slower adder steps must end before the commit point, which stays
+       at line cycle 2,250. They end by 2,245 at most and at 2,237 on the
+       workload.
+     - ``workload``: its figure ``update_cycles`` (211, unchanged), and the
+       activity check's idle-cycle, tap and word-0 counts

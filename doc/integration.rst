@@ -7,11 +7,12 @@ for the power ring. The outline is fixed. This document gives what you must
 provide around the macro at chip level, working from the hand-off views alone.
 Ports and registers are in the interface document.
 
-Figures come from two runs of release 1.1. Sign-off run signoff-9 (commit
-e8e72bc) built the layout from an empty build folder. The hand-off views run
-of release 1.1 (run record Hand-off views) wrote the views from that layout
-and measured the clock, port and scan figures on them in the open timer,
-OpenSTA.
+Release 2.0 closes the block at 144 MHz, and the same layout serves the
+120 MHz grade. Figures come from two runs of release 2.0. Sign-off run
+signoff-14 (commit f7de6c5) built the layout from an empty build folder. The
+hand-off views run of release 2.0 wrote the views from a build of the same
+commit whose final DEF is identical to that of signoff-14, and measured the
+clock, port and scan figures on them in the open timer, OpenSTA.
 
 Views
 -----
@@ -70,18 +71,25 @@ functional mode only (``scan_en`` and ``test_mode`` low).
 Clocks
 ------
 
-Drive ``clk`` at 120 MHz and ``aclk`` at 60 MHz, divided by two from the same
-source, so that every rising edge of ``aclk`` coincides with a rising edge of
-``clk`` at the block's pins. Both clock pins are at the centre of the north
-edge. The block times the paths between the two clocks as ordinary paths of
-one core period and has no synchronizer on them. These paths lie inside the
+Drive ``clk`` at 144 MHz (6.944 ns) and ``aclk`` at 72 MHz (13.888 ns),
+divided by two from the same source, so that every rising edge of ``aclk``
+coincides with a rising edge of ``clk`` at the block's pins. For the 120 MHz
+grade, drive ``clk`` at 120 MHz (8.333 ns) and ``aclk`` at 60 MHz
+(16.667 ns), divided by two from one source in the same way. The layout and
+the views are the same for both grades. Timed with the 120 MHz constraints,
+the layout's worst setup slack at the slow corner is +1.596 ns against
++0.206 ns at 144 MHz, and its hold is the same (run timing-120-2). Both clock pins are at the centre of the north edge. The block times
+the paths between the two clocks as ordinary paths of one core period and has
+no synchronizer on them. These paths lie inside the
 timing models, so your timing of the chip cannot see them. You must therefore
 deliver the two rising edges to the ``clk`` and ``aclk`` pins within 100 ps
 of each other at every corner.
 
 The limit comes from the worst slack of the paths between the two clocks in
-the hand-off views run (``rfe_clocks.rpt``). A late ``aclk`` first breaks hold
-from ``clk`` to ``aclk`` and an early ``aclk`` hold from ``aclk`` to ``clk``.
+the hand-off views run of release 2.0 (``rfe_clocks.rpt``). A late ``aclk``
+first breaks hold from ``clk`` to ``aclk`` and an early ``aclk`` hold from
+``aclk`` to ``clk``. Hold does not depend on the period, so the limits below
+apply to both grades.
 
 .. list-table::
    :header-rows: 1
@@ -91,17 +99,18 @@ from ``clk`` to ``aclk`` and an early ``aclk`` hold from ``aclk`` to ``clk``.
      - slow corner
      - fast corner
    * - ``aclk`` later than ``clk``, at most
-     - 378 ps
-     - 130 ps
+     - 474 ps
+     - 174 ps
    * - ``aclk`` earlier than ``clk``, at most
-     - 470 ps
-     - 154 ps
+     - 427 ps
+     - 124 ps
 
 The insertion delays of the two trees, from the pin to the flip-flops' clock
-pins, are below. They were measured in the hand-off views run on the view
-netlist and SPEF, as the mean of the early and late arrival of each pin. The
-SRAMs are clocked ahead of the flip-flops on purpose, to cover their hold
-time.
+pins, are below. They were measured in the hand-off views run of release 2.0
+on the view netlist and SPEF, as the mean of the early and late arrival of
+each pin. The SRAMs are clocked ahead of the flip-flops on purpose, to cover
+their hold time. The pixel output registers are clocked early too, for the
+reason given under Ports.
 
 .. list-table::
    :header-rows: 1
@@ -112,44 +121,44 @@ time.
      - least (ns)
      - mean (ns)
      - most (ns)
-   * - ``clk``, 8,758 flip-flops
+   * - ``clk``, 8,824 flip-flops
      - slow
-     - 1.593
-     - 1.673
-     - 1.906
+     - 1.457
+     - 1.701
+     - 1.986
    * - ``aclk``, 349 flip-flops
      - slow
-     - 1.701
-     - 1.740
-     - 1.752
+     - 1.705
+     - 1.731
+     - 1.755
    * - ``clk``, 6 SRAMs
      - slow
-     - 0.845
-     - 0.892
-     - 0.930
-   * - ``clk``, 8,758 flip-flops
+     - 0.875
+     - 0.932
+     - 1.010
+   * - ``clk``, 8,824 flip-flops
      - fast
-     - 0.698
-     - 0.728
-     - 0.819
+     - 0.645
+     - 0.747
+     - 0.845
    * - ``aclk``, 349 flip-flops
      - fast
      - 0.734
-     - 0.750
-     - 0.755
+     - 0.745
+     - 0.754
    * - ``clk``, 6 SRAMs
      - fast
-     - 0.364
-     - 0.388
-     - 0.402
+     - 0.383
+     - 0.410
+     - 0.437
 
-Sign-off run signoff-9 measured mean arrivals of 1.792 ns on ``clk`` and
-1.777 ns on ``aclk`` at the slow corner with its own extraction at maximum RC.
+Sign-off run signoff-14 measured mean arrivals of 1.811 ns on ``clk`` and
+1.776 ns on ``aclk`` at the slow corner with its own extraction at maximum RC.
 The timing models give the insertion delay of each tree on its clock pin
 (``min_clock_tree_path`` and ``max_clock_tree_path``), so that your clock tree
 can be balanced against the block's registers.
 
-Of the 9,107 flip-flops, 8,295 sit behind 94 clock gates
+Of the 9,173 flip-flops, 8,346 sit behind 95 clock gates
 (``sg13g2_slgcp_1``), which stop every register group that holds its value
 for most cycles. The clock report lists each gate with its registers, the
 buffers below it, its clock arrival and the delay of its branch. The gates
@@ -170,44 +179,53 @@ Ports
 Every input drives one buffer, and every output is driven from a flip-flop
 through a buffer. The block was timed with an ``sg13g2_buf_2`` driving each
 input and 20 fF on each output, within these budgets outside the block, which
-count from the mean clock arrival at the block's registers.
+count from the mean clock arrival at the block's registers. The budgets are
+the same in ns for both grades, and the block was signed off with them at the
+periods of 144 MHz.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 12 14 50
+   :widths: 20 9 10 25 36
 
    * - ports
      - edge
      - clock
+     - period at 144 MHz, 120 MHz
      - budget outside the block
    * - ``in_*``
      - west
      - ``clk``
+     - 6.944 ns, 8.333 ns
      - input delay 5.4 ns
    * - ``out_*``
      - east
      - ``clk``
+     - 6.944 ns, 8.333 ns
      - output delay 3.7 ns
    * - ``s_axi_*``, ``irq``
      - north
      - ``aclk``
+     - 13.888 ns, 16.667 ns
      - 7.5 ns each way
    * - ``rst_n``, ``aresetn``
      - north
+     - none
      - none
      - 5 ns from the pin to the reset synchronizers
    * - ``scan_*``, ``test_mode``
      - south
      - both
-     - 20 ns each way at the 40 ns shift clock
+     - 40 ns in shift
+     - 20 ns each way
 
 At the pins, with the clock edge at the clock pin, an ideal driver and 20 fF,
 the timing models give the times below (worst port of each group, hand-off
-views run). Each lies within 10 ps of the same time on the routed netlist,
-port by port, because the models are timed as OpenSTA times the netlist, with
-the inputs of each gate switching one at a time. A negative setup time means
-that data may arrive after the clock edge at the pin, because the tree delays
-the capturing clock.
+views run of release 2.0). The times do not depend on the period, so the
+models serve both grades. ``make views-check`` found each within 7.1 ps of
+the same time on the routed netlist, port by port, because the models are
+timed as OpenSTA times the netlist, with the inputs of each gate switching
+one at a time. A negative setup time means that data may arrive after the
+clock edge at the pin, because the tree delays the capturing clock.
 
 .. list-table::
    :header-rows: 1
@@ -217,29 +235,38 @@ the capturing clock.
      - slow corner
      - fast corner
    * - ``in_*`` setup
-     - -0.480
-     - -0.242
+     - -0.670
+     - -0.325
    * - ``in_*`` hold
-     - 1.035
-     - 0.464
+     - 1.194
+     - 0.537
    * - ``s_axi_*`` inputs, setup
-     - 1.252
-     - 0.480
+     - 0.715
+     - 0.264
    * - ``s_axi_*`` inputs, hold
-     - 1.130
-     - 0.499
+     - 1.077
+     - 0.474
    * - ``out_*`` clock to output, most
-     - 4.268
-     - 1.823
+     - 3.668
+     - 1.538
    * - ``out_*`` clock to output, least
-     - 2.315
-     - 0.986
+     - 2.172
+     - 0.938
    * - ``s_axi_*`` outputs and ``irq``, most
-     - 3.176
-     - 1.335
+     - 3.330
+     - 1.397
    * - ``s_axi_*`` outputs and ``irq``, least
      - 2.202
-     - 0.943
+     - 0.940
+
+The 28 registers that drive ``out_*`` are clocked ahead of the mean arrival
+on purpose, from leaf buffers of their own after the tree, so that the
+outputs leave the block earlier within their budget. In the hand-off views
+run of release 2.0 their clock arrived 0.209 to 0.244 ns before the mean at
+the slow corner and 0.087 to 0.102 ns before it at the fast corner, while
+the 28 registers behind ``in_*`` were within 0.068 ns of the mean at either
+corner. The clock-to-output times above include this, so you need no
+allowance of your own for it.
 
 The hold times at the inputs follow from the tree's insertion delay. Your
 clock tree must bring the launching registers' clock close enough to the
@@ -274,7 +301,8 @@ synchronizers, opens every clock gate's test enable and holds the SRAMs
 disabled. ``scan_en`` high selects shift. Drive both clock ports at 25 MHz
 while shifting. The eight chains each hold flip-flops of one clock domain, so
 no lockup latch is needed. Their lengths come from the scan chain report of
-the placement in sign-off run signoff-9 (commit e8e72bc).
+the placement in sign-off run signoff-14 (commit f7de6c5), and the chains of
+the view netlist have the same lengths.
 
 .. list-table::
    :header-rows: 1
@@ -285,23 +313,25 @@ the placement in sign-off run signoff-9 (commit e8e72bc).
      - flip-flops
    * - 0, 1, 2, 4, 5 and 6
      - ``clk``
-     - 1,252 each
+     - 1,261 each
    * - 7
      - ``clk``
-     - 1,246
+     - 1,258
    * - 3
      - ``aclk``
      - 349
 
-A load of the longest chain takes 1,252 shift cycles, or 50 us at 25 MHz. In
-functional mode each ``scan_out`` is held low by ``test_mode``.
+A load of the longest chain takes 1,261 shift cycles, or 50.4 us at 25 MHz.
+In functional mode each ``scan_out`` is held low by ``test_mode``.
 
 The timing models cover functional mode only. Time scan shift on the block's
 netlist and SPEF with ``rfe_shift.sdc``, either on the block alone, where the
 SDC's budgets of 20 ns each way apply at its pins, or flat within your own
-scan timing. In the hand-off views run this gave a worst slack of +14.336 ns
-setup and +0.329 ns hold at the slow corner and +17.546 ns setup and
-+0.106 ns hold at the fast corner.
+scan timing. In the hand-off views run of release 2.0, ``make views-check``
+timed the block alone in this way in plain OpenSTA, with the kit's Liberty of
+each corner, and found a worst slack of +14.808 ns setup and +0.333 ns hold
+at the slow corner and +17.734 ns setup and +0.103 ns hold at the fast
+corner.
 
 SRAM test pins
 --------------
@@ -368,15 +398,10 @@ as ideal supplies, 396 points on each net at the centre of the stripe and of
 the strap. ``scripts/supply_feed.py`` generates the points from the final DEF,
 and they are kept in the ``[power]`` table of the sign-off configuration.
 
-As the worst case, each net was also fed only at the two ends of its TopMetal1
-stripes and ring sides (88 points on each net). This is a chip grid that
-reaches the block only over the north and south edges of its core ring.
-
-The specification allows a static IR drop of 3% (36 mV) on each rail. The
-block draws 31.0 mW on the bench's workload (sign-off run signoff-9; 48.1 mW
-in release 1.0, before its clock gates). The power and IR checks gave the
-drops below, with the straps in sign-off run signoff-9 and with the ends
-alone in run ir-ends-1, the same two checks on the same layout.
+The specification allows a static IR drop of 3% (36 mV) on each rail. On the
+bench's workload at 144 MHz the block draws 37.35 mW (sign-off run
+signoff-14), and 31.12 mW at 120 MHz (run timing-120-2). The IR
+check of the same run gave the drops below with the straps.
 
 .. list-table::
    :header-rows: 1
@@ -386,28 +411,22 @@ alone in run ir-ends-1, the same two checks on the same layout.
      - ``VDD`` drop
      - ``VSS`` drop
    * - TopMetal2 straps, 10 um wide, 160 um pitch (signed off)
-     - 0.034% (0.40 mV)
-     - 0.049% (0.58 mV)
-   * - ends of the stripes only (worst case)
-     - 0.128% (1.53 mV)
-     - 0.145% (1.74 mV)
+     - 0.030% (0.355 mV)
+     - 0.040% (0.484 mV)
 
-With the straps, the worst drop lies on the Metal1 rails near x = 1,307 um,
-y = 530 um, at the west edge of the line-delay SRAMs. Nearly all of the drop
-is in the rails and the via stacks between two stripes rather than along the
-stripes. With the ends alone the worst drop is at the same place and 3 to 4
-times higher, because the current then also flows along the stripes from the
-core's edges. On the layout of release 1.0, at 48.1 mW, the straps gave
-0.048% on both rails, the ends alone 0.169%, and every stripe fed over its
-whole length 0.048% (runs ir-feed-1 to ir-feed-3).
+The worst ``VDD`` drop lies on the Metal1 rails near x = 1,131 um,
+y = 389 um, and the worst ``VSS`` drop near x = 1,320 um, y = 749 um, just
+west of the line-delay SRAMs. A feed at the ends of the stripes alone, over
+the north and south edges of the core ring, was not checked on this layout,
+so no drop is given for it.
 
 The drops of the chip's grid and of the block add. Your grid must therefore
 keep its own drop to the crossings within the rest of the limit, which is
-2.95% (35.4 mV) with straps like those above and 2.86% (34.3 mV) with a
-feed at the ends alone. If your straps differ in width, pitch or position, check
-the block with your own straps. Give their width, pitch and the centre of the
-first ``VDD`` strap to the script (``--width``, ``--pitch`` and ``--offset``)
-and replace the ``[power]`` table with its output.
+2.96% (35.5 mV) with straps like those above. If your grid feeds the block in
+another way, check the block with your own feed. For straps of another width,
+pitch or position, give their width, pitch and the centre of the first
+``VDD`` strap to the script (``--width``, ``--pitch`` and ``--offset``) and
+replace the ``[power]`` table with its output.
 
 Both figures are estimates. They rest on the typical corner (1.20 V, 25 C),
 with the kit's typical Liberty for the cells and for the SRAMs, and on the
@@ -417,21 +436,15 @@ No power or drop was computed at the slow or fast corner.
 Fill
 ----
 
-The GDS holds filler cells in every row but no density fill. On the block
-alone, a run of the kit's DRC script with its standard tables on the GDS of
-commit 0e2f7d8 reported the density rules AFil.g (Activ), M1.j to M5.j and
-M1Fil.h to M5Fil.h (metal), TM1.c and TM2.c, each once for the whole block or
-once for each window, besides 6,144 off-grid Metal1 pin markers that all lie
-inside the kit's SRAM layout. The same run on the release GDS (commit
-af5fd00) gave the same markers, except that M1Fil.h had none. Run the kit's
+The GDS holds filler cells in every row but no density fill. Run the kit's
 fill on the chip's merged GDS, which fills the free space inside the block
-too, and keep TopMetal2 over the block for the chip's grid and fill. The
-kit's script was not run again on later releases. The sign-off's DRC check
-with the kit's extra rule set (``signoff/rfe_extra.toml``, 862 rules against
-590 in a release run) passed on the GDS of releases 1.1 and 1.2, which have
-the same shapes, with no marker (drc-extra-1 and drc-extra-2; run records,
-extra DRC rules of the kit).
-Density was not part of it.
+too, and keep TopMetal2 over the block for the chip's grid and fill.
+
+Sign-off run signoff-14 checked the GDS of release 2.0 against the kit's 590
+main DRC rules, with the SRAMs as black boxes, and found no marker. Density
+was not checked, and neither the kit's extra rule set
+(``signoff/rfe_extra.toml``) nor the kit's own DRC script with its density
+rules has been run on this GDS.
 
 Keep-outs
 ---------

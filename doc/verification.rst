@@ -584,6 +584,24 @@ under the same load, they took 65.8 s before the testbench change and
 58.0 s after it, 7.3% fewer instructions, and the simulation of the clock
 gates now takes 85% of the time.
 
+Release 2.0 holds the testbench, the model and the scene generator of
+release 1.2 unchanged, as the sign-off's lock check confirms, while the
+estimators' sums and the peak servo's adder were split over two cycles for
+144 MHz. The recorded whole run signoff-14 (commit f7de6c5) ran the bench at
+6.944 ns and passed all 11 runs with the same ``line_cycles``,
+``latency_cycles`` and ``update_cycles``, the gate-level runs from all four
+starts (22 of 22), 99.9% of lines (1,387 of 1,389) and 99.2% of branches (518
+of 522). The eleven runs took 42 s together. The mutant check caught 28 of
+30 and 16 of 20 in control logic, with three more proved equivalent. The new
+survivor, 91, inverts the front overlap's add enable in its sum gate's
+enable, which opens the gate in every cycle but that of the line's first
+product, so C[-2] misses that product in every window line. The estimates
+on the bench's scenes do not move for so small a change at an end lag, which
+is a weakness of the top-level bench. The correlator carry check fails on
+the same change made in a copy of the RTL (103 mismatches, the 20 that it prints all in C[-2]),
+and the activity check fails on the mutated netlist, as on four of the other
+five survivors (run activity-mutants-2). The line-loop seeds gave the same passes as before.
+
 Until commit d2bf649 two runs of the line loop failed on their own bounds,
 ``silhouette`` (a correct delay moved one LSB) and ``endlag`` (the line
 delay ended 2 LSB off). The silhouette correlation was changed for them, and

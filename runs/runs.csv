@@ -47,3 +47,19 @@ signoff-12,2026-12-21,sign-off,0.639,0.000,0.079,0,0,3134367,"repeat of the rele
 drc-extra-2,2026-12-21,sign-off DRC,,,,,0,,"signoff/rfe_extra.toml --only drc on the GDS of signoff-12: 862 rules with the kit's extra set, no marker, 1,835 s (record: extra DRC rules of the kit)"
 bench-time-repeat-1,2026-12-21,bench,,,,,,,"--only lock,design,bench on commit 680e245 beside drc-extra-2 on the machine of signoff-12: 11 of 11 runs pass, 29.7 s of Verilator CPU time together (record: release 1.2)"
 bench-time-repeat-2,2026-12-21,bench,,,,,,,"as bench-time-repeat-1, run again: 36.9 s (record: release 1.2)"
+timing-144-1,2026-12-21,sign-off timing,-0.750,-45.08,0.079,,,,"--only timing on the final DEF of release 1.2 (signoff-12) with the 144 MHz constraints (commit 1354590): 128 of 19,132 endpoints miss, all in the estimators: overlap sums -0.750 and -0.665, peak servo remainder -0.642 and best -0.562, silhouette sums -0.391; ports and SRAM reads met (record: 144 MHz speed grade)"
+layout-trial-10,2026-12-21,sign-off timing,0.029,0.000,0.078,0,,,"make final on commit e4ce0c4 (split correlator sums, two-cycle adder steps), --only slack,clocks,electrical: all pass at 144 MHz; worst setup at the back pixel inputs, the estimators +0.69 ns at worst (record: 144 MHz speed grade)"
+signoff-13,2026-12-21,sign-off,0.029,0.000,0.078,0,0,3134367,"make signoff on the layout of layout-trial-10: every check passes but record, whose figures are still release 1.2's (period, power, setup); 37.15 mW against the goal of 38.0; 34,506 synthesized cells; bench 44 s; line-loop seeds open, endlag 21 of 24 (record: 144 MHz speed grade)"
+timing-120-1,2026-12-21,sign-off timing,1.418,0.000,0.078,,,,"--only slack,power on the layout of layout-trial-10 with the 120 MHz constraints in a scratch copy: setup +1.418 ns, 30.96 mW at 120 MHz (record: 144 MHz speed grade)"
+flow-trial-1,2026-12-21,sign-off timing,0.050,0.000,0.077,,,,"make final on commit 1354590 (release 1.2 RTL, 144 MHz constraints) with the flow of release 1.2, --only slack,clocks,electrical and --only power: 37.40 mW; pixel outputs +0.89 ns routed; farthest capture flip-flop 245 um, worst SRAM output load 27.3 fF; the layout tool flags all 372 SRAM read data nets over 6.4e-14 pF (record: 144 MHz speed grade)"
+flow-trial-2,2026-12-21,sign-off timing,,,,,,,"as flow-trial-1 with the output registers asked 0.2 ns early by pin latency before the tree: the tree builder reached -0.235 to -0.199 ns but built the whole clk tree with larger buffers, clock buffers 6.62 to 7.73 mW, 38.24 mW in all; not taken (record: 144 MHz speed grade)"
+flow-trial-3,2026-12-21,sign-off timing,0.060,0.000,0.087,,,,"as flow-trial-1 with the output registers moved after the tree, the SRAM view copy and the capture flip-flops pulled to 100 um after global placement: 37.32 mW; farthest capture flip-flop 134 um, worst load 19.5 fF (record: 144 MHz speed grade)"
+layout-trial-11,2026-12-21,sign-off timing,0.210,0.000,0.083,,,,"make final on commit e4ce0c4 with the flow of flow-trial-3: timing passes but 38.74 mW, over the goal; the tree builder made 1,951 clock buffers instead of about 1,800 (clock 8.32 mW against 6.94) (record: 144 MHz speed grade)"
+layout-trial-11a,2026-12-21,global route,,,,34,,,"as layout-trial-11 with the kit's SRAM views in every stage: 1,766 clock buffers, but global route overflowed on 34 gcell edges; stopped (record: 144 MHz speed grade)"
+layout-trial-11b,2026-12-21,sign-off power,,,,0,,,"as layout-trial-11 without the capture flip-flop move: 1,821 clock buffers, 37.44 mW (record: 144 MHz speed grade)"
+layout-trial-12,2026-12-21,sign-off timing,0.206,0.000,0.088,0,,,"make final on commit e4ce0c4 with the flow of commit f7de6c5 (capture flip-flops moved after the tree): 1,821 clock buffers, 37.35 mW; farthest capture flip-flop 115 um, worst SRAM output load 15.2 fF; output registers -0.244 to -0.208 ns from the mean (record: 144 MHz speed grade)"
+timing-120-2,2026-12-21,sign-off timing,1.596,0.000,0.088,,,,"--only slack,power on the final DEF of signoff-14 (release 2.0 layout) with the 120 MHz constraints in a scratch copy: setup +1.596 ns, 31.12 mW at 120 MHz (record: 144 MHz speed grade)"
+signoff-14,2026-12-21,sign-off,0.206,0.000,0.088,0,0,3134367,"SIGNOFF_ARGS=--record make signoff on commit f7de6c5 from an empty build folder: the same final DEF to the bit as layout-trial-12, SIGNOFF PASS, 29 passed (record not applicable); 144 MHz; 37.35 mW against the goal of 38.0; 34,506 synthesized cells; bench 42 s; mutants 28 of 30 and 16 of 20; stage spread 0.466 ns; fanout 24; IR 0.040%; line-loop seeds open, endlag 21 of 24 (record: 144 MHz speed grade)"
+activity-mutants-2,2026-12-21,activity check,,,,,,,"make activity-mutants on the mutated netlist of signoff-14 with its six survivors 10, 11, 91, 96, 104 and 110: 5 of 6 fail the activity check, 110 passes (record: 144 MHz speed grade)"
+views-1,2026-12-21,hand-off views,,,,,,,"make views and make views-check on the layout of signoff-14 (same final DEF): View check passed, models within 7.1 ps of the netlist (record: 144 MHz speed grade)"
+mutant-91-rtl,2026-12-21,correlator carry check,,,,,,,"make correlator-carry on a copy of the RTL with survivor 91 of signoff-14 made by hand (the front overlap sum gate enable with add_enable[0] inverted): fails, 103 mismatches, the 20 printed all in C[-2] (record: 144 MHz speed grade)"
