@@ -56,8 +56,21 @@ the last six minutes of signoff-12 and two bench runs, and ended after
 
    deck: ran 862 KLayout rules; drc_violations 0
 
-No rule of the extra set has a marker in either run, so nothing was changed
-in the flow. The SRAMs are black boxes in this check as in the main one.
+Release 2.0 has a new layout, and the run (drc-extra-3) was made on the GDS
+of layout-trial-12, whose final DEF signoff-14 and the release run
+signoff-15 rebuilt to the bit. KLayout's layout comparison found the GDS of
+signoff-15 identical to it in cells and shapes. It started at 16:34 UTC on
+2026-12-21, beside signoff-14 and the hand-off views, and ended after
+2,073 s::
+
+   PASS  drc          3 of 3 items passed, 2073 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+   deck: ran 862 KLayout rules; drc_violations 0
+
+No rule of the extra set has a marker in any of the three runs, so nothing
+was changed in the flow. The SRAMs are black boxes in this check as in the main one.
 Density was not checked, because the block's GDS has no fill (see below).
 
 Hand runs of the kit's script

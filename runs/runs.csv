@@ -63,3 +63,5 @@ signoff-14,2026-12-21,sign-off,0.206,0.000,0.088,0,0,3134367,"SIGNOFF_ARGS=--rec
 activity-mutants-2,2026-12-21,activity check,,,,,,,"make activity-mutants on the mutated netlist of signoff-14 with its six survivors 10, 11, 91, 96, 104 and 110: 5 of 6 fail the activity check, 110 passes (record: 144 MHz speed grade)"
 views-1,2026-12-21,hand-off views,,,,,,,"make views and make views-check on the layout of signoff-14 (same final DEF): View check passed, models within 7.1 ps of the netlist (record: 144 MHz speed grade)"
 mutant-91-rtl,2026-12-21,correlator carry check,,,,,,,"make correlator-carry on a copy of the RTL with survivor 91 of signoff-14 made by hand (the front overlap sum gate enable with add_enable[0] inverted): fails, 103 mismatches, the 20 printed all in C[-2] (record: 144 MHz speed grade)"
+drc-extra-3,2026-12-21,sign-off DRC,,,,,0,,"signoff/rfe_extra.toml --only drc on the GDS of layout-trial-12 (same DEF as signoff-14 and signoff-15, same shapes as signoff-15's GDS by KLayout's comparison): 862 rules with the kit's extra set, no marker, 2,073 s (record: extra DRC rules of the kit)"
+signoff-15,2026-12-21,sign-off,0.206,0.000,0.088,0,0,3134367,"release 2.0, commit 065d638, SIGNOFF_ARGS=--release make signoff from an empty build folder: the same final DEF to the bit as signoff-14, SIGNOFF PASS, 30 passed with record 18 of 18 and the power goal; 144 MHz; 37.35 mW; bench 47 s; mutants 28 of 30 and 16 of 20; line-loop seeds open, endlag 21 of 24 (record: 144 MHz speed grade)"

@@ -293,6 +293,22 @@ correlator carry check fails on the same change made in the RTL
 (mutant-91-rtl). The project's own checks of ``make signoff`` passed, with
 the line-loop seeds open as before (endlag 21 of 24).
 
+signoff-15, ``SIGNOFF_ARGS=--release make signoff`` on commit 065d638 (the
+record of signoff-14 and documents) from an empty build folder, rebuilt the
+same final DEF to the bit and gave the same figures::
+
+   PASS  bench        15 of 15 items passed, 144 s
+           note: the runs took 47 s in all; over 40 s makes gatesim and mutants slow
+   PASS  mutants      2 of 2 items passed, 938 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   note: the kit's extra rules were not run: this is a release of over 10,000 cells
+
+Its mutant check left the same six survivors, and its own checks passed with
+the line-loop seeds open. The kit's extra DRC rules passed on the same
+layout (drc-extra-3, run records, extra DRC rules of the kit).
+
 Not run here: the 120 MHz figures of this layout came from timing-120-2, a
 partial run (slack and power) with the 120 MHz constraints in a scratch
 copy, and no whole sign-off run was made at 120 MHz.
