@@ -448,12 +448,14 @@ block's registers.
 
 The pixel input and output paths have too little margin to leave to the clock
 tree as it comes. The clock tree step therefore clocks the output registers
-about 0.2 ns before the mean arrival, which their hold margin of about 0.8 ns
-at the fast corner allows, and keeps the input registers at the mean
-arrival. Every register on a port path stays within 300 ps of the mean
-arrival at each corner. Each input flip-flop sits at its pin and is driven
-from one buffer. The SRAM read paths are held by clocking the SRAMs early
-(Power and clock).
+about 0.2 ns before the mean arrival, and keeps the input registers at the
+mean arrival. Every register on a port path stays within 300 ps of the mean
+arrival at each corner. The outputs keep +0.17 ns of hold at the fast corner
+after the advance in the release 2.0 layout. Each input drives one buffer,
+but the flow does not hold the input flip-flops at their pins, and in that
+layout they lie up to 416 um from them. The input paths then have the least
+setup slack of the block, +0.21 ns. The SRAM read paths are held by
+clocking the SRAMs early (Power and clock).
 
 Each domain has its own active-low reset. Each passes through two flip-flops
 without a reset of their own, clocked by its domain, so it is asserted and

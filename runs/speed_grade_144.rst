@@ -163,7 +163,11 @@ use smaller cells on these paths. The outputs' hold at the fast corner is
 +0.17 ns, not the +0.82 ns of the release 1.2 layout that the plan quoted,
 and the 0.2 ns advance takes about 0.1 ns of it there. The sign-off's clocks
 check holds port registers to 3% of the period or 500 ps of the mean in a
-block with macros, and the worst is 0.24 ns.
+block with macros, and the worst is 0.24 ns. The plan also meant to hold each
+input flip-flop at its pin. The flow does not: in the release layout the
+input flip-flops lie up to 416 um from their pins (front 416 um, back
+319 um, measured on the final DEF), and the input paths keep the least setup
+slack of the block, +0.206 ns. This is left open.
 
 SRAM nets
 ---------
