@@ -20,11 +20,11 @@ Ports
    * - ``clk``
      - in
      -
-     - core clock, 120 MHz
+     - core clock, 144 MHz (120 MHz in the 120 MHz grade)
    * - ``aclk``
      - in
      -
-     - AXI clock, 60 MHz, divided by two from ``clk`` outside the block;
+     - AXI clock, 72 MHz (60 MHz), divided by two from ``clk`` outside the block;
        every rising edge of ``aclk`` coincides with a rising edge of ``clk``
    * - ``rst_n``
      - in

@@ -28,7 +28,7 @@ The bench consists of three files:
      - clocks, AXI4-Lite master, line driver, output and ``irq`` monitors,
        and the tests
 
-``clk`` runs at 8.333 ns, or at the period given by ``+period_ns``. ``aclk``
+``clk`` runs at 8.333 ns unless ``+period_ns`` gives a period, as the sign-off does with the 6.944 ns of the 144 MHz grade. ``aclk``
 toggles on every rising edge of ``clk``, so its rising edges coincide with
 every other ``clk`` rising edge. Inputs and AXI requests change on falling
 edges of ``clk`` and outputs are sampled there, so no input changes on an
