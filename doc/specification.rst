@@ -801,7 +801,9 @@ The growth since the first synthesis comes mostly from the registers
 duplicated for the fanout limit and from the operand registers moved a stage
 earlier to balance the pixel-path stages, so the planned size is corrected to
 about 34,000 cells. The clock gates of release 1.1 bring the count to 34,705 with
-9,107 flip-flops and 53.5% of the core (sign-off run signoff-8).
+9,107 flip-flops and 53.5% of the core (sign-off run signoff-8). Release 2.0
+counts 34,506 cells with 9,173 flip-flops, the carry and adder registers
+included, and 53.6% of the core (sign-off run signoff-14).
 
 Floorplan
 ---------
