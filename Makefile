@@ -61,7 +61,7 @@ $(BUILD)/pdn/inputs.sha: $(BUILD)/floorplan/rfe.odb FORCE
 	$(call stamp,$(LAYOUT) $(THREADS),flow/pdn.tcl $(FLOW) $<)
 
 $(BUILD)/place/inputs.sha: $(BUILD)/pdn/rfe.odb FORCE
-	$(call stamp,$(LAYOUT) $(THREADS),flow/place.tcl flow/scan.tcl flow/report.tcl $(FLOW) $(LAYOUT_SETTINGS) $(FUNC_SDC) $(STAGES_SDC) $<)
+	$(call stamp,$(LAYOUT) $(THREADS),flow/place.tcl flow/scan.tcl flow/spares.tcl flow/report.tcl $(FLOW) $(LAYOUT_SETTINGS) $(FUNC_SDC) $(STAGES_SDC) $<)
 
 # Clock tree, routing and ECO, each from the saved database of the one before
 cts: $(BUILD)/cts/rfe.odb
@@ -69,7 +69,7 @@ route: $(BUILD)/route/rfe.odb
 eco: $(BUILD)/eco/rfe.odb
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/rfe.odb FORCE
-	$(call stamp,$(LAYOUT) $(THREADS),flow/cts.tcl flow/read_stage.tcl flow/report.tcl $(FLOW) $(LAYOUT_SETTINGS) $(FUNC_SDC) $(STAGES_SDC) $(SHIFT_SDC) $<)
+	$(call stamp,$(LAYOUT) $(THREADS),flow/cts.tcl flow/spares.tcl flow/read_stage.tcl flow/report.tcl $(FLOW) $(LAYOUT_SETTINGS) $(FUNC_SDC) $(STAGES_SDC) $(SHIFT_SDC) $<)
 
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/rfe.odb FORCE
 	$(call stamp,$(LAYOUT) $(THREADS),flow/route.tcl flow/read_stage.tcl flow/report.tcl $(FLOW) $(LAYOUT_SETTINGS) $(FUNC_SDC) $(STAGES_SDC) $(SHIFT_SDC) $<)

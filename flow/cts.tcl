@@ -212,6 +212,10 @@ foreach pin [all_registers -clock_pins] {
     }
 }
 
+# Keep the spare flip-flops and clock gates from repair from here on
+source flow/spares.tcl
+spare_field_hold
+
 # Take the port budgets from the built tree
 read_sdc -mode func $func_sdc
 read_sdc -mode shift $shift_sdc

@@ -35,8 +35,10 @@ remove_stage_bounds
 unset_dont_touch $sram_read_nets
 set block [ord::get_db_block]
 
-# Stitch the scan chains by location
+# Insert the spare field, then stitch the scan chains by location
 source flow/scan.tcl
+source flow/spares.tcl
+spare_field_insert $out_dir/spare_field.txt
 scan_stitch_chains $out_dir/scan_chains.txt
 
 # Buffer the ports and repair slew, capacitance and fanout
@@ -99,7 +101,7 @@ set count 0
 foreach region [$block getRegions] {
     set fence [lindex [$region getBoundaries] 0]
     foreach inst [$region getRegionInsts] {
-        if {![[$inst getMaster] isSequential]} continue
+        if {![[$inst getMaster] isSequential] || [string match spare_* [$inst getName]]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || ![$iterm isInputSignal]} continue

@@ -85,6 +85,22 @@ set capture_reach 100.0
 set scan_enable_buffer sg13g2_buf_4
 set rc_script $platform_dir/setRC.tcl
 
+# Spare cells
+# Open-area clusters stand on a grid of about 200 um, so that no open row lies much more than 150 um
+# from one, and small clusters stand every 200 um along each line-bank channel, where the SRAM read
+# data may drive only 64 fF. A tie cell drives at most eight pins, the library's fanout limit. A
+# cluster's cells fill rows up to 30 um wide. The clock of an open-area cluster is the one that most
+# of its 16 nearest flip-flops are on. No cluster stands within 120 um of a line-bank channel's mouth,
+# where the capture and write data of the banks already crowd the routing.
+set spare_pitch 200.0
+set spare_open_cells {sdfrbp_1 2 slgcp_1 1 nand2_1 2 nor2_1 2 inv_2 2 buf_4 1 mux2_1 1 xor2_1 1 a21oi_1 1 o21ai_1 1}
+set spare_channel_cells {sdfrbp_1 1 buf_4 1 nand2_1 1 nor2_1 1 inv_2 1}
+set spare_tie_fanout 8
+set spare_row_width 30.0
+set spare_search_limit 400.0
+set spare_vote_count 16
+set spare_mouth_clear 120.0
+
 # Clock tree
 # The cell library limits every net to a fanout of 8, clock nets too. Hold into the SRAMs needs a
 # margin of 0.1 ns. The SRAM clocks come 0.85 ns ahead of the registers, which covers the SRAMs'
