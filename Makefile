@@ -24,6 +24,7 @@ export BUILD_DIR := $(BUILD)
 
 .PHONY: all synth floorplan pdn place cts route eco final views picture picture-routed signoff-layout congestion check-floorplan check-floorplan-fault early ci ci-logs equiv equiv-place report versions FORCE
 .PHONY: stage-report stage-report-fault fanout-report fanout-report-fault
+.PHONY: spare-report spare-report-place spare-report-fault
 all: place
 
 # Renew a stamp only when the hash of its inputs changes, so that a stage reruns on new content alone
@@ -326,12 +327,49 @@ fanout-report-fault: $(STAGE_DESIGN)
 	@! FANOUT_DESIGN=$(STAGE_DESIGN) FANOUT_LIMIT=5 $(LAYOUT) scripts/fanout_report.tcl
 	@echo "Fanout check failed at a limit of 5 loads, as it should"
 
+# Spare field of the ECO database, or of the placed one, against the placement stage's list
+SPARE_LIST ?= $(BUILD)/place/spare_field.txt
+SPARE_DESIGN ?= $(BUILD)/eco/rfe.odb
+SPARE_PLACED ?= $(BUILD)/place/rfe.odb
+
+# Run the spare field report and show its figures and verdict
+# $(1) database, $(2) stage, $(3) report
+define spare_report
+	@mkdir -p $(dir $(3)) && rm -f $(3)
+	@SPARE_DESIGN=$(1) SPARE_STAGE=$(2) SPARE_LIST=$(SPARE_LIST) SPARE_REPORT=$(3) $(LAYOUT) flow/spare_report.tcl \
+	    > $(basename $(3)).log 2>&1; status=$$?; \
+	    grep -E "^(farthest|total|clusters|estimate|check|Spare field)" $(3) 2>/dev/null || tail -20 $(basename $(3)).log; exit $$status
+endef
+
+spare-report: $(SPARE_DESIGN) flow/spare_report.tcl
+	$(call spare_report,$(SPARE_DESIGN),eco,$(BUILD)/final/spare_field.rpt)
+
+spare-report-place: $(SPARE_PLACED) flow/spare_report.tcl
+	$(call spare_report,$(SPARE_PLACED),place,$(BUILD)/place/spare_field.rpt)
+
+# See the spare field report fail once, on a copy with one spare cell removed and another resized
+# A session of its own writes the copy into the build folder. SPARE_FAULT_EDIT names the cell to remove,
+# the cell to resize and its new master.
+SPARE_FAULT := $(BUILD)/spare_fault
+SPARE_FAULT_DESIGN ?= $(SPARE_PLACED)
+SPARE_FAULT_STAGE ?= place
+SPARE_FAULT_EDIT := spare_open01_xor2_0 spare_channel01_buf_0 sg13g2_buf_8
+spare-report-fault: $(SPARE_FAULT_DESIGN) flow/spare_report.tcl
+	@rm -rf $(SPARE_FAULT) && mkdir -p $(SPARE_FAULT)
+	SPARE_DESIGN=$(SPARE_FAULT_DESIGN) SPARE_FAULT_COPY=$(SPARE_FAULT)/rfe.odb SPARE_FAULT_EDIT="$(SPARE_FAULT_EDIT)" \
+	    $(LAYOUT) flow/spare_report.tcl > $(SPARE_FAULT)/edit.log 2>&1 || { tail -20 $(SPARE_FAULT)/edit.log; exit 1; }
+	@grep "^Spare field" $(SPARE_FAULT)/edit.log
+	$(call expect_failure,SPARE_DESIGN=$(SPARE_FAULT)/rfe.odb SPARE_STAGE=$(SPARE_FAULT_STAGE) SPARE_LIST=$(SPARE_LIST) \
+	    SPARE_REPORT=$(SPARE_FAULT)/spare_field.rpt $(LAYOUT) flow/spare_report.tcl,$(SPARE_FAULT)/report.log,^Spare field: FAIL $(word 1,$(SPARE_FAULT_EDIT)) is missing,^(check|Spare field))
+	@grep -q "^Spare field: FAIL $(word 2,$(SPARE_FAULT_EDIT)) is $(word 3,$(SPARE_FAULT_EDIT))," $(SPARE_FAULT)/report.log
+	@echo "Spare field report failed on the removed and the resized cell, as it should"
+
 # Constraints and taps by the sign-off command, on the placed layout
 early: $(BUILD)/place/rfe.odb
 	signoff run signoff/rfe.toml --early $(BUILD)/place/rfe.def
 
 # What CI runs of the flow: through placement, its own checks, equivalence and the early sign-off
-ci: place check-floorplan check-floorplan-fault ci-logs equiv-place early
+ci: place check-floorplan check-floorplan-fault spare-report-place ci-logs equiv-place early
 
 ci-logs: place
 	@echo "Checking the stage logs for constraints that match nothing"

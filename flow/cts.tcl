@@ -22,11 +22,14 @@ if {[info exists ::env(LAYOUT_SETTINGS)]} { source $::env(LAYOUT_SETTINGS) }
 set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "name == A_CLK"]
 set_clock_latency [expr {-$sram_clock_advance}] $sram_clock_pins
 
-# Build the trees of clk and aclk
+# Build the trees of clk and aclk, then join the spare clock gates to their leaves
+source flow/spares.tcl
+spare_gates_detach
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$clock_tree_options
 set ::clock_tree_built 1
 set block [ord::get_db_block]
+spare_gates_attach
 
 # Clock the pixel output registers ahead of the mean
 # The east outputs run from their registers along the line-bank channel to the pins and have the
@@ -213,7 +216,6 @@ foreach pin [all_registers -clock_pins] {
 }
 
 # Keep the spare flip-flops and clock gates from repair from here on
-source flow/spares.tcl
 spare_field_hold
 
 # Take the port budgets from the built tree

@@ -17,6 +17,7 @@ check "scan shift through every chain of the routed netlist" \
 check "pixel-path stage spread, routed with extracted parasitics" \
     make stage-report STAGE_DESIGN=$routed/rfe.odb STAGE_SPEF=$routed/rfe.spef
 check "flip-flop fanout, routed" make fanout-report STAGE_DESIGN=$routed/rfe.odb
+check "spare field of the routed layout against the placement stage's list" make spare-report SPARE_DESIGN=$routed/rfe.odb
 check "floorplan, utilization, aspect, pin sides, macros and scan chains" make check-floorplan
 
 summary
