@@ -103,6 +103,69 @@ $(BUILD)/final/rfe.gds: $(BUILD)/final/rfe.def flow/gds.py
 	    || { tail -20 $(@D)/gds.log; exit 1; }
 	@grep "^GDS" $(@D)/gds.log
 
+# Trial change in spare cells, metal only on the routed layout and outside the release flow
+# The patch adds the load flag to a copy of the RTL and its check to a copy of the bench.
+TRIAL := build/rfe-spare-trial
+TRIAL_THREADS := 4
+TRIAL_SOURCE := $(TRIAL)/source
+.PHONY: spare-trial spare-trial-moved spare-trial-source spare-trial-sim spare-trial-sim-rtl spare-trial-sim-fault
+spare-trial: $(TRIAL)/rfe.def $(TRIAL)/rfe.gds
+
+$(TRIAL)/rfe.def: $(BUILD)/eco/rfe.odb eco/spare_trial.tcl flow/read_stage.tcl flow/report.tcl $(FLOW)
+	@mkdir -p $(@D)
+	TRIAL_DIR=$(@D) TRIAL_THREADS=$(TRIAL_THREADS) $(LAYOUT) eco/spare_trial.tcl > $(@D)/spare_trial.log 2>&1 \
+	    || { tail -20 $(@D)/spare_trial.log; exit 1; }
+	@grep -E "^(ECO|Detailed route|stage spare_trial|load flag)" $(@D)/spare_trial.log
+
+$(TRIAL)/rfe.v $(TRIAL)/rfe.spef: $(TRIAL)/rfe.def ;
+
+$(TRIAL)/rfe.gds: $(TRIAL)/rfe.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $< --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
+	    --gds $(PLATFORM)/gds/sg13g2_stdcell.gds --gds $(PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+	    --map $(PLATFORM)/sg13g2.map --allow-empty '$(SRAM_GDS_EMPTY)' --out $@ > $(@D)/gds.log 2>&1 \
+	    || { tail -20 $(@D)/gds.log; exit 1; }
+	@grep "^GDS" $(@D)/gds.log
+
+# The trial layout with one unused spare cell moved by one site, which the frozen check must refuse
+spare-trial-moved: $(TRIAL)-moved/rfe.def
+
+$(TRIAL)-moved/rfe.def: $(TRIAL)/rfe.def eco/spare_trial_moved.tcl
+	@mkdir -p $(@D)
+	TRIAL_DIR=$(TRIAL) TRIAL_MOVED_DIR=$(@D) $(LAYOUT) eco/spare_trial_moved.tcl > $(@D)/spare_trial_moved.log 2>&1 \
+	    || { tail -20 $(@D)/spare_trial_moved.log; exit 1; }
+	@grep "^ECO" $(@D)/spare_trial_moved.log
+
+# Patched copies of the RTL and the bench
+spare-trial-source: $(TRIAL_SOURCE)/patched
+
+$(TRIAL_SOURCE)/patched: eco/spare_trial.patch $(RTL) $(wildcard tb/*.sv)
+	rm -rf $(TRIAL_SOURCE) && mkdir -p $(TRIAL_SOURCE)
+	cp -r rtl tb $(TRIAL_SOURCE)/
+	patch -d $(TRIAL_SOURCE) -p1 --no-backup-if-mismatch < eco/spare_trial.patch
+	@touch $@
+
+# Load flag check on the patched RTL, on the trial netlist, and on the start netlist, where it must fail
+TRIAL_NETLIST ?= $(TRIAL)/rfe.v
+TRIAL_SIM_LOG ?= $(TRIAL)/load_flag.log
+spare-trial-sim-rtl: $(TRIAL_SOURCE)/patched
+	$(SIMULATE) +define+FUNCTIONAL --top load_flag_tb $(SIM_MODELS) $(sort $(wildcard $(TRIAL_SOURCE)/rtl/*.sv)) \
+	    $(TRIAL_SOURCE)/tb/load_flag_tb.sv > $(TRIAL)/load_flag_rtl.log 2>&1 || true
+	@tail -3 $(TRIAL)/load_flag_rtl.log
+	@grep -q "^LOAD FLAG PASS" $(TRIAL)/load_flag_rtl.log
+
+spare-trial-sim: $(TRIAL_SOURCE)/patched $(TRIAL_NETLIST)
+	$(SIMULATE) +define+FUNCTIONAL +define+NETLIST -nospecify $(SIM_RANDOM_START) --top load_flag_tb \
+	    $(CELL_MODEL_DIR)/sg13g2_stdcell.v $(CELL_MODEL_DIR)/sg13g2_udp.v $(SRAM_MODELS) \
+	    $(TRIAL_NETLIST) $(TRIAL_SOURCE)/tb/load_flag_tb.sv > $(TRIAL_SIM_LOG) 2>&1 || true
+	@tail -3 $(TRIAL_SIM_LOG)
+	@grep -q "^LOAD FLAG PASS" $(TRIAL_SIM_LOG)
+
+spare-trial-sim-fault: $(TRIAL_SOURCE)/patched
+	! $(MAKE) --no-print-directory spare-trial-sim TRIAL_NETLIST=$(BUILD)/final/rfe.v \
+	    TRIAL_SIM_LOG=$(TRIAL)/load_flag_fault.log
+	@grep "^LOAD FLAG MISMATCH" $(TRIAL)/load_flag_fault.log | head -3
+	@echo "Load flag check failed on the start netlist, as it should"
+
 # Hand-off views for chip integration, from the routed database
 # Each view is a plain file of its format. Logs and the files that only build or check the views stay
 # in a folder of their own.
@@ -118,7 +181,7 @@ VIEW_MODEL_slow := $(VIEWS)/rfe_slow_1p08V_125C.lib
 VIEW_MODEL_fast := $(VIEWS)/rfe_fast_1p32V_m40C.lib
 VIEW_MODELS := $(VIEW_MODEL_slow) $(VIEW_MODEL_fast)
 VIEW_CONSTRAINTS := $(addprefix $(VIEWS)/rfe,_func.sdc _shift.sdc)
-VIEW_REPORTS := $(addprefix $(VIEWS)/rfe,_stages.rpt _fanout.rpt _clocks.rpt)
+VIEW_REPORTS := $(addprefix $(VIEWS)/rfe,_stages.rpt _fanout.rpt _clocks.rpt _spares.rpt)
 views: $(addprefix $(VIEWS)/rfe,.gds .lef .v .spef) $(VIEW_CONSTRAINTS) $(VIEW_MODELS) $(VIEW_REPORTS)
 
 $(VIEWS)/rfe.gds: $(BUILD)/final/rfe.gds
@@ -167,6 +230,13 @@ $(VIEWS)/rfe_fanout.rpt: $(BUILD)/final/rfe.def scripts/fanout_report.tcl $(FLOW
 	FANOUT_DESIGN=$(BUILD)/eco/rfe.odb $(LAYOUT) scripts/fanout_report.tcl > $(VIEW_WORK)/fanout.log 2>&1 \
 	    || { tail -20 $(VIEW_WORK)/fanout.log; exit 1; }
 	sed -n '/^Flip-flop fanout/,$$p' $(VIEW_WORK)/fanout.log | grep -v '^\[' > $@
+	@tail -1 $@
+
+# Spare cells of the routed design, each cluster with its place, clock and cells
+$(VIEWS)/rfe_spares.rpt: $(BUILD)/final/rfe.def flow/spare_report.tcl flow/spares.tcl $(FLOW)
+	@mkdir -p $(@D) $(VIEW_WORK)
+	SPARE_DESIGN=$(BUILD)/eco/rfe.odb SPARE_STAGE=eco SPARE_LIST=$(SPARE_LIST) SPARE_REPORT=$@ $(LAYOUT) flow/spare_report.tcl \
+	    > $(VIEW_WORK)/spares.log 2>&1 || { tail -20 $(VIEW_WORK)/spares.log; exit 1; }
 	@tail -1 $@
 
 # Clock insertion delays and the skew between the clock pins, on the views at both corners

@@ -65,3 +65,8 @@ views-1,2026-12-21,hand-off views,,,,,,,"make views and make views-check on the 
 mutant-91-rtl,2026-12-21,correlator carry check,,,,,,,"make correlator-carry on a copy of the RTL with survivor 91 of signoff-14 made by hand (the front overlap sum gate enable with add_enable[0] inverted): fails, 103 mismatches, the 20 printed all in C[-2] (record: 144 MHz speed grade)"
 drc-extra-3,2026-12-21,sign-off DRC,,,,,0,,"signoff/rfe_extra.toml --only drc on the GDS of layout-trial-12 (same DEF as signoff-14 and signoff-15, same shapes as signoff-15's GDS by KLayout's comparison): 862 rules with the kit's extra set, no marker, 2,073 s (record: extra DRC rules of the kit)"
 signoff-15,2026-12-21,sign-off,0.206,0.000,0.088,0,0,3134367,"release 2.0, commit 065d638, SIGNOFF_ARGS=--release make signoff from an empty build folder: the same final DEF to the bit as signoff-14, SIGNOFF PASS, 30 passed with record 18 of 18 and the power goal; 144 MHz; 37.35 mW; bench 47 s; mutants 28 of 30 and 16 of 20; line-loop seeds open, endlag 21 of 24 (record: 144 MHz speed grade)"
+spare-trial-1,2026-12-21,sign-off layout,0.163,0.000,0.069,,0,,"signoff/rfe_spare_trial.toml --only frozen,slack,clocks,electrical,routing on make spare-trial (load flag from spare cluster spare_open39, metal only on the ECO database of the spare-field layout): 5 passed; 0 cells added, removed, resized or moved, 11 nets rerouted; flag paths setup +5.226 ns, hold +0.169 ns (record: trial change in spare cells)"
+spare-trial-2,2026-12-21,sign-off DRC,,,,,0,,"signoff/rfe_spare_trial.toml --only drc,lvs on the GDS of spare-trial-1, before the configuration left out the extra rules: LVS 10 of 10, 862 rules, no marker, 1,711 s (record: trial change in spare cells)"
+spare-trial-3,2026-12-21,sign-off frozen,,,,,,,"signoff/rfe_spare_trial.toml -D trial=build/rfe-spare-trial-moved --only frozen on make spare-trial-moved (spare_open39_nand2_1 one site east): fails base_layers and placement, as it should (record: trial change in spare cells)"
+spare-trial-4,2026-12-21,sign-off layout,0.163,0.000,0.069,,,,"signoff/rfe_spare_trial.toml -D trial=build/rfe/final --only frozen,slack,clocks,electrical on the start layout of spare-trial-1: slack, clocks and electrical pass with the figures of spare-trial-1 within 0.1 ps; frozen cannot run on the start itself (record: trial change in spare cells)"
+load-flag-1,2026-12-21,load flag check,,,,,,,"make spare-trial-sim-rtl and make spare-trial-sim: the patched RTL and the netlist of spare-trial-1 pass, 76 lines, flag high in 72; make spare-trial-sim-fault fails on the start netlist, as it should (record: trial change in spare cells)"

@@ -7,5 +7,9 @@
 
 include = "signoff/rfe_block.toml"
 
+[files]
+def = "build/rfe/final/rfe.def"
+gds = "build/rfe/final/rfe.gds"
+
 [decks]
 extra_rules = true

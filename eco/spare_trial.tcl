@@ -1,0 +1,141 @@
+# Load flag in spare cells, metal only
+
+source flow/settings.tcl
+source flow/report.tcl
+set_thread_count $::env(TRIAL_THREADS)
+set out_dir $::env(TRIAL_DIR)
+file mkdir $out_dir
+
+# Read the routed design in both modes at both corners
+set stage_database $build_dir/eco/rfe.odb
+set stage_has_clock_tree 1
+source flow/read_stage.tcl
+
+# Apply the layout tool's own settings
+if {[info exists ::env(LAYOUT_SETTINGS)]} { source $::env(LAYOUT_SETTINGS) }
+
+# Note every cell's master, place and orientation
+set block [ord::get_db_block]
+proc cell_place {inst} {
+    list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]
+}
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [cell_place $inst]
+}
+
+# Find the flag's sources and the spare cells
+# The flag is set by the load acknowledge and cleared by a copy of the window clear, in the cluster
+# nearest that copy, and takes the copy's reset.
+set cluster spare_open39
+set cluster_prefix ${cluster}_
+set set_net [$block findNet u_peak_servo.load_ack]
+set clear_net [$block findNet {u_peak_servo.front_clear\[4\]}]
+if {$set_net eq "NULL" || $clear_net eq "NULL"} { error "a source net of the load flag is missing" }
+set reset_net NULL
+foreach iterm [$clear_net getITerms] {
+    if {[$iterm isOutputSignal]} { set reset_net [[[$iterm getInst] findITerm RESET_B] getNet] }
+}
+if {$reset_net eq "NULL"} { error "no reset at the driver of [$clear_net getName]" }
+proc spare_pin {name pin} {
+    set inst [[ord::get_db_block] findInst $::cluster_prefix$name]
+    if {$inst eq "NULL"} { error "no spare cell $::cluster_prefix$name" }
+    return [$inst findITerm $pin]
+}
+puts "ECO: load flag in $cluster, set by [$set_net getName], cleared by [$clear_net getName], reset by [$reset_net getName]"
+
+# Move each pin from its tie net to its new net
+# The spare cells are kept from repair, which also bars their pins from changes, so each is released
+# for its own change only.
+set touched {}
+proc reconnect {name pin net} {
+    set iterm [spare_pin $name $pin]
+    set old [$iterm getNet]
+    if {$old eq "NULL" || ![string match *_tie*_net [$old getName]]} {
+        error "$::cluster_prefix$name/$pin is not on a tie net"
+    }
+    set inst [$iterm getInst]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch 1
+    dict set ::touched [$old getName] $old
+    dict set ::touched [$net getName] $net
+    puts "ECO: $::cluster_prefix$name/$pin from [$old getName] to [$net getName]"
+}
+proc connect_output {name pin net} {
+    set iterm [spare_pin $name $pin]
+    if {[$iterm getNet] ne "NULL"} { error "$::cluster_prefix$name/$pin is already connected" }
+    set inst [$iterm getInst]
+    $inst setDoNotTouch 0
+    $iterm connect $net
+    $inst setDoNotTouch 1
+    dict set ::touched [$net getName] $net
+}
+global_route -start_incremental
+set hold_net [odb::dbNet_create $block ${cluster}_load_flag_hold]
+set enable_net [odb::dbNet_create $block ${cluster}_load_flag_enable]
+
+# Open the gate on either event, load the set event
+reconnect nor2_0 A $set_net
+reconnect nor2_0 B $clear_net
+connect_output nor2_0 Y $hold_net
+reconnect inv_0 A $hold_net
+connect_output inv_0 Y $enable_net
+reconnect slgcp_0 GATE $enable_net
+reconnect sdfrbp_0 D $set_net
+reconnect sdfrbp_0 RESET_B $reset_net
+
+# Unroute the touched nets
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "ECO: [dict size $touched] nets to route again"
+
+# Route the touched nets
+global_route -end_incremental
+detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] \
+    -output_drc $out_dir/route_drc.rpt -verbose 1
+puts "Detailed route: [detailed_route_num_drvs] violations"
+check_antennas -report_file $out_dir/antennas.rpt
+
+# Count cells that are new, gone, moved or changed
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [cell_place $inst]} {
+        puts "ECO: cell $name changed"
+        incr changed
+    }
+}
+incr changed [expr {[dict size $before] - [llength [$block getInsts]]}]
+puts "ECO: $changed cells added, removed, moved or changed"
+if {$changed != 0} { error "the change is not metal only" }
+
+# Save before extraction, which drops the router's patches
+write_db $out_dir/rfe.odb
+write_def $out_dir/rfe.def
+write_verilog $out_dir/rfe.v
+
+# Time the extracted wires in both modes at both corners
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out_dir/rfe.spef
+read_spef $out_dir/rfe.spef
+report_stage spare_trial $out_dir
+
+# Report the flag's paths in every scene
+set flag_pins [list [spare_pin sdfrbp_0 D] [spare_pin slgcp_0 GATE]]
+set flag_pins [lmap iterm $flag_pins {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+set report $out_dir/load_flag.rpt
+file delete $report
+foreach scene [sta::scenes] {
+    set name [$scene name]
+    foreach delay {max min} {
+        set path [lindex [find_timing_paths -path_delay $delay -scene $name -to $flag_pins] 0]
+        puts [format "load flag scene %s %s slack %.3f at %s" $name $delay [get_property $path slack] \
+            [get_full_name [get_property $path endpoint]]]
+        report_checks -path_delay $delay -scene $name -to $flag_pins -fields {capacitance slew fanout} >> $report
+    }
+}

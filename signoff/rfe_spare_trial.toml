@@ -1,0 +1,21 @@
+# Sign-off configuration of the trial change in spare cells
+
+include = "signoff/rfe_block.toml"
+
+# The trial layout, or with -D trial=... a variant of it
+[vars]
+trial = "build/rfe-spare-trial"
+
+[files]
+def = "$trial/rfe.def"
+gds = "$trial/rfe.gds"
+
+# Metal only on the routed layout
+[frozen]
+start = "build/rfe/final/rfe.def"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+reason = "the load flag is wired from spare cells on the signal layers alone"
+
+# Kit DRC deck, without the extra rules as for the release layout
+[decks]
+extra_rules = false
