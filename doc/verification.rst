@@ -65,6 +65,18 @@ to 5/32 pixel. The ramp at a product edge carries no texture, so that both
 sides count the same product pixels against ``THRESHOLD``. All scenes are
 generated in SystemVerilog from ``+seed``, and the bench reads no files.
 
+The scene of ``axi_reset`` adds a stripe along the belt, 300 levels lighter
+than the belt from position 963 to 1063, with a 4-pixel ramp at each edge. Its
+rising edge lies on overlap pixel 2, the first gradient that the overlap sums
+take, and its falling edge lies beyond the overlap. Both strip-B delays of
+that run start one pixel above their correct delays, so both overlap
+correlations peak at lag -1 and the fit reads C[-2]. The first product of
+C[-2] in each line, gA[2] gB[0], then falls on the stripe's edge, so a sum
+gate that misses that product in every window line changes ``FRONT_ESTIMATE``
+or ``BACK_ESTIMATE`` by several LSB. The edge biases both estimates, which
+does no harm in that run, because the AXI reset turns the servos off before
+the window closes.
+
 Checks
 ~~~~~~
 
@@ -166,8 +178,11 @@ correct delays 22 (front), -40 (back) and 120 (1.875 lines).
      - AXI reset in mid-line with correction writes in flight and a load
        pending; ready signals low in reset; an access in the first cycle
        after release; reset values; the pending load is cancelled; the
-       next line takes the reset configuration; the tables read back
-     - resets, review case 8
+       next line takes the reset configuration; the tables read back;
+       strip-B delays one pixel high and the belt stripe (see Scene), and
+       both overlap estimates of the window must be fits at lag -1 (-48 to
+       -17)
+     - resets, review case 8, overlap sum gates
    * - ``load``
      - a load written between the commit point and the next start (new
        phases and taps from the line after next); line-delay loads of 20,
@@ -601,6 +616,34 @@ is a weakness of the top-level bench. The correlator carry check fails on
 the same change made in a copy of the RTL (103 mismatches, the 20 that it prints all in C[-2]),
 and the activity check fails on the mutated netlist, as on four of the other
 five survivors (run activity-mutants-2). The line-loop seeds gave the same passes as before.
+
+After release 2.0 the testbench changes the scene of ``axi_reset`` (see
+Scene), so that the top-level bench catches survivor 91. No run is added, and
+every check of ``axi_reset`` is kept. The run now also checks that both
+overlap estimates of its window are fits at lag -1. Both estimates of that
+window are now -38 (``0x80000fda``), where they were 21 and 0, and the other
+ten runs print the same lines as before. On the mutated netlist of signoff-15,
+built as the sign-off command builds it, ``axi_reset`` passes without a mutant
+and fails with mutant 91, which reads ``FRONT_ESTIMATE`` as ``0x80000fe0``
+(-32) against ``0x80000fda``, while the other ten runs still pass with it. The
+simulator gives the same result for ``axi_reset`` on that netlist. Mutants 7,
+23 and 93, which ``axi_reset`` caught in signoff-15, still fail it, and so do
+mutants 4 and 16 of the back overlap, which other runs caught first. Survivors
+10, 11, 96, 104 and 110 still pass it (run mutant-91-bench). A copy of the
+testbench with the old start delays fails the new check with estimates of 13
+and -6.
+
+The bench run bench-stripe-1 (``--only lock,design,bench``) passed all 11 runs
+with ``line_cycles`` 2,400, ``latency_cycles`` 18 and ``update_cycles`` 211,
+and its runs took 31 s together. Run in turn with the testbench before the
+change, three times each on the same machine (run bench-stripe-time), the
+eleven runs took 35.8, 46.0 and 43.4 s before and 36.4, 40.4 and 39.7 s after,
+as the load of the machine moved. The instructions that they execute grew by
+0.002% (3.7 million of 178.1 billion, about a millisecond), because the scene
+generator now reads the belt level of each pixel from a table. The line-loop
+seeds gave the same passes as before, ``endlag`` 21 of 24 and the other three
+runs 24 of 24 (run line-loop-stripe). Coverage and the mutant check of the
+sign-off were not run on this testbench.
 
 Until commit d2bf649 two runs of the line loop failed on their own bounds,
 ``silhouette`` (a correct delay moved one LSB) and ``endlag`` (the line

@@ -70,3 +70,7 @@ spare-trial-2,2026-12-21,sign-off DRC,,,,,0,,"signoff/rfe_spare_trial.toml --onl
 spare-trial-3,2026-12-21,sign-off frozen,,,,,,,"signoff/rfe_spare_trial.toml -D trial=build/rfe-spare-trial-moved --only frozen on make spare-trial-moved (spare_open39_nand2_1 one site east): fails base_layers and placement, as it should (record: trial change in spare cells)"
 spare-trial-4,2026-12-21,sign-off layout,0.163,0.000,0.069,,,,"signoff/rfe_spare_trial.toml -D trial=build/rfe/final --only frozen,slack,clocks,electrical on the start layout of spare-trial-1: slack, clocks and electrical pass with the figures of spare-trial-1 within 0.1 ps; frozen cannot run on the start itself (record: trial change in spare cells)"
 load-flag-1,2026-12-21,load flag check,,,,,,,"make spare-trial-sim-rtl and make spare-trial-sim: the patched RTL and the netlist of spare-trial-1 pass, 76 lines, flag high in 72; make spare-trial-sim-fault fails on the start netlist, as it should (record: trial change in spare cells)"
+mutant-91-bench,2026-12-21,bench,,,,,,,"axi_reset with seed 6 and the striped scene on the mutated netlist of signoff-15, built with Verilator as the sign-off builds it: passes without a mutant; fails with 91 (FRONT_ESTIMATE 0x80000fe0 against 0x80000fda, the other ten runs pass with 91), 7, 23, 93, 4 and 16; 10, 11, 96, 104 and 110 pass; without a mutant and with 91 also under the simulator, with the same result (verification: Results)"
+bench-stripe-1,2026-12-21,bench,,,,,,,"--only lock,design,bench with the striped scene of axi_reset: 11 of 11 runs pass, line_cycles 2,400, latency_cycles 18, update_cycles 211, 30.8 s (verification: Results)"
+bench-stripe-time,2026-12-21,bench,,,,,,,"--only lock,design,bench three times each, before and after the striped scene in turn: 35.8, 46.0 and 43.4 s before, 36.4, 40.4 and 39.7 s after; 178.068 G and 178.071 G instructions over the eleven runs, the same logs but axi_reset's estimates (verification: Results)"
+line-loop-stripe,2026-12-21,line-loop seeds,,,,,,,"make line-loop-seeds with the striped scene of axi_reset: endlag 21 of 24 (seeds 112, 117 and 121 end at 178), converge, silhouette and residual 24 of 24, as before (verification: Results)"

@@ -9,6 +9,7 @@ package rfe_scene_pkg;
   localparam real BELT_LEVEL = 2600.0;
   localparam real PRODUCT_LEVEL = 900.0;
   localparam real EDGE_RAMP = 24.0;
+  localparam real STRIPE_RAMP = 4.0;
 
   // State of the scene generator
   int unsigned draw_state = 32'h2545_F491;
@@ -92,6 +93,7 @@ package rfe_scene_pkg;
     int gain[2][LINE_PIXELS];
     int offset[2][LINE_PIXELS];
     product_t products[$];
+    real belt[2][LINE_PIXELS];
 
     function real uniform(real low, real high);
       return low + (high - low) * (draw() % 1000000) / 1000000.0;
@@ -122,6 +124,7 @@ package rfe_scene_pkg;
         for (int x = 0; x < LINE_PIXELS; x++) begin
           gain[side][x] = 440 + draw() % 160;
           offset[side][x] = draw() % 64;
+          belt[side][x] = BELT_LEVEL;
         end
       end
       if (same_sides) begin
@@ -210,6 +213,20 @@ package rfe_scene_pkg;
       products.push_back(product);
     endfunction
 
+    // Lighten the belt from position first to last, with a linear ramp at each edge
+    function void add_stripe(real first, real last, real level);
+      real rise;
+      real fall;
+
+      for (int side = 0; side < 2; side++)
+        for (int x = 0; x < LINE_PIXELS; x++) begin
+          rise = (position[side][x] - first) / STRIPE_RAMP + 0.5;
+          fall = (last - position[side][x]) / STRIPE_RAMP + 0.5;
+          if (rise > 0.0 && fall > 0.0)
+            belt[side][x] += level * (rise < 1.0 ? rise : 1.0) * (fall < 1.0 ? fall : 1.0);
+        end
+    endfunction
+
     function void clear_products();
       products.delete();
     endfunction
@@ -253,7 +270,7 @@ package rfe_scene_pkg;
 
         // the edge ramp carries no texture, so both sides see the same silhouette
         if (coverage[x] <= 0.0)
-          level = BELT_LEVEL + texture;
+          level = belt[side][x] + texture;
         else if (coverage[x] >= 1.0)
           level = PRODUCT_LEVEL + 0.5 * texture;
         else

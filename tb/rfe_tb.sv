@@ -1006,9 +1006,20 @@ module rfe_tb;
     reg_check(address, '1, "correction word after a core reset during its access");
   endtask
 
+  // Belt stripe whose rising edge lies at the first summed overlap gradient (overlap pixel 2)
+  localparam real STRIPE_FIRST = 963.0;
+  localparam real STRIPE_LAST = 1063.0;
+  localparam real STRIPE_LEVEL = 300.0;
+
   // AXI reset in mid-line with a load pending and coefficient writes in flight
   task automatic test_axi_reset();
-    bring_up(FRONT_DELTA, BACK_DELTA, LINE_LAG, 400, FRONT_TARGET - 20, BACK_TARGET, 100);
+    int estimate;
+    string side_name;
+
+    // Start both strip-B delays one pixel high, so that each overlap peaks at lag -1 and the fit takes C[-2].
+    // The stripe's edge makes the first product of C[-2] in every window line large enough to move both estimates.
+    bring_up(FRONT_DELTA, BACK_DELTA, LINE_LAG, 400, FRONT_TARGET + 32, BACK_TARGET + 32, 100);
+    scene.add_stripe(STRIPE_FIRST, STRIPE_LAST, STRIPE_LEVEL);
     reg_write(ADDR_CONTROL, 7);
     reg_write(ADDR_WINDOW, 100);
     reg_write(ADDR_GAIN, 32'h011);
@@ -1060,6 +1071,14 @@ module rfe_tb;
     run_windows(1, "after AXI reset");
     if (model.status[ST_LOAD_DONE])
       fail("model: load applied after AXI reset");
+
+    // check that both overlap estimates are fitted at lag -1
+    for (int loop = 0; loop < 2; loop++) begin
+      side_name = loop == 0 ? "front" : "back";
+      estimate = int'(signed'(model.estimate_word[loop][11:0]));
+      if (model.estimate_word[loop][17:16] != 2'b00 || estimate >= -16 || estimate < -48)
+        fail($sformatf("scene: %s overlap estimate %0d is not a fit at lag -1", side_name, estimate));
+    end
     wait_line_cycle(300);
     check_state("after AXI reset");
     check_tables("after AXI reset");
