@@ -56,7 +56,7 @@ pdn: $(BUILD)/pdn/rfe.odb
 place: $(BUILD)/place/rfe.odb
 
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/rfe_synth.v FORCE
-	$(call stamp,$(LAYOUT) $(THREADS),flow/floorplan.tcl flow/scan.tcl $(FLOW) $(FUNC_SDC) $<)
+	$(call stamp,$(LAYOUT) $(THREADS),flow/floorplan.tcl flow/input_registers.tcl flow/scan.tcl $(FLOW) $(FUNC_SDC) $<)
 
 $(BUILD)/pdn/inputs.sha: $(BUILD)/floorplan/rfe.odb FORCE
 	$(call stamp,$(LAYOUT) $(THREADS),flow/pdn.tcl $(FLOW) $<)

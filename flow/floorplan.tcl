@@ -199,6 +199,10 @@ capture_fence *bank1* north
 capture_fence *bank2* south
 capture_fence *bank3* north
 
+# Hold the pixel input flip-flops at a set distance from their pins
+source flow/input_registers.tcl
+input_register_regions
+
 # Keep the rest of the line-bank channels for the banks' drivers
 # The row between the two fences of a channel gets a soft blockage, so that global placement leaves it
 # to the buffers and drivers that legalization and repair put there. A partial blockage would be hard

@@ -44,7 +44,8 @@ set fast_libraries [lmap file [list $cell_lib_fast $sram_lib_fast] {file rootnam
 set func_sdc constraints/rfe_func.sdc
 set shift_sdc constraints/rfe_shift.sdc
 set stage_sdc constraints/rfe_synth_stages.sdc
-set thread_count 8
+# Threads of the layout stages, as make passes them
+set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set signal_layers Metal1-Metal5
 set dont_use_cells {
@@ -84,6 +85,19 @@ set placement_density 0.60
 set capture_reach 100.0
 set scan_enable_buffer sg13g2_buf_4
 set rc_script $platform_dir/setRC.tcl
+
+# Input registers
+# The west inputs leave 6.944 - 5.4 = 1.544 ns at the flip-flop, which setup at the slow corner and hold
+# at the fast corner share. For 0.10 ns of hold at the fast corner the path from the pin needs about
+# 0.11 ns there. A plain sg13g2_buf_1 gives 0.065 ns with 300 um of wire, and more wire gains hold
+# slowly: the edge at the flip-flop slows, which lengthens its setup time at the slow corner as well as
+# the buffer's delay. Each input therefore drives one sg13g2_dlygate4sd2_1 at its pin, about 0.13 ns at
+# the fast corner and 0.38 ns at the slow one with the flip-flop 150 um away, where the 11 fF of wire
+# keeps the edge within 0.1 ns. Front and back inputs have the same buffer, wire and clock depth, so
+# they share the distance. The band is two flip-flops wide.
+set input_register_distance 150.0
+set input_buffer_cell sg13g2_dlygate4sd2_1
+set input_register_band 36.0
 
 # Spare cells
 # Open-area clusters stand on a grid of about 200 um, so that no open row lies much more than 150 um

@@ -74,3 +74,14 @@ mutant-91-bench,2026-12-21,bench,,,,,,,"axi_reset with seed 6 and the striped sc
 bench-stripe-1,2026-12-21,bench,,,,,,,"--only lock,design,bench with the striped scene of axi_reset: 11 of 11 runs pass, line_cycles 2,400, latency_cycles 18, update_cycles 211, 30.8 s (verification: Results)"
 bench-stripe-time,2026-12-21,bench,,,,,,,"--only lock,design,bench three times each, before and after the striped scene in turn: 35.8, 46.0 and 43.4 s before, 36.4, 40.4 and 39.7 s after; 178.068 G and 178.071 G instructions over the eleven runs, the same logs but axi_reset's estimates (verification: Results)"
 line-loop-stripe,2026-12-21,line-loop seeds,,,,,,,"make line-loop-seeds with the striped scene of axi_reset: endlag 21 of 24 (seeds 112, 117 and 121 end at 178), converge, silhouette and residual 24 of 24, as before (verification: Results)"
+input-base-1,2026-12-21,cts,0.177,0.000,0.100,,,,"make cts THREADS=4 on the release 2.0 sources from a copy of its build: the release's clock tree stage to the figure, 1,821 and 105 clock buffers, inputs +0.177 ns setup and +0.105 ns hold (record: pixel input registers)"
+input-trial-1,2026-12-21,cts,0.059,0.000,0.100,,,,"input flip-flops in bands 250 um from their pins behind the port buffers (sg13g2_buf_1): inputs +0.248 / +0.100 ns, the hold repair chained a second buffer on 23 inputs; 1,850 and 102 clock buffers (record: pixel input registers)"
+input-trial-2,2026-12-21,cts,,,,,,,"as input-trial-1 at 350 um: inputs +0.144 / +0.101 ns, buffers resized and chained by the hold repair; 1,761 and 108 clock buffers (record: pixel input registers)"
+input-trial-3,2026-12-21,sign-off timing,0.2063,0.000,0.0868,1,,,"as input-trial-1 at 300 um, make final and slack-input-1 (--only slack): inputs +0.2662 / +0.1149 ns, 27 single buffers after the tree but 23 chains after routing; 1,779 and 86 clock buffers (record: pixel input registers)"
+input-trial-4,2026-12-21,sign-off timing,0.3319,0.000,0.0549,1,,,"buffer sg13g2_buf_1 inserted at each pin in the floorplan and marked untouchable, flip-flops 300 um away, slack-input-2: inputs +0.4625 / +0.0549 ns (flow after the ECO +0.454 / +0.102), one cell each, farthest 323 um; 1,839 and 83 clock buffers (record: pixel input registers)"
+input-trial-5,2026-12-21,cts,0.210,0.000,0.100,,,,"as input-trial-4 at 390 um: inputs +0.210 / +0.128 ns, registers 0.031 to 0.012 ns before the mean at the fast corner; 1,923 and 98 clock buffers (record: pixel input registers)"
+input-trial-6,2026-12-21,cts,0.218,0.000,0.093,,,,"as input-trial-4 at 330 um: inputs +0.316 / +0.093 ns; 1,788 and 106 clock buffers (record: pixel input registers)"
+input-trial-7,2026-12-21,cts,0.192,0.000,0.100,,,,"as input-trial-4 at 360 um: inputs +0.192 / +0.137 ns, registers 0.047 to 0.031 ns before the mean at the fast corner; 1,790 and 89 clock buffers (record: pixel input registers)"
+input-trial-8,2026-12-21,sign-off timing,0.1163,0.000,0.0758,1,,,"as input-trial-4 at 640 um, slack-input-3: inputs +0.1163 / +0.0847 ns, 0.55 ns edge at the flip-flop; inputs -0.053 ns at the clock tree stage; dropped (record: pixel input registers)"
+input-trial-9,2026-12-21,sign-off timing,0.2958,0.000,0.0916,3,,,"as input-trial-4 with sg13g2_dlygate4sd1_1 at 300 um, slack-input-4: inputs +0.3216 / +0.0971 ns; 1,892 and 93 clock buffers (record: pixel input registers)"
+input-trial-10,2026-12-21,sign-off timing,0.3208,0.000,0.0904,1,,,"kept: sg13g2_dlygate4sd2_1 at each pin, flip-flops 150 um away (143 to 180 um), slack-input-5: inputs +0.3256 / +0.1044 ns, setup + 2.5 x hold 0.5866 ns against the release's 0.5165; one cell on every input path; 1,826 and 89 clock buffers; power not measured (record: pixel input registers)"

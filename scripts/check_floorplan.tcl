@@ -165,7 +165,8 @@ check {$intruders == 0} "no cell within $macro_halo um of an SRAM ($intruders)"
 set soft 0
 foreach blockage [$block getBlockages] { if {[$blockage isSoft]} { incr soft } }
 check {$soft >= 2} "soft blockages in both line-bank channels ($soft)"
-check {[llength [$block getRegions]] == 6} "a capture fence for each SRAM ([llength [$block getRegions]])"
+set fences [lsearch -all -inline [lmap region [$block getRegions] {$region getName}] capture_*]
+check {[llength $fences] == 6} "a capture fence for each SRAM ([llength $fences])"
 
 # Check the pin sides
 proc pin_side {port} {
