@@ -51,8 +51,8 @@ set touched {}
 proc reconnect {name pin net} {
     set iterm [spare_pin $name $pin]
     set old [$iterm getNet]
-    if {$old eq "NULL" || ![string match *_tie*_net [$old getName]]} {
-        error "$::cluster_prefix$name/$pin is not on a tie net"
+    if {$old eq "NULL" || !([string match *_tie*_net [$old getName]] || [$old getName] eq "${::cluster_prefix}enable")} {
+        error "$::cluster_prefix$name/$pin is not on a tie net or the cluster's enable"
     }
     set inst [$iterm getInst]
     $inst setDoNotTouch 0

@@ -363,7 +363,7 @@ check "functional inputs on tie cells" {
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal]} continue
             set pin [[$iterm getMTerm] getName]
-            if {$pin in {CLK SCD SCE}} continue
+            if {$pin in {CLK SCD SCE GATE}} continue
             set wanted [expr {$pin eq "RESET_B" ? "sg13g2_tiehi" : "sg13g2_tielo"}]
             set master [driver_master [$iterm getNet]]
             if {$master ne $wanted} { fail $name "pin $pin is driven by $master, not by $wanted" }
@@ -371,10 +371,11 @@ check "functional inputs on tie cells" {
     }
 }
 
-# Check that every spare clock gate is closed and shares the test enable of the other clock gates
+# Check that every spare clock gate is held closed by its first flip-flop and shares the test enable of
+# the other clock gates
 # The test enable reaches the gates through buffers and inverters, so its source and polarity are
 # compared rather than the net.
-check "clock gates closed, on the clock gates' test enable" {
+check "clock gates held closed, on the clock gates' test enable" {
     set votes {}
     set spare_gates {}
     foreach inst [$block getInsts] {
@@ -391,8 +392,15 @@ check "clock gates closed, on the clock gates' test enable" {
     say "test enable of [dict get $votes $enable] clock gates: [lindex $enable 0], [lindex $enable 1] inversions"
     foreach entry $spare_gates {
         lassign $entry inst source
-        set gate_master [driver_master [[$inst findITerm GATE] getNet]]
-        if {$gate_master ne "sg13g2_tielo"} { fail [$inst getName] "GATE is driven by $gate_master, not tied low" }
+        set first [regsub {_slgcp_0$} [$inst getName] {_sdfrbp_0}]
+        set net [[$inst findITerm GATE] getNet]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL" || [[$driver getInst] getName] ne $first || [[$driver getMTerm] getName] ne "Q"} {
+            fail [$inst getName] "GATE is not driven by $first/Q"
+        }
+        if {[driver_master [[[$block findInst $first] findITerm D] getNet]] ne "sg13g2_tielo"} {
+            fail [$inst getName] "the D pin of $first, which holds the gate closed, is not tied low"
+        }
         if {$source ne $enable} {
             fail [$inst getName] "SCE comes from [lindex $source 0] with [lindex $source 1] inversions, not from [lindex $enable 0]"
         }

@@ -146,7 +146,7 @@ proc spare_tie_masters {names} {
     foreach name $names {
         foreach mterm [[[ord::get_db] findMaster sg13g2_$name] getMTerms] {
             if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} continue
-            if {[$mterm getName] in {CLK SCD SCE}} continue
+            if {[$mterm getName] in {CLK SCD SCE GATE}} continue
             dict incr pins [expr {[$mterm getName] eq "RESET_B" ? "tiehi" : "tielo"}]
         }
     }
@@ -176,8 +176,8 @@ proc spare_cell {cluster master_name index} {
 }
 
 # Tie every functional input of a cluster's cells inactive, each tie cell driving a few pins
-# Reset pins go high, every other input low. The scan pins of the flip-flops and the clock and test
-# pins are left to the caller.
+# Reset pins go high, every other input low. The scan pins of the flip-flops and the clock, enable
+# and test pins of the clock gate are left to the caller.
 proc spare_tie_inputs {cluster insts} {
     global spare_tie_fanout
     set block [ord::get_db_block]
@@ -186,7 +186,7 @@ proc spare_tie_inputs {cluster insts} {
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal]} continue
             set pin [[$iterm getMTerm] getName]
-            if {$pin in {CLK SCD SCE}} continue
+            if {$pin in {CLK SCD SCE GATE}} continue
             dict lappend pins [expr {$pin eq "RESET_B" ? 1 : 0}] $iterm
         }
     }
@@ -317,13 +317,21 @@ proc spare_field_insert {report} {
         set ties [spare_tie_inputs $cluster $insts]
         set root [spare_nearest_domain $x $y $domains $spare_vote_count]
 
-        # Clock the two flip-flops through the cluster's gate, gate closed, test enable shared
+        # Clock the two flip-flops through the cluster's gate, test enable shared
+        # The gate's enable comes from the first flip-flop, whose D pin is tied low, so the gate closes
+        # at the first edge that it passes and stays closed. Tied low, the enable would be a constant,
+        # and the timer then takes the gate's output as constant in every mode, test enable or not,
+        # which leaves the spare flip-flops unclocked and the scan paths behind them untimed.
         set gate [lindex [spare_of_master $insts *slgcp*] 0]
+        set flops [spare_of_master $insts *sdfrbp*]
         set gated [odb::dbNet_create $block ${cluster}_clock]
+        set enable [odb::dbNet_create $block ${cluster}_enable]
         [$gate findITerm CLK] connect [$block findNet $root]
         [$gate findITerm SCE] connect [spare_test_enable $root]
         [$gate findITerm GCLK] connect $gated
-        foreach flop [spare_of_master $insts *sdfrbp*] {
+        [$gate findITerm GATE] connect $enable
+        [[lindex $flops 0] findITerm Q] connect $enable
+        foreach flop $flops {
             [$flop findITerm CLK] connect $gated
             [$flop findITerm SCE] connect $scan_enable
         }
