@@ -105,8 +105,7 @@ set input_register_band 36.0
 # data may drive only 64 fF. A tie cell drives at most eight pins, the library's fanout limit. A
 # cluster's cells fill rows up to 30 um wide. The clock of an open-area cluster is the one that most
 # of its 16 nearest flip-flops are on. No cluster stands within 120 um of a line-bank channel's mouth,
-# where the capture and write data of the banks already crowd the routing. A spare clock gate joins a
-# leaf of the built tree, or a net higher up where that is over 50 um nearer.
+# where the capture and write data of the banks already crowd the routing.
 set spare_pitch 200.0
 set spare_open_cells {sdfrbp_1 2 slgcp_1 1 nand2_1 2 nor2_1 2 inv_2 2 buf_4 1 mux2_1 1 xor2_1 1 a21oi_1 1 o21ai_1 1}
 set spare_channel_cells {sdfrbp_1 1 buf_4 1 nand2_1 1 nor2_1 1 inv_2 1}
@@ -115,7 +114,6 @@ set spare_row_width 30.0
 set spare_search_limit 400.0
 set spare_vote_count 16
 set spare_mouth_clear 120.0
-set spare_level_penalty 50.0
 
 # Clock tree
 # The cell library limits every net to a fanout of 8, clock nets too. Hold into the SRAMs needs a

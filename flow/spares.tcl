@@ -452,28 +452,32 @@ proc spare_gates_detach {} {
     puts "Spare field: [dict size $spare_gate_roots] clock gates taken off their clocks for the tree"
 }
 
-# Return the clock port that drives a net through buffers and inverters alone, or nothing
+# Return the clock port that drives a net through buffers and an even number of inverters, or nothing
 proc spare_ungated_root {net} {
+    set inverted 0
     while {$net ne "NULL"} {
-        foreach port [$net getBTerms] { return [$port getName] }
+        foreach port [$net getBTerms] { return [expr {$inverted ? "" : [$port getName]}] }
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} { return "" }
         set inst [$driver getInst]
-        if {![regexp {_(buf|inv)_} [[$inst getMaster] getName]]} { return "" }
+        set master [[$inst getMaster] getName]
+        if {![regexp {_(buf|inv)_} $master]} { return "" }
+        if {[regexp {_inv_} $master]} { set inverted [expr {!$inverted}] }
         set net [[$inst findITerm A] getNet]
     }
     return ""
 }
 
-# Join each spare clock gate to the nearest net of its clock's tree that has room for a load
-# A net may drive eight loads, the library's fanout limit, and no macro, since the SRAM clocks are
-# timed ahead of the registers. A leaf net, which drives registers or gates only, is taken unless a net
-# higher up lies more than the level penalty nearer.
+# Join each spare clock gate to the nearest leaf net of its clock's tree that has room for a load
+# A leaf net drives registers or gates only, of the clock's own sense, and may drive eight loads, the
+# library's fanout limit. Nets that clock an SRAM are left alone, since the SRAM clocks are timed
+# ahead of the registers. A net higher up the tree would clock the gate well before the registers,
+# and its spare flip-flops, as port registers of scan_en, would then miss setup and the port skew
+# limit in shift.
 proc spare_gates_attach {} {
-    global spare_gate_roots cts_cluster_size spare_level_penalty
+    global spare_gate_roots cts_cluster_size
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set penalty [expr {round($spare_level_penalty * $dbu)}]
     set nets {}
     foreach inst [$block getInsts] {
         if {![regexp {_(buf|inv)_} [[$inst getMaster] getName]]} continue
@@ -481,41 +485,38 @@ proc spare_gates_attach {} {
         if {$net eq "NULL"} continue
         set loads 0
         set leaf 1
-        set macro 0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             incr loads
             set master [[$iterm getInst] getMaster]
-            if {[regexp {_(buf|inv)_} [$master getName]]} { set leaf 0 }
-            if {[$master isBlock]} { set macro 1 }
+            if {[regexp {_(buf|inv)_} [$master getName]] || [$master isBlock]} { set leaf 0 }
         }
-        if {$macro || $loads == 0 || $loads >= $cts_cluster_size} continue
+        if {!$leaf || $loads == 0 || $loads >= $cts_cluster_size} continue
         set root [spare_ungated_root $net]
         if {$root eq ""} continue
         lassign [$inst getLocation] x y
-        dict lappend nets $root [list $net $x $y $loads [expr {$leaf ? 0 : $penalty}]]
+        dict lappend nets $root [list $net $x $y $loads]
     }
     dict for {name root} $spare_gate_roots {
         set gate [$block findInst $name]
         lassign [$gate getLocation] gate_x gate_y
         set best -1
-        set best_cost 0
+        set best_distance 0
         set index 0
         foreach candidate [dict get $nets $root] {
-            lassign $candidate net x y loads extra
-            set cost [expr {abs($x - $gate_x) + abs($y - $gate_y) + $extra}]
-            if {$loads < $cts_cluster_size && ($best < 0 || $cost < $best_cost)} {
+            lassign $candidate net x y loads
+            set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+            if {$loads < $cts_cluster_size && ($best < 0 || $distance < $best_distance)} {
                 set best $index
-                set best_cost $cost
+                set best_distance $distance
             }
             incr index
         }
-        if {$best < 0} { error "no net of the $root tree has room for $name" }
+        if {$best < 0} { error "no leaf net of the $root tree has room for $name" }
         set candidates [dict get $nets $root]
-        lassign [lindex $candidates $best] net x y loads extra
+        lassign [lindex $candidates $best] net x y loads
         [$gate findITerm CLK] connect $net
-        dict set nets $root [lreplace $candidates $best $best [list $net $x $y [expr {$loads + 1}] $extra]]
-        puts [format "Spare field: %s on %s net %s, %.1f um away" $name [expr {$extra ? "tree" : "leaf"}] \
-            [$net getName] [expr {($best_cost - $extra) / double($dbu)}]]
+        dict set nets $root [lreplace $candidates $best $best [list $net $x $y [expr {$loads + 1}]]]
+        puts [format "Spare field: %s on leaf net %s, %.1f um away" $name [$net getName] [expr {$best_distance / double($dbu)}]]
     }
 }
