@@ -11,8 +11,9 @@ set stage_database $build_dir/place/rfe.odb
 set stage_has_clock_tree 0
 source flow/read_stage.tcl
 
-# Apply the layout tool's own settings, options of the tree builder among them
+# Apply the layout tool's own settings, options of the tree builder and the setup repair among them
 set clock_tree_options {}
+set setup_repair_options {}
 if {[info exists ::env(LAYOUT_SETTINGS)]} { source $::env(LAYOUT_SETTINGS) }
 
 # Ask for the SRAM clocks early
@@ -235,7 +236,7 @@ report_ports tree $out_dir
 # Repair setup, then hold with a margin
 repair_design -slew_margin $slew_margin
 add_stage_bounds -mode func
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 remove_stage_bounds
 repair_timing -hold -hold_margin $hold_margin
 

@@ -11,7 +11,8 @@ set stage_database $build_dir/route/rfe.odb
 set stage_has_clock_tree 1
 source flow/read_stage.tcl
 
-# Apply the layout tool's own settings
+# Apply the layout tool's own settings, options of the setup repair among them
+set setup_repair_options {}
 if {[info exists ::env(LAYOUT_SETTINGS)]} { source $::env(LAYOUT_SETTINGS) }
 
 # Time the routed wires
@@ -80,7 +81,7 @@ if {$misses > 0} {
             -buffer_name aclk_balance_eco_$count -net_name aclk_balance_eco_net_$count
     }
     repair_design -slew_margin $slew_margin
-    repair_timing -setup
+    repair_timing -setup {*}$setup_repair_options
     repair_timing -hold -hold_margin $eco_hold_margin
 
     # Repair the slew of nets that hold repair lengthened

@@ -12,7 +12,8 @@ set stage_database $build_dir/cts/rfe.odb
 set stage_has_clock_tree 1
 source flow/read_stage.tcl
 
-# Apply the layout tool's own settings
+# Apply the layout tool's own settings, options of the setup repair among them
+set setup_repair_options {}
 if {[info exists ::env(LAYOUT_SETTINGS)]} { source $::env(LAYOUT_SETTINGS) }
 
 # Route globally
@@ -40,7 +41,7 @@ report_stage global_route $out_dir
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 add_stage_bounds -mode func
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 remove_stage_bounds
 repair_timing -hold -hold_margin $hold_margin
 
