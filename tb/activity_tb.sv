@@ -389,18 +389,27 @@ module activity_tb;
   endfunction
 
   // Every expected gate and macro has exactly one probe, and no probe is left over
+  // A routed netlist also holds the spare clock gates, which no rule names, so every span expects them
+  // to stay closed.
   function automatic void check_probes();
     int found [string];
+    int spares;
 
+    spares = 0;
     foreach (activity_pkg::gate_names[i])
-      found[activity_pkg::gate_names[i]]++;
+      if (activity_pkg::gate_names[i].len() > 6 && activity_pkg::gate_names[i].substr(0, 5) == "spare_")
+        spares++;
+      else
+        found[activity_pkg::gate_names[i]]++;
     foreach (gate_list[i])
       if (!found.exists(gate_list[i]))
         fail($sformatf("no clock gate cell %s", gate_list[i]));
       else if (found[gate_list[i]] != 1)
         fail($sformatf("%0d clock gate cells named %s", found[gate_list[i]], gate_list[i]));
-    if (activity_pkg::gate_names.size() != GATES || gate_list.size() != GATES)
-      fail($sformatf("%0d clock gate cells, %0d expected", activity_pkg::gate_names.size(), gate_list.size()));
+    if (activity_pkg::gate_names.size() - spares != GATES || gate_list.size() != GATES)
+      fail($sformatf("%0d clock gate cells besides %0d spare ones, %0d expected", activity_pkg::gate_names.size() - spares,
+                     spares, gate_list.size()));
+    $display("activity: %0d spare clock gates, each expected to stay closed", spares);
     found.delete();
     foreach (activity_pkg::macro_names[i])
       found[activity_pkg::macro_names[i]]++;
