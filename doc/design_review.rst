@@ -9,7 +9,10 @@ changed for case 12, case 17 from the sign-off command's mutant check
 after the clock gates went in, and case 18 from a trial without the clock
 gates' reset term. Cases 19 to 23 come from the review of the 144 MHz speed
 grade, in which a reviewer had the requirements, the plan and the endpoint
-slacks of the routed release 1.2 layout timed at the new period. Each case is fixed in the specification. The
+slacks of the routed release 1.2 layout timed at the new period. Cases 24 to
+28 come from the review of the spare field and the input registers of release
+2.1, in which a reviewer had the requirements, the plan and the release 2.0
+figures. Each case is fixed in the specification. The
 last column names the testbench run (see the verification plan), the check
 or the run record that covers it.
 
@@ -251,3 +254,58 @@ or the run record that covers it.
        workload.
      - ``workload``: its figure ``update_cycles`` (211, unchanged), and the
        activity check's idle-cycle, tap and word-0 counts
+   * - 24
+     - The 53 spare clock gates on the ``clk`` tree switch their clock pins in
+       every cycle, about 0.16 mW before their wires and buffers, against
+       0.65 mW of margin under 38.0 mW, and fixing clusters before the tree is
+       the kind of placement change that moved the tree builder's result by
+       1.4 mW in release 2.0.
+     - high
+     - The field is judged at the tree stage against release 2.0's 1,821
+       buffers and 6.90 mW of clock power. Balanced as sinks, the gates took
+       the clock power to 8.08 mW and the block to 38.42 mW, so they are
+       joined after the tree to the nearest leaf net of their clock with
+       room for a load. The goal stays at 38.0 mW.
+     - tree-stage trials in the run records (spare cell field); sign-off
+       power goal in the release run
+   * - 25
+     - A plain spare flip-flop brought into use is on no chain, and with its
+       gate's test enable tied low its clock in shift follows a functional
+       enable that shifting scrambles, so the changed block no longer has
+       full scan.
+     - medium
+     - Spare flip-flops are scan flip-flops, inserted before the chains are
+       stitched and stitched by location; each spare gate's test enable is on
+       the test-enable net of the other gates.
+     - scan shift simulation through every chain of the routed netlist; the
+       spare-field report's scan and test-enable checks; the trial change's
+       ``shift`` timing (spare-trial-6)
+   * - 26
+     - Clusters kept out of the channel blockages leave the east end of the
+       lower line-bank channel 720 to 790 um from any spare, so a change to
+       the read data of bank 2 or 3, limited to 64 fF, cannot use one.
+     - medium
+     - Small clusters stand along each channel inside its capture fences,
+       clear of the channel's mouth.
+     - spare-field report: farthest row point from a cluster, channels
+       included (149.2 um)
+   * - 27
+     - Equal setup and hold slack at the pixel inputs cannot be had by moving
+       the flip-flops to their pins: a cell's delay counts about 2.5 times
+       more at the slow corner, and the best equal point, about +0.12 ns,
+       would lower the block's worst setup slack.
+     - medium
+     - Each input flip-flop is held at a distance that the flow sets, behind
+       one cell, with hold at the flow's 0.10 ns margin and the rest to
+       setup, and a placement is kept only if setup plus 2.5 times hold does
+       not fall below release 2.0's 0.5165 ns.
+     - port timing reports of the clock tree and ECO stages; sign-off slack
+       (run records, pixel input registers)
+   * - 28
+     - A new bench run for survivor 91 needs a 64-line window, about 4 s more,
+       which takes the bench from 47 to about 51 s against 40 s.
+     - low
+     - The test goes into the scene of an existing window run,
+       ``axi_reset``, and keeps every check of that run.
+     - sign-off mutant check (mutant 91 caught, run mutants-stripe-1); bench
+       time in the release run

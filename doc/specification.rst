@@ -803,7 +803,9 @@ earlier to balance the pixel-path stages, so the planned size is corrected to
 about 34,000 cells. The clock gates of release 1.1 bring the count to 34,705 with
 9,107 flip-flops and 53.5% of the core (sign-off run signoff-8). Release 2.0
 counts 34,506 cells with 9,173 flip-flops, the carry and adder registers
-included, and 53.6% of the core (sign-off run signoff-14).
+included, and 53.6% of the core (sign-off run signoff-14). Release 2.1
+synthesizes to the same 34,506 cells, and its layout adds 996 spare cells,
+112 of them flip-flops, in 16,970 um2 (specification, spare cells).
 
 Floorplan
 ---------
@@ -856,6 +858,86 @@ the north and south for the core ring, so it measures 2,153.76 x 1,455.30 um.
 The swap to scan flip-flops after the floorplan adds about 15 um2 for each
 flip-flop, so placement starts near 57%.
 
+Pixel input registers
+~~~~~~~~~~~~~~~~~~~~~
+
+The west pixel inputs leave 6.944 - 5.4 = 1.544 ns at the input flip-flop,
+less 250 ps of setup and 50 ps of hold uncertainty, and setup at the slow
+corner trades against hold at the fast corner. Each input therefore drives
+exactly one ``sg13g2_dlygate4sd2_1`` at its pin, and its flip-flop is held in
+a region 150 um from the pin. Neither the port buffering nor any repair may
+change that path. The delay cell gives about 0.13 ns at the fast corner,
+which keeps the flow's hold margin of 0.10 ns, and the short wire keeps the
+edge at the flip-flop within 0.1 ns, so that the rest of the window goes to
+setup. Pins within 36 um of each other share their regions. A placement of
+the input flip-flops is kept only if their setup slack plus 2.5 times their
+hold slack is at least release 2.0's 0.5165 ns, since a cell's delay counts
+about 2.5 times more at the slow corner than at the fast one. The port timing
+reports of the clock tree and ECO stages give both slacks of every input
+group.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout holds a field of spare cells for changes in metal only. Open-area
+clusters stand on a grid of about 200 um over the standard-cell area, each at
+the free place nearest its grid point outside the macros, their halos, the
+fences and the channel mouths, so that no row lies much more than 150 um from
+a cluster. Small clusters stand about every 200 um along each line-bank
+channel, inside the capture fences, where the SRAM read data may drive only
+64 fF. The clusters are inserted after global placement, before the scan
+chains are stitched, and are fixed in place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - cluster
+     - count
+     - cells
+   * - open area (``spare_open00`` to ``spare_open52``)
+     - 53
+     - two ``sdfrbp_1`` behind one ``slgcp_1``; two each of ``nand2_1``,
+       ``nor2_1`` and ``inv_2``; one each of ``buf_4``, ``mux2_1``,
+       ``xor2_1``, ``a21oi_1`` and ``o21ai_1``; four ``tielo`` and one
+       ``tiehi``
+   * - channel (``spare_channel00`` to ``spare_channel05``)
+     - 6
+     - one ``sdfrbp_1``, ``buf_4``, ``nand2_1``, ``nor2_1`` and ``inv_2``;
+       one ``tielo`` and one ``tiehi``
+
+Every spare instance is named after its cluster, its function and an index
+(``spare_open39_nand2_1``). Each functional input is tied inactive, reset pins
+high and every other input low, by the cluster's own tie cells, each of which
+drives at most eight pins. Outputs are left open. The spare flip-flops are
+scan flip-flops with ``SCE`` on ``scan_en`` and are stitched into the chains
+by location like every other flip-flop. Each open-area cluster's clock gate
+has its test enable on the test-enable net of the other 95 gates and its
+gated clock on the cluster's two flip-flops, so that a flip-flop brought into
+use is already clocked and already on a chain. Its enable comes from the
+cluster's first flip-flop, whose ``D`` pin is tied low, so the gate closes
+at the first edge that it passes and stays closed. With the enable tied low
+the timer would take the gated clock as constant in every mode, whatever the
+test enable, and the spare flip-flops and the scan paths behind them would be
+untimed. A cluster
+whose 16 nearest flip-flops are mostly on ``aclk`` takes its gate's clock from
+the ``aclk`` tree, so that a change to the register file can be made in its
+own domain. In release 2.1 these are ``spare_open21``, ``spare_open27`` and
+``spare_open46``, and the others are on ``clk``. A channel cluster's flip-flop takes the gated clock of
+the nearest capture flip-flop in its fence. Spare cells are kept from every
+repair, the flip-flops and gates from the clock tree stage on, since the tree
+builder must reconnect their clock pins.
+
+To use a spare, disconnect its pins from their tie nets and connect them to
+the new logic, on the signal layers alone, and reroute only the nets that
+changed. A spare flip-flop takes its function through its ``D`` pin and the
+cluster gate's ``GATE`` pin, which leaves the first flip-flop's output, and
+its ``RESET_B`` pin where it needs a reset.
+The spare-field report (``make spare-report``, and ``rfe_spares.rpt`` among
+the hand-off views) lists each cluster with its place, its clock and its
+cells, and fails on a spare cell that is missing, resized, moved or no longer
+tied. The trial change ``make spare-trial`` shows the steps.
+
 RTL freeze
 ----------
 
@@ -906,3 +988,13 @@ on each of VDD and VSS.
 ``clk`` enters at the centre of the north edge and is buffered to a root near
 the centre of the core. ``aclk`` enters beside it, and its tree is balanced
 against the ``clk`` tree.
+
+The spare clock gates are not sinks of the tree builder. Balanced as sinks,
+the 53 gates, spread over the whole core, raised the clock power on the
+workload by 1.2 mW. Each gate is joined after the tree is built to the
+nearest leaf net of its own clock, of the clock's sense, that drives fewer
+than eight loads and no SRAM. A net higher up would clock the spare
+flip-flops well before the registers, and as port registers of ``scan_en``
+they would then miss setup and the port skew limit in shift. Its two
+flip-flops see the leaf's arrival plus the gate's delay. A closed spare
+gate passes no edge, so only its clock pin switches on the workload.

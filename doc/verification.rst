@@ -264,7 +264,12 @@ Memories and Clocks, resets and modes). It reaches inside the design: a probe
 is bound to every ``sg13g2_slgcp_1`` cell and to every SRAM macro, so it finds
 the 95 gates and the six memories by their instance names in the RTL, in the
 sign-off command's flat mutated netlist and in the final netlist alike. The
-check fails when a gate or a macro is missing, doubled or left over.
+check fails when a gate or a macro is missing, doubled or left over. From
+release 2.1 the final netlist also holds 53 spare clock gates
+(``spare_open00_slgcp_0`` and on), which the check counts apart. No rule
+names them, so they must stay closed in every span. On the netlist of the
+release 2.1 layout the check found the 95 gates and the 53 spare ones and
+passed.
 
 The probe of a gate counts the rising edges of ``GCLK`` and checks that each
 falls on a rising edge of ``clk``, or of ``aclk`` for the register file. The
@@ -472,6 +477,26 @@ exactly 32,768 too small. It fails with 203 mismatches. The check cannot see
 a carry register that is not cleared with the sums, because after a correct
 last cycle the carry is always 0 before the clear. The check holds the clock
 gates' test enable low and runs the module's five lags only.
+
+Spare field report
+------------------
+
+The spare-field report (``flow/spare_report.tcl``, ``make spare-report``)
+reads the routed database and the placement stage's list of spare cells. It
+fails when a listed spare cell is missing, has another cell type, has moved
+or is no longer kept from repair, when a functional input is not on a tie
+cell of its inactive value, when a spare gate's enable does not come from its
+first flip-flop or its test enable differs from the other gates', when a
+spare flip-flop is off the scan chains, or when a cluster is off the clock
+tree that the list names. It also gives each cluster with its place and
+clock, and the standard-cell row point farthest from a cluster.
+``make spare-report-fault`` removes one spare cell and resizes another in a
+copy of the database, and the report names both and fails. CI runs the
+report on the placed design, ``make signoff`` on the routed one.
+
+The trial change in spare cells has a bench of its own, ``load_flag_tb``,
+which the change's patch adds to a copy of the testbench (run records, trial
+change in spare cells). It is not part of the release.
 
 Results
 -------

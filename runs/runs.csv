@@ -85,3 +85,13 @@ input-trial-7,2026-12-21,cts,0.192,0.000,0.100,,,,"as input-trial-4 at 360 um: i
 input-trial-8,2026-12-21,sign-off timing,0.1163,0.000,0.0758,1,,,"as input-trial-4 at 640 um, slack-input-3: inputs +0.1163 / +0.0847 ns, 0.55 ns edge at the flip-flop; inputs -0.053 ns at the clock tree stage; dropped (record: pixel input registers)"
 input-trial-9,2026-12-21,sign-off timing,0.2958,0.000,0.0916,3,,,"as input-trial-4 with sg13g2_dlygate4sd1_1 at 300 um, slack-input-4: inputs +0.3216 / +0.0971 ns; 1,892 and 93 clock buffers (record: pixel input registers)"
 input-trial-10,2026-12-21,sign-off timing,0.3208,0.000,0.0904,1,,,"kept: sg13g2_dlygate4sd2_1 at each pin, flip-flops 150 um away (143 to 180 um), slack-input-5: inputs +0.3256 / +0.1044 ns, setup + 2.5 x hold 0.5866 ns against the release's 0.5165; one cell on every input path; 1,826 and 89 clock buffers; power not measured (record: pixel input registers)"
+mutants-stripe-1,2026-12-21,sign-off mutants,,,,,,,"signoff run signoff/rfe.toml --only mutants on commit 7805ef5's testbench with the striped axi_reset scene: 28 of 30 and 17 of 20 caught, mutant 91 caught; survivors 10, 11, 96, 104 and 110 (verification: results)"
+layout-trial-13a,2026-12-21,global route,,,,27,,,"spare field first inserted, a cluster at the west mouth of the upper line-bank channel: 27 gcell edges over the reserve, flow stopped (record: spare cell field)"
+layout-trial-13,2026-12-21,sign-off layout,0.163,0.000,0.069,5,0,,"spare field clear of the channel mouths, 53 + 6 clusters, spare gates balanced by the tree builder as sinks: 1,770 + 125 clock buffers, 38.42 mW (clock tree and gates 8.08 mW), over the goal; partial sign-off so-t1 (record: spare cell field)"
+layout-trial-14,2026-12-21,sign-off layout,0.011,0.000,0.079,,0,,"spare gates joined after the tree to the nearest leaf: two on the back correction SRAM's clock leaf, setup at its capture flip-flops +0.011 ns; 1,792 + 95 clock buffers, 37.95 mW, clock tree and gates 7.66 mW; so-t2 (record: spare cell field)"
+layout-trial-15,2026-12-21,sign-off layout,0.006,0.000,0.079,,0,,"spare gates joined to the nearest tree net without a macro load, a leaf unless a higher net is 50 um nearer: 38.23 mW, clock tree and gates 7.67 mW, worst setup at the back pixel inputs; so-t3 (record: spare cell field)"
+layout-trial-16,2026-12-21,sign-off layout,0.246,0.000,0.087,1,0,,"trial-15 with the pixel input registers held 150 um from their pins: 1,764 + 99 clock buffers, 37.64 mW, clock tree and gates 7.21 mW, inputs +0.309/+0.107 ns; so-t4, and so-t5 (19 checks pass, constrained fails: 71 scan inputs behind the spare flip-flops untimed, the tied gate enable making the gated clock constant) (record: spare cell field)"
+spare-trial-5,2026-12-21,sign-off layout,0.246,0.000,0.087,,0,,"make spare-trial on layout-trial-16 and signoff/rfe_spare_trial.toml --only frozen,slack,clocks,electrical,routing: 5 passed, slack unchanged (record: trial change in spare cells)"
+layout-trial-17,2026-12-21,sign-off layout,-2.406,-4.813,0.078,1,0,,"spare gate enable from the cluster's first flip-flop: constrained passes, but spare_open47's gate joined the root's first inverter output, its flip-flops clocked on the falling edge 1.3 ns early: shift setup from scan_en -2.406 ns, shift port skew 1.294 ns over 1.2; 37.59 mW; so-t6 (record: spare cell field)"
+layout-trial-18,2026-12-21,sign-off layout,0.289,0.000,0.086,1,0,,"spare gates joined to leaves of their clock's own sense only: 1,784 + 99 clock buffers, 37.61 mW, clock tree and gates 7.36 mW, inputs +0.289/+0.116 ns, clock slew 136 ps; slack, clocks, electrical, power and constrained pass (so-t7) (record: spare cell field)"
+layout-trial-19,2026-12-21,sign-off layout,0.284,0.000,0.082,1,0,,"trial-18 with the setup repair kept from rebuilding cones of logic: no rebuilt cell (4,204 in trial-18), 24 loads on a flip-flop at most (25 in trial-18), 1,784 + 99 clock buffers, 37.33 mW, clock tree and gates 7.38 mW, other cells 3.72 mW, inputs +0.290/+0.105 ns; so-t8 (record: spare cell field)"

@@ -42,7 +42,7 @@ the flip-flop takes the set event as data:
      - ``spare_open39_tielo_0_net``
      - ``u_peak_servo.load_ack``
    * - ``spare_open39_nor2_0/B``
-     - ``spare_open39_tielo_1_net``
+     - ``spare_open39_tielo_0_net``
      - ``u_peak_servo.front_clear[4]``
    * - ``spare_open39_nor2_0/Y``
      - open
@@ -54,14 +54,14 @@ the flip-flop takes the set event as data:
      - open
      - ``spare_open39_load_flag_enable``
    * - ``spare_open39_slgcp_0/GATE``
-     - ``spare_open39_tielo_0_net``
+     - ``spare_open39_enable``, the first flip-flop's output
      - ``spare_open39_load_flag_enable``
    * - ``spare_open39_sdfrbp_0/D``
      - ``spare_open39_tielo_0_net``
      - ``u_peak_servo.load_ack``
    * - ``spare_open39_sdfrbp_0/RESET_B``
      - ``spare_open39_tiehi_0_net``
-     - the core reset net of ``front_clear[4]`` (``net7805``)
+     - the core reset net of ``front_clear[4]`` (``net5555``)
 
 The clock gate's ``CLK`` and ``SCE`` and the flip-flop's clock and scan pins
 were already on their nets. The script ``eco/spare_trial.tcl`` finds the
@@ -70,11 +70,15 @@ every touched net inside ``global_route -start_incremental`` and
 ``-end_incremental``, and runs ``detailed_route``. It then compares every
 cell's master, place, orientation and status with the start and stops if one
 differs. ``make spare-trial`` writes the DEF, netlist, SPEF and GDS to
-``build/rfe-spare-trial``::
+``build/rfe-spare-trial``. On the release layout::
 
-   ECO: 8 nets to route again
+   ECO: 9 nets to route again
    Detailed route: 0 violations
    ECO: 0 cells added, removed, moved or changed
+
+The pins above are those of the release layout. The trial was first built
+on layout-trial-13, whose spare gates still had their enable tied low, and
+rewired eight nets there.
 
 Cause and fix
 -------------
@@ -94,7 +98,24 @@ as before, so the release configuration checks the same layout.
 Results
 -------
 
-The sign-off run spare-trial-1 (``--only frozen,slack,clocks,electrical,routing``)
+On the release layout (layout-trial-19, whose final DEF the release runs
+rebuilt), the run spare-trial-6 (``--only frozen,slack,clocks,electrical,routing``)
+passed every item::
+
+   PASS  frozen       7 of 7 items passed, 65 s
+   PASS  slack        42 of 42 items passed, 63 s
+   figures: wire_length_um=2.5184e+06 period_ns=6.944 setup_slack_ns=0.28368 hold_slack_ns=0.082492
+
+with 0 cells added, removed, resized or moved and 11 nets rerouted, and the
+block's worst slack the same as the start's (+0.284 ns setup, +0.082 ns
+hold, so-t8). The flag's own paths had +5.517 ns of setup and +0.524 ns of
+hold at the slow corner and +0.173 ns of hold at the fast corner, the same in
+``shift``. The load flag bench passed on the patched RTL and on the trial
+netlist and failed on the start netlist, as it should (load-flag-2). The run
+spare-trial-7 (``--only drc,lvs``) {TRIAL7}.
+
+The runs below were made on the trial's first layout, layout-trial-13. The
+sign-off run spare-trial-1 (``--only frozen,slack,clocks,electrical,routing``)
 passed every item. The run spare-trial-4 made the same checks on the start
 layout as a reference. Its frozen check could not run there (``frozen.start
 is the final layout itself``), and its other checks passed.
