@@ -95,3 +95,8 @@ spare-trial-5,2026-12-21,sign-off layout,0.246,0.000,0.087,,0,,"make spare-trial
 layout-trial-17,2026-12-21,sign-off layout,-2.406,-4.813,0.078,1,0,,"spare gate enable from the cluster's first flip-flop: constrained passes, but spare_open47's gate joined the root's first inverter output, its flip-flops clocked on the falling edge 1.3 ns early: shift setup from scan_en -2.406 ns, shift port skew 1.294 ns over 1.2; 37.59 mW; so-t6 (record: spare cell field)"
 layout-trial-18,2026-12-21,sign-off layout,0.289,0.000,0.086,1,0,,"spare gates joined to leaves of their clock's own sense only: 1,784 + 99 clock buffers, 37.61 mW, clock tree and gates 7.36 mW, inputs +0.289/+0.116 ns, clock slew 136 ps; slack, clocks, electrical, power and constrained pass (so-t7) (record: spare cell field)"
 layout-trial-19,2026-12-21,sign-off layout,0.284,0.000,0.082,1,0,,"trial-18 with the setup repair kept from rebuilding cones of logic: no rebuilt cell (4,204 in trial-18), 24 loads on a flip-flop at most (25 in trial-18), 1,784 + 99 clock buffers, 37.33 mW, clock tree and gates 7.38 mW, other cells 3.72 mW, inputs +0.290/+0.105 ns; so-t8 (record: spare cell field)"
+spare-trial-6,2026-12-21,sign-off layout,0.284,0.000,0.082,,0,,"make spare-trial on layout-trial-19 (the release layout, same final DEF as signoff-16) and signoff/rfe_spare_trial.toml --only frozen,slack,clocks,electrical,routing: 5 passed, frozen 7 of 7 with 0 cells added, removed, resized or moved, 11 nets rerouted, block slack unchanged; flag paths +5.517 ns setup, +0.173 ns hold (record: trial change in spare cells)"
+spare-trial-7,2026-12-21,sign-off DRC,,,,,0,,"signoff/rfe_spare_trial.toml --only drc,lvs on the GDS of spare-trial-6: LVS 10 of 10, DRC 3 of 3 without the extra rules (record: trial change in spare cells)"
+load-flag-2,2026-12-21,load flag check,,,,,,,"make spare-trial-sim-rtl, spare-trial-sim and spare-trial-sim-fault on spare-trial-6: the patched RTL and the trial netlist pass, the start netlist fails, as it should (record: trial change in spare cells)"
+views-2,2026-12-21,hand-off views,,,,,,,"make views and make views-check on layout-trial-19 (same final DEF as signoff-16): View check passed; spare-field report among the views (record: spare cell field)"
+signoff-16,2026-12-21,sign-off,0.284,0.000,0.082,1,0,3134367,"release 2.1 record run, commit c9ca177, SIGNOFF_ARGS=--record make signoff from an empty build folder: SIGNOFF PASS, 29 passed, record not applicable; the final DEF of layout-trial-19 to the bit; 144 MHz; 37.33 mW; bench 23 s; mutants 28 of 30 and 17 of 20; own checks 9 passed, line-loop seeds open (record: spare cell field)"

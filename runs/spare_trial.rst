@@ -112,7 +112,8 @@ hold, so-t8). The flag's own paths had +5.517 ns of setup and +0.524 ns of
 hold at the slow corner and +0.173 ns of hold at the fast corner, the same in
 ``shift``. The load flag bench passed on the patched RTL and on the trial
 netlist and failed on the start netlist, as it should (load-flag-2). The run
-spare-trial-7 (``--only drc,lvs``) {TRIAL7}.
+spare-trial-7 (``--only drc,lvs``) passed LVS (10 of 10 items) and the kit's DRC
+deck without the extra rules (3 of 3 items) on the trial's GDS.
 
 The runs below were made on the trial's first layout, layout-trial-13. The
 sign-off run spare-trial-1 (``--only frozen,slack,clocks,electrical,routing``)
