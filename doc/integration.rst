@@ -7,12 +7,12 @@ for the power ring. The outline is fixed. This document gives what you must
 provide around the macro at chip level, working from the hand-off views alone.
 Ports and registers are in the interface document.
 
-Release 2.0 closes the block at 144 MHz, and the same layout serves the
-120 MHz grade. Figures come from two runs of release 2.0. Sign-off run
-signoff-14 (commit f7de6c5) built the layout from an empty build folder. The
-hand-off views run of release 2.0 wrote the views from a build of the same
-commit whose final DEF is identical to that of signoff-14, and measured the
-clock, port and scan figures on them in the open timer, OpenSTA.
+Release 2.1 closes the block at 144 MHz, and the same layout serves the
+120 MHz grade. Figures come from two runs of release 2.1 unless another run
+is named. Sign-off run signoff-16 (commit c9ca177) built the layout from an
+empty build folder. The hand-off views run of release 2.1 (views-2) wrote the
+views from a build whose final DEF is identical to that of signoff-16, and
+measured the clock, port and scan figures on them in the open timer, OpenSTA.
 
 Views
 -----
@@ -61,6 +61,9 @@ Each view is a plain text file of its format, apart from the GDS.
    * - ``rfe_clocks.rpt``
      - slow and fast, functional
      - clock insertion delays and the skew allowed between the clock pins
+   * - ``rfe_spares.rpt``
+     - none
+     - the spare cells, each cluster with its place, clock and cells
 
 The kit has no fast SRAM model at -40 C, so the fast model combines the cells
 at -40 C with the SRAMs at -55 C. The SDC files hold no sourced file and no
@@ -74,19 +77,21 @@ Clocks
 Drive ``clk`` at 144 MHz (6.944 ns) and ``aclk`` at 72 MHz (13.888 ns),
 divided by two from the same source, so that every rising edge of ``aclk``
 coincides with a rising edge of ``clk`` at the block's pins. For the 120 MHz
-grade, drive ``clk`` at 120 MHz (8.333 ns) and ``aclk`` at 60 MHz
-(16.667 ns), divided by two from one source in the same way. The layout and
-the views are the same for both grades. Timed with the 120 MHz constraints,
-the layout's worst setup slack at the slow corner is +1.596 ns against
-+0.206 ns at 144 MHz, and its hold is the same (run timing-120-2). Both clock pins are at the centre of the north edge. The block times
-the paths between the two clocks as ordinary paths of one core period and has
-no synchronizer on them. These paths lie inside the
-timing models, so your timing of the chip cannot see them. You must therefore
-deliver the two rising edges to the ``clk`` and ``aclk`` pins within 100 ps
-of each other at every corner.
+grade, drive ``clk`` at 120 MHz (8.333 ns) and ``aclk`` at 60 MHz (16.667 ns),
+divided by two from one source in the same way. The layout and the views are
+the same for both grades, and the constraints of the two grades differ only in
+their periods. Release 2.1 was not timed with the 120 MHz constraints. Timed
+with them, the layout of release 2.0 had a worst setup slack at the slow
+corner of +1.596 ns against +0.206 ns at 144 MHz, and the same hold (run
+timing-120-2). Both clock pins are at the centre of the north edge. The block
+times the paths between the two clocks as ordinary paths of one core period
+and has no synchronizer on them. These paths lie inside the timing models, so
+your timing of the chip cannot see them. You must therefore deliver the two
+rising edges to the ``clk`` and ``aclk`` pins within 100 ps of each other at
+every corner.
 
 The limit comes from the worst slack of the paths between the two clocks in
-the hand-off views run of release 2.0 (``rfe_clocks.rpt``). A late ``aclk``
+the hand-off views run of release 2.1 (``rfe_clocks.rpt``). A late ``aclk``
 first breaks hold from ``clk`` to ``aclk`` and an early ``aclk`` hold from
 ``aclk`` to ``clk``. Hold does not depend on the period, so the limits below
 apply to both grades.
@@ -99,18 +104,19 @@ apply to both grades.
      - slow corner
      - fast corner
    * - ``aclk`` later than ``clk``, at most
-     - 474 ps
-     - 174 ps
+     - 408 ps
+     - 146 ps
    * - ``aclk`` earlier than ``clk``, at most
-     - 427 ps
-     - 124 ps
+     - 542 ps
+     - 183 ps
 
 The insertion delays of the two trees, from the pin to the flip-flops' clock
-pins, are below. They were measured in the hand-off views run of release 2.0
+pins, are below. They were measured in the hand-off views run of release 2.1
 on the view netlist and SPEF, as the mean of the early and late arrival of
-each pin. The SRAMs are clocked ahead of the flip-flops on purpose, to cover
-their hold time. The pixel output registers are clocked early too, for the
-reason given under Ports.
+each pin. The flip-flop rows include the 112 spare flip-flops. The SRAMs
+are clocked ahead of the flip-flops on purpose, to cover their hold time. The
+pixel output registers are clocked early too, for the reason given under
+Ports.
 
 .. list-table::
    :header-rows: 1
@@ -121,67 +127,71 @@ reason given under Ports.
      - least (ns)
      - mean (ns)
      - most (ns)
-   * - ``clk``, 8,824 flip-flops
+   * - ``clk``, 8,930 flip-flops
      - slow
-     - 1.457
-     - 1.701
-     - 1.986
-   * - ``aclk``, 349 flip-flops
+     - 1.326
+     - 1.629
+     - 2.038
+   * - ``aclk``, 355 flip-flops
      - slow
      - 1.705
-     - 1.731
-     - 1.755
+     - 1.736
+     - 1.999
    * - ``clk``, 6 SRAMs
      - slow
-     - 0.875
-     - 0.932
-     - 1.010
-   * - ``clk``, 8,824 flip-flops
+     - 0.796
+     - 0.831
+     - 0.853
+   * - ``clk``, 8,930 flip-flops
      - fast
-     - 0.645
-     - 0.747
-     - 0.845
-   * - ``aclk``, 349 flip-flops
+     - 0.588
+     - 0.722
+     - 0.883
+   * - ``aclk``, 355 flip-flops
      - fast
-     - 0.734
-     - 0.745
-     - 0.754
+     - 0.740
+     - 0.757
+     - 0.864
    * - ``clk``, 6 SRAMs
      - fast
-     - 0.383
-     - 0.410
-     - 0.437
+     - 0.352
+     - 0.374
+     - 0.388
 
-Sign-off run signoff-14 measured mean arrivals of 1.811 ns on ``clk`` and
-1.776 ns on ``aclk`` at the slow corner with its own extraction at maximum RC.
+Sign-off run signoff-16 measured mean arrivals of 1.737 ns on ``clk`` and
+1.792 ns on ``aclk`` at the slow corner with its own extraction at maximum RC.
 The timing models give the insertion delay of each tree on its clock pin
 (``min_clock_tree_path`` and ``max_clock_tree_path``), so that your clock tree
 can be balanced against the block's registers.
 
-Of the 9,173 flip-flops, 8,346 sit behind 95 clock gates
-(``sg13g2_slgcp_1``), which stop every register group that holds its value
-for most cycles. The clock report lists each gate with its registers, the
-buffers below it, its clock arrival and the delay of its branch. The gates
-change nothing that you see at the pins. The pixel ports' registers, the
-line timer and the reset synchronizers run on the free clock, the AXI read
-data and access registers sit behind gates, and the timing models and the
-insertion delays above include the gated branches. In scan
-test every gate is open, so shift clocks every flip-flop. Every gate is also
-open while its domain's reset is asserted, so keep ``clk`` and ``aclk``
-running during a reset: registers without a reset behind the gates take their
-starting values then. The free-running
-part of the tree and the ungated registers switch on every cycle, so stop
-``clk`` and ``aclk`` at chip level if an idle block must draw less.
+Of the 9,285 flip-flops, 8,458 sit behind 148 clock gates
+(``sg13g2_slgcp_1``). Of these gates, 95 stop every register group that holds
+its value for most cycles, and the other 53 are spare cells, each held closed
+over the two spare flip-flops of its cluster. The clock report lists each gate
+with its registers, the buffers below it, its clock arrival and the delay of
+its branch. The gates change nothing that you see at the pins. The pixel
+ports' registers, the line timer and the reset synchronizers run on the free
+clock, the AXI read data and access registers sit behind gates, and the timing
+models and the insertion delays above include the gated branches. In scan test
+every gate is open, so shift clocks every flip-flop. Each of the 95 functional
+gates is also open while its domain's reset is asserted, so keep ``clk`` and
+``aclk`` running during a reset: registers without a reset behind the gates
+take their starting values then. The free-running part of the tree and the
+ungated registers switch on every cycle, so stop ``clk`` and ``aclk`` at chip
+level if an idle block must draw less.
 
 Ports
 -----
 
-Every input drives one buffer, and every output is driven from a flip-flop
-through a buffer. The block was timed with an ``sg13g2_buf_2`` driving each
-input and 20 fF on each output, within these budgets outside the block, which
-count from the mean clock arrival at the block's registers. The budgets are
-the same in ns for both grades, and the block was signed off with them at the
-periods of 144 MHz.
+Every input apart from ``in_*`` drives one buffer, and every output is driven
+from a flip-flop through a buffer. Each ``in_*`` pin drives one delay cell
+(``sg13g2_dlygate4sd2_1``) at the pin, and its register is placed 150 um away.
+The path is sized for a hold slack of about 0.10 ns at these registers at the
+fast corner, and the rest of the cycle goes to setup. The block was timed with
+an ``sg13g2_buf_2`` driving each input and 20 fF on each output, within these
+budgets outside the block, which count from the mean clock arrival at the
+block's registers. The budgets are the same in ns for both grades, and the
+block was signed off with them at the periods of 144 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -220,8 +230,8 @@ periods of 144 MHz.
 
 At the pins, with the clock edge at the clock pin, an ideal driver and 20 fF,
 the timing models give the times below (worst port of each group, hand-off
-views run of release 2.0). The times do not depend on the period, so the
-models serve both grades. ``make views-check`` found each within 7.1 ps of
+views run of release 2.1). The times do not depend on the period, so the
+models serve both grades. ``make views-check`` found each within 5.9 ps of
 the same time on the routed netlist, port by port, because the models are
 timed as OpenSTA times the netlist, with the inputs of each gate switching
 one at a time. A negative setup time means that data may arrive after the
@@ -235,38 +245,39 @@ clock edge at the pin, because the tree delays the capturing clock.
      - slow corner
      - fast corner
    * - ``in_*`` setup
-     - -0.670
-     - -0.325
+     - -0.598
+     - -0.298
    * - ``in_*`` hold
-     - 1.194
-     - 0.537
+     - 0.970
+     - 0.448
    * - ``s_axi_*`` inputs, setup
-     - 0.715
-     - 0.264
+     - 1.241
+     - 0.465
    * - ``s_axi_*`` inputs, hold
-     - 1.077
-     - 0.474
+     - 1.137
+     - 0.515
    * - ``out_*`` clock to output, most
-     - 3.668
-     - 1.538
+     - 3.920
+     - 1.624
    * - ``out_*`` clock to output, least
-     - 2.172
-     - 0.938
+     - 2.119
+     - 0.921
    * - ``s_axi_*`` outputs and ``irq``, most
-     - 3.330
-     - 1.397
+     - 3.419
+     - 1.443
    * - ``s_axi_*`` outputs and ``irq``, least
-     - 2.202
-     - 0.940
+     - 2.374
+     - 1.013
 
 The 28 registers that drive ``out_*`` are clocked ahead of the mean arrival
 on purpose, from leaf buffers of their own after the tree, so that the
-outputs leave the block earlier within their budget. In the hand-off views
-run of release 2.0 their clock arrived 0.209 to 0.244 ns before the mean at
-the slow corner and 0.087 to 0.102 ns before it at the fast corner, while
-the 28 registers behind ``in_*`` were within 0.068 ns of the mean at either
-corner. The clock-to-output times above include this, so you need no
-allowance of your own for it.
+outputs leave the block earlier within their budget. In the layout of the
+hand-off views run of release 2.1, after its last repair, their clock
+arrived 0.181 to 0.205 ns before the mean at the slow corner and 0.077 to
+0.087 ns before it at the fast corner, while the 28 registers behind
+``in_*`` were within 0.049 ns of the mean at either corner. The
+clock-to-output times above include this, so you need no allowance of your
+own for it.
 
 The hold times at the inputs follow from the tree's insertion delay. Your
 clock tree must bring the launching registers' clock close enough to the
@@ -301,8 +312,8 @@ synchronizers, opens every clock gate's test enable and holds the SRAMs
 disabled. ``scan_en`` high selects shift. Drive both clock ports at 25 MHz
 while shifting. The eight chains each hold flip-flops of one clock domain, so
 no lockup latch is needed. Their lengths come from the scan chain report of
-the placement in sign-off run signoff-14 (commit f7de6c5), and the chains of
-the view netlist have the same lengths.
+the placement in sign-off run signoff-16, and the chains of the view netlist
+have the same lengths.
 
 .. list-table::
    :header-rows: 1
@@ -311,27 +322,50 @@ the view netlist have the same lengths.
    * - chain (``scan_in``, ``scan_out``)
      - clock
      - flip-flops
-   * - 0, 1, 2, 4, 5 and 6
+   * - 0, 1, 3, 4, 5 and 6
      - ``clk``
-     - 1,261 each
+     - 1,276 each
    * - 7
      - ``clk``
-     - 1,258
-   * - 3
+     - 1,274
+   * - 2
      - ``aclk``
-     - 349
+     - 355
 
-A load of the longest chain takes 1,261 shift cycles, or 50.4 us at 25 MHz.
+A load of the longest chain takes 1,276 shift cycles, or 51.0 us at 25 MHz.
 In functional mode each ``scan_out`` is held low by ``test_mode``.
 
 The timing models cover functional mode only. Time scan shift on the block's
 netlist and SPEF with ``rfe_shift.sdc``, either on the block alone, where the
 SDC's budgets of 20 ns each way apply at its pins, or flat within your own
-scan timing. In the hand-off views run of release 2.0, ``make views-check``
+scan timing. In the hand-off views run of release 2.1, ``make views-check``
 timed the block alone in this way in plain OpenSTA, with the kit's Liberty of
-each corner, and found a worst slack of +14.808 ns setup and +0.333 ns hold
-at the slow corner and +17.734 ns setup and +0.103 ns hold at the fast
+each corner, and found a worst slack of +14.137 ns setup and +0.332 ns hold
+at the slow corner and +17.447 ns setup and +0.098 ns hold at the fast
 corner.
+
+Spare cells
+-----------
+
+The block holds 996 spare cells for changes in metal only, in 53 clusters on a
+grid of about 200 um over the standard-cell area and six small clusters in the
+line-bank channels (specification, spare cells). ``rfe_spares.rpt`` lists each
+cluster with its place, its clock and its cells by instance name. In the
+hand-off views run of release 2.1 it found no standard-cell row more than
+149.2 um from a cluster. The spare gates' inputs are tied inactive and
+their outputs are open. Each open-area cluster has two scan flip-flops on the
+scan chains, behind a clock gate of their own that the first of them holds
+closed and whose test enable is that of the other gates. The spare cells
+therefore change nothing that you see at the pins or in the timing models. A flip-flop brought into use is therefore already
+clocked and on a chain, and ``test_mode`` opens its gate like every other.
+
+A change in spare cells is made on the block's routed database and needs new
+views of the block: the GDS, the LEF's obstructions on the signal layers, the
+netlist, the SPEF and both timing models. The base layers, the pins and the
+outline stay. The trial change of release 2.1 wired a flag from one cluster's
+gate, one flip-flop and two gates in eight nets, rerouted 11 nets, and kept
+every slack of the block to 0.1 ps (run records, trial change in spare
+cells).
 
 SRAM test pins
 --------------
@@ -399,9 +433,10 @@ the strap. ``scripts/supply_feed.py`` generates the points from the final DEF,
 and they are kept in the ``[power]`` table of the sign-off configuration.
 
 The specification allows a static IR drop of 3% (36 mV) on each rail. On the
-bench's workload at 144 MHz the block draws 37.35 mW (sign-off run
-signoff-14), and 31.12 mW at 120 MHz (run timing-120-2). The IR
-check of the same run gave the drops below with the straps.
+bench's workload at 144 MHz the block draws 37.33 mW (sign-off run
+signoff-16). Release 2.1 was not measured at 120 MHz, where the layout of
+release 2.0 drew 31.12 mW (run timing-120-2). The IR check of signoff-16
+gave the drops below with the straps.
 
 .. list-table::
    :header-rows: 1
@@ -411,14 +446,14 @@ check of the same run gave the drops below with the straps.
      - ``VDD`` drop
      - ``VSS`` drop
    * - TopMetal2 straps, 10 um wide, 160 um pitch (signed off)
-     - 0.030% (0.355 mV)
-     - 0.040% (0.484 mV)
+     - 0.043% (0.515 mV)
+     - 0.040% (0.477 mV)
 
-The worst ``VDD`` drop lies on the Metal1 rails near x = 1,131 um,
-y = 389 um, and the worst ``VSS`` drop near x = 1,320 um, y = 749 um, just
-west of the line-delay SRAMs. A feed at the ends of the stripes alone, over
-the north and south edges of the core ring, was not checked on this layout,
-so no drop is given for it.
+The worst ``VDD`` drop lies on the Metal1 rails near x = 1,300 um,
+y = 533 um, and the worst ``VSS`` drop near x = 1,311 um, y = 310 um, both
+just west of the line-delay SRAMs. A feed at the ends of the stripes alone,
+over the north and south edges of the core ring, was not checked on this
+layout, so no drop is given for it.
 
 The drops of the chip's grid and of the block add. Your grid must therefore
 keep its own drop to the crossings within the rest of the limit, which is
@@ -440,7 +475,7 @@ The GDS holds filler cells in every row but no density fill. Run the kit's
 fill on the chip's merged GDS, which fills the free space inside the block
 too, and keep TopMetal2 over the block for the chip's grid and fill.
 
-Sign-off run signoff-14 checked the GDS of release 2.0 against the kit's 590
+Sign-off run signoff-16 checked the GDS of release 2.1 against the kit's 590
 main DRC rules, with the SRAMs as black boxes, and found no marker. Density
 was not checked, and neither the kit's extra rule set
 (``signoff/rfe_extra.toml``) nor the kit's own DRC script with its density
