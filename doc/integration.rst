@@ -476,10 +476,11 @@ fill on the chip's merged GDS, which fills the free space inside the block
 too, and keep TopMetal2 over the block for the chip's grid and fill.
 
 Sign-off run signoff-16 checked the GDS of release 2.1 against the kit's 590
-main DRC rules, with the SRAMs as black boxes, and found no marker. Density
-was not checked, and neither the kit's extra rule set
-(``signoff/rfe_extra.toml``) nor the kit's own DRC script with its density
-rules has been run on this GDS.
+main DRC rules, with the SRAMs as black boxes, and found no marker. The
+sign-off's DRC with the kit's extra rules (``signoff/rfe_extra.toml``, 862
+rules) found no marker on a GDS of the same cells and shapes (run
+drc-extra-4). Density was not checked, and the kit's own DRC script with its
+density rules has not been run on this GDS.
 
 Keep-outs
 ---------
