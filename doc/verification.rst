@@ -269,7 +269,10 @@ release 2.1 the final netlist also holds 53 spare clock gates
 (``spare_open00_slgcp_0`` and on), which the check counts apart. No rule
 names them, so they must stay closed in every span. On the netlist of the
 release 2.1 layout the check found the 95 gates and the 53 spare ones and
-passed.
+passed. With the enable of ``spare_open00``'s gate forced high once the
+checks start, it failed in every span (run activity-spare-fault). That run
+forced the pin from a module given to the simulator beside the bench, which
+is not part of the project, so no make target repeats it.
 
 The probe of a gate counts the rising edges of ``GCLK`` and checks that each
 falls on a rising edge of ``clk``, or of ``aclk`` for the register file. The

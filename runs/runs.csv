@@ -102,3 +102,4 @@ views-2,2026-12-21,hand-off views,,,,,,,"make views and make views-check on layo
 signoff-16,2026-12-21,sign-off,0.284,0.000,0.082,1,0,3134367,"release 2.1 record run, commit c9ca177, SIGNOFF_ARGS=--record make signoff from an empty build folder: SIGNOFF PASS, 29 passed, record not applicable; the final DEF of layout-trial-19 to the bit; 144 MHz; 37.33 mW; bench 23 s; mutants 28 of 30 and 17 of 20; own checks 9 passed, line-loop seeds open (record: spare cell field)"
 drc-extra-4,2026-12-21,sign-off DRC,,,,,0,,"signoff/rfe_extra.toml --only drc on the GDS of layout-trial-19 (same DEF as signoff-16 and signoff-17, same cells and shapes as signoff-16's GDS by KLayout's comparison): 862 rules with the kit's extra set, no marker, 1,536 s (record: release 2.1)"
 signoff-17,2026-12-21,sign-off,0.284,0.000,0.082,1,0,3134367,"release 2.1, commit b0b80b0, SIGNOFF_ARGS=--release make signoff from an empty build folder: the same final DEF to the bit as signoff-16, SIGNOFF PASS, 30 passed with record 18 of 18 and goals 7 of 7; 144 MHz; 37.33 mW; bench 30 s; mutants 28 of 30 and 17 of 20; own checks 9 passed, line-loop seeds open (record: release 2.1)"
+activity-spare-fault,2026-12-21,activity check,,,,,,,"activity check on signoff-16's final netlist with spare_open00's gate enable forced high once the checks start, by a module given to the simulator beside the bench (not committed): fails, spare_open00_slgcp_0 opened in every span where it must stay closed (verification: activity check)"
