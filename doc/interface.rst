@@ -102,6 +102,16 @@ the accepted front starts. A start with ``in_*_valid`` low is ignored. A start
 that arrives sooner begins a new line. The output of the interrupted line and
 of the new line is then undefined, and the lines after them are correct.
 
+A front start that is accepted sooner than 2,250 cycles after the accepted
+start before it comes before that line's commit point and sets
+``STATUS[3]`` (``START_EARLY``), so that software can discard the lines around
+it and the shortened estimation window. A start exactly 2,250 cycles or more
+after the one before does not set it, nor does the first start accepted after
+the core reset is released. Starts in consecutive cycles are one event, so a
+start held high for several cycles, or tied to ``in_front_valid``, sets the
+bit once. Because the second cycle of such a start is itself an early start,
+it sets the bit even when the first cycle came on time.
+
 Each side sends 1,984 stitched pixels per line as one burst. If pixel 0 of an
 input line is at the input port in cycle c, stitched pixel k (k = 0 to 1983)
 is at the output port in cycle c + 82 + k, with ``out_*_start`` high for
@@ -138,8 +148,8 @@ ignore writes. The registers marked *core* are held in the core clock domain
    * - 0x000
      - ``ID``
      - RO
-     - 0x52464501
-     - block identifier and version 1
+     - 0x52464502
+     - block identifier and version 2
    * - 0x004
      - ``CONTROL``
      - RW
@@ -154,7 +164,7 @@ ignore writes. The registers marked *core* are held in the core clock domain
      - ``IRQ_ENABLE``
      - RW
      - 0x0
-     - [14:0] one enable per ``STATUS`` bit; bits 3, 7 and 11 are stored
+     - [14:0] one enable per ``STATUS`` bit; bits 7 and 11 are stored
        but have no event
    * - 0x010
      - ``WINDOW``
@@ -278,6 +288,10 @@ them. ``irq`` is high while any ``STATUS`` bit in [14:0] and its
      - ``LOAD_CLAMPED``
      - the line delay of a load command was outside 64 to 192 and was
        clamped (the reload at a core reset clamps it without this bit)
+   * - 3
+     - ``START_EARLY``
+     - a front line start was accepted sooner than 2,250 cycles after the
+       accepted start before it (see Pixel streams)
    * - 4, 8, 12
      - ``*_END_LAG``
      - the front, back or line estimate peaked at an end lag
@@ -287,6 +301,11 @@ them. ``irq`` is high while any ``STATUS`` bit in [14:0] and its
    * - 6, 10, 14
      - ``*_CLAMP``
      - the front, back or line integrator was clamped to its range
+
+Release 2.1 of the block (``ID`` 0x52464501) has no early-start event. Its
+``STATUS[3]`` always reads 0, and its ``IRQ_ENABLE[3]`` is stored without
+effect. Everything else at the ports and registers is the same in releases
+2.1 and 2.2. Read ``ID`` to tell them apart.
 
 Memory words
 ~~~~~~~~~~~~
