@@ -264,24 +264,9 @@ move_pin $multiplexer A1 [cluster_net $multiplexer tiehi_0_net]
 move_pin $multiplexer S $index_zero
 move_pin $version_bit1 C1 $bit1_next
 
-set renamed {}
-
-# Name each used flip-flop after its register, as synthesis names a flip-flop
-# The equivalence checks pair registers by name. The used list keeps each spare name.
-foreach {inst register} [list $toggle_register {u_line_timer.start_early_toggle$_DFF_PP0_} \
-        $last_register {u_line_timer.start_early_last$_DFF_PP0_} \
-        $stage1 {u_axi_registers.toggle_stage1\[3\]$_DFF_P_} $stage2 {u_axi_registers.toggle_stage2\[3\]$_DFF_P_} \
-        $stage3 {u_axi_registers.toggle_stage3\[3\]$_DFF_P_}] {
-    set spare_name [$inst getName]
-    $inst rename $register
-    dict set renamed $spare_name $register
-    puts "ECO: $spare_name named $register"
-}
-
 # List the used spare cells
 set used_file [open $out_dir/used_spares.txt w]
 dict for {name master} $used {
-    if {[dict exists $renamed $name]} { set name "$name [dict get $renamed $name]" }
     puts $used_file "$name $master"
     puts "ECO: used $name $master"
 }
@@ -303,13 +288,10 @@ detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
 puts "Detailed route: [detailed_route_num_drvs] violations"
 check_antennas -report_file $out_dir/antennas.rpt
 
-# Count cells that are new, gone, moved or changed, the renamed flip-flops under their spare names
-set spare_names {}
-dict for {spare_name name} $renamed { dict set spare_names $name $spare_name }
+# Count cells that are new, gone, moved or changed
 set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $spare_names $name]} { set name [dict get $spare_names $name] }
     if {![dict exists $before $name] || [dict get $before $name] ne [cell_place $inst]} {
         puts "ECO: cell $name changed"
         incr changed
