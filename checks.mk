@@ -5,19 +5,21 @@
 test:
 	scripts/run_checks.sh
 
-# Kit models for simulation
+# Kit models for simulation, and the folder of the benches, which a change takes from its patched copy
 PDK_ROOT ?= /opt/pdk
+BENCH_DIR ?= tb
 
 # Four-state simulation of the RTL: no control output is unknown after reset
 SRAM_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SRAM_MODELS := $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
     $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 SIM_MODELS := tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS)
+FOUR_STATE_LOG ?= $(BUILD)/four_state.log
 .PHONY: four-state four-state-fault
 four-state:
-	@mkdir -p $(BUILD)
-	$(SIMULATE) +define+FUNCTIONAL --top four_state_tb $(SIM_MODELS) $(RTL) tb/four_state_tb.sv | tee $(BUILD)/four_state.log
-	@grep -q "^FOUR-STATE PASS" $(BUILD)/four_state.log
+	@mkdir -p $(dir $(FOUR_STATE_LOG))
+	$(SIMULATE) +define+FUNCTIONAL --top four_state_tb $(SIM_MODELS) $(RTL) $(BENCH_DIR)/four_state_tb.sv | tee $(FOUR_STATE_LOG)
+	@grep -q "^FOUR-STATE PASS" $(FOUR_STATE_LOG)
 
 # See the four-state check fail once, with the resets never asserted
 four-state-fault:
@@ -32,13 +34,14 @@ SCAN_NETLIST ?= $(BUILD)/place/rfe_placed.v
 SCAN_CHAINS ?= $(BUILD)/place/scan_chains.txt
 SCAN_LENGTHS = $(shell awk '/^chain/ {printf "+length%d=%d ", $$2, $$6 + $(SCAN_LENGTH_ERROR)}' $(SCAN_CHAINS))
 SCAN_LENGTH_ERROR ?= 0
+SCAN_LOG ?= $(BUILD)/scan_shift.log
 .PHONY: scan-shift scan-shift-fault
 scan-shift: $(SCAN_NETLIST)
 	$(SIMULATE) +define+FUNCTIONAL -nospecify $(SCAN_LENGTHS) --top scan_shift_tb \
 	    $(CELL_MODEL_DIR)/sg13g2_stdcell.v $(CELL_MODEL_DIR)/sg13g2_udp.v $(SRAM_MODELS) \
-	    $(SCAN_NETLIST) tb/scan_shift_tb.sv > $(BUILD)/scan_shift.log 2>&1 || true
-	@tail -3 $(BUILD)/scan_shift.log
-	@grep -q "^SCAN SHIFT PASS" $(BUILD)/scan_shift.log
+	    $(SCAN_NETLIST) $(BENCH_DIR)/scan_shift_tb.sv > $(SCAN_LOG) 2>&1 || true
+	@tail -3 $(SCAN_LOG)
+	@grep -q "^SCAN SHIFT PASS" $(SCAN_LOG)
 
 # See the scan shift check fail once, with every chain taken one flip-flop longer than it is
 scan-shift-fault: $(SCAN_NETLIST)
@@ -59,9 +62,9 @@ line-loop-seeds-fault:
 	@grep -q "^LINE LOOP SEEDS FAIL" $(BUILD)/line_loop_fault.log
 	@echo "Line-loop check failed with the back lead off its target, as it should"
 
-# Whole sign-off: every stage to GDS, the sign-off run and the own checks
+# Whole sign-off: every stage to GDS and the early-start change, both sign-off runs and the own checks
 .PHONY: signoff
-signoff: final
+signoff: final start-early start-early-synth start-early-design
 	scripts/run_signoff.sh
 
 # Small picture of the routed layout for the README, reduced from the routed picture
@@ -71,22 +74,27 @@ readme-picture: $(BUILD)/final/rfe_routed.png
 
 # Clock gate and SRAM activity against the specification's counts, on the RTL or on a flat netlist
 # ACTIVITY_DESIGN takes a netlist (the sign-off's mutated netlist with ACTIVITY_ARGS=+signoff_mutant=N);
-# activity-final runs the final netlist with the kit's cell models.
+# activity-final runs the final netlist with the kit's cell models. ACTIVITY_OPEN_GATES names the spare
+# clock gates that a change has opened for good, each with its clock (NAME:clk or NAME:aclk, with commas
+# between them).
 ACTIVITY_DESIGN ?= $(RTL)
 ACTIVITY_MODELS ?= $(SIM_MODELS)
 ACTIVITY_ARGS ?=
 ACTIVITY_LOG ?= $(BUILD)/activity.log
 FINAL_NETLIST ?= $(BUILD)/final/rfe.v
+ACTIVITY_FINAL_LOG ?= $(BUILD)/activity_final.log
+ACTIVITY_OPEN_GATES ?=
 .PHONY: activity activity-final activity-fault
 activity:
 	@mkdir -p $(dir $(ACTIVITY_LOG))
 	$(SIMULATE) +define+FUNCTIONAL $(ACTIVITY_ARGS) --top activity_tb $(ACTIVITY_MODELS) $(ACTIVITY_DESIGN) \
-	    tb/activity_tb.sv 2>&1 | tee $(ACTIVITY_LOG)
+	    $(BENCH_DIR)/activity_tb.sv 2>&1 | tee $(ACTIVITY_LOG)
 	@grep -q "^ACTIVITY PASS" $(ACTIVITY_LOG)
 
 activity-final: $(FINAL_NETLIST)
-	$(MAKE) --no-print-directory activity BUILD=$(BUILD) ACTIVITY_DESIGN=$(FINAL_NETLIST) \
-	    ACTIVITY_LOG=$(BUILD)/activity_final.log ACTIVITY_ARGS="-nospecify $(SIM_RANDOM_START)" \
+	$(MAKE) --no-print-directory activity BUILD=$(BUILD) BENCH_DIR=$(BENCH_DIR) ACTIVITY_DESIGN=$(FINAL_NETLIST) \
+	    ACTIVITY_LOG=$(ACTIVITY_FINAL_LOG) \
+	    ACTIVITY_ARGS="-nospecify $(SIM_RANDOM_START)$(if $(ACTIVITY_OPEN_GATES), +open_gates=$(ACTIVITY_OPEN_GATES))" \
 	    ACTIVITY_MODELS="$(CELL_MODEL_DIR)/sg13g2_stdcell.v $(CELL_MODEL_DIR)/sg13g2_udp.v $(SRAM_MODELS)"
 
 # See the activity check fail once, with the front correction memory enabled in every cycle

@@ -15,6 +15,7 @@ set design [expr {[info exists ::env(SPARE_DESIGN)] ? $::env(SPARE_DESIGN) : "$b
 set stage [expr {[info exists ::env(SPARE_STAGE)] ? $::env(SPARE_STAGE) : "eco"}]
 set list_file [expr {[info exists ::env(SPARE_LIST)] ? $::env(SPARE_LIST) : "$build_dir/place/spare_field.txt"}]
 set report_file [expr {[info exists ::env(SPARE_REPORT)] ? $::env(SPARE_REPORT) : "$build_dir/final/spare_field.rpt"}]
+set used_file [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : ""}]
 
 # Read the layout
 read_lef $tech_lef
@@ -151,6 +152,33 @@ foreach line $lines {
         clock $clock members $members]
 }
 if {[dict size $clusters] == 0} { fail "list" "holds no cluster" }
+
+# Read the list of spare cells that a change has used, one cell and its master a line
+# A used cell may be wired to functional nets, so it is left out of the checks of ties and closed gates.
+# It must still stand with its master in its place.
+set used {}
+if {$used_file ne ""} {
+    say "used $used_file"
+    set lines {}
+    if {[catch {open $used_file} file]} {
+        fail "used list" "cannot be read: $file"
+    } else {
+        set lines [split [string trim [read $file]] "\n"]
+        close $file
+        if {[llength $lines] == 0} { fail "used list" "holds no cell" }
+    }
+    foreach line $lines {
+        if {![regexp {^(\S+) (\S+)$} [string trim $line] -> name master]} {
+            fail "used list line" "cannot be read: $line"
+        } elseif {![dict exists $planned $name]} {
+            fail $name "is in the used list but not in the spare field's list"
+        } elseif {[lindex [dict get $planned $name] 1] ne $master} {
+            fail $name "is in the used list as $master, listed as [lindex [dict get $planned $name] 1]"
+        } else {
+            dict set used $name $master
+        }
+    }
+}
 
 # Find the spare cells of the layout by cluster
 # A spare cell's name gives its cluster and function. Other cells named after a cluster, such as the
@@ -313,6 +341,9 @@ say [format "estimate: about %d cells in about %d open-area clusters of %d and t
 
 say ""
 say "Checks"
+if {$used_file ne ""} {
+    say "[dict size $used] spare cells used by the change, left out of the checks of ties and closed gates"
+}
 
 # Check that every listed cell stands with its master in its place, kept from repair
 # The cells of a cluster fill rows from its corner in the order of the list, open-area clusters up to
@@ -359,7 +390,7 @@ check "cells present, unresized, in place, dont_touch" {
 check "functional inputs on tie cells" {
     dict for {name entry} $planned {
         set inst [$block findInst $name]
-        if {$inst eq "NULL" || [string match *tie* [lindex $entry 1]]} continue
+        if {$inst eq "NULL" || [string match *tie* [lindex $entry 1]] || [dict exists $used $name]} continue
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal]} continue
             set pin [[$iterm getMTerm] getName]
@@ -395,11 +426,13 @@ check "clock gates held closed, on the clock gates' test enable" {
         set first [regsub {_slgcp_0$} [$inst getName] {_sdfrbp_0}]
         set net [[$inst findITerm GATE] getNet]
         set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
-        if {$driver eq "NULL" || [[$driver getInst] getName] ne $first || [[$driver getMTerm] getName] ne "Q"} {
-            fail [$inst getName] "GATE is not driven by $first/Q"
-        }
-        if {[driver_master [[[$block findInst $first] findITerm D] getNet]] ne "sg13g2_tielo"} {
-            fail [$inst getName] "the D pin of $first, which holds the gate closed, is not tied low"
+        if {![dict exists $used [$inst getName]]} {
+            if {$driver eq "NULL" || [[$driver getInst] getName] ne $first || [[$driver getMTerm] getName] ne "Q"} {
+                fail [$inst getName] "GATE is not driven by $first/Q"
+            }
+            if {[driver_master [[[$block findInst $first] findITerm D] getNet]] ne "sg13g2_tielo"} {
+                fail [$inst getName] "the D pin of $first, which holds the gate closed, is not tied low"
+            }
         }
         if {$source ne $enable} {
             fail [$inst getName] "SCE comes from [lindex $source 0] with [lindex $source 1] inversions, not from [lindex $enable 0]"

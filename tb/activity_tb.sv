@@ -180,6 +180,7 @@ module activity_tb;
   rfe_top dut (.*);
 
   longint cycle = 0;
+  longint aclk_cycle = 0;
   int     errors = 0;
 
   // clk and aclk, aclk rising with every other clk rising edge
@@ -189,6 +190,8 @@ module activity_tb;
       clk = 1'b1;
       aclk = ~aclk;
       cycle++;
+      if (aclk)
+        aclk_cycle++;
       #4.1665;
       clk = 1'b0;
     end
@@ -388,9 +391,42 @@ module activity_tb;
     add_gates("u_axi_registers", '{"u_access_gate", "u_read_data_gate", "u_decode_gate", "u_config_gate"});
   endfunction
 
+  // Spare clock gates that a change opened for good, each with the clock whose every edge it passes
+  // The list comes as +open_gates=GATE:CLOCK,GATE:CLOCK with the gates' cell names and clk or aclk as
+  // CLOCK. open_probes holds the same gates by their probes' names.
+  string open_gates [string];
+  string open_probes [string];
+
+  function automatic void read_open_gates();
+    string list;
+    int first;
+
+    if (!$value$plusargs("open_gates=%s", list))
+      return;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        string entry;
+        string clock;
+        int colon;
+
+        entry = list.substr(first, i - 1);
+        first = i + 1;
+        colon = -1;
+        for (int c = 0; c < entry.len(); c++)
+          if (entry[c] == ":")
+            colon = c;
+        clock = colon > 0 ? entry.substr(colon + 1, entry.len() - 1) : "";
+        if (clock != "clk" && clock != "aclk")
+          fail($sformatf("opened gate %s has no clock clk or aclk", entry));
+        else
+          open_gates[entry.substr(0, colon - 1)] = clock;
+      end
+  endfunction
+
   // Every expected gate and macro has exactly one probe, and no probe is left over
   // A routed netlist also holds the spare clock gates, which no rule names, so every span expects them
-  // to stay closed.
+  // to stay closed, but for those that a change opened.
   function automatic void check_probes();
     int found [string];
     int spares;
@@ -401,6 +437,22 @@ module activity_tb;
         spares++;
       else
         found[activity_pkg::gate_names[i]]++;
+    foreach (open_gates[gate]) begin
+      int probes;
+
+      probes = 0;
+      foreach (activity_pkg::gate_names[i]) begin
+        string name;
+
+        name = activity_pkg::gate_names[i];
+        if (name == gate || name.len() > gate.len() && name.substr(0, gate.len()) == {gate, "."}) begin
+          open_probes[name] = open_gates[gate];
+          probes++;
+        end
+      end
+      if (gate.len() <= 6 || gate.substr(0, 5) != "spare_" || probes != 1)
+        fail($sformatf("%0d spare clock gate cells named %s, which the change opened", probes, gate));
+    end
     foreach (gate_list[i])
       if (!found.exists(gate_list[i]))
         fail($sformatf("no clock gate cell %s", gate_list[i]));
@@ -409,7 +461,11 @@ module activity_tb;
     if (activity_pkg::gate_names.size() - spares != GATES || gate_list.size() != GATES)
       fail($sformatf("%0d clock gate cells besides %0d spare ones, %0d expected", activity_pkg::gate_names.size() - spares,
                      spares, gate_list.size()));
-    $display("activity: %0d spare clock gates, each expected to stay closed", spares);
+    if (open_gates.num() == 0)
+      $display("activity: %0d spare clock gates, each expected to stay closed", spares);
+    else
+      $display("activity: %0d spare clock gates, %0d opened by a change to pass every edge of their clock, %0d closed",
+               spares, open_gates.num(), spares - open_gates.num());
     found.delete();
     foreach (activity_pkg::macro_names[i])
       found[activity_pkg::macro_names[i]]++;
@@ -434,6 +490,7 @@ module activity_tb;
   counts_t span_enables;
   counts_t span_writes;
   longint  span_first;
+  longint  span_first_aclk;
   int unsigned span_changes [2];
 
   // Take the counts 1 ns after a falling clk edge, when the probes of that edge have counted
@@ -448,6 +505,7 @@ module activity_tb;
     span_enables = macro_snapshot(0);
     span_writes = macro_snapshot(1);
     span_first = cycle;
+    span_first_aclk = aclk_cycle;
     span_changes = qualifier_changes;
     offered_cycles = 0;
   endfunction
@@ -466,8 +524,8 @@ module activity_tb;
   endtask
 
   // Compare every gate and macro with its rule
-  // A gate without a rule must stay closed, unless the rule "*" leaves the others unchecked. Macro rules are
-  // named NAME.enables and NAME.writes.
+  // A gate without a rule must stay closed, unless the rule "*" leaves the others unchecked. A gate that a
+  // change opened must pass every edge of its clock. Macro rules are named NAME.enables and NAME.writes.
   function automatic void compare_span(string label, rules_t rules);
     counts_t gates;
     counts_t enables;
@@ -476,6 +534,12 @@ module activity_tb;
     gates = gate_snapshot();
     enables = macro_snapshot(0);
     writes = macro_snapshot(1);
+    foreach (open_probes[name]) begin
+      int edges;
+
+      edges = open_probes[name] == "aclk" ? aclk_cycle - span_first_aclk : cycle - span_first;
+      rules[name] = '{edges, edges};
+    end
     foreach (activity_pkg::gate_names[i]) begin
       int count;
       range_t rule;
@@ -761,6 +825,7 @@ module activity_tb;
     int     writes;
 
     make_lists();
+    read_open_gates();
 
     // run the clocks with both resets high first
     // A flip-flop's asynchronous reset acts in simulation only on an edge, so each synchronized reset must
