@@ -12,7 +12,10 @@ grade, in which a reviewer had the requirements, the plan and the endpoint
 slacks of the routed release 1.2 layout timed at the new period. Cases 24 to
 28 come from the review of the spare field and the input registers of release
 2.1, in which a reviewer had the requirements, the plan and the release 2.0
-figures. Each case is fixed in the specification. The
+figures. Cases 29 to 33 come from the review of the late change in metal
+only of release 2.2, in which a reviewer had the requirements, the plan,
+release 2.1's documents and RTL of the register file and line timer, and the
+synthesized netlist of release 2.1. Each case is fixed in the specification. The
 last column names the testbench run (see the verification plan), the check
 or the run record that covers it.
 
@@ -309,3 +312,59 @@ or the run record that covers it.
        ``axi_reset``, and keeps every check of that run.
      - sign-off mutant check (mutant 91 caught, run mutants-stripe-1); bench
        time in the release run
+   * - 29
+     - A start held high with valid for two cycles is accepted twice while
+       ``idle`` is low, so a toggle that flips on every early start flips
+       twice in two ``clk`` cycles, and ``aclk``, at one of its two phases,
+       sees neither flip. With start tied to valid, 2,048 early starts a line
+       flip it an even number of times.
+     - medium
+     - The toggle flips only when the early term rises, with one more core
+       flip-flop for the term's last value.
+     - ``extremes``: 2- and 3-cycle start pulses with the first cycle at
+       both ``aclk`` phases, and a start tied to valid for a line, each one
+       event
+   * - 30
+     - Release 2.1's netlist already holds ``status[3]`` with its clear,
+       read and ``irq`` logic, so stages and a status bit built in spare
+       flip-flops would duplicate it, and the change's synthesis would name
+       a ``status[3]`` whose next state differs from the old one's.
+     - high
+     - The event joins the ``D`` pin of the existing ``status[3]``. Spares
+       hold only the two core flip-flops and the three stages that synthesis
+       had removed.
+     - ``equiv`` and ``rtl`` of the change's sign-off configuration; the
+       bench's ``STATUS[3]`` checks on the change's final netlist
+   * - 31
+     - Stepping ``ID`` to 0x52464502 moves a term from read-data bit 0 to
+       bit 1, which needs functional pins moved, and an unqualified index-0
+       term would set bit 1 on reads of the memories and of unmapped
+       addresses.
+     - medium
+     - The ECO script names every functional pin that it moves and refuses
+       others. The term is the one that synthesis gave the ``ID`` register,
+       moved from bit 0 to bit 1 of the local registers' read value, so it
+       is qualified as before.
+     - ``ordering``: reads of 0x000, 0x100, 0x1000, 0x2000 and 0x3000 on the
+       RTL and on the change's final netlist; the pin list in the ECO log
+   * - 32
+     - A base built from a committed 2.1 netlist while the RTL holds 2.2
+       fails the placed equivalence of every landing, and the requirements
+       keep a frozen design's RTL and scripts as they are.
+     - high
+     - The RTL and the flow stay at release 2.1 and rebuild the base to the
+       bit. The change is a patch applied to a copy, whose synthesis is the
+       change's netlist, with its own build folder and sign-off
+       configuration, and ``make signoff`` runs both.
+     - the placed equivalence of CI on the base; ``make base-check`` against
+       release 2.1's SHA-256; the change's sign-off run
+   * - 33
+     - The activity check expects every spare clock gate closed in every
+       span, and a used ``aclk`` cluster gate with its enable on tie-high
+       passes all its clock's edges, so the check fails on the changed
+       layout.
+     - low
+     - The activity check takes the change's opened gates with their clocks
+       and expects each to pass every edge of its clock.
+     - ``make activity-start-early``, and its fault run with one opened gate
+       left out

@@ -7,7 +7,9 @@ for the power ring. The outline is fixed. This document gives what you must
 provide around the macro at chip level, working from the hand-off views alone.
 Ports and registers are in the interface document.
 
-Release 2.1 closes the block at 144 MHz, and the same layout serves the
+Release 2.2 is release 2.1's layout with a change in metal only (see Release
+2.2 below), and everything else in this document holds for both. Release 2.1
+closes the block at 144 MHz, and the same layout serves the
 120 MHz grade. Figures come from two runs of release 2.1 unless another run
 is named. Sign-off run signoff-16 (commit c9ca177) built the layout from an
 empty build folder. The hand-off views run of release 2.1 (views-2) wrote the
@@ -360,12 +362,37 @@ therefore change nothing that you see at the pins or in the timing models. A fli
 clocked and on a chain, and ``test_mode`` opens its gate like every other.
 
 A change in spare cells is made on the block's routed database and needs new
-views of the block: the GDS, the LEF's obstructions on the signal layers, the
-netlist, the SPEF and both timing models. The base layers, the pins and the
-outline stay. The trial change of release 2.1 wired a flag from one cluster's
+views of the block: the GDS, the netlist, the SPEF and both timing models.
+The LEF, whose obstructions cover the signal layers whole, the base layers,
+the pins and the outline stay. The trial change of release 2.1 wired a flag from one cluster's
 gate, one flip-flop and two gates in eight nets, rerouted 11 nets, and kept
 every slack of the block to 0.1 ps (run records, trial change in spare
 cells).
+
+Release 2.2
+-----------
+
+Release 2.2 adds one status event and steps the version, in metal only on
+release 2.1's layout, from 17 spare cells (specification, late change in
+metal only). For the chip, these change:
+
+- ``STATUS[3]`` is ``START_EARLY``: a front line start came sooner than 2,250
+  cycles after the one before. ``IRQ_ENABLE[3]`` enables it onto ``irq``. In
+  release 2.1 the bit always reads 0.
+- ``ID`` reads 0x52464502 (release 2.1: 0x52464501). Read it to tell the two
+  layouts apart.
+- ``rst_n`` must stay low for at least four ``clk`` cycles, as in release
+  2.1, which the interface document now states.
+
+Ports, pins, clocks, port budgets, the outline, the supply pins and the scan
+chains stay as they are. ``make views-start-early`` writes the change's views
+into ``build/rfe-start-early/layout/views`` and ``make
+views-check-start-early`` checks them as for the release. The LEF is identical
+to release 2.1's, byte for byte, since the abstract's obstructions cover the
+signal layers whole. The GDS, the netlist, the SPEF and both timing models are
+new, and the spare report lists the used cells. The three spare clock gates
+that the change opened pass every edge of their clocks (one on ``clk``, two
+on ``aclk``).
 
 SRAM test pins
 --------------

@@ -384,6 +384,11 @@ The pixel path keeps running on the configuration that it took at its last
 line start until the next line start, and then takes the reset values. The
 memories keep their contents.
 
+``rst_n`` must stay low for at least four ``clk`` cycles (two ``aclk``
+cycles). A shorter pulse may reach the core without reaching the AXI
+domain's view of it, and the event toggles that it clears then set
+``STATUS`` bits.
+
 ``rst_n`` alone flushes the pixel path, drops both output valids, clears the
 correlation sums and the estimates, and reloads the integrators from the
 initial-delay registers when it is released. The memories and the AXI

@@ -975,6 +975,110 @@ freeze:
      - release 1.0 drew 48.1 mW on the workload, 72% of it in flip-flops
        and the clock tree (run records, power recovery)
 
+Late change in metal only: the early-start event
+-------------------------------------------------
+
+Release 2.2 changes the function of release 2.1's layout in metal only. A
+front line start that is accepted while the line timer is short of the commit
+point of the line before (``idle`` low), that is, sooner than 2,250 cycles
+after the accepted start before it, sets ``STATUS[3]`` (``START_EARLY``), and
+``ID`` reads 0x52464502. The behaviour at the ports and registers is given in
+the interface description (Pixel streams and Registers).
+
+The line timer takes the early term, the accepted start and ``idle`` low,
+and keeps its value of the cycle before. Its toggle flips only when the term
+rises, so that two flips are at least two ``clk`` cycles apart and ``aclk``
+takes each one at either phase. The toggle is cleared by the core reset and
+reaches ``STATUS[3]`` through three ``aclk`` stages, masked by the core reset
+view, like the servo's events. The RTL and the testbench of release 2.2 are
+release 2.1's with a patch (``eco/start_early.patch``) that make applies to a
+copy. The RTL, the flow and the sign-off configuration of release 2.1 stay as
+they are, so that make rebuilds the 2.1 layout to the bit, and the change's
+build checks the rebuilt layout's final DEF against release 2.1's SHA-256
+before it starts.
+
+Cells and pins
+~~~~~~~~~~~~~~
+
+The ECO script (``eco/start_early.tcl``) runs on the routed release 2.1
+database. It takes each spare by query, the nearest free cell of its kind to
+the pin that it drives, in a cluster of the right clock for a flip-flop. A
+flip-flop's cluster gate is opened for good by moving its enable from the
+first flip-flop to the cluster's tie-high net. Every used flip-flop keeps
+its place in its scan chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 8 62
+
+   * - cluster
+     - place (um)
+     - clock
+     - used cells
+   * - ``spare_open23``
+     - 1062, 718
+     - ``clk``
+     - the toggle and the early term's last value (both ``sdfrbp_1``, reset
+       by the core reset), the gate, two ``nor2_1``, an ``inv_2`` and the
+       ``xor2_1`` of the early term, its rising edge and the toggle
+   * - ``spare_open21``
+     - 678, 718
+     - ``aclk``
+     - stages 1 and 2 (``sdfrbp_1``), the gate, and the ``xor2_1``,
+       ``inv_2`` and ``o21ai_1`` that set ``status[3]``; a ``tielo`` for the
+       version term of bit 0
+   * - ``spare_open27``
+     - 678, 919
+     - ``aclk``
+     - stage 3 (``sdfrbp_1``, its ``Q_N`` output) and the gate
+   * - ``spare_open22``
+     - 870, 718
+     - ``clk``
+     - the ``mux2_1`` that adds the version term to bit 1
+
+The script moves three functional pins and refuses any other. Each spare pin
+that it moves leaves a tie net of its cluster or the cluster's enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - pin
+     - leaves
+     - for
+   * - ``u_axi_registers.status[3]`` ``D``
+     - its hold term
+     - the hold term or the event outside the core reset
+   * - ``_26504_`` ``B1`` (``a21oi_1``)
+     - register index 0
+     - the cluster's tie-low net: bit 0 of the local registers' read value
+       loses the ID term
+   * - ``_26550_`` ``C1`` (``a221oi_1``)
+     - one term of bit 1
+     - that term or register index 0: bit 1 gains the ID term
+
+The version term joins the read value where synthesis joined the ID to the
+other local registers, and not at the read-data flip-flops. The register
+file holds copies of the register index, one for the local registers and one
+for the core's, and in states in which they differ a term at the flip-flops
+reads otherwise than the RTL. Such states are not reached, but the
+equivalence checks compare each register's next state in every state, and
+they failed on bits 0 and 1 with the term at the flip-flops.
+
+The five used flip-flops keep their spare names, and ``equiv`` and ``rtl``
+pair them with the RTL's registers by their logic. A first layout took
+``idle`` from the register's output, which synthesis keeps inverted because
+``idle`` resets high and every flip-flop of the kit resets low. The two core
+flip-flops then matched no register, and neither did the three stages and
+``status[3]`` behind them. Named as synthesis names their registers, the
+flip-flops were paired, but the frozen figures counted five cells removed and
+five added, so the names were kept.
+
+The change's sign-off configuration has the locked limits of release 2.1, a
+frozen table that keeps the base layers, pins, pin order, ports and outline
+of the rebuilt 2.1 layout, and its own goals: no cell added, removed,
+resized or moved.
+
 Power and clock
 ---------------
 

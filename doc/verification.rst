@@ -501,6 +501,94 @@ The trial change in spare cells has a bench of its own, ``load_flag_tb``,
 which the change's patch adds to a copy of the testbench (run records, trial
 change in spare cells). It is not part of the release.
 
+Early-start change
+------------------
+
+The bench of release 2.2 is release 2.1's with the change's patch
+(``eco/start_early.patch``), which make applies to a copy together with the
+RTL change. The model names ``STATUS[3]`` ``START_EARLY`` and reads ``ID`` as
+0x52464502. The driver predicts the bit from the accepted start times alone:
+a start less than 2,250 cycles after the accepted start before it, since the
+core reset was last released, is early, and an early start in the cycle after
+another is the same event. ``start_gap`` gives the distance to the next start
+and ``start_hold`` keeps a start high for several cycles, each cycle a start
+of its own. The eleven runs and their plusargs are unchanged, and the new
+scenes go into four of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - run
+     - scene
+     - checks
+   * - ``ordering``
+     - reads of 0x000, 0x100, 0x1000, 0x2000 and 0x3000; starts 1,000,
+       2,000, 2,249 and 2,250 cycles after the one before
+     - ``ID`` 0x52464502, the memory words, DECERR with data 0; every
+       ``STATUS`` bit and ``irq`` after each start, bit 3 set by the first
+       three and not at 2,250; a write of 1 clears it, writes of 0x7FF7 and
+       of 0x8 with byte 0 off do not; ``irq`` low with ``IRQ_ENABLE`` 0x7FF7
+       and high with 0x8
+   * - ``extremes``
+     - the line cut at pixel 1,500; 2- and 3-cycle start pulses with the
+       first cycle at both ``aclk`` phases; a start tied to valid for 2,048
+       cycles
+     - bit 3 set after the cut and after each pulse, cleared by a write and
+       clear up to and after the next start; one event only while the start
+       stays high; ``irq`` with ``IRQ_ENABLE`` 0x8
+   * - ``core_reset``
+     - the first access after each core reset; first starts 8 and 9 cycles
+       after release; a 2-cycle start as the first after release at offsets
+       7 and 8
+     - ``STATUS`` [14:0] in the first access; the first start after release
+       does not set bit 3; the pulse at offset 7 is not taken in its first
+       cycle and leaves the bit clear, at offset 8 its second cycle sets it
+   * - ``axi_reset``
+     - an early start, then ``aresetn`` in that line
+     - bit 3 and ``irq`` high before the reset; ``STATUS`` 0, ``ID``
+       0x52464502, ``IRQ_ENABLE`` 0 and ``irq`` low after it, and still
+       clear after the next start
+
+On release 2.1's RTL the new bench fails ``ordering`` and ``axi_reset`` at
+the ``ID`` read, ``extremes`` at ``STATUS`` after the cut line, and
+``core_reset`` at ``STATUS`` after the two-cycle start at offset 8. The
+change's sign-off configuration runs the bench, coverage and mutants on the
+patched copy, and gate simulation on the copy's synthesis and on the change's
+final netlist.
+
+The change's own checks, run by ``make signoff``, are the four-state bench on
+the patched RTL, the scan shift through every chain of the change's netlist,
+the stage and fanout reports of the change's routed database, the spare field
+report with the change's used cells (``make spare-report-start-early``), and
+the activity check on the change's final netlist with the spare gates that
+the change opened (``make activity-start-early``), each of which must pass
+every edge of its clock in every span while every other spare gate stays
+closed. ``make base-check`` compares the rebuilt release layout's final DEF
+with release 2.1's SHA-256. Each of these three is seen to fail once: the
+base check on a copy of the DEF with one spare cell moved by one site
+(``base-check-fault``), the spare field report with the last used cell left
+out of the list (``spare-report-start-early-fault``), and the activity check
+with the first opened gate left out (``activity-start-early-fault``).
+
+These weaknesses of the change's tests are known:
+
+- After a held start, or a start 2,048 to 2,399 cycles after the one before,
+  the outputs are not compared for four lines, because the interface
+  leaves those lines undefined and does not say which back lines count as
+  written.
+- A start at offset 0 after a core reset is driven one cycle late, at offset
+  1, by the way the driver and the sequence share a clock edge. Both are
+  ignored, so no check changes.
+- A core reset one ``clk`` cycle long at one ``aclk`` phase can pass
+  unseen by the AXI domain's view of the core reset, and the toggles that it
+  clears then set ``STATUS`` bits (``START_EARLY``, and ``UPDATE`` in release
+  2.1 too). The interface now gives a minimum width for ``rst_n``. No run
+  tests a shorter reset.
+- Mutant 11 of the patched RTL (``start_early_toggle`` never reset)
+  survives. The core reset view masks the clearing of the toggle for every
+  reset of the stated width, so no output differs.
+
 Results
 -------
 
