@@ -122,7 +122,7 @@ TRIAL_SOURCE := $(TRIAL)/source
 .PHONY: spare-trial spare-trial-moved spare-trial-source spare-trial-sim spare-trial-sim-rtl spare-trial-sim-fault
 spare-trial: $(TRIAL)/rfe.def $(TRIAL)/rfe.gds
 
-$(TRIAL)/rfe.def: $(BUILD)/eco/rfe.odb eco/spare_trial.tcl flow/read_stage.tcl flow/report.tcl $(FLOW)
+$(TRIAL)/rfe.def: $(BUILD)/eco/rfe.odb eco/spare_trial.tcl eco/metal_only.tcl flow/read_stage.tcl flow/report.tcl $(FLOW)
 	@mkdir -p $(@D)
 	TRIAL_DIR=$(@D) TRIAL_THREADS=$(TRIAL_THREADS) $(LAYOUT) eco/spare_trial.tcl > $(@D)/spare_trial.log 2>&1 \
 	    || { tail -20 $(@D)/spare_trial.log; exit 1; }
@@ -232,7 +232,7 @@ base-check-fault: $(BUILD)/final/rfe.def
 	@echo "Base check failed on the moved cell, as it should"
 
 # The change in spare cells on the ECO database of the release, which the base check must accept first
-$(ECO)/rfe.def: $(BUILD)/eco/rfe.odb eco/start_early.tcl flow/read_stage.tcl flow/report.tcl $(FLOW) | base-check
+$(ECO)/rfe.def: $(BUILD)/eco/rfe.odb eco/start_early.tcl eco/metal_only.tcl flow/read_stage.tcl flow/report.tcl $(FLOW) | base-check
 	@mkdir -p $(@D)
 	ECO_DIR=$(@D) ECO_THREADS=$(ECO_THREADS) $(LAYOUT) eco/start_early.tcl > $(@D)/start_early.log 2>&1 \
 	    || { tail -20 $(@D)/start_early.log; exit 1; }

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/report.tcl
+source eco/metal_only.tcl
 set_thread_count $::env(ECO_THREADS)
 set out_dir $::env(ECO_DIR)
 file mkdir $out_dir
@@ -17,13 +18,7 @@ if {[info exists ::env(LAYOUT_SETTINGS)]} { source $::env(LAYOUT_SETTINGS) }
 # Note every cell's master, place, orientation and status
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-proc cell_place {inst} {
-    list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]
-}
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [cell_place $inst]
-}
+set before [note_cells]
 
 # Find the functional sources
 # The nets are those of the release 2.1 netlist, whose final DEF the make rule checks by its hash. Each
@@ -273,44 +268,10 @@ dict for {name master} $used {
 close $used_file
 puts "ECO: [dict size $used] spare cells used"
 
-# Unroute the touched nets
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "ECO: [dict size $touched] nets to route again"
-
-# Route the touched nets
-global_route -end_incremental
-detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1] \
-    -output_drc $out_dir/route_drc.rpt -verbose 1
-puts "Detailed route: [detailed_route_num_drvs] violations"
-check_antennas -report_file $out_dir/antennas.rpt
-
-# Count cells that are new, gone, moved or changed
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [cell_place $inst]} {
-        puts "ECO: cell $name changed"
-        incr changed
-    }
-}
-incr changed [expr {[dict size $before] - [llength [$block getInsts]]}]
-puts "ECO: $changed cells added, removed, moved or changed"
-if {$changed != 0} { error "the change is not metal only" }
-
-# Save before extraction, which drops the router's patches
-write_db $out_dir/rfe.odb
-write_def $out_dir/rfe.def
-write_verilog $out_dir/rfe.v
-
-# Time the extracted wires in both modes at both corners
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $out_dir/rfe.spef
-read_spef $out_dir/rfe.spef
-report_stage start_early $out_dir
+# Route the touched nets again, check that no cell changed, save and time the layout
+route_touched $touched $out_dir
+check_cells $before
+save_and_time start_early $out_dir
 
 # Report the change's paths in every scene, to each used flip-flop and moved pin
 set ends {}
