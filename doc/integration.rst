@@ -390,7 +390,9 @@ into ``build/rfe-start-early/layout/views`` and ``make
 views-check-start-early`` checks them as for the release. The LEF is identical
 to release 2.1's, byte for byte, since the abstract's obstructions cover the
 signal layers whole. The GDS, the netlist, the SPEF and both timing models are
-new, and the spare report lists the used cells. The three spare clock gates
+new, and the spare report lists the used cells. In views-3 the port times of
+the change's netlist view differ from release 2.1's by 2.7 ps at most
+(``s_axi_rdata[0]``, slow corner). The three spare clock gates
 that the change opened pass every edge of their clocks (one on ``clk``, two
 on ``aclk``).
 

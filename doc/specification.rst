@@ -1079,6 +1079,16 @@ frozen table that keeps the base layers, pins, pin order, ports and outline
 of the rebuilt 2.1 layout, and its own goals: no cell added, removed,
 resized or moved.
 
+The script routes 33 nets again on Metal1 to Metal5 (the sign-off counts 37
+nets rerouted) and leaves the block's worst slacks as they were, +0.284 ns of
+setup and +0.082 ns of hold (signoff-19). The change's own paths have at
+least +3.53 ns of setup at the slow corner, from the input register of the
+line start to the toggle, and +0.167 ns of hold at the fast corner, from stage
+1 to stage 2 in one cluster. The toggle's path from ``clk`` to ``aclk`` has
++5.42 ns. The three opened gates add 0.10 mW of clock power, and the workload
+draws 37.37 mW against 37.33 mW (run records, early-start change in spare
+cells).
+
 Power and clock
 ---------------
 

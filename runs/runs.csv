@@ -103,3 +103,18 @@ signoff-16,2026-12-21,sign-off,0.284,0.000,0.082,1,0,3134367,"release 2.1 record
 drc-extra-4,2026-12-21,sign-off DRC,,,,,0,,"signoff/rfe_extra.toml --only drc on the GDS of layout-trial-19 (same DEF as signoff-16 and signoff-17, same cells and shapes as signoff-16's GDS by KLayout's comparison): 862 rules with the kit's extra set, no marker, 1,536 s (record: release 2.1)"
 signoff-17,2026-12-21,sign-off,0.284,0.000,0.082,1,0,3134367,"release 2.1, commit b0b80b0, SIGNOFF_ARGS=--release make signoff from an empty build folder: the same final DEF to the bit as signoff-16, SIGNOFF PASS, 30 passed with record 18 of 18 and goals 7 of 7; 144 MHz; 37.33 mW; bench 30 s; mutants 28 of 30 and 17 of 20; own checks 9 passed, line-loop seeds open (record: release 2.1)"
 activity-spare-fault,2026-12-21,activity check,,,,,,,"activity check on signoff-16's final netlist with spare_open00's gate enable forced high once the checks start, by a module given to the simulator beside the bench (not committed): fails, spare_open00_slgcp_0 opened in every span where it must stay closed (verification: activity check)"
+start-early-1,2026-12-21,change in spares,0.269,0.000,0.080,,0,,"eco/start_early.tcl on the release 2.1 ECO database: 21 spare cells, 41 nets routed again, no router violation, block slack unchanged at the script's extraction; the line start taken from a buffer with 9 loads, 2 fanout misses against the kit's 8 (record: early-start change in spare cells)"
+start-early-2,2026-12-21,change in spares,0.269,0.000,0.080,,0,,"the line start from the inverter before that buffer, no fanout miss; equiv and rtl fail: s_axi_rdata[0] and [1] differ where the copies of the register index differ, status[3] and the five used flip-flops unpaired (record: early-start change in spare cells)"
+start-early-3,2026-12-21,change in spares,0.269,0.000,0.080,,0,,"version term moved into the local registers' read value (a tie-low on the ID input of bit 0, a spare mux2 on bit 1), flip-flops renamed with their register before the spare name: frozen passes, equiv leaves status[3] unpaired (record: early-start change in spare cells)"
+start-early-4,2026-12-21,change in spares,0.269,0.000,0.080,,0,,"idle taken from the inverter on its register, which synthesis keeps inverted, flip-flops named as synthesis names their registers: frozen, equiv and rtl pass; the frozen figures count 5 cells removed and 5 added against goals of 0 (record: early-start change in spare cells)"
+start-early-5,2026-12-21,change in spares,0.269,0.000,0.080,,0,,"spare names kept: 17 spare cells, 33 nets routed again, no router violation, 0 cells changed; frozen, equiv and rtl pass with no cell added or removed; final DEF 52c27c72..., the same on a second run (record: early-start change in spare cells)"
+bench-start-early-1,2026-12-21,bench,,,,,,,"the release 2.2 bench (eco/start_early.patch) with signoff --only design,bench: 11 of 11 runs pass on the patched RTL (28.5 s alone); on release 2.1's RTL ordering and axi_reset fail at the ID read, extremes and core_reset at STATUS[3] (verification plan: early-start change)"
+mutants-start-early-1,2026-12-21,mutants,,,,,,,"signoff --only mutants on the patched RTL and bench: 27 of 30 and 17 of 20 (3 proved equivalent); survivors 10, 11, 12, 96, 104, 110, of which 11 (start_early_toggle never reset) is new (verification plan: early-start change)"
+drc-extra-5,2026-12-22,sign-off DRC,,,,,0,,"signoff/rfe_extra.toml --only drc on a build folder holding the DEF and GDS of start-early-5: 862 rules with the kit's extra set, no marker, 1,261 s (record: early-start change in spare cells)"
+change-signoff-1,2026-12-22,sign-off,0.284,0.000,0.082,,0,3134367,"signoff run signoff/rfe_start_early.toml on start-early-5 in a working build: 30 passed, record missing; frozen 5 of 5, goals 11 of 11 with 0 cells added, removed, resized or moved, 37 nets rerouted; 37.37 mW, clock tree and gates 7.48 mW; bench 36 s under load; mutants 27 of 30 and 17 of 20 (record: early-start change in spare cells)"
+activity-mutants-3,2026-12-22,activity check,,,,,,,"make activity-mutants on the mutated netlist of change-signoff-1, mutants 10 11 12 96 104 110: fails on 10, 12, 96 and 104, passes on 11 and 110 (record: early-start change in spare cells)"
+views-3,2026-12-22,hand-off views,,,,,,,"make views-start-early and make views-check-start-early on start-early-5: View check passed; the LEF equals release 2.1's byte for byte (record: early-start change in spare cells)"
+start-early-faults-1,2026-12-22,own checks,,,,,,,"make base-check-fault, spare-report-start-early-fault and activity-start-early-fault on start-early-5: the base check fails on a DEF copy with spare_open00_nand2_0 moved by one site, the spare field report fails 3 times on spare_open22_mux2_0 left out of the used list, the activity check fails on spare_open23_slgcp_0 left out of the opened gates (verification plan: early-start change)"
+signoff-18,2026-12-22,sign-off,0.284,0.000,0.082,1,0,3134367,"SIGNOFF_ARGS=--record make signoff on commit bf23025 from an empty build folder: SIGNOFF PASS rfe (29 passed, the final DEF of release 2.1 to the bit) and SIGNOFF PASS rfe_start_early (30 passed, the final DEF of start-early-5); own checks 16 passed, line-loop seeds open; superseded by signoff-19 after the ECO scripts' shared steps moved into eco/metal_only.tcl (record: release 2.2)"
+ci-start-early-1,2026-12-22,CI,,,,,,,".ci/run with an empty HOME on a clean clone of commit 4c29b7c: 17 passed, among them the bench on the early-start change's copy, in 9 min 44 s (record: release 2.2)"
+signoff-19,2026-12-22,sign-off,0.284,0.000,0.082,1,0,3134367,"release 2.2 record run, commit 4c29b7c, SIGNOFF_ARGS=--record make signoff from an empty build folder: SIGNOFF PASS rfe (29 passed, release 2.1's final DEF to the bit) and SIGNOFF PASS rfe_start_early (30 passed, the final DEF of start-early-5); 37.37 mW; bench 30 s; mutants 27 of 30 and 17 of 20; own checks 16 passed, line-loop seeds open (record: release 2.2)"
