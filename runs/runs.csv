@@ -118,3 +118,6 @@ start-early-faults-1,2026-12-22,own checks,,,,,,,"make base-check-fault, spare-r
 signoff-18,2026-12-22,sign-off,0.284,0.000,0.082,1,0,3134367,"SIGNOFF_ARGS=--record make signoff on commit bf23025 from an empty build folder: SIGNOFF PASS rfe (29 passed, the final DEF of release 2.1 to the bit) and SIGNOFF PASS rfe_start_early (30 passed, the final DEF of start-early-5); own checks 16 passed, line-loop seeds open; superseded by signoff-19 after the ECO scripts' shared steps moved into eco/metal_only.tcl (record: release 2.2)"
 ci-start-early-1,2026-12-22,CI,,,,,,,".ci/run with an empty HOME on a clean clone of commit 4c29b7c: 17 passed, among them the bench on the early-start change's copy, in 9 min 44 s (record: release 2.2)"
 signoff-19,2026-12-22,sign-off,0.284,0.000,0.082,1,0,3134367,"release 2.2 record run, commit 4c29b7c, SIGNOFF_ARGS=--record make signoff from an empty build folder: SIGNOFF PASS rfe (29 passed, release 2.1's final DEF to the bit) and SIGNOFF PASS rfe_start_early (30 passed, the final DEF of start-early-5); 37.37 mW; bench 30 s; mutants 27 of 30 and 17 of 20; own checks 16 passed, line-loop seeds open (record: release 2.2)"
+signoff-20,2026-12-22,sign-off,0.284,0.000,0.082,1,0,3134367,"release 2.2, commit 3288a5d, SIGNOFF_ARGS=--release make signoff from an empty build folder: SIGNOFF PASS rfe (30 passed, record 18 of 18, goals 7 of 7) and SIGNOFF PASS rfe_start_early (31 passed, record 18 of 18, goals 11 of 11); both final DEFs as in signoff-19 to the bit; 37.37 mW; bench 39 s beside other runs; own checks 16 passed, line-loop seeds open (record: release 2.2)"
+drc-extra-6,2026-12-22,sign-off DRC,,,,,0,,"signoff/rfe_start_early_extra.toml --only drc on the change's GDS of start-early-5: 862 rules with the kit's extra set, no marker, 1,619 s (record: release 2.2)"
+ci-start-early-2,2026-12-22,CI,,,,,,,".ci/run with an empty HOME on a clean clone of commit 3288a5d: 17 passed in 10 min 7 s (record: release 2.2)"
