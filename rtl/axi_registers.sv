@@ -109,8 +109,8 @@ module axi_registers (
   localparam int BACK_PORT  = 1;
   localparam int TAP_PORT   = 2;
 
-  localparam logic [31:0] ID_VALUE    = 32'h52464501;
-  localparam logic [14:0] STATUS_BITS = 15'h7777;
+  localparam logic [31:0] ID_VALUE    = 32'h52464503;
+  localparam logic [14:0] STATUS_BITS = 15'h777F;
   localparam logic [8:0]  WINDOW_MIN  = 9'd64;
   localparam logic [8:0]  WINDOW_MAX  = 9'd256;
   localparam logic [2:0]  GAIN_MAX    = 3'd4;

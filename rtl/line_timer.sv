@@ -8,7 +8,8 @@ module line_timer (
   output logic line_start,
   output logic estimate_start,
   output logic commit,
-  output logic idle
+  output logic idle,
+  output logic start_early_toggle
 );
 
   localparam logic [2:0]  READY_CYCLE    = 3'd5;
@@ -63,6 +64,26 @@ module line_timer (
         idle <= 1'b0;
       end else if (line_cycle == IDLE_CYCLE) begin
         idle <= 1'b1;
+      end
+    end
+  end
+
+  // Flag a start that comes before the commit point of the line before
+  // The toggle flips only on the rising edge of the early term, so flips are at least two cycles apart
+  // and the AXI clock sees each one at either phase. A start held high is one event.
+  logic start_early;
+  logic start_early_last;
+
+  assign start_early = line_start && !idle;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      start_early_last   <= 1'b0;
+      start_early_toggle <= 1'b0;
+    end else begin
+      start_early_last <= start_early;
+      if (start_early && !start_early_last) begin
+        start_early_toggle <= !start_early_toggle;
       end
     end
   end

@@ -93,6 +93,7 @@ module rfe_top #(
   logic estimate_start;
   logic commit;
   logic idle;
+  logic start_early_toggle;
   logic front_input_valid;
   logic front_input_start;
   logic [11:0] front_input_data;
@@ -108,7 +109,8 @@ module rfe_top #(
     .line_start     (line_start),
     .estimate_start (estimate_start),
     .commit         (commit),
-    .idle           (idle)
+    .idle           (idle),
+    .start_early_toggle (start_early_toggle)
   );
 
   // Input registers
@@ -408,6 +410,7 @@ module rfe_top #(
   logic [31:0] back_estimate;
   logic [31:0] line_estimate;
   logic [14:0] status_toggle;
+  logic [14:0] event_toggle;
 
   peak_servo #(
     .LAGS (LAGS)
@@ -445,6 +448,9 @@ module rfe_top #(
     .line_estimate       (line_estimate),
     .status_toggle       (status_toggle)
   );
+
+  // Join the early-start event to the servo's events
+  assign event_toggle = {status_toggle[14:4], start_early_toggle, status_toggle[2:0]};
 
   // AXI registers
   axi_registers u_axi_registers (
@@ -489,7 +495,7 @@ module rfe_top #(
     .front_estimate       (front_estimate),
     .back_estimate        (back_estimate),
     .line_estimate        (line_estimate),
-    .status_toggle        (status_toggle),
+    .status_toggle        (event_toggle),
     .front_mem_request    (front_mem_request),
     .back_mem_request     (back_mem_request),
     .tap_mem_request      (tap_mem_request),

@@ -37,16 +37,17 @@ package rfe_model_pkg;
   localparam int ADDR_FRONT_CORRECTION = 'h1000;
   localparam int ADDR_BACK_CORRECTION = 'h2000;
 
-  localparam logic [31:0] ID_VALUE = 32'h5246_4501;
+  localparam logic [31:0] ID_VALUE = 32'h5246_4503;
 
   // status bits
   localparam int ST_UPDATE = 0;
   localparam int ST_LOAD_DONE = 1;
   localparam int ST_LOAD_CLAMPED = 2;
+  localparam int ST_START_EARLY = 3;
   localparam int ST_END_LAG = 4;
   localparam int ST_REJECT = 5;
   localparam int ST_CLAMP = 6;
-  localparam logic [14:0] STATUS_MASK = 15'h7777;
+  localparam logic [14:0] STATUS_MASK = 15'h777F;
 
   // responses
   localparam logic [1:0] RESP_OKAY = 2'd0;
@@ -461,6 +462,11 @@ package rfe_model_pkg;
     function void line_cut();
       bank_written[line_number % 4] = 0;
       early_start = 1;
+    endfunction
+
+    // Report a front start that came before the commit point of the line before
+    function void flag_early_start();
+      status[ST_START_EARLY] = 1;
     endfunction
 
     // Take the configuration at an accepted line start
