@@ -2,6 +2,8 @@
   "top": "rfe_top",
   "files": [
     "rtl/reset_synchronizer.sv",
+    "rtl/reset_stretcher.sv",
+    "rtl/reset_view_synchronizer.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_512x64.sv",
     "rtl/line_timer.sv",

@@ -165,6 +165,7 @@ module axi_registers (
   logic                    config_clk;
   logic [14:0]             irq_enable;
 
+  logic        core_reset_held_n;
   logic [14:0] status;
   logic [14:0] toggle_stage1;
   logic [14:0] toggle_stage2;
@@ -288,13 +289,25 @@ module axi_registers (
         if (selected_ack) begin
           finish      = 1'b1;
           finish_data = access_address[2] ? selected_data[63:32] : selected_data[31:0];
-        end else if (!core_reset_n) begin
+        end else if (!core_reset_n && !core_reset_held_n) begin
           finish          = 1'b1;
           finish_response = SLVERR;
         end
       end
       default: ;
     endcase
+  end
+
+  // Delay the core reset view for a waiting access
+  // The view asserts with the core reset, while the acknowledge of a write that the memory took just
+  // before the reset is registered one clk cycle after it. A waiting access answers SLVERR only once the
+  // view was also asserted at the aclk edge before, so that such an acknowledge is taken first.
+  always_ff @(posedge aclk or negedge reset_n) begin
+    if (!reset_n) begin
+      core_reset_held_n <= 1'b0;
+    end else begin
+      core_reset_held_n <= core_reset_n;
+    end
   end
 
   // Arbitrate reads and writes

@@ -200,7 +200,12 @@ module flat_correction (
   // Read data for the memory port
   logic read_clock;
 
-  clock_gate u_read_gate (
+  // Keep the port read data closed in reset
+  // A read acknowledged at the clk edge on which the core reset asserts is taken by the register file
+  // up to one clk cycle later, so the word must not be reloaded by a gate opened by the reset.
+  clock_gate #(
+    .OPEN_IN_RESET (1'b0)
+  ) u_read_gate (
     .clk        (clk),
     .reset_n    (reset_n),
     .enable     (axi_read_return),

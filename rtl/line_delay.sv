@@ -711,7 +711,12 @@ module line_delay (
       back_taps[10*tap +: 10] <= tap_capture[16*tap +: 10];
 
   // Answer the memory port
-  clock_gate u_read_data_gate (
+  // Keep the port read data closed in reset
+  // A read acknowledged at the clk edge on which the core reset asserts is taken by the register file
+  // up to one clk cycle later, so the word must not be reloaded by a gate opened by the reset.
+  clock_gate #(
+    .OPEN_IN_RESET (1'b0)
+  ) u_read_data_gate (
     .clk         (clk),
     .reset_n     (reset_n),
     .enable      (axi_delay[3]),

@@ -12,7 +12,7 @@ module line_timer (
   output logic start_early_toggle
 );
 
-  localparam logic [2:0]  READY_CYCLE    = 3'd5;
+  localparam logic [2:0]  READY_CYCLE    = 3'd2;
   localparam logic [11:0] FIRST_CYCLE    = 12'd2;
   localparam logic [11:0] ESTIMATE_CYCLE = 12'd2129;
   localparam logic [11:0] COMMIT_CYCLE   = 12'd2249;
@@ -24,7 +24,8 @@ module line_timer (
 
   // Count cycles since the reset release
   // core_ready rises one cycle before the lines may be taken, because each pixel input registers it
-  // once more beside its own line state.
+  // once more beside its own line state. The reset stretch holds the core three cycles longer than
+  // rst_n, so the count is three cycles shorter and a line is still taken 8 cycles after rst_n rises.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       ready_count <= 3'd0;

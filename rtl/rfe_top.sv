@@ -57,6 +57,7 @@ module rfe_top #(
 );
 
   logic clock_gate_test;
+  logic core_reset_sampled_n;
   logic reset_n;
   logic axi_reset_n;
   logic core_reset_axi_n;
@@ -70,6 +71,20 @@ module rfe_top #(
     .clk         (clk),
     .reset_in_n  (rst_n),
     .test_mode   (test_mode),
+    .reset_out_n (core_reset_sampled_n)
+  );
+
+  // Hold the core in reset for two AXI cycles at least
+  // A core reset of one clk cycle clears the event toggles, and the cleared toggles then walk through
+  // the three aclk stages of the register file. The AXI domain's view of the core reset masks them only
+  // if it asserts with the reset and is released after the last stage has settled, which a pulse
+  // shorter than an aclk cycle cannot give. Stretched to four clk cycles, every core reset is seen.
+  reset_stretcher #(
+    .CYCLES (4)
+  ) u_core_reset_stretch (
+    .clk         (clk),
+    .reset_in_n  (core_reset_sampled_n),
+    .test_mode   (test_mode),
     .reset_out_n (reset_n)
   );
 
@@ -80,7 +95,8 @@ module rfe_top #(
     .reset_out_n (axi_reset_n)
   );
 
-  reset_synchronizer u_core_reset_to_axi (
+  // Assert the AXI domain's view of the core reset with it, and release it on aclk edges
+  reset_view_synchronizer u_core_reset_to_axi (
     .clk         (aclk),
     .reset_in_n  (reset_n),
     .test_mode   (test_mode),
