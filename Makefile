@@ -145,7 +145,7 @@ $(TRIAL)-moved/rfe.def: $(TRIAL)/rfe.def eco/spare_trial_moved.tcl
 # Patched copies of the RTL and the bench
 spare-trial-source: $(TRIAL_SOURCE)/patched
 
-$(TRIAL_SOURCE)/patched: eco/spare_trial.patch $(RTL) $(wildcard tb/*.sv)
+$(TRIAL_SOURCE)/patched: eco/spare_trial.patch $(RTL) $(wildcard tb/*.sv tb/models/*.v)
 	rm -rf $(TRIAL_SOURCE) && mkdir -p $(TRIAL_SOURCE)
 	cp -r rtl tb $(TRIAL_SOURCE)/
 	patch -d $(TRIAL_SOURCE) -p1 --no-backup-if-mismatch < eco/spare_trial.patch
@@ -173,146 +173,43 @@ spare-trial-sim-fault: $(TRIAL_SOURCE)/patched
 	@grep "^LOAD FLAG MISMATCH" $(TRIAL)/load_flag_fault.log | head -3
 	@echo "Load flag check failed on the start netlist, as it should"
 
-# Early-start change, metal only on the routed release 2.1 layout
-# The patch adds the early-start event and ID version 2 to a copy of the RTL and the bench. The change's
-# synthesis and design description come from that copy, and its layout from the release's ECO database.
-ECO := build/rfe-start-early
-ECO_THREADS := 4
-ECO_SOURCE := $(ECO)/source
-ECO_RTL := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL))
-RELEASE_DEF_SHA256 := e91dce57cfe97c24984cf4eb86c2b71c02f4fe508a07a9c20828d6009fb91130
-BASE_DEF ?= $(BUILD)/final/rfe.def
-.PHONY: start-early start-early-source start-early-synth start-early-design base-check base-check-fault
-.PHONY: four-state-start-early scan-shift-start-early spare-report-start-early spare-report-start-early-fault
-.PHONY: activity-start-early activity-start-early-fault
-start-early: $(ECO)/rfe.def $(ECO)/rfe.gds
+# Synthesis and design description of the trial's patched copy, for the trial's sign-off
+# The design description is generated from design.json with every RTL and bench path moved into the copy.
+TRIAL_RTL := $(patsubst rtl/%,$(TRIAL_SOURCE)/rtl/%,$(RTL))
+.PHONY: spare-trial-synth spare-trial-design spare-report-trial spare-report-trial-fault
+spare-trial-synth: $(TRIAL)/synth/rfe_synth.v
 
-# Patched copies of the RTL and the bench
-start-early-source: $(ECO_SOURCE)/patched
+$(TRIAL)/synth/inputs.sha: $(TRIAL_SOURCE)/patched FORCE
+	$(call stamp,$(SYNTHESIZE) $(THREADS),tools/synth.tcl $(FUNC_SDC) $(STAGES_SDC) $(TRIAL_RTL))
 
-$(ECO_SOURCE)/patched: eco/start_early.patch $(RTL) $(wildcard tb/*.sv tb/models/*.v)
-	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb $(ECO_SOURCE)/
-	patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < eco/start_early.patch
-	@touch $@
+$(TRIAL)/synth/rfe_synth.v: $(TRIAL)/synth/inputs.sha
+	$(call synthesize,$(TRIAL_RTL))
 
-# Synthesis of the patched copy, with the script and constraints of the release
-start-early-synth: $(ECO)/synth/rfe_synth.v
+spare-trial-design: $(TRIAL_SOURCE)/design.json
 
-$(ECO)/synth/inputs.sha: $(ECO_SOURCE)/patched FORCE
-	$(call stamp,$(SYNTHESIZE) $(THREADS),tools/synth.tcl $(FUNC_SDC) $(STAGES_SDC) $(ECO_RTL))
+$(TRIAL_SOURCE)/design.json: design.json $(TRIAL_SOURCE)/patched
+	sed -E 's#"(rtl|tb)/#"$(TRIAL_SOURCE)/\1/#' $< > $@
+	@grep -c '"$(TRIAL_SOURCE)/' $@ | sed 's/$$/ paths in the copy/'
 
-$(ECO)/synth/rfe_synth.v: $(ECO)/synth/inputs.sha
-	$(call synthesize,$(ECO_RTL))
+$(TRIAL)/rfe.odb $(TRIAL)/used_spares.txt: $(TRIAL)/rfe.def ;
 
-# Design description of the patched copy, for the change's sign-off
-# Generated from design.json with every RTL and bench path moved into the copy.
-start-early-design: $(ECO_SOURCE)/design.json
+# Spare field of the trial layout, whose used cells may be wired to functional nets
+spare-report-trial: $(TRIAL)/rfe.odb $(TRIAL)/used_spares.txt flow/spare_report.tcl
+	$(call spare_report,$(TRIAL)/rfe.odb,eco,$(TRIAL)/spare_field.rpt,$(TRIAL)/used_spares.txt)
 
-$(ECO_SOURCE)/design.json: design.json $(ECO_SOURCE)/patched
-	sed -E 's#"(rtl|tb)/#"$(ECO_SOURCE)/\1/#' $< > $@
-	@grep -c '"$(ECO_SOURCE)/' $@ | sed 's/$$/ paths in the copy/'
-
-# Check that the layout under the change is release 2.1's, to the bit
-base-check: $(BASE_DEF)
-	@hash=$$(sha256sum $< | cut -d ' ' -f 1); echo "Base layout: $< has SHA-256 $$hash"; \
-	    test "$$hash" = $(RELEASE_DEF_SHA256) \
-	    || { echo "Base layout: FAIL, release 2.1 has SHA-256 $(RELEASE_DEF_SHA256)"; exit 1; }
-	@echo "Base layout: release 2.1"
-
-# See the base check fail once, on a copy of the final DEF with one spare cell moved by one site
-BASE_FAULT := $(ECO)/base_fault
-base-check-fault: $(BUILD)/final/rfe.def
-	@rm -rf $(BASE_FAULT) && mkdir -p $(BASE_FAULT)
-	awk '$$2 == "spare_open00_nand2_0" && match($$0, /\( [0-9]+ /) { x = substr($$0, RSTART + 2, RLENGTH - 3) + 480; \
-	    $$0 = substr($$0, 1, RSTART + 1) x substr($$0, RSTART + RLENGTH - 1) } 1' $< > $(BASE_FAULT)/rfe.def
-	@diff $< $(BASE_FAULT)/rfe.def | grep "^[<>]" || { echo "the edit does not match $<"; exit 1; }
-	$(call expect_failure,$(MAKE) --no-print-directory base-check BASE_DEF=$(BASE_FAULT)/rfe.def,\
-	    $(BASE_FAULT)/base_check.log,^Base layout: FAIL,^Base layout)
-	@echo "Base check failed on the moved cell, as it should"
-
-# The change in spare cells on the ECO database of the release, which the base check must accept first
-$(ECO)/rfe.def: $(BUILD)/eco/rfe.odb eco/start_early.tcl eco/metal_only.tcl flow/read_stage.tcl flow/report.tcl $(FLOW) | base-check
-	@mkdir -p $(@D)
-	ECO_DIR=$(@D) ECO_THREADS=$(ECO_THREADS) $(LAYOUT) eco/start_early.tcl > $(@D)/start_early.log 2>&1 \
-	    || { tail -20 $(@D)/start_early.log; exit 1; }
-	@grep -E "^(ECO|Detailed route|stage start_early|early start)" $(@D)/start_early.log
-
-$(ECO)/rfe.odb $(ECO)/rfe.v $(ECO)/rfe.spef $(ECO)/used_spares.txt: $(ECO)/rfe.def ;
-
-$(ECO)/rfe.gds: $(ECO)/rfe.def flow/gds.py
-	$(call write_gds)
-
-# Four-state simulation of the patched RTL and scan shift through every chain of the change's netlist
-four-state-start-early: $(ECO_SOURCE)/patched
-	$(MAKE) --no-print-directory four-state RTL="$(ECO_RTL)" BENCH_DIR=$(ECO_SOURCE)/tb FOUR_STATE_LOG=$(ECO)/four_state.log
-
-scan-shift-start-early: $(ECO)/rfe.v $(ECO_SOURCE)/patched
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO)/rfe.v BENCH_DIR=$(ECO_SOURCE)/tb SCAN_LOG=$(ECO)/scan_shift.log
-
-# Spare field of the change's layout, whose used cells may be wired to functional nets
-spare-report-start-early: $(ECO)/rfe.odb $(ECO)/used_spares.txt flow/spare_report.tcl
-	$(call spare_report,$(ECO)/rfe.odb,eco,$(ECO)/spare_field.rpt,$(ECO)/used_spares.txt)
-
-# See the spare field report fail once on the change's layout, with the last used cell left out of the list
+# See the spare field report fail once on the trial layout, with the last used cell left out of the list
 # Every failure must name that cell.
-SPARE_USED_FAULT := $(ECO)/spare_fault
-spare-report-start-early-fault: $(ECO)/rfe.odb $(ECO)/used_spares.txt flow/spare_report.tcl
+SPARE_USED_FAULT := $(TRIAL)/spare_fault
+spare-report-trial-fault: $(TRIAL)/rfe.odb $(TRIAL)/used_spares.txt flow/spare_report.tcl
 	@rm -rf $(SPARE_USED_FAULT) && mkdir -p $(SPARE_USED_FAULT)
-	head -n -1 $(ECO)/used_spares.txt > $(SPARE_USED_FAULT)/used_spares.txt
-	@left_out=$$(tail -n 1 $(ECO)/used_spares.txt | cut -d ' ' -f 1); echo "Left out of the used list: $$left_out"; \
-	    SPARE_DESIGN=$(ECO)/rfe.odb SPARE_STAGE=eco SPARE_LIST=$(SPARE_LIST) SPARE_USED=$(SPARE_USED_FAULT)/used_spares.txt \
+	head -n -1 $(TRIAL)/used_spares.txt > $(SPARE_USED_FAULT)/used_spares.txt
+	@left_out=$$(tail -n 1 $(TRIAL)/used_spares.txt | cut -d ' ' -f 1); echo "Left out of the used list: $$left_out"; \
+	    SPARE_DESIGN=$(TRIAL)/rfe.odb SPARE_STAGE=eco SPARE_LIST=$(SPARE_LIST) SPARE_USED=$(SPARE_USED_FAULT)/used_spares.txt \
 	    SPARE_REPORT=$(SPARE_USED_FAULT)/spare_field.rpt $(LAYOUT) flow/spare_report.tcl > $(SPARE_USED_FAULT)/report.log 2>&1; \
 	    status=$$?; grep -E "^([0-9]+ spare cells used|check|Spare field)" $(SPARE_USED_FAULT)/report.log; \
 	    test $$status -ne 0 && grep -q "^Spare field: FAIL $$left_out " $(SPARE_USED_FAULT)/report.log \
 	    && ! grep "^Spare field: FAIL " $(SPARE_USED_FAULT)/report.log | grep -v -e "FAIL $$left_out " -e "^Spare field: FAIL, "
 	@echo "Spare field report failed on the used cell left out of the list, as it should"
-
-# Clock gates that the change opened for good, each with its cluster's clock from the placement stage's list
-$(ECO)/open_gates.txt: $(ECO)/used_spares.txt
-	awk 'FNR == NR { if ($$1 == "cluster") clock[$$2] = $$7; next } \
-	    $$NF ~ /^sg13g2_slgcp/ { cluster = $$1; sub(/_slgcp_[0-9]+$$/, "", cluster); \
-	        printf "%s%s:%s", (count++ ? "," : ""), $$1, clock[cluster] } END { print "" }' \
-	    $(SPARE_LIST) $< > $@
-	@cat $@
-
-# Activity of the change's final netlist, where the opened gates must take every edge of their clock
-activity-start-early: $(ECO)/open_gates.txt $(ECO)/rfe.v $(ECO_SOURCE)/patched
-	$(MAKE) --no-print-directory activity-final FINAL_NETLIST=$(ECO)/rfe.v BENCH_DIR=$(ECO_SOURCE)/tb \
-	    ACTIVITY_FINAL_LOG=$(ECO)/activity_final.log ACTIVITY_OPEN_GATES=$$(cat $(ECO)/open_gates.txt)
-
-# See the activity check fail once on the change's netlist, with the first opened gate left out of the list
-activity-start-early-fault: $(ECO)/open_gates.txt $(ECO)/rfe.v $(ECO_SOURCE)/patched
-	@left_out=$$(cut -d , -f 1 $(ECO)/open_gates.txt | cut -d : -f 1); echo "Left out of the opened gates: $$left_out"; \
-	    $(MAKE) --no-print-directory activity-final FINAL_NETLIST=$(ECO)/rfe.v BENCH_DIR=$(ECO_SOURCE)/tb \
-	        ACTIVITY_FINAL_LOG=$(ECO)/activity_fault.log ACTIVITY_OPEN_GATES=$$(cut -s -d , -f 2- $(ECO)/open_gates.txt) \
-	        > /dev/null 2>&1; \
-	    status=$$?; grep "^ACTIVITY MISMATCH" $(ECO)/activity_fault.log | head -3; \
-	    test $$status -ne 0 && grep -q "^ACTIVITY MISMATCH: .*: $$left_out[. ].*opened [1-9][0-9]* times, expected 0 to 0" \
-	        $(ECO)/activity_fault.log
-	@echo "Activity check failed on the opened gate left out of the list, as it should"
-
-# Hand-off views of the early-start change and their checks
-# The view rules run on a folder laid out as the release's build folder, whose layout files are the change's
-# and which takes the release's SRAM models and spare list. The change's layout is made by its own rule, so
-# the sub-make is told not to remake it.
-ECO_VIEW_BUILD := $(ECO)/layout
-ECO_VIEW_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_VIEW_BUILD) SPARE_USED=$(abspath $(ECO))/used_spares.txt \
-    -o $(ECO_VIEW_BUILD)/eco/rfe.odb -o $(ECO_VIEW_BUILD)/final/rfe.def -o $(ECO_VIEW_BUILD)/final/rfe.gds
-.PHONY: views-start-early views-check-start-early
-$(ECO_VIEW_BUILD)/linked: $(ECO)/rfe.def $(ECO)/rfe.gds
-	rm -rf $(@D) && mkdir -p $(@D)/eco $(@D)/final $(@D)/place
-	ln -s $(abspath $(ECO))/rfe.odb $(@D)/eco/rfe.odb
-	for view in def v spef gds; do ln -s $(abspath $(ECO))/rfe.$$view $(@D)/final/rfe.$$view; done
-	ln -s $(abspath $(BUILD))/libraries $(@D)/libraries
-	ln -s $(abspath $(SPARE_LIST)) $(@D)/place/spare_field.txt
-	@touch $@
-
-views-start-early: $(ECO_VIEW_BUILD)/linked
-	$(ECO_VIEW_MAKE) views
-
-views-check-start-early: $(ECO_VIEW_BUILD)/linked
-	$(ECO_VIEW_MAKE) views-check
 
 # Hand-off views for chip integration, from the routed database
 # Each view is a plain file of its format. Logs and the files that only build or check the views stay

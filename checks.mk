@@ -62,9 +62,9 @@ line-loop-seeds-fault:
 	@grep -q "^LINE LOOP SEEDS FAIL" $(BUILD)/line_loop_fault.log
 	@echo "Line-loop check failed with the back lead off its target, as it should"
 
-# Whole sign-off: every stage to GDS and the early-start change, both sign-off runs and the own checks
+# Whole sign-off: every stage to GDS and the trial change, both sign-off runs and the own checks
 .PHONY: signoff
-signoff: final start-early start-early-synth start-early-design
+signoff: final spare-trial spare-trial-synth spare-trial-design
 	scripts/run_signoff.sh
 
 # Small picture of the routed layout for the README, reduced from the routed picture
@@ -84,7 +84,7 @@ ACTIVITY_LOG ?= $(BUILD)/activity.log
 FINAL_NETLIST ?= $(BUILD)/final/rfe.v
 ACTIVITY_FINAL_LOG ?= $(BUILD)/activity_final.log
 ACTIVITY_OPEN_GATES ?=
-.PHONY: activity activity-final activity-fault
+.PHONY: activity activity-final activity-fault activity-open-fault
 activity:
 	@mkdir -p $(dir $(ACTIVITY_LOG))
 	$(SIMULATE) +define+FUNCTIONAL $(ACTIVITY_ARGS) --top activity_tb $(ACTIVITY_MODELS) $(ACTIVITY_DESIGN) \
@@ -104,6 +104,19 @@ activity-fault:
 	@grep "^ACTIVITY MISMATCH" $(BUILD)/activity_fault.log | head -3
 	@grep -q "^ACTIVITY MISMATCH: .*u_front_correction.u_sram [0-9]* enables" $(BUILD)/activity_fault.log
 	@echo "Activity check failed with the front correction memory always enabled, as it should"
+
+# See the activity check fail once on the final netlist, with a spare clock gate that stays closed named
+# as opened for good, with its cluster's clock from the placement stage's list
+OPEN_FAULT_GATE := spare_open00_slgcp_0
+activity-open-fault: $(FINAL_NETLIST)
+	@clock=$$(awk '$$1 == "cluster" && $$2 == "spare_open00" { print $$7 }' $(BUILD)/place/spare_field.txt); \
+	    echo "Named as opened: $(OPEN_FAULT_GATE):$$clock"; \
+	    $(MAKE) --no-print-directory activity-final ACTIVITY_FINAL_LOG=$(BUILD)/activity_open_fault.log \
+	        ACTIVITY_OPEN_GATES=$(OPEN_FAULT_GATE):$$clock > /dev/null 2>&1; \
+	    status=$$?; grep "^ACTIVITY MISMATCH" $(BUILD)/activity_open_fault.log | head -3; \
+	    test $$status -ne 0 && grep -q "^ACTIVITY MISMATCH: .*: $(OPEN_FAULT_GATE)[. ].*opened 0 times, expected [1-9]" \
+	        $(BUILD)/activity_open_fault.log
+	@echo "Activity check failed on a closed spare gate named as opened, as it should"
 
 # Correlator sums after every line and window against the model's line functions, on the three units alone
 CARRY_RTL ?= $(filter %/clock_gate.sv %/overlap_correlator.sv %/silhouette_correlator.sv,$(RTL))

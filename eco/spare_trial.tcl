@@ -43,6 +43,7 @@ puts "ECO: load flag in $cluster, set by [$set_net getName], cleared by [$clear_
 # The spare cells are kept from repair, which also bars their pins from changes, so each is released
 # for its own change only.
 set touched {}
+set used {}
 proc reconnect {name pin net} {
     set iterm [spare_pin $name $pin]
     set old [$iterm getNet]
@@ -54,6 +55,7 @@ proc reconnect {name pin net} {
     $iterm disconnect
     $iterm connect $net
     $inst setDoNotTouch 1
+    dict set ::used [$inst getName] [[$inst getMaster] getName]
     dict set ::touched [$old getName] $old
     dict set ::touched [$net getName] $net
     puts "ECO: $::cluster_prefix$name/$pin from [$old getName] to [$net getName]"
@@ -85,6 +87,14 @@ reconnect sdfrbp_0 RESET_B $reset_net
 route_touched $touched $out_dir
 check_cells $before
 save_and_time spare_trial $out_dir
+
+# List the used spare cells
+set used_file [open $out_dir/used_spares.txt w]
+dict for {name master} $used {
+    puts $used_file "$name $master"
+    puts "ECO: used $name $master"
+}
+close $used_file
 
 # Report the flag's paths in every scene
 set flag_pins [list [spare_pin sdfrbp_0 D] [spare_pin slgcp_0 GATE]]

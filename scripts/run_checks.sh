@@ -8,10 +8,6 @@ mkdir -p build/ci
 check "sign-off lock, design, bench, coverage and mutants" \
     signoff_check build/ci/function.log signoff/rfe.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci-function
-check "patched copy and design description of the early-start change" make start-early-design
-check "sign-off design and bench on the early-start change's copy" \
-    signoff_check build/ci/start_early.log signoff/rfe_start_early.toml --only design,bench \
-    --out build/signoff/ci-start-early
 check "four-state simulation of the RTL" make four-state
 check "four-state check fails without a reset" make four-state-fault
 check "clock gate and SRAM activity of the RTL" make activity

@@ -1,10 +1,9 @@
 #!/usr/bin/env bash
-# Whole sign-off of the routed block and of its early-start change, with the project's own checks
+# Whole sign-off of the routed block and of its trial change, with the project's own checks
 
 cd "$(dirname "$0")/.."
 source scripts/check_lib.sh
 routed=build/rfe/eco
-change=build/rfe-start-early
 mkdir -p build/signoff
 
 # Release layout
@@ -22,18 +21,14 @@ check "flip-flop fanout, routed" make fanout-report STAGE_DESIGN=$routed/rfe.odb
 check "spare field of the routed layout against the placement stage's list" make spare-report SPARE_DESIGN=$routed/rfe.odb
 check "floorplan, utilization, aspect, pin sides, macros and scan chains" make check-floorplan
 
-# Early-start change on the routed layout
-check "sign-off run of every check on the early-start change" \
-    signoff_check build/signoff/rfe_start_early.log signoff/rfe_start_early.toml --out build/signoff/rfe_start_early \
+# Trial change in spare cells on the routed layout
+check "sign-off run of every check on the trial change" \
+    signoff_check build/signoff/rfe_spare_trial.log signoff/rfe_spare_trial.toml --out build/signoff/rfe_spare_trial \
     ${SIGNOFF_ARGS:-}
-check "four-state simulation of the change's RTL" make four-state-start-early
-check "scan shift through every chain of the change's netlist" make scan-shift-start-early
-check "pixel-path stage spread of the change, with extracted parasitics" \
-    make stage-report STAGE_DESIGN=$change/rfe.odb STAGE_SPEF=$change/rfe.spef
-check "flip-flop fanout of the change" make fanout-report STAGE_DESIGN=$change/rfe.odb
-check "spare field of the change against the placement stage's list and the change's used cells" \
-    make spare-report-start-early
-check "clock gate and SRAM activity of the change's final netlist, with the gates that it opened" \
-    make activity-start-early
+check "load flag on the trial netlist" make spare-trial-sim
+check "load flag check fails on the release netlist" make spare-trial-sim-fault
+check "spare field of the trial against the placement stage's list and the trial's used cells" make spare-report-trial
+check "spare field report fails with a used cell left out of the list" make spare-report-trial-fault
+check "activity check fails with a closed spare gate named as opened" make activity-open-fault
 
 summary

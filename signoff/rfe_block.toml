@@ -1,4 +1,4 @@
-# Sources of the rfe block's release, shared by rfe.toml, rfe_extra.toml and rfe_spare_trial.toml
+# Sources of the rfe block's release, shared by rfe.toml and rfe_extra.toml
 
 include = "signoff/rfe_common.toml"
 design = "design.json"

@@ -1,12 +1,16 @@
 # Sign-off configuration of the trial change in spare cells
 
-include = "signoff/rfe_block.toml"
+include = "signoff/rfe_common.toml"
+
+# Patched copy of the RTL and the bench, which the trial layout must equal
+design = "build/rfe-spare-trial/source/design.json"
 
 # The trial layout, or with -D trial=... a variant of it
 [vars]
 trial = "build/rfe-spare-trial"
 
 [files]
+synth = "$trial/synth/rfe_synth.v"
 def = "$trial/rfe.def"
 gds = "$trial/rfe.gds"
 
