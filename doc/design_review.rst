@@ -15,7 +15,12 @@ slacks of the routed release 1.2 layout timed at the new period. Cases 24 to
 figures. Cases 29 to 33 come from the review of the late change in metal
 only of release 2.2, in which a reviewer had the requirements, the plan,
 release 2.1's documents and RTL of the register file and line timer, and the
-synthesized netlist of release 2.1. Each case is fixed in the specification. The
+synthesized netlist of release 2.1. Cases 34 to 36 come from the review of
+the new base layers of release 3.0, in which a reviewer had the requirements,
+the plan, release 2.2's interface, specification and RTL of the reset
+synchronizer, top level, register file and line timer, the early-start patch
+and the run records of the spare field, the input registers and the
+early-start change. Each case is fixed in the specification. The
 last column names the testbench run (see the verification plan), the check
 or the run record that covers it.
 
@@ -357,7 +362,8 @@ or the run record that covers it.
        change's netlist, with its own build folder and sign-off
        configuration, and ``make signoff`` runs both.
      - the placed equivalence of CI on the base; ``make base-check`` against
-       release 2.1's SHA-256; the change's sign-off run
+       release 2.1's SHA-256; the change's sign-off run (all in release 2.2,
+       whose commit 3288a5d holds them)
    * - 33
      - The activity check expects every spare clock gate closed in every
        span, and a used ``aclk`` cluster gate with its enable on tie-high
@@ -367,4 +373,49 @@ or the run record that covers it.
      - The activity check takes the change's opened gates with their clocks
        and expects each to pass every edge of its clock.
      - ``make activity-start-early``, and its fault run with one opened gate
-       left out
+       left out (release 2.2); from release 3.0, ``make activity-open-fault``
+       on the final netlist
+   * - 34
+     - ``rst_n`` low across ``clk`` edge 9 only gives a synchronized core
+       reset from edge 10 to 11 that clears the event toggles. A view that
+       asserts at 10 and is released through two ``aclk`` flip-flops is high
+       again at 16, when the cleared toggle reaches the edge detector between
+       stages 2 and 3, so ``STATUS`` is set as in release 2.2. A correction
+       write raised at ``aclk`` edge 10 is taken by the core at 12, after the
+       register file answered SLVERR.
+     - high
+     - The synchronized core reset is stretched to four ``clk`` cycles at
+       least and the view is released only after it, so the stages settle
+       under the mask and the request is withdrawn before the core leaves
+       reset.
+     - ``core_reset``: ``rst_n`` pulses of one ``clk`` cycle at both
+       ``aclk`` phases, one shorter than a cycle, one in mid-traffic with an
+       access in flight, each followed by the first access; seen to fail on
+       release 2.2's RTL
+   * - 35
+     - A back correction write taken by the SRAM at ``clk`` edge 22 or 23
+       with ``rst_n`` low across edge 22 is acknowledged at 24, but an
+       asynchronous view low since 23 makes the register file answer SLVERR
+       at ``aclk`` edge 24 for a word that was written. The tap port has the
+       same path.
+     - high
+     - A waiting access answers SLVERR only once the view was also asserted
+       at the ``aclk`` edge before, so an acknowledge that the core has
+       already given is taken first. The same sweep showed that a read
+       acknowledged on the edge on which the reset asserts could be answered
+       with a word that the reset's open gate reloaded, so the port read-data
+       gates stay closed in reset.
+     - ``core_reset``: the sweep of a core reset from 8 cycles before to 20
+       after a correction access and a tap access, unchanged from release
+       2.2
+   * - 36
+     - With +0.290 ns of setup and +0.105 ns of hold at the pixel inputs,
+       raising hold to +0.12 ns costs about 0.038 ns of setup, which leaves
+       the combined figure at the old floor of 0.552 ns, on a tree that the
+       spare-clock change alters on purpose.
+     - medium
+     - The combined floor is the two slack floors together
+       (0.20 + 2.5 x 0.12 = 0.50 ns), and the input flip-flops' clock arrival
+       becomes a target of the clock tree step.
+     - port timing report after the tree and after routing in every layout
+       trial of the release (run records, spare clocks); sign-off slack

@@ -148,8 +148,8 @@ ignore writes. The registers marked *core* are held in the core clock domain
    * - 0x000
      - ``ID``
      - RO
-     - 0x52464502
-     - block identifier and version 2
+     - 0x52464503
+     - block identifier and version 3
    * - 0x004
      - ``CONTROL``
      - RW
@@ -302,10 +302,12 @@ them. ``irq`` is high while any ``STATUS`` bit in [14:0] and its
      - ``*_CLAMP``
      - the front, back or line integrator was clamped to its range
 
-Release 2.1 of the block (``ID`` 0x52464501) has no early-start event. Its
-``STATUS[3]`` always reads 0, and its ``IRQ_ENABLE[3]`` is stored without
-effect. Everything else at the ports and registers is the same in releases
-2.1 and 2.2. Read ``ID`` to tell them apart.
+Read ``ID`` to tell the releases apart. Release 2.1 (``ID`` 0x52464501) has
+no early-start event: its ``STATUS[3]`` always reads 0, and its
+``IRQ_ENABLE[3]`` is stored without effect. Release 2.2 (``ID`` 0x52464502)
+has the event as release 3.0 has it, but it needs ``rst_n`` low for at least
+four ``clk`` cycles (see Resets). Everything else at the ports and registers
+is the same in the three releases.
 
 Memory words
 ~~~~~~~~~~~~
@@ -384,22 +386,31 @@ The pixel path keeps running on the configuration that it took at its last
 line start until the next line start, and then takes the reset values. The
 memories keep their contents.
 
-``rst_n`` must stay low for at least four ``clk`` cycles (two ``aclk``
-cycles). A shorter pulse may reach the core without reaching the AXI
-domain's view of it, and the event toggles that it clears then set
-``STATUS`` bits.
-
 ``rst_n`` alone flushes the pixel path, drops both output valids, clears the
 correlation sums and the estimates, and reloads the integrators from the
 initial-delay registers when it is released. The memories and the AXI
 registers keep their contents. The first line accepted is the first whose
 start is at the input port 8 or more cycles after the first cycle in which
-``rst_n`` is sampled high. While the core is in reset, an AXI access to a
-core resource completes with SLVERR and has no effect. ``STATUS[31]`` shows
-the core's reset state as the AXI domain sees it, two ``aclk`` cycles late, so
-an access in the first four ``aclk`` cycles after ``rst_n`` rises may still
-answer SLVERR. A load that is pending when the core leaves reset is applied at
-the first commit point.
+``rst_n`` is sampled high. A load that is pending when the core leaves reset
+is applied at the first commit point.
+
+``rst_n`` has no minimum width. A pulse that no ``clk`` edge samples low
+resets nothing. A pulse that one or more edges sample low holds the core in
+reset for at least four ``clk`` cycles. The AXI domain sees the core in
+reset from the ``clk`` edge on which its reset asserts until the second
+``aclk`` edge after the core leaves reset, and ``STATUS[31]`` shows that
+view. A core reset alone therefore never sets a ``STATUS`` bit
+and never raises ``irq``.
+
+While the AXI domain sees the core in reset, an access to a core resource
+(a core register or a memory) completes with SLVERR and has no effect, so an
+access in the first few ``aclk`` cycles after ``rst_n`` rises may still
+answer SLVERR. An access that the core acknowledged before its reset
+completes normally: a memory write that the memory took before the reset
+answers OKAY, and a memory read whose word the memory returned before the
+reset answers OKAY with that word. An access that the core did not take is
+withdrawn before the core leaves reset, so it never takes effect after an
+SLVERR.
 
 Test
 ----

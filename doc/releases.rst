@@ -1,11 +1,52 @@
 Release history
 ===============
 
-This document holds the releases of Thunderbird-RFE from 1.0 to 2.1, newest
+This document holds the releases of Thunderbird-RFE from 1.0 to 2.2, newest
 first, each with what it changed and why, its commit and its release run.
 The figures of every release against the targets of the specification, the
 workload power by part and unit, and the run times of the flow follow them.
 Check out a release's commit to build it.
+
+Release 2.2
+-----------
+
+Release 2.2 is a late change of function, made in metal only from 17 spare
+cells on the routed layout of release 2.1. ``STATUS[3]`` becomes
+``START_EARLY``, set by a front line start accepted sooner than 2,250 cycles
+after the one before, so that software can discard the lines around it and
+the shortened estimation window. ``ID`` steps from 0x52464501 to 0x52464502.
+The RTL, the flow and the sign-off configuration of release 2.1 stayed as
+they were, so that ``make`` rebuilt its routed database to the bit. The RTL
+and bench change was a patch (``eco/start_early.patch``) applied by ``make``
+to a copy, and the script ``eco/start_early.tcl`` made the change on the
+routed database (run records, early-start change in spare cells). Release
+3.0 writes the change into the RTL, so the patch, the script and the change's
+sign-off configurations are no longer on the main line.
+
+Release 2.2 is commit 3288a5d. To rebuild it, check out that commit and run
+``make signoff`` from an empty build folder: it rebuilds release 2.1's layout,
+checks its final DEF against release 2.1's SHA-256, makes the change and runs
+both sign-off configurations with the project's own checks. Its record run
+signoff-19 (``SIGNOFF_ARGS=--record make signoff`` on commit 4c29b7c, the last
+commit that changed code) and its release run signoff-20 (``--release`` on
+3288a5d) gave SIGNOFF PASS for both configurations, release 2.1's (30 passed
+in signoff-20, record 18 of 18) and the change's (31 passed, record 18 of 18,
+goals 11 of 11: no cell added, removed, resized or moved), with the project's
+own checks passing but the listed line-loop seeds. The extra rules ran on the
+change's GDS on their own (drc-extra-6, 862 rules, no marker). CI passed on a
+clean clone of 3288a5d (17 passed, 10 min 7 s).
+
+Figures of release 2.2 (signoff-19): setup +0.284 ns, hold +0.082 ns, pixel
+inputs +0.290 ns setup and +0.105 ns hold, 37.37 mW on the workload (clock
+tree and gates 7.48 mW), stage spread 0.648 ns, 24 loads at most on one
+flip-flop, static IR drop 0.043%, mutants 27 of 30 and 17 of 20, bench 30 s
+(39 s in signoff-20 beside other runs). Its own paths: worst setup +3.53 ns,
+worst hold +0.167 ns. Open in release 2.2: an ``rst_n`` pulse of one ``clk``
+cycle could reach the core without the AXI domain's view and set ``STATUS``
+bits, so its interface asked for four ``clk`` cycles of reset; the spare
+clock gates on leaves up to 526 um away raised the typical clock slew to
+138 ps; the pixel inputs' hold was +0.105 ns against the 0.10 ns margin.
+Release 3.0 fixes all three at their cause.
 
 Release 2.1
 -----------

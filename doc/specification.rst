@@ -462,11 +462,47 @@ without a reset of their own, clocked by its domain, so it is asserted and
 released on a clock edge. Every other flip-flop of the domain takes that
 synchronized reset. A reset therefore never changes an SRAM input or a signal
 to the other domain between clock edges, and an AXI write in flight cannot
-reach a memory with a half-cleared address. The AXI domain sees the core's
-reset state through a two-flop synchronizer. The core needs no view of the AXI
+reach a memory with a half-cleared address. The core needs no view of the AXI
 reset, because every request from the AXI domain is a level that the AXI
 reset clears on an ``aclk`` edge. The resets need a running clock
 to act.
+
+The synchronized core reset is stretched to four ``clk`` cycles at least
+(``reset_stretcher``, three flip-flops cleared by it and released one edge
+after another). The AXI domain's view of the core reset
+(``reset_view_synchronizer``, two ``aclk`` flip-flops) is cleared by the
+stretched core reset itself, so it asserts on the same ``clk`` edge, and it is
+released on the second ``aclk`` edge after the core leaves reset. The event
+toggles that the core reset clears reach the status bits through three
+``aclk`` stages, and the view masks the status events until the last stage
+holds the cleared value. The cycles of a ``rst_n`` pulse that only ``clk``
+edge 9 samples low, for both phases of ``aclk``, are::
+
+   clk edge                    8  9 10 11 12 13 14 15 16 17 18 19
+   rst_n sampled               1  0  1  1  1  1  1  1  1  1  1  1
+   core reset (after edge)     -  - 0  0  0  0  1
+   toggle stage 3, aclk even            -  -  -  -  -  -  0
+   toggle stage 3, aclk odd             -  -  -  -  -  0
+   view released, aclk even                               1
+   view released, aclk odd                             1
+
+The core flip-flops are reset from edge 10 to edge 14, and a toggle cleared
+at edge 10 reaches stage 3 at edge 16 (``aclk`` on even edges) or 15 (odd
+edges), one ``aclk`` edge before the view is released at 18 or 17. Without the
+stretch the core reset lasted from edge 10 to 11, a view sampled on ``aclk``
+edges missed it on one phase, and the cleared toggles set status bits.
+
+Two details keep the answers of memory accesses right across a core reset.
+A memory write that the SRAM took before the reset is acknowledged one
+``clk`` cycle after the reset asserts, so a waiting access answers SLVERR only
+once the view was also asserted at the ``aclk`` edge before, and the
+acknowledge is seen first. The port read data of the correction and tap
+memories sits behind clock gates that stay closed in reset, so a read that
+was acknowledged on the edge on which the reset asserts is answered with its
+own word. A request that the core did not take is withdrawn on the second
+``aclk`` edge after the view asserts, before the core leaves reset. The line
+timer counts two cycles after the stretched reset, so the first line is
+taken 8 cycles after ``rst_n`` is sampled high, as in releases before 3.0.
 
 .. list-table::
    :header-rows: 1
@@ -542,7 +578,7 @@ keeps the reset term.
      - on a write; during an access; on a read; on a write
 
 The pixel input and output registers at the ports, the line timer and the
-reset synchronizers run on the free clock.
+reset synchronizers and the reset stretch run on the free clock.
 
 Every rising edge of a gated clock falls on a rising edge of its domain clock
 (``aclk`` for the register file, ``clk`` for the rest). On a steady line, as
