@@ -238,17 +238,23 @@ The four-state bench (``tb/four_state_tb.sv``, ``make four-state``) runs the
 RTL in the simulator with the kit's SRAM models. Pixel data and AXI inputs are
 unknown wherever they are not qualified, and no control output may be unknown
 once the resets have been released. The bench then steps both resets and
-follows the three reset synchronizers (the core reset, the AXI reset, and the
-core reset as the AXI domain sees it) one clock edge at a time:
+follows the three reset outputs (the core reset, the AXI reset, and the core
+reset as the AXI domain sees it) one ``clk`` edge at a time, against rows of
+expected levels:
 
-* with ``test_mode`` low, each output must keep its old level until the
-  second edge of its own clock and take the new level from then on;
+* with ``test_mode`` low, the core reset asserts on the second ``clk`` edge
+  and is released on the fifth, the AXI reset moves on the second ``aclk``
+  edge, and the AXI domain's view asserts with the core reset, before any
+  ``aclk`` edge, and is released on the second ``aclk`` edge after it;
+* a ``rst_n`` pulse of one ``clk`` cycle, on each ``aclk`` phase, must hold
+  the core in reset for exactly four ``clk`` cycles;
 * with ``test_mode`` high, all three must follow the reset ports before any
   clock edge.
 
-The bench raises ``aclk`` one delta cycle after ``clk``, so the AXI copy of
-the core reset is not compared on its second ``aclk`` edge, where either
-level is correct. The bench ends with ``FOUR-STATE PASS`` or
+The bench raises ``aclk`` one delta cycle after ``clk``. When the core reset
+is released on an ``aclk`` edge, the view can take that edge in simulation,
+which hardware does not, so the view is not compared in the two cycles in
+which either level can be seen. The bench ends with ``FOUR-STATE PASS`` or
 ``FOUR-STATE FAIL``. It is not one of the sign-off command's bench runs, so
 its cycles do not count towards the sign-off coverage.
 

@@ -94,7 +94,7 @@ module four_state_tb;
 
   // Compare the three synchronizer outputs with their expected levels, x where either level is right
   task automatic expect_resets(logic core, logic axi, logic core_to_axi, string label);
-    if (dut.reset_n !== core || dut.axi_reset_n !== axi
+    if ((core !== 1'bx && dut.reset_n !== core) || (axi !== 1'bx && dut.axi_reset_n !== axi)
         || (core_to_axi !== 1'bx && dut.core_reset_axi_n !== core_to_axi)) begin
       sync_errors++;
       $error("%s: synchronized resets %b %b %b, expected %b %b %b", label, dut.reset_n, dut.axi_reset_n,
@@ -102,40 +102,38 @@ module four_state_tb;
     end
   endtask
 
-  // Change both resets just after an aclk edge, then follow them edge by edge
-  // In functional mode each output moves on the second edge of its own clock; in test_mode all three
-  // follow the ports before any edge. The core reset reaches the AXI domain on an edge that both clocks
-  // share, and this bench raises aclk a delta after clk, so that copy is not compared on its second edge.
-  task automatic reset_step(logic level, bit bypass);
-    logic old;
+  // Read one level of a row: 0, 1, or - for not compared
+  function automatic logic row_level(string row, int index);
+    case (row[index])
+      "0": return 1'b0;
+      "1": return 1'b1;
+      default: return 1'bx;
+    endcase
+  endfunction
 
-    old = ~level;
-    @(posedge aclk);
-    #1;
-    rst_n = level;
-    aresetn = level;
-    #1;
-    if (bypass) begin
-      expect_resets(level, level, level, "test_mode, before any edge");
-      @(posedge clk);
-      #1;
-      expect_resets(level, level, level, "test_mode, after one clk edge");
+  // Drive both reset ports and follow the three outputs, one clk edge at a time
+  // Character i of each row holds the level just after clk edge i, where edge 0 is an aclk edge. The
+  // ports take their level 1 ns after the edge and the outputs are compared 1 ns later. Rows of unequal
+  // length fail, because a character beyond the end would be read as not compared.
+  task automatic reset_step(string label, string rst_row, string aresetn_row, string core_row,
+                            string axi_row, string core_to_axi_row);
+    if (aresetn_row.len() != rst_row.len() || core_row.len() != rst_row.len() || axi_row.len() != rst_row.len()
+        || core_to_axi_row.len() != rst_row.len()) begin
+      sync_errors++;
+      $error("%s: rows of unequal length", label);
       return;
     end
-    expect_resets(old, old, old, "before any edge");
-    @(posedge clk);
-    #1;
-    expect_resets(old, old, old, "after one clk edge");
-    @(posedge clk);
-    #1;
-    expect_resets(level, old, old, "after two clk edges and one aclk edge");
-    @(posedge clk);
-    @(posedge clk);
-    #1;
-    expect_resets(level, level, 1'bx, "after two aclk edges");
-    repeat (4) @(posedge clk);
-    #1;
-    expect_resets(level, level, level, "after four aclk edges");
+    @(posedge aclk);
+    for (int index = 0; index < rst_row.len(); index++) begin
+      if (index > 0)
+        @(posedge clk);
+      #1;
+      rst_n = row_level(rst_row, index);
+      aresetn = row_level(aresetn_row, index);
+      #1;
+      expect_resets(row_level(core_row, index), row_level(axi_row, index), row_level(core_to_axi_row, index),
+                    $sformatf("%s, clk edge %0d", label, index));
+    end
   endtask
 
   // Reset, release, then run two idle lines and one line of unknown pixels
@@ -162,15 +160,51 @@ module four_state_tb;
     repeat (2400) @(posedge clk);
     $display("four-state check: %0d cycles checked, %0d with an unknown control output", checked, errors);
 
-    // reset synchronizers in functional mode and bypassed in test_mode
+    // reset synchronizers in functional mode
+    // The core reset asserts on the second clk edge and is released on the fifth, and the AXI reset
+    // moves on the second aclk edge. The view of the core reset asserts with it, before any aclk edge,
+    // and is released on the second aclk edge after it.
     checking = 1'b0;
-    $display("reset check: synchronized in functional mode");
-    reset_step(1'b0, 1'b0);
-    reset_step(1'b1, 1'b0);
+    $display("reset check: both resets asserted");
+    //                         edge 0123456
+    reset_step("both asserted",    "0000000",      // rst_n
+                                   "0000000",      // aresetn
+                                   "1100000",      // reset_n
+                                   "1111000",      // axi_reset_n
+                                   "1100000");     // core_reset_axi_n
+    $display("reset check: both resets released");
+    //                         edge 01234567890
+    reset_step("both released",    "11111111111",  // rst_n
+                                   "11111111111",  // aresetn
+                                   "00000111111",  // reset_n
+                                   "00001111111",  // axi_reset_n
+                                   "00000000111"); // core_reset_axi_n
+
+    // rst_n pulse of one clk cycle, on each aclk phase
+    // The core reset must last exactly four clk cycles. With the pulse on the aclk-low phase the view
+    // asserts between aclk edges. On the other phase the core reset is released on an aclk edge, and the
+    // bench raises aclk a delta after clk, so the view is not compared on the two cycles in which either
+    // level can be seen.
+    $display("reset check: rst_n pulse of one clk cycle, aclk low");
+    //                         edge 0123456789012
+    reset_step("pulse, aclk low",  "1011111111111",  // rst_n
+                                   "1111111111111",  // aresetn
+                                   "1110000111111",  // reset_n
+                                   "1111111111111",  // axi_reset_n
+                                   "1110000000111"); // core_reset_axi_n
+    $display("reset check: rst_n pulse of one clk cycle, aclk high");
+    //                         edge 0123456789012
+    reset_step("pulse, aclk high", "0111111111111",  // rst_n
+                                   "1111111111111",  // aresetn
+                                   "1100001111111",  // reset_n
+                                   "1111111111111",  // axi_reset_n
+                                   "11000000--111"); // core_reset_axi_n
+
+    // all three follow the ports in test_mode
     $display("reset check: bypassed in test_mode");
     test_mode = 1'b1;
-    reset_step(1'b0, 1'b1);
-    reset_step(1'b1, 1'b1);
+    reset_step("test_mode asserted", "00", "00", "00", "00", "00");
+    reset_step("test_mode released", "11", "11", "11", "11", "11");
     test_mode = 1'b0;
     $display("reset check: %0d mismatches", sync_errors);
     if (errors == 0 && sync_errors == 0)
