@@ -171,7 +171,9 @@ correct delays 22 (front), -40 (back) and 120 (1.875 lines).
        after release; the tables read back; then, with no lines, core
        resets from 8 cycles before to 20 cycles after a correction read or
        write is presented, each access completing with OKAY and taking
-       effect or answering SLVERR and leaving the word as it was
+       effect or answering SLVERR and leaving the word as it was; then
+       ``rst_n`` pulses of one ``clk`` cycle and shorter (see Short core
+       resets)
      - resets, line acceptance after reset, core reset during a memory
        access, review cases 6, 7 and 8
    * - ``axi_reset``
@@ -594,6 +596,134 @@ These weaknesses of the change's tests are known:
 - Mutant 11 of the patched RTL (``start_early_toggle`` never reset)
   survives. The core reset view masks the clearing of the toggle for every
   reset of the stated width, so no output differs.
+
+Short core resets
+-----------------
+
+Release 3.0 stretches the synchronized core reset to four ``clk`` cycles at
+least, asserts the AXI domain's view of it together with it and releases
+the view on the second ``aclk`` edge after it. The ``core_reset`` run
+therefore ends with ``rst_n`` pulses shorter than the four cycles that
+release 2.2 required, after the sweep of 8-cycle resets, which is
+unchanged. The model is unchanged as well: the bench calls its reset and
+its release one cycle apart. A one-cycle pulse set low in an even cycle is
+sampled on the ``clk`` edge that raises ``aclk``, one in an odd cycle on the
+edge that lowers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - place
+     - scene
+     - checks
+   * - between lines
+     - six one-cycle pulses after the commit point, ending 7, 8 or 9 cycles
+       before the next start, at both ``aclk`` phases, each 2 to 10 cycles
+       after a correction write or read or a taps write or read is
+       presented; the line before applies a load of a clamped line delay,
+       and the initial delays are then changed
+     - ``LOAD_DONE`` and ``LOAD_CLAMPED`` set by the load and cleared; with
+       ``IRQ_ENABLE`` 0x7FFF, ``irq`` low from the clear to the next load;
+       the access in flight and the first access after the pulse (a read of
+       ``LIVE_LINE_DELAY``, a taps write, a read of ``STATUS``) answer OKAY
+       with their effect or SLVERR without it, and ``STATUS`` [14:0] is
+       unchanged; the start 8 cycles after ``rst_n`` rises is taken, the
+       start 7 cycles after it is not; ``LIVE_*`` hold the changed initial
+       delays and the estimates are 0
+   * - in mid-line
+     - one-cycle pulses at line cycles 1,100 and 1,101, with a back
+       correction write and a taps read in flight
+     - as above; both output valids drop in the line of the pulse
+   * - in mid-line
+     - ``rst_n`` low for a quarter cycle while ``clk`` is low, with a front
+       correction write in flight
+     - the write answers OKAY and takes effect, the line's outputs
+       continue, and its commit point applies the load
+   * - without lines
+     - one-cycle pulses from 8 cycles before to 20 cycles after a front
+       correction or taps write or read is presented; for each kind, a
+       first pulse restarts the idle memory reads at each of four slots
+       against ``aclk`` (928 resets)
+     - each access answers OKAY with its effect or SLVERR without it; the
+       word read back 4 ``aclk`` cycles after ``rst_n`` rises answers OKAY;
+       once an access has answered OKAY with the pulse k cycles after it
+       (k of 0 or more), it answers OKAY for every later k
+
+On release 2.2's RTL (commit 3288a5d with the early-start patch, the bench
+with ``ID`` 0x52464502) the run fails in the first two pulses. The first,
+sampled with ``aclk`` rising, answers SLVERR for a correction write that
+was written::
+
+   read 0x1968 front correction write of word 301 after a short reset: 0x862a7dec, expected 0x822a79ec
+   front line 0 pixel 1140: valid 1 start 0 data 2626, expected 1 0 2627
+
+The second, sampled with ``aclk`` falling, is not seen by the AXI domain,
+and the cleared toggles set the load's bits again::
+
+   irq high after a core reset, with every STATUS bit cleared before it
+   STATUS after core reset: 0x00000006, response 0, expected 0x00000000
+
+Without the stop after eight mismatches the run gives 119, among them
+reads that answer OKAY with the wrong word and writes that answer SLVERR
+and take effect. On release 3.0 every run passes. Coverage and the mutant
+check are the same as with the bench before: 99.86% of lines (1,414 of
+1,416), 98.88% of branches (530 of 536), 27 of 30 mutants and 17 of 20 in
+control logic (3 proved equivalent, 1 set aside), with the same survivors.
+The run now simulates 771,000 cycles instead of 706,000, and the eleven runs
+execute 189.7 billion instructions instead of 187.8 billion (1.0% more), of
+which the sweep without lines takes 34,000 cycles. Nine changes made by hand to release 3.0's reset logic
+show what the scene adds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - change
+     - bench before
+     - this bench
+     - four-state bench
+   * - waiting access answers SLVERR without the held view
+     - fails
+     - fails
+     - passes
+   * - correction read-data gate open in reset
+     - fails
+     - fails
+     - passes
+   * - taps read-data gate open in reset
+     - passes
+     - fails
+     - passes
+   * - core reset stretched to three cycles
+     - fails
+     - fails
+     - fails
+   * - view taken from the synchronizer, before the stretch
+     - passes
+     - fails
+     - fails
+   * - view asserted on ``aclk`` edges, as in release 2.2
+     - passes
+     - fails
+     - fails
+   * - taken write not acknowledged through a reset
+     - fails
+     - fails
+     - passes
+   * - view released on the first ``aclk`` edge
+     - passes
+     - passes
+     - fails
+   * - view released on the third ``aclk`` edge
+     - passes
+     - passes
+     - fails
+
+The last two change no port in a way that the interface rules out: the
+view still covers the core reset and the stages of the event toggles, and
+an access still answers OKAY within four ``aclk`` cycles of ``rst_n``
+rising.
 
 Results
 -------

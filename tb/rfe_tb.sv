@@ -482,6 +482,7 @@ module rfe_tb;
   // Output and irq monitor
 
   longint dont_care_until = 8;
+  bit irq_quiet = 0;
   int update_max = -1;
   int update_count = 0;
   int latency_min[2] = '{1000, 1000};
@@ -526,6 +527,12 @@ module rfe_tb;
         window_close_cycle = -1;
       end
       previous_irq = irq;
+
+      // irq stays low from a STATUS clear across a core reset
+      if (irq_quiet && irq !== 1'b0) begin
+        fail("irq high after a core reset, with every STATUS bit cleared before it");
+        irq_quiet = 0;
+      end
 
       valid = '{out_front_valid, out_back_valid};
       start = '{out_front_start, out_back_start};
@@ -1035,6 +1042,7 @@ module rfe_tb;
       reset_during_access(offset, 1);
       reset_during_access(offset, 0);
     end
+    short_core_resets();
   endtask
 
   // Core reset offset cycles after a correction access is presented
@@ -1081,6 +1089,310 @@ module rfe_tb;
     $display("[%0d] %s with a core reset %0d cycles after it: response %0d", cycle, write ? "write" : "read",
              offset, resp);
     reg_check(address, '1, "correction word after a core reset during its access");
+  endtask
+
+  // Short core resets
+  typedef enum {CORRECTION_WRITE, CORRECTION_READ, TAP_WRITE, TAP_READ} access_kind_t;
+
+  typedef struct {
+    logic [13:0] address;
+    bit write;
+    logic [31:0] data;
+    string name;
+  } access_t;
+
+  // Memory access of a kind to word n
+  // A correction write moves the offsets of pixels 4n and 4n+1 by one; a taps write flips only unused bits.
+  function automatic access_t memory_access(access_kind_t kind, int word, bit back = 0);
+    access_t access;
+    string memory;
+
+    access.write = kind == CORRECTION_WRITE || kind == TAP_WRITE;
+    if (kind == TAP_WRITE || kind == TAP_READ) begin
+      memory = "taps";
+      access.address = 14'(ADDR_TAPS + 8 * word);
+      access.data = model.taps[word][31:0] ^ 32'hFC00_FC00;
+    end
+    else begin
+      memory = "front correction";
+      if (back)
+        memory = "back correction";
+      access.address = 14'((back ? ADDR_BACK_CORRECTION : ADDR_FRONT_CORRECTION) + 8 * word);
+      access.data = model.correction[back][word][31:0] ^ 32'h0400_0400;
+    end
+    if (access.write)
+      access.name = $sformatf("%s write of word %0d", memory, word);
+    else
+      access.name = $sformatf("%s read of word %0d", memory, word);
+    return access;
+  endfunction
+
+  task automatic run_access(access_t access, output logic [1:0] resp, output logic [31:0] data);
+    data = 0;
+    if (access.write)
+      axi_write_raw(access.address, access.data, 4'hF, resp);
+    else
+      axi_read_raw(access.address, data, resp);
+  endtask
+
+  // An access met by a core reset completes with OKAY and takes effect, or answers SLVERR and has none
+  function automatic void judge_access(access_t access, logic [1:0] resp, logic [31:0] data, string label);
+    logic [31:0] expected;
+
+    if (resp !== RESP_OKAY && resp !== RESP_SLVERR)
+      fail($sformatf("%s %s: response %0d", access.name, label, resp));
+    else if (resp === RESP_OKAY && access.write)
+      void'(model.axi_write(access.address, access.data, 4'hF));
+    else if (resp === RESP_OKAY) begin
+      void'(model.axi_read(access.address, expected));
+      if (data !== expected)
+        fail($sformatf("%s %s: 0x%08h, expected 0x%08h", access.name, label, data, expected));
+    end
+  endfunction
+
+  // rst_n low for one clk cycle, from a falling edge
+  task automatic core_reset_pulse();
+    core_reset_assert();
+    @(negedge clk);
+    core_reset_release();
+  endtask
+
+  // rst_n low for a quarter of a cycle while clk is low, so that no clk edge samples it
+  task automatic rst_n_glitch();
+    #(period_ns / 8.0);
+    rst_n = 0;
+    #(period_ns / 4.0);
+    rst_n = 1;
+  endtask
+
+  // rst_n set low in an even cycle is sampled on the clk edge that raises aclk
+  function automatic string pulse_phase(longint at);
+    if (at % 2 == 0)
+      return "aclk rising";
+    return "aclk falling";
+  endfunction
+
+  // One-cycle core reset lead cycles after a memory access is presented, with no lines
+  // A one-cycle reset slot cycles after an aclk edge first restarts the idle memory reads, which sets
+  // the cycles in which the access finds its memory free.
+  task automatic pulse_across_access(access_kind_t kind, int word, int slot, int lead, output logic [1:0] resp);
+    access_t access;
+    logic [31:0] data;
+    longint first;
+    string label;
+
+    access = memory_access(kind, word);
+    to_early();
+    first = cycle;
+    wait_cycles(slot);
+    core_reset_pulse();
+
+    // present the access 40 cycles after that aclk edge
+    axi_lock();
+    fork
+      begin
+        while (cycle < first + 39)
+          @(negedge clk);
+        run_access(access, resp, data);
+      end
+      begin
+        while (cycle < first + 40 + lead)
+          @(negedge clk);
+        core_reset_pulse();
+      end
+    join
+    axi_unlock();
+    label = $sformatf("with a one-cycle core reset %0d cycles after it (idle reads at slot %0d)", lead, slot);
+    judge_access(access, resp, data, label);
+
+    // read the word back four aclk cycles after rst_n rose, when it must answer OKAY
+    while (cycle < release_cycle + 7)
+      @(negedge clk);
+    reg_check(access.address, '1, $sformatf("%s %s, read four aclk cycles after the reset", access.name, label));
+  endtask
+
+  // Sweep one-cycle resets across each kind of memory access at four idle read slots
+  // Once an access has answered OKAY with the reset at one cycle after it, it was acknowledged before
+  // the reset, so it must answer OKAY with the reset at every later cycle.
+  task automatic short_reset_sweep();
+    access_kind_t kinds[] = '{CORRECTION_WRITE, CORRECTION_READ, TAP_WRITE, TAP_READ};
+    logic [1:0] resp;
+    int word;
+    int okay_from;
+
+    foreach (kinds[k])
+      for (int slot = 0; slot < 4; slot++) begin
+        string responses;
+
+        responses = "";
+        okay_from = -1000;
+        for (int lead = -8; lead <= 20; lead++) begin
+          word = kinds[k] == TAP_WRITE || kinds[k] == TAP_READ ? lead + 8 : 256 + 32 * slot + lead + 8;
+          pulse_across_access(kinds[k], word, slot, lead, resp);
+          responses = {responses, resp === RESP_OKAY ? "O" : resp === RESP_SLVERR ? "S" : "?"};
+          if (lead >= 0 && okay_from >= 0 && resp !== RESP_OKAY)
+            fail($sformatf("%s of word %0d, slot %0d: response %0d with a one-cycle core reset %0d cycles after it, OKAY at %0d",
+                           kinds[k].name(), word, slot, resp, lead, okay_from));
+          if (lead >= 0 && okay_from < 0 && resp === RESP_OKAY)
+            okay_from = lead;
+        end
+        $display("[%0d] %s, one-cycle core reset -8 to 20 cycles after it, idle reads at slot %0d: %s", cycle,
+                 kinds[k].name(), slot, responses);
+      end
+    check_status("STATUS after one-cycle core resets without lines", '1);
+  endtask
+
+  // Initial delays that a load applies before a short reset, and those that the reset reloads
+  localparam int LOADED_FRONT = FRONT_TARGET + 5;
+  localparam int LOADED_BACK = BACK_TARGET - 5;
+  localparam int LOADED_LINE = 250;
+
+  int short_case = 0;
+
+  // A one-cycle core reset in the blanking or in mid-line, with a memory access in flight
+  // The line before the reset applies a load at its commit point, which toggles LOAD_DONE and LOAD_CLAMPED;
+  // STATUS is then cleared, and the reset must set neither bit again. In the blanking the reset ends
+  // start_offset cycles before the next start; in mid-line it comes at line cycle line_cycle.
+  task automatic short_reset_case(access_kind_t kind, bit back, int lead, int start_offset, int line_cycle = 0,
+                                  bit glitch = 0);
+    access_t access;
+    logic [31:0] data;
+    logic [1:0] resp;
+    longint pulse_at;
+    longint presented;
+    longint answered;
+    int lines_before;
+    string label;
+
+    short_case++;
+
+    // check the line after the last reset
+    wait_line_cycle(300);
+    check_state($sformatf("before short reset %0d", short_case));
+    irq_quiet = 0;
+
+    // load delays at this line's commit point
+    reg_write(ADDR_INIT_FRONT_DELAY, 32'(LOADED_FRONT));
+    reg_write(ADDR_INIT_BACK_DELAY, 8'(LOADED_BACK));
+    reg_write(ADDR_INIT_LINE_DELAY, 32'(LOADED_LINE));
+    reg_write(ADDR_LOAD, 1);
+
+    // a correction write across a glitch on rst_n, which must complete and change nothing else
+    if (glitch) begin
+      access = memory_access(CORRECTION_WRITE, 100, back);
+      $display("[%0d] rst_n low for a quarter cycle between clk edges, with a %s in flight", cycle, access.name);
+      wait_line_cycle(1100);
+      to_early();
+      axi_lock();
+      fork
+        run_access(access, resp, data);
+        begin
+          wait_cycles(3);
+          rst_n_glitch();
+        end
+      join
+      axi_unlock();
+      if (resp !== RESP_OKAY)
+        fail($sformatf("%s across a glitch on rst_n: response %0d", access.name, resp));
+      judge_access(access, resp, data, "across a glitch on rst_n");
+      reg_check(access.address, '1, "correction word written across a glitch on rst_n");
+    end
+
+    // the load's events, then clear them and set other initial delays for the reset to reload
+    wait_commit();
+    wait_cycles(16);
+    check_status("STATUS after the load before a short reset", '1);
+    if (irq !== 1'b1)
+      fail("irq low with LOAD_DONE set and enabled");
+    reg_write(ADDR_STATUS, 32'h7FFF);
+    reg_write(ADDR_INIT_FRONT_DELAY, 32'(FRONT_TARGET));
+    reg_write(ADDR_INIT_BACK_DELAY, 8'(BACK_TARGET));
+    reg_write(ADDR_INIT_LINE_DELAY, 32'(100 + short_case));
+    check_status("STATUS cleared before a short reset", '1);
+    irq_quiet = 1;
+
+    // reset time, and the access presented at an aclk edge lead cycles or one more before it
+    if (line_cycle > 0) begin
+      wait_lines(1);
+      pulse_at = last_accepted + line_cycle;
+    end
+    else
+      pulse_at = next_start - start_offset - 1;
+    presented = pulse_at - lead;
+    if (presented % 2 == 0)
+      presented--;
+    access = memory_access(kind, line_cycle > 0 ? 450 + short_case : 300 + short_case, back);
+    if (kind == TAP_WRITE || kind == TAP_READ)
+      access = memory_access(kind, 20 + short_case % 12);
+    if (line_cycle > 0)
+      label = $sformatf("one-cycle core reset at line cycle %0d, sampled with %s, %0d cycles after a %s", line_cycle,
+                        pulse_phase(pulse_at), pulse_at - presented, access.name);
+    else
+      label = $sformatf("one-cycle core reset %0d cycles before a start, sampled with %s, %0d cycles after a %s",
+                        start_offset + 1, pulse_phase(pulse_at), pulse_at - presented, access.name);
+    $display("[%0d] %s", cycle, label);
+
+    if (cycle >= presented - 1)
+      fail($sformatf("scene: access due in cycle %0d, now %0d", presented, cycle));
+    lines_before = accepted_lines;
+    axi_lock();
+    fork
+      begin
+        while (cycle < presented - 1)
+          @(negedge clk);
+        run_access(access, resp, data);
+        answered = cycle;
+      end
+      begin
+        while (cycle < pulse_at)
+          @(negedge clk);
+        core_reset_pulse();
+        fork
+          first_access_after_core_reset();
+        join_none
+      end
+    join
+    axi_unlock();
+    judge_access(access, resp, data, $sformatf("across a %s", label));
+    $display("[%0d] %s: response %0d", cycle, access.name, resp);
+    if (line_cycle == 0 && access.write && resp === RESP_OKAY && kind == CORRECTION_WRITE && answered >= next_start)
+      fail("scene: correction write answered after the next line start");
+
+    // first line after the reset, and the word read back
+    while (accepted_lines == lines_before)
+      @(negedge clk);
+    if (model.line_number != 0)
+      fail($sformatf("model: line %0d is the first after a short reset", model.line_number));
+    $display("[%0d] first line after the short reset starts %0d cycles after rst_n rose", cycle,
+             last_accepted - release_cycle);
+    wait_line_cycle(200);
+    reg_check(access.address, '1, $sformatf("%s after a short reset", access.name));
+  endtask
+
+  // One-cycle and shorter pulses on rst_n, between lines and in mid-line, then without lines
+  task automatic short_core_resets();
+    $display("[%0d] one-cycle core resets between lines and in mid-line", cycle);
+    reg_write(ADDR_IRQ_ENABLE, 32'h7FFF);
+    start_traffic();
+    wait_lines(1);
+    short_reset_case(CORRECTION_WRITE, 0, 4, 8);
+    short_reset_case(CORRECTION_READ, 1, 9, 7);
+
+    // move the starts by one cycle against aclk from the line after next
+    start_gap = LINE_CYCLES + 1;
+    short_reset_case(TAP_WRITE, 0, 2, 9);
+    short_reset_case(TAP_READ, 0, 6, 8);
+    short_reset_case(CORRECTION_WRITE, 1, 7, 7);
+    short_reset_case(CORRECTION_READ, 0, 3, 9, 0, 1);
+    short_reset_case(CORRECTION_WRITE, 1, 5, 0, 1100);
+    short_reset_case(TAP_READ, 0, 8, 0, 1101);
+    wait_line_cycle(300);
+    check_state("after short core resets");
+    irq_quiet = 0;
+    stop_traffic();
+
+    $display("[%0d] one-cycle core resets around memory accesses, no lines", cycle);
+    short_reset_sweep();
   endtask
 
   // Belt stripe whose rising edge lies at the first summed overlap gradient (overlap pixel 2)
