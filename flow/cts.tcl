@@ -23,123 +23,215 @@ if {[info exists ::env(LAYOUT_SETTINGS)]} { source $::env(LAYOUT_SETTINGS) }
 set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "name == A_CLK"]
 set_clock_latency [expr {-$sram_clock_advance}] $sram_clock_pins
 
-# Build the trees of clk and aclk, then join the spare clock gates to their leaves
+# Build the trees of clk and aclk without the spare clock gates
 source flow/spares.tcl
 spare_gates_detach
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$clock_tree_options
 set ::clock_tree_built 1
 set block [ord::get_db_block]
-spare_gates_attach
 
-# Clock the pixel output registers ahead of the mean
-# The east outputs run from their registers along the line-bank channel to the pins and have the
-# least setup slack of any output, while their hold slack is several tenths of a nanosecond. The
-# port budgets count from the mean clock arrival, so the registers of each leaf net are moved to a
-# leaf buffer of their own, fed from higher up the tree, directly or through a second buffer. Of the
-# nets, stage counts and sizes tried, the one that brings them closest to the mean less the advance
-# is kept, unless it is more than the tolerance earlier. The tree builder can build the same advance
-# from pin latencies, but it then built the whole clk tree with larger buffers, which cost 0.9 mW of
-# clock power on the workload.
+# Give every register a clock tree
+# The tree builder can leave a clock of a few registers without a tree, as it does the spare
+# flip-flops behind their gates. Such a net gets buffers of its own, at most a cluster of loads on each.
+foreach pin [all_registers -clock_pins] {
+    regexp {^(.*)/([^/]+)$} [get_full_name $pin] -> inst_name pin_name
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [regexp {_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} continue
+    set loads [lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }]
+    puts "Clock tree: [$net getName] drives [llength $loads] pins without a tree"
+    for {set start 0} {$start < [llength $loads]} {incr start $cts_cluster_size} {
+        insert_buffer -buffer_cell $clock_balance_buffer \
+            -load_pins [lrange $loads $start [expr {$start + $cts_cluster_size - 1}]] \
+            -buffer_name [$net getName]_tree_$start -net_name [$net getName]_tree_net_$start
+    }
+}
+
+# Move the registers of a port group to leaf buffers of their own, ahead of the mean
+# The port budgets count from the mean clock arrival, so the group's registers on each leaf net are
+# moved to a leaf buffer of their own at their centre, fed from a tree net of the same sense above
+# the old leaf or from a lead net of the group, directly or through one or two lead buffers. Of the
+# nets, stage counts, leaf sizes and first lead cells tried, the one that brings the registers
+# closest to the mean less the advance in the given scene is kept, unless it is more than the
+# tolerance earlier. Each new leaf loads the nets above it and delayed the leaves fitted before it
+# by up to 0.025 ns at the fast corner, so every leaf is fitted a second time once all are in place.
+# The tree builder can build the same advance from pin latencies, but it then built the whole clk
+# tree with larger buffers, which cost 0.9 mW of clock power on the workload.
 proc input_iterm {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} { return $iterm }
     }
 }
-estimate_parasitics -placement
-set output_register_pins [port_register_clock_pins [get_ports out_*] slow]
-set target [expr {[mean_clock_arrival clk slow] - $output_register_advance}]
-set leaf_groups {}
-foreach pin $output_register_pins {
-    set iterm [$block findITerm [get_full_name $pin]]
-    dict lappend leaf_groups [[$iterm getNet] getName] $iterm
+
+proc port_register_leaves {name pins scene advance tolerance} {
+    set block [ord::get_db_block]
+    set leaf_groups {}
+    foreach pin $pins {
+        set iterm [$block findITerm [get_full_name $pin]]
+        dict lappend leaf_groups [[$iterm getNet] getName] $iterm
+    }
+
+    # Move each leaf net's registers to a new leaf buffer at their centre
+    set leaves {}
+    set count 0
+    dict for {leaf_name iterms} $leaf_groups {
+        set leaf_driver [[[$block findNet $leaf_name] getFirstOutput] getInst]
+
+        # List the tree nets of the same sense above the old leaf, nearest first
+        set sources {}
+        set inverted 0
+        set inst $leaf_driver
+        while {$inst ne "NULL" && [regexp {_(buf|inv)_} [[$inst getMaster] getName]]} {
+            if {[regexp {_inv_} [[$inst getMaster] getName]]} { set inverted [expr {!$inverted}] }
+            set net [[input_iterm $inst] getNet]
+            if {!$inverted} { lappend sources $net }
+            set driver [$net getFirstOutput]
+            set inst [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+        }
+
+        set x 0
+        set y 0
+        foreach iterm $iterms {
+            lassign [[$iterm getInst] getLocation] inst_x inst_y
+            incr x $inst_x
+            incr y $inst_y
+        }
+        set leaf [odb::dbInst_create $block [$leaf_driver getMaster] ${name}_clock_$count]
+        set leaf_net [odb::dbNet_create $block ${name}_clock_net_$count]
+        $leaf_net setSigType CLOCK
+        $leaf setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+        $leaf setPlacementStatus PLACED
+        [$leaf getFirstOutput] connect $leaf_net
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $leaf_net
+        }
+        set first_pin [get_pins [[[lindex $iterms 0] getInst] getName]/[[[lindex $iterms 0] getMTerm] getName]]
+        lappend leaves [list $leaf $first_pin $sources [llength $iterms] $leaf_name]
+        incr count
+    }
+
+    # Fit every leaf, then every leaf again with all the others in place
+    foreach pass {1 2} {
+        estimate_parasitics -placement
+        set target [expr {[mean_clock_arrival clk $scene] - $advance}]
+        foreach entry $leaves {
+            lassign $entry leaf first_pin sources size leaf_name
+            lassign [port_register_fit $name $pass $leaf $first_pin $sources $scene $target $tolerance] arrival source stages
+            if {$pass == 2} {
+                puts [format "Clock tree: %d %s registers of %s from %s through %d buffers (%s), at %.3f ns against %.3f %s" \
+                    $size $name $leaf_name [$source getName] $stages [[$leaf getMaster] getName] $arrival $target $scene]
+            }
+        }
+    }
 }
-set count 0
-dict for {leaf_name iterms} $leaf_groups {
-    set leaf_driver [[[$block findNet $leaf_name] getFirstOutput] getInst]
-    set first_pin [get_pins [[[lindex $iterms 0] getInst] getName]/[[[lindex $iterms 0] getMTerm] getName]]
 
-    # List the tree nets of the same sense above the leaf, nearest first
-    set sources {}
-    set inverted 0
-    set inst $leaf_driver
-    while {$inst ne "NULL" && [regexp {_(buf|inv)_} [[$inst getMaster] getName]]} {
-        if {[regexp {_inv_} [[$inst getMaster] getName]]} { set inverted [expr {!$inverted}] }
-        set net [[input_iterm $inst] getNet]
-        if {!$inverted} { lappend sources $net }
-        set driver [$net getFirstOutput]
-        set inst [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
-    }
+# Feed a leaf buffer from the source net, stage count, leaf size and first lead cell that come nearest the target
+# The lead nets of the group's other leaves come first among the sources, since they add no load to the tree.
+proc port_register_fit {name pass leaf first_pin sources scene target tolerance} {
+    global cts_cluster_size clock_balance_buffer port_register_buffers port_register_lead_cells port_register_max_slew
+    set block [ord::get_db_block]
 
-    # Move the registers to a new leaf buffer at their centre, with a lead buffer beside it
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] inst_x inst_y
-        incr x $inst_x
-        incr y $inst_y
+    # Take the leaf off its source, removing the lead buffers that feed nothing else
+    set net [[input_iterm $leaf] getNet]
+    [input_iterm $leaf] disconnect
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+        set driver [[$net getFirstOutput] getInst]
+        if {![string match ${name}_clock_*_lead_* [$driver getName]]} break
+        set upstream [[input_iterm $driver] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $upstream
     }
-    set leaf [odb::dbInst_create $block [$leaf_driver getMaster] output_register_clock_$count]
-    set lead [odb::dbInst_create $block [[ord::get_db] findMaster $clock_balance_buffer] output_register_lead_$count]
-    set leaf_net [odb::dbNet_create $block output_register_clock_net_$count]
-    set lead_net [odb::dbNet_create $block output_register_lead_net_$count]
-    foreach inst [list $leaf $lead] {
-        $inst setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
-        $inst setPlacementStatus PLACED
+    set shared {}
+    foreach inst [$block getInsts] {
+        if {[string match ${name}_clock_*_lead_* [$inst getName]] && ![string match [$leaf getName]_lead_* [$inst getName]]} {
+            lappend shared [[$inst getFirstOutput] getNet]
+        }
     }
-    foreach net [list $leaf_net $lead_net] { $net setSigType CLOCK }
-    [$leaf getFirstOutput] connect $leaf_net
-    [$lead getFirstOutput] connect $lead_net
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $leaf_net
+    set sources [concat $shared $sources]
+
+    # Put two lead buffers beside the leaf
+    set leads {}
+    foreach stage {0 1} {
+        set lead [odb::dbInst_create $block [[ord::get_db] findMaster $clock_balance_buffer] [$leaf getName]_lead_${pass}_$stage]
+        set lead_net [odb::dbNet_create $block [$leaf getName]_lead_net_${pass}_$stage]
+        $lead_net setSigType CLOCK
+        $lead setLocation {*}[$leaf getLocation]
+        $lead setPlacementStatus PLACED
+        [$lead getFirstOutput] connect $lead_net
+        lappend leads $lead
     }
 
-    # Try each net further up, with one or two stages and each leaf size, until the target is reached
+    # Try each net further up, with one to three stages, each leaf size and first lead, until the target is reached
     set tries {}
     foreach source $sources {
         if {[llength [$source getITerms]] > $cts_cluster_size} continue
-        foreach stages {1 2} {
-            if {$stages == 1} {
-                [input_iterm $leaf] connect $source
-            } else {
-                [input_iterm $lead] connect $source
-                [input_iterm $leaf] connect $lead_net
+        foreach stages {1 2 3} {
+            set chain [concat [lrange $leads 0 [expr {$stages - 2}]] $leaf]
+            set net $source
+            foreach inst $chain {
+                [input_iterm $inst] connect $net
+                set net [[$inst getFirstOutput] getNet]
             }
-            foreach cell $output_register_buffers {
-                $leaf swapMaster [[ord::get_db] findMaster $cell]
-                estimate_parasitics -placement
-                if {[get_property $first_pin slew_max] > $output_register_max_slew} continue
-                lappend tries [list [clock_arrival $first_pin slow middle] $source $stages $cell]
+            set lead_cells [expr {$stages > 1 ? [concat $clock_balance_buffer $port_register_lead_cells] : $clock_balance_buffer}]
+            foreach lead_cell $lead_cells {
+                [lindex $leads 0] swapMaster [[ord::get_db] findMaster $lead_cell]
+                foreach cell $port_register_buffers {
+                    $leaf swapMaster [[ord::get_db] findMaster $cell]
+                    estimate_parasitics -placement
+                    if {[get_property $first_pin slew_max] > $port_register_max_slew} continue
+                    lappend tries [list [clock_arrival $first_pin $scene middle] $source $stages $cell $lead_cell]
+                }
             }
-            foreach inst [list $leaf $lead] { [input_iterm $inst] disconnect }
+            foreach inst $chain { [input_iterm $inst] disconnect }
         }
         if {[llength $tries] > 0 && [tcl::mathfunc::min {*}[lmap try $tries { lindex $try 0 }]] <= $target} break
     }
-    if {[llength $tries] == 0} { error "no tree net above $leaf_name can feed its output registers" }
+    if {[llength $tries] == 0} { error "no tree net can feed [$leaf getName]" }
 
     # Keep the closest try that is not over the tolerance early, or else the latest
     set choice [lindex [lsort -real -decreasing -index 0 $tries] 0]
     foreach try [lsort -real -decreasing -index 0 $tries] {
-        set arrival [lindex $try 0]
-        if {$arrival < $target - $output_register_tolerance} break
-        if {abs($arrival - $target) < abs([lindex $choice 0] - $target)} { set choice $try }
+        if {[lindex $try 0] < $target - $tolerance} break
+        if {abs([lindex $try 0] - $target) < abs([lindex $choice 0] - $target)} { set choice $try }
     }
-    lassign $choice arrival source stages cell
+    lassign $choice arrival source stages cell lead_cell
     $leaf swapMaster [[ord::get_db] findMaster $cell]
-    if {$stages == 1} {
-        [input_iterm $leaf] connect $source
+    [lindex $leads 0] swapMaster [[ord::get_db] findMaster $lead_cell]
+    set net $source
+    foreach inst [concat [lrange $leads 0 [expr {$stages - 2}]] $leaf] {
+        [input_iterm $inst] connect $net
+        set net [[$inst getFirstOutput] getNet]
+    }
+    foreach lead [lrange $leads [expr {$stages - 1}] end] {
+        set lead_net [[$lead getFirstOutput] getNet]
         odb::dbInst_destroy $lead
         odb::dbNet_destroy $lead_net
-    } else {
-        [input_iterm $lead] connect $source
-        [input_iterm $leaf] connect $lead_net
     }
-    puts [format "Clock tree: %d output registers of %s from %s through %d buffers (%s), at %.3f ns against %.3f" \
-        [llength $iterms] $leaf_name [$source getName] $stages $cell $arrival $target]
-    incr count
+    return [list $arrival $source $stages]
 }
+
+# Clock the pixel output registers ahead of the mean
+# The east outputs run from their registers along the line-bank channel to the pins and have the
+# least setup slack of any output, while their hold slack is several tenths of a nanosecond.
+estimate_parasitics -placement
+port_register_leaves output_register [port_register_clock_pins [get_ports out_*] slow] slow \
+    $output_register_advance $output_register_tolerance
+
+# Clock the pixel input registers ahead of the mean at the fast corner
+# Hold at the fast corner binds the inputs, and the tree builder left their registers anywhere from
+# 0.05 ns before to 0.02 ns after the mean there.
+port_register_leaves input_register [port_register_clock_pins [get_ports in_*] slow] fast \
+    $input_register_advance $input_register_tolerance
 global_connect
+
+# Clock the spare gates from the tree through branches of their own
+spare_gates_branch
 
 # Pull far capture flip-flops back towards their SRAM data pins
 # The placer can slide a capture flip-flop along its fence, up to the SRAM width from its pin, while
@@ -194,26 +286,6 @@ foreach corner {slow fast} {
 foreach pin $sram_clock_pins {
     puts [format "SRAM clock: %s at %.3f ns slow, %.3f ns fast" [get_full_name $pin] \
         [clock_arrival $pin slow] [clock_arrival $pin fast]]
-}
-
-# Give every register a clock tree
-# The tree builder can leave a clock of a few registers without a tree. Such a net gets buffers of
-# its own, at most a cluster of loads on each.
-foreach pin [all_registers -clock_pins] {
-    regexp {^(.*)/([^/]+)$} [get_full_name $pin] -> inst_name pin_name
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [regexp {_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} continue
-    set loads [lmap iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }]
-    puts "Clock tree: [$net getName] drives [llength $loads] pins without a tree"
-    for {set start 0} {$start < [llength $loads]} {incr start $cts_cluster_size} {
-        insert_buffer -buffer_cell $clock_balance_buffer \
-            -load_pins [lrange $loads $start [expr {$start + $cts_cluster_size - 1}]] \
-            -buffer_name [$net getName]_tree_$start -net_name [$net getName]_tree_net_$start
-    }
 }
 
 # Keep the spare flip-flops and clock gates from repair from here on

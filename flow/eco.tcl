@@ -18,6 +18,19 @@ if {[info exists ::env(LAYOUT_SETTINGS)]} { source $::env(LAYOUT_SETTINGS) }
 # Time the routed wires
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $out_dir/rfe_start.spef
+
+# Take the port budgets from the routed tree
+# The stage read its constraints before any wire was timed, so the register that stands for the mean
+# clock arrival was picked on cell delays alone, and the input figures of the stage lay 0.08 ns of
+# setup and 0.04 ns of hold from the sign-off's. The parasitics are read again after the constraints,
+# which set the output loads.
+read_sdc -mode func $func_sdc
+read_sdc -mode shift $shift_sdc
+foreach mode {func shift} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set_scene slow
 read_spef $out_dir/rfe_start.spef
 report_stage eco_start $out_dir
 

@@ -71,11 +71,13 @@ proc port_register_clock_pins {ports scene} {
     return $clock_pins
 }
 
-# Print and write the worst port slack of each group, and the clock arrival of each port register
-# against the mean arrival of its clock, at both functional corners
+# Print and write the worst port slack of each group, setup at the slow and hold at the fast corner
+# apart, and the clock arrival of each port register against the mean arrival of its clock, at both
+# functional corners
 proc report_ports {stage out_dir} {
     set file [open $out_dir/ports_$stage.rpt w]
     set lines {}
+    set group_slacks {}
     set groups [port_groups]
     foreach scene {slow fast} {
         dict for {group ports} $groups {
@@ -92,7 +94,12 @@ proc report_ports {stage out_dir} {
                 lappend slacks $worst
             }
             lappend lines [format "ports %s scene %s %s setup_wns %.3f hold_wns %.3f" $stage $scene $group {*}$slacks]
+            dict set group_slacks $group $scene $slacks
         }
+    }
+    dict for {group scenes} $group_slacks {
+        lappend lines [format "ports %s %s setup %+.3f ns slow, hold %+.3f ns fast" $stage $group \
+            [lindex [dict get $scenes slow] 0] [lindex [dict get $scenes fast] 1]]
     }
     foreach clock [all_clocks] {
         foreach scene {slow fast} { dict set mean [get_name $clock] $scene [mean_clock_arrival [get_name $clock] $scene] }

@@ -54,7 +54,7 @@ proc scan_output_net {inst pin} {
     return $net
 }
 
-# Return the port that clocks a pin, through buffers, inverters and clock gates
+# Return the port that clocks a pin, through buffers, inverters, delay cells and clock gates
 proc scan_clock_root {iterm} {
     set net [$iterm getNet]
     if {$net eq "NULL"} { error "[[$iterm getInst] getName] has no clock" }
@@ -64,7 +64,7 @@ proc scan_clock_root {iterm} {
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
         if {[string match *gcp* $master]} { return [scan_clock_root [$inst findITerm CLK]] }
-        if {[regexp {_(buf|inv)_} $master]} { return [scan_clock_root [$inst findITerm A]] }
+        if {[regexp {_(buf|inv|dlygate4sd[0-9])_} $master]} { return [scan_clock_root [$inst findITerm A]] }
         error "clock of [[$iterm getInst] getName] comes from $master [$inst getName]"
     }
     error "clock net [$net getName] has no driver"

@@ -119,25 +119,49 @@ set spare_mouth_clear 120.0
 # The cell library limits every net to a fanout of 8, clock nets too. Hold into the SRAMs needs a
 # margin of 0.1 ns. The SRAM clocks come 0.85 ns ahead of the registers, which covers the SRAMs'
 # hold time of about 0.7 ns at the slow corner. The pixel output registers come 0.2 ns ahead of the
-# mean, which takes about 0.1 ns of their hold slack at the fast corner. Their own leaf buffers keep
-# the clock slew within 0.1 ns, like the leaves of the tree.
+# mean, which takes about 0.1 ns of their hold slack at the fast corner. The pixel input registers
+# come 0.03 ns ahead of the mean at the fast corner and about twice that at the slow one, for their
+# hold at the fast corner, and the routed layout reads them 0.002 to 0.014 ns earlier still. The
+# port registers' own leaf buffers keep the clock slew within 0.1 ns, like the leaves of the tree.
 set cts_cluster_size 8
 set cts_max_skew 0.10
 set hold_margin 0.10
 set sram_clock_advance 0.85
 set output_register_advance 0.20
 set output_register_tolerance 0.05
-set output_register_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
-set output_register_max_slew 0.10
+set input_register_advance 0.03
+set input_register_tolerance 0.01
+set port_register_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set port_register_lead_cells {sg13g2_buf_1 sg13g2_buf_4 sg13g2_dlygate4sd1_1}
+set port_register_max_slew 0.10
 set clock_balance_buffer sg13g2_buf_2
 set clock_balance_step 0.10
 set clock_balance_limit 20
 
+# Spare clock branches
+# Each spare clock gate is clocked from the nearest net of its clock's tree with room for a load, in
+# hops of at most 140 um, each ending in a buffer, the last beside the gate. Legalization moves the
+# buffers by a few microns, so no branch net runs more than 150 um. From the net's driver to the
+# spare flip-flops the last buffer, the gate and the gated net's own buffer take about 0.32 ns at
+# the slow corner, and each further hop about 0.2 ns. The last buffer may be a delay cell, whose
+# extra delay at the slow corner is listed, so that nets high in the tree can serve. A net whose
+# spare flip-flops would come more than 0.3 ns after the mean, or more than 0.15 ns before it with
+# the longest delay, is not taken.
+set spare_clock_reach 140.0
+set spare_clock_buffer sg13g2_buf_1
+set spare_clock_cells {sg13g2_buf_1 0.0 sg13g2_dlygate4sd1_1 0.12 sg13g2_dlygate4sd2_1 0.21 sg13g2_dlygate4sd3_1 0.49}
+set spare_branch_delay 0.32
+set spare_hop_delay 0.20
+set spare_clock_early 0.15
+set spare_clock_late 0.30
+
 # Routing
 # The global route keeps a share of each layer's tracks in reserve for the detailed router, more on
-# the crowded lower layers. A few gcell edges at the line-bank stack may still end over that share.
+# the crowded lower layers. At the west mouth of the upper line-bank channel 30 to 40 gcell edges
+# can end over that share by a track or two, all with free tracks, which the detailed router
+# finishes without a violation. The stage stops beyond 60, well short of a floorplan that fails.
 set global_route_adjustments {Metal1 0.8 Metal2 0.4 Metal3 0.3 Metal4 0.05 Metal5 0.05}
-set global_route_overflow_limit 10
+set global_route_overflow_limit 60
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -439,7 +439,7 @@ proc spare_field_hold {} {
 
 # Take the spare clock gates off their clock nets while the tree is built
 # The tree builder balanced the 53 gates, spread over the whole core, as sinks of their own, which
-# raised the clock power by 1.2 mW. Each gate is joined to the built tree instead.
+# raised the clock power by 1.2 mW. Each gate gets a branch of its own from the built tree instead.
 proc spare_gates_detach {} {
     global spare_gate_roots
     set spare_gate_roots {}
@@ -468,55 +468,138 @@ proc spare_ungated_root {net} {
     return ""
 }
 
-# Join each spare clock gate to the nearest leaf net of its clock's tree that has room for a load
-# A leaf net drives registers or gates only, of the clock's own sense, and may drive eight loads, the
-# library's fanout limit. Nets that clock an SRAM are left alone, since the SRAM clocks are timed
-# ahead of the registers. A net higher up the tree would clock the gate well before the registers,
-# and its spare flip-flops, as port registers of scan_en, would then miss setup and the port skew
-# limit in shift.
-proc spare_gates_attach {} {
-    global spare_gate_roots cts_cluster_size
+# Clock each spare gate through a branch of its own from the nearest tree net of its clock with room
+# A tree net qualifies if it drives fewer than a cluster of loads and no SRAM, lies on no path to the
+# port registers' leaf buffers, carries the clock's own sense, and arrives early enough for the spare
+# flip-flops to come no later than the window around the mean. A branch on the path to the input
+# registers delayed them by up to 0.03 ns at the fast corner, a third of their hold margin. Its wire to the gate is cut into hops of at most the reach, with a buffer at the
+# end of each, the last one beside the gate. Joined straight to leaf nets of their clock, the gates
+# took up to 526 um of leaf wire, which slowed the clock edges of the registers on those leaves.
+proc spare_gates_branch {} {
+    global spare_gate_roots cts_cluster_size spare_clock_reach spare_clock_buffer spare_clock_cells
+    global spare_branch_delay spare_hop_delay spare_clock_early spare_clock_late
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {round($spare_clock_reach * $dbu)}]
+    set most_delay [tcl::mathfunc::max {*}[dict values $spare_clock_cells]]
+    estimate_parasitics -placement
+
+    # Hold the nets above the port registers' leaf buffers, whose arrival is set
+    set held_nets {}
+    foreach inst [$block getInsts] {
+        if {![string match *_register_clock_* [$inst getName]]} continue
+        while {$inst ne "NULL" && [regexp {_(buf|inv|dlygate4sd[0-9])_} [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm A] getNet]
+            dict set held_nets [$net getName] 1
+            set driver [$net getFirstOutput]
+            set inst [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+        }
+    }
+
+    # List the tree nets with room, with their arrival and pin places, by clock
     set nets {}
     foreach inst [$block getInsts] {
         if {![regexp {_(buf|inv)_} [[$inst getMaster] getName]]} continue
-        set net [[$inst getFirstOutput] getNet]
-        if {$net eq "NULL"} continue
+        set output [$inst getFirstOutput]
+        set net [$output getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [dict exists $held_nets [$net getName]]} continue
+        if {[string match *_register_* [$net getName]]} continue
         set loads 0
-        set leaf 1
+        set macro 0
+        set points {}
         foreach iterm [$net getITerms] {
+            lappend points {*}[lrange [$iterm getAvgXY] 1 2]
             if {![$iterm isInputSignal]} continue
             incr loads
-            set master [[$iterm getInst] getMaster]
-            if {[regexp {_(buf|inv)_} [$master getName]] || [$master isBlock]} { set leaf 0 }
+            if {[[[$iterm getInst] getMaster] isBlock]} { set macro 1 }
         }
-        if {!$leaf || $loads == 0 || $loads >= $cts_cluster_size} continue
+        if {$macro || $loads >= $cts_cluster_size} continue
         set root [spare_ungated_root $net]
         if {$root eq ""} continue
-        lassign [$inst getLocation] x y
-        dict lappend nets $root [list $net $x $y $loads]
+        set arrival [clock_arrival [get_pins [$inst getName]/[[$output getMTerm] getName]] slow]
+        dict lappend nets $root [list $net $arrival $loads $points]
     }
+    foreach root [dict keys $nets] { dict set means $root [mean_clock_arrival $root slow] }
+
+    # Take for each gate the net with the least new wire that a delay beside the gate can bring into the window
+    set total 0.0
+    set farthest 0.0
+    set branches {}
     dict for {name root} $spare_gate_roots {
         set gate [$block findInst $name]
         lassign [$gate getLocation] gate_x gate_y
-        set best -1
-        set best_distance 0
-        set index 0
+        set best ""
+        set index -1
         foreach candidate [dict get $nets $root] {
-            lassign $candidate net x y loads
-            set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-            if {$loads < $cts_cluster_size && ($best < 0 || $distance < $best_distance)} {
-                set best $index
-                set best_distance $distance
-            }
             incr index
+            lassign $candidate net arrival loads points
+            if {$loads >= $cts_cluster_size} continue
+            set wire ""
+            foreach {x y} $points {
+                set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+                if {$wire eq "" || $distance < $wire} {
+                    set wire $distance
+                    set start [list $x $y]
+                }
+            }
+            set hops [expr {max(1, int(ceil(double($wire) / $reach)))}]
+            set offset [expr {$arrival + $spare_branch_delay + ($hops - 1) * $spare_hop_delay - [dict get $means $root]}]
+            if {$offset > $spare_clock_late || $offset + $most_delay < -$spare_clock_early} continue
+            if {$best eq "" || $wire < [lindex $best 0]} { set best [list $wire $index $hops $start] }
         }
-        if {$best < 0} { error "no leaf net of the $root tree has room for $name" }
+        if {$best eq ""} { error "no net of the $root tree has room for $name in the arrival window" }
+        lassign $best wire index hops start
         set candidates [dict get $nets $root]
-        lassign [lindex $candidates $best] net x y loads
-        [$gate findITerm CLK] connect $net
-        dict set nets $root [lreplace $candidates $best $best [list $net $x $y [expr {$loads + 1}]]]
-        puts [format "Spare field: %s on leaf net %s, %.1f um away" $name [$net getName] [expr {$best_distance / double($dbu)}]]
+        lassign [lindex $candidates $index] net arrival loads points
+        dict set nets $root [lreplace $candidates $index $index [list $net $arrival [expr {$loads + 1}] $points]]
+
+        # Chain a buffer at the end of each hop from the net to the gate
+        lassign $start start_x start_y
+        set source $net
+        set cluster [regsub {_slgcp_[0-9]+$} $name {}]
+        for {set hop 1} {$hop <= $hops} {incr hop} {
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $spare_clock_buffer] ${cluster}_clock_branch_$hop]
+            $buffer setLocation [expr {round($start_x + ($gate_x - $start_x) * double($hop) / $hops)}] \
+                [expr {round($start_y + ($gate_y - $start_y) * double($hop) / $hops)}]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $source
+            set source [odb::dbNet_create $block [$buffer getName]_net]
+            $source setSigType CLOCK
+            [$buffer getFirstOutput] connect $source
+        }
+        [$gate findITerm CLK] connect $source
+        set total [expr {$total + $wire / double($dbu)}]
+        set farthest [expr {max($farthest, $wire / double($dbu))}]
+        lappend branches [list $name $buffer [$net getName] $wire $hops]
     }
+    global_connect
+
+    # Give the buffer beside each gate the delay that brings its flip-flops nearest the mean
+    estimate_parasitics -placement
+    foreach branch $branches {
+        lassign $branch name buffer
+        set flop [regsub {_slgcp_([0-9]+)$} $name {_sdfrbp_0}]
+        set offset [expr {[clock_arrival [get_pins $flop/CLK] slow middle] - [dict get $means [dict get $spare_gate_roots $name]]}]
+        set choice $spare_clock_buffer
+        dict for {cell delay} $spare_clock_cells {
+            if {abs($offset + $delay) < abs($offset + [dict get $spare_clock_cells $choice])} { set choice $cell }
+        }
+        $buffer swapMaster [[ord::get_db] findMaster $choice]
+    }
+
+    # Report each branch and its spare flip-flops against the mean
+    estimate_parasitics -placement
+    set offsets {}
+    foreach branch $branches {
+        lassign $branch name buffer net wire hops
+        set root [dict get $spare_gate_roots $name]
+        set flop [regsub {_slgcp_([0-9]+)$} $name {_sdfrbp_0}]
+        set offset [expr {[clock_arrival [get_pins $flop/CLK] slow middle] - [mean_clock_arrival $root slow]}]
+        lappend offsets $offset
+        puts [format "Spare field: %s from %s, new wire %.1f um, hops %d, %s beside the gate, flip-flops at %+.3f ns from the mean" \
+            $name $net [expr {$wire / double($dbu)}] $hops [[$buffer getMaster] getName] $offset]
+    }
+    set offsets [lsort -real $offsets]
+    puts [format "Spare field: %d gates on branches, %.0f um of new wire, farthest %.1f um, flip-flops %+.3f to %+.3f ns from the mean" \
+        [llength $branches] $total $farthest [lindex $offsets 0] [lindex $offsets end]]
 }
