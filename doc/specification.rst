@@ -448,8 +448,9 @@ block's registers.
 
 The pixel input and output paths have too little margin to leave to the clock
 tree as it comes. The clock tree step therefore clocks the output registers
-about 0.2 ns before the mean arrival, and keeps the input registers at the
-mean arrival. Every register on a port path stays within 300 ps of the mean
+about 0.2 ns before the mean arrival, and the input registers about
+0.035 ns before it at the fast corner, which trades some 0.08 ns of their
+setup slack at the slow corner for hold at the fast corner. Every register on a port path stays within 300 ps of the mean
 arrival at each corner. The outputs keep +0.17 ns of hold at the fast corner
 after the advance in the release 2.0 layout. Each input drives one buffer,
 but the flow does not hold the input flip-flops at their pins, and in that
@@ -1141,10 +1142,17 @@ against the ``clk`` tree.
 
 The spare clock gates are not sinks of the tree builder. Balanced as sinks,
 the 53 gates, spread over the whole core, raised the clock power on the
-workload by 1.2 mW. Each gate is joined after the tree is built to the
-nearest leaf net of its own clock, of the clock's sense, that drives fewer
-than eight loads and no SRAM. A net higher up would clock the spare
-flip-flops well before the registers, and as port registers of ``scan_en``
-they would then miss setup and the port skew limit in shift. Its two
-flip-flops see the leaf's arrival plus the gate's delay. A closed spare
-gate passes no edge, so only its clock pin switches on the workload.
+workload by 1.2 mW. Joined to the nearest leaf with room, they took up to
+526 um of leaf wire and slowed the clock edges of those leaves' registers.
+Once the tree is built, each gate is therefore clocked through a branch of
+its own: a buffer beside the gate, fed from the nearest net of its own
+clock's tree, of the clock's sense, that drives fewer than eight loads, no
+SRAM and lies on no path to the port registers' leaves. Wire longer than
+140 um is cut into hops with a buffer at the end of each, so that no
+branch net runs more than 150 um. The buffer beside the gate is a plain
+buffer or a delay cell, whichever brings the gate's two flip-flops nearest
+the mean arrival, and no net is taken that would clock them more than
+0.15 ns before or 0.3 ns after it, because as port registers of
+``scan_en`` they must meet setup and the port skew limit in shift. A
+closed spare gate passes no edge, so only its branch and clock pin switch
+on the workload.

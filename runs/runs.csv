@@ -121,3 +121,16 @@ signoff-19,2026-12-22,sign-off,0.284,0.000,0.082,1,0,3134367,"release 2.2 record
 signoff-20,2026-12-22,sign-off,0.284,0.000,0.082,1,0,3134367,"release 2.2, commit 3288a5d, SIGNOFF_ARGS=--release make signoff from an empty build folder: SIGNOFF PASS rfe (30 passed, record 18 of 18, goals 7 of 7) and SIGNOFF PASS rfe_start_early (31 passed, record 18 of 18, goals 11 of 11); both final DEFs as in signoff-19 to the bit; 37.37 mW; bench 39 s beside other runs; own checks 16 passed, line-loop seeds open (record: release 2.2)"
 drc-extra-6,2026-12-22,sign-off DRC,,,,,0,,"signoff/rfe_start_early_extra.toml --only drc on the change's GDS of start-early-5: 862 rules with the kit's extra set, no marker, 1,619 s (record: release 2.2)"
 ci-start-early-2,2026-12-22,CI,,,,,,,".ci/run with an empty HOME on a clean clone of commit 3288a5d: 17 passed in 10 min 7 s (record: release 2.2)"
+layout-base,2026-12-22,global route,,,,40,,,"release 2.2's flow on the release 3.0 RTL (commit 0b62c15), 1,737 + 83 clock buffers: spare gates joined to leaves up to 623 um away, 7 on clknet_leaf_6_clk (0.18 ns of slew at the slow corner), inputs +0.229/+0.112 ns at the tree stage; 40 gcell edges over the reserve at the upper channel's west mouth, flow stopped (record: spare clocks and input hold)"
+layout-trial-20,2026-12-22,clock tree,0.217,0.000,0.100,,,,"each spare gate on a branch of its own from the nearest tree net whose assumed arrival fits: 8,135 um of new wire, up to 434 um in 3 hops, spare flip-flops -0.232 to +0.352 ns from the mean; input registers aimed 0.04 ns early at the fast corner, -0.031 to +0.001 ns (record: spare clocks and input hold)"
+layout-trial-21,2026-12-22,sign-off layout,0.152,0.000,0.078,7,0,,"branch from the net with the least new wire, the last buffer a delay cell where that brings the spare flip-flops nearer the mean: 5,596 um, 66 cells, clock slew at typical 80.0 ps, clock tree and gates 6.85 mW + 0.25 mW in the branches, 37.27 mW; inputs +0.265/+0.098 ns (hold missed); spare field report failed on the delay cells until the clock trace passed them; so-t21 (record: spare clocks and input hold)"
+layout-trial-22,2026-12-22,global route,,,,18,,,"spare branches before the port register leaves, three stages to a leaf: output leaf clknet_leaf_122_clk 0.22 ns after its target, 18 gcell edges over the reserve after repair, flow stopped (record: spare clocks and input hold)"
+layout-trial-23,2026-12-22,global route,,,,27,,,"port register leaves first, spare branches kept off the nets that feed them: 27 gcell edges over the reserve at the channel mouth, flow stopped (record: spare clocks and input hold)"
+layout-trial-24,2026-12-22,global route,,,,35,,,"trial-23 with leaves sharing lead buffers: inputs 0.034 to 0.057 ns early at the tree stage, 35 gcell edges over the reserve, flow stopped (record: spare clocks and input hold)"
+layout-trial-24b,2026-12-22,sign-off layout,0.222,0.000,0.084,39,0,,"trial-24 routed with a limit of 40 edges over the reserve: detailed route and ECO without a violation, clock slew 79.6 ps, clock tree and gates 6.85 mW + 0.26 mW branches, 37.29 mW, inputs +0.222/+0.1225 ns; a clean 8-thread build gave the same final DEF; so-t24b (record: spare clocks and input hold)"
+layout-trial-25,2026-12-22,sign-off layout,0.220,0.000,0.083,31,0,,"first lead cell chosen too, inputs aimed 0.04 ns early, limit 60 edges: inputs +0.229/+0.118 ns (hold missed), registers 0.019 to 0.045 ns early, 37.33 mW; so-t25 (record: spare clocks and input hold)"
+layout-trial-26,2026-12-22,sign-off layout,0.154,0.000,0.083,8,0,,"leaves sized again after the spare branches, aim 0.03 ns, hops at 140 um: inputs +0.267/+0.100 ns (hold missed), branches on the input registers' nets had delayed them by 0.02 to 0.03 ns, 37.38 mW; so-t26 (record: spare clocks and input hold)"
+layout-trial-27,2026-12-22,sign-off layout,0.204,0.000,0.081,35,0,,"spare branches kept off every net on the path to a port register leaf, first lead cell in the search: clock slew 78.6 ps, 37.39 mW, inputs +0.246/+0.121 ns; so-t27 (record: spare clocks and input hold)"
+layout-trial-28,2026-12-22,detailed route,,,,28,0,,"trial-27 preferring a shared lead buffer within the tolerance: no input leaf took one; not signed off (record: spare clocks and input hold)"
+layout-trial-29,2026-12-22,detailed route,,,,29,0,,"every port register leaf fitted twice, without shared leads: one front input leaf 0.026 ns late at the tree stage for want of room on the nets above; not signed off (record: spare clocks and input hold)"
+layout-trial-30,2026-12-22,sign-off layout,0.212,0.000,0.079,39,0,,"every port register leaf fitted twice, the group's lead buffers among its sources: 71 branch cells, 5,721 um of new wire, longest hop 137 um, spare gate clock nets 12 um at most, clock slew 81.1 ps, clock tree and gates 6.84 mW + 0.26 mW branches + 0.20 mW port leaves, 37.36 mW; inputs +0.213/+0.130 ns (ECO stage +0.218/+0.138); spare field, fanout (24) and stage (0.678 ns) reports pass; so-t30 (record: spare clocks and input hold)"
