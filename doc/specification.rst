@@ -842,7 +842,10 @@ about 34,000 cells. The clock gates of release 1.1 bring the count to 34,705 wit
 counts 34,506 cells with 9,173 flip-flops, the carry and adder registers
 included, and 53.6% of the core (sign-off run signoff-14). Release 2.1
 synthesizes to the same 34,506 cells, and its layout adds 996 spare cells,
-112 of them flip-flops, in 16,970 um2 (specification, spare cells).
+112 of them flip-flops, in 16,970 um2 (specification, spare cells). Release
+3.0, with the early-start event, the reset stretch and its view in the RTL,
+counts 34,707 cells with 9,182 flip-flops in the synthesis log, and its
+layout keeps the same spare field.
 
 Floorplan
 ---------
@@ -1012,119 +1015,46 @@ freeze:
      - release 1.0 drew 48.1 mW on the workload, 72% of it in flip-flops
        and the clock tree (run records, power recovery)
 
-Late change in metal only: the early-start event
--------------------------------------------------
+Release 3.0 is a new base, whose RTL is frozen again at commit 0b62c15 with
+these changes against release 2.1's RTL, each a fix or a change of function
+that the base layers needed:
 
-Release 2.2 changes the function of release 2.1's layout in metal only. A
-front line start that is accepted while the line timer is short of the commit
-point of the line before (``idle`` low), that is, sooner than 2,250 cycles
-after the accepted start before it, sets ``STATUS[3]`` (``START_EARLY``), and
-``ID`` reads 0x52464502. The behaviour at the ports and registers is given in
-the interface description (Pixel streams and Registers).
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - commit
+     - change
+     - reason
+   * - 429b5fa
+     - the early-start event (``STATUS[3]``) and ``ID`` 0x52464503
+     - release 2.2's change in spare cells, written into the RTL
+   * - 0b62c15
+     - the core reset stretched to four ``clk`` cycles, its view asserted
+       with it, a waiting access answering SLVERR only after a held view,
+       the port read-data gates closed in reset
+     - a ``rst_n`` pulse of one ``clk`` cycle reached the core without the
+       AXI domain's view (review cases 34 and 35)
+
+Early-start event
+-----------------
+
+A front line start that is accepted while the line timer is short of the
+commit point of the line before (``idle`` low), that is, sooner than 2,250
+cycles after the accepted start before it, sets ``STATUS[3]``
+(``START_EARLY``). The behaviour at the ports and registers is given in the
+interface description (Pixel streams and Registers).
 
 The line timer takes the early term, the accepted start and ``idle`` low,
 and keeps its value of the cycle before. Its toggle flips only when the term
 rises, so that two flips are at least two ``clk`` cycles apart and ``aclk``
 takes each one at either phase. The toggle is cleared by the core reset and
-reaches ``STATUS[3]`` through three ``aclk`` stages, masked by the core reset
-view, like the servo's events. The RTL and the testbench of release 2.2 are
-release 2.1's with a patch (``eco/start_early.patch``) that make applies to a
-copy. The RTL, the flow and the sign-off configuration of release 2.1 stay as
-they are, so that make rebuilds the 2.1 layout to the bit, and the change's
-build checks the rebuilt layout's final DEF against release 2.1's SHA-256
-before it starts.
-
-Cells and pins
-~~~~~~~~~~~~~~
-
-The ECO script (``eco/start_early.tcl``) runs on the routed release 2.1
-database. It takes each spare by query, the nearest free cell of its kind to
-the pin that it drives, in a cluster of the right clock for a flip-flop. A
-flip-flop's cluster gate is opened for good by moving its enable from the
-first flip-flop to the cluster's tie-high net. Every used flip-flop keeps
-its place in its scan chain.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 14 8 62
-
-   * - cluster
-     - place (um)
-     - clock
-     - used cells
-   * - ``spare_open23``
-     - 1062, 718
-     - ``clk``
-     - the toggle and the early term's last value (both ``sdfrbp_1``, reset
-       by the core reset), the gate, two ``nor2_1``, an ``inv_2`` and the
-       ``xor2_1`` of the early term, its rising edge and the toggle
-   * - ``spare_open21``
-     - 678, 718
-     - ``aclk``
-     - stages 1 and 2 (``sdfrbp_1``), the gate, and the ``xor2_1``,
-       ``inv_2`` and ``o21ai_1`` that set ``status[3]``; a ``tielo`` for the
-       version term of bit 0
-   * - ``spare_open27``
-     - 678, 919
-     - ``aclk``
-     - stage 3 (``sdfrbp_1``, its ``Q_N`` output) and the gate
-   * - ``spare_open22``
-     - 870, 718
-     - ``clk``
-     - the ``mux2_1`` that adds the version term to bit 1
-
-The script moves three functional pins and refuses any other. Each spare pin
-that it moves leaves a tie net of its cluster or the cluster's enable.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 18 52
-
-   * - pin
-     - leaves
-     - for
-   * - ``u_axi_registers.status[3]`` ``D``
-     - its hold term
-     - the hold term or the event outside the core reset
-   * - ``_26504_`` ``B1`` (``a21oi_1``)
-     - register index 0
-     - the cluster's tie-low net: bit 0 of the local registers' read value
-       loses the ID term
-   * - ``_26550_`` ``C1`` (``a221oi_1``)
-     - one term of bit 1
-     - that term or register index 0: bit 1 gains the ID term
-
-The version term joins the read value where synthesis joined the ID to the
-other local registers, and not at the read-data flip-flops. The register
-file holds copies of the register index, one for the local registers and one
-for the core's, and in states in which they differ a term at the flip-flops
-reads otherwise than the RTL. Such states are not reached, but the
-equivalence checks compare each register's next state in every state, and
-they failed on bits 0 and 1 with the term at the flip-flops.
-
-The five used flip-flops keep their spare names, and ``equiv`` and ``rtl``
-pair them with the RTL's registers by their logic. A first layout took
-``idle`` from the register's output, which synthesis keeps inverted because
-``idle`` resets high and every flip-flop of the kit resets low. The two core
-flip-flops then matched no register, and neither did the three stages and
-``status[3]`` behind them. Named as synthesis names their registers, the
-flip-flops were paired, but the frozen figures counted five cells removed and
-five added, so the names were kept.
-
-The change's sign-off configuration has the locked limits of release 2.1, a
-frozen table that keeps the base layers, pins, pin order, ports and outline
-of the rebuilt 2.1 layout, and its own goals: no cell added, removed,
-resized or moved.
-
-The script routes 33 nets again on Metal1 to Metal5 (the sign-off counts 37
-nets rerouted) and leaves the block's worst slacks as they were, +0.284 ns of
-setup and +0.082 ns of hold (signoff-19). The change's own paths have at
-least +3.53 ns of setup at the slow corner, from the input register of the
-line start to the toggle, and +0.167 ns of hold at the fast corner, from stage
-1 to stage 2 in one cluster. The toggle's path from ``clk`` to ``aclk`` has
-+5.42 ns. The three opened gates add 0.10 mW of clock power, and the workload
-draws 37.37 mW against 37.33 mW (run records, early-start change in spare
-cells).
+joins the servo's event toggles as bit 3. It reaches ``STATUS[3]`` through
+the register file's three ``aclk`` stages, masked by the core reset view,
+like the other events. Release 2.2 built the same logic, cycle for cycle,
+from 17 spare cells on release 2.1's layout, and ``ID`` 0x52464502 marks that
+layout (release history). Release 3.0 has it in the RTL and reads
+0x52464503.
 
 Power and clock
 ---------------
