@@ -426,6 +426,16 @@ line is written only from a back line start, which loads the word with 0 on
 the same edge. From a core reset to the next back line start the word is
 therefore never read, whatever it holds. It stays a survivor.
 
+Release 3.0's RTL draws other mutants. The check caught 27 of 30 over all
+modules and 17 of 20 in control logic (3 proved equivalent and replaced, 1
+set aside by the sign-off's rule), with the bench of release 3.0 and with the
+bench before its short-reset scene alike (run records, release 3.0). The
+survivors are release 2.2's under new numbers: 10, 12, 97 and 105 (2.2's 10,
+12, 96 and 104), on which ``make activity-mutants`` fails, 112 (the line
+delay's write word without its reset, 110 above) and 11 (the early-start
+toggle without its reset, see Early-start event), which no simulation can
+see. Mutant 109, the open-in-reset term of a clock gate, was set aside.
+
 Over all 53 mutants of the run on commit 791bcce the activity check fails on 28: four of the
 five survivors, 21 of the 42 that the testbench catches, two of the three
 that hang it, and one of the three proved equivalent. That one, mutant 103,
@@ -506,22 +516,30 @@ copy of the database, and the report names both and fails. CI runs the
 report on the placed design, ``make signoff`` on the routed one.
 
 The trial change in spare cells has a bench of its own, ``load_flag_tb``,
-which the change's patch adds to a copy of the testbench (run records, trial
-change in spare cells). It is not part of the release.
+which the trial's patch adds to a copy of the testbench (run records, trial
+change in spare cells). ``make spare-trial-sim`` runs it on the trial's
+netlist, and ``make spare-trial-sim-fault`` sees it fail on the release's.
+The trial's sign-off configuration runs ``equiv`` and ``rtl`` against the
+synthesis of the patched copy. The trial flag drives no output, so those two
+checks show that the trial leaves the block's function as it was, and only
+the load-flag bench checks the flag itself. ``make spare-report-trial`` runs
+the spare-field report with the trial's used cells, and
+``make spare-report-trial-fault`` sees it fail with the last used cell left
+out of the list. ``make activity-open-fault`` sees the activity check fail on
+the final netlist when a spare gate that stays closed is named as opened.
 
-Early-start change
-------------------
+Early-start event
+-----------------
 
-The bench of release 2.2 is release 2.1's with the change's patch
-(``eco/start_early.patch``), which make applies to a copy together with the
-RTL change. The model names ``STATUS[3]`` ``START_EARLY`` and reads ``ID`` as
-0x52464502. The driver predicts the bit from the accepted start times alone:
-a start less than 2,250 cycles after the accepted start before it, since the
-core reset was last released, is early, and an early start in the cycle after
-another is the same event. ``start_gap`` gives the distance to the next start
-and ``start_hold`` keeps a start high for several cycles, each cycle a start
-of its own. The eleven runs and their plusargs are unchanged, and the new
-scenes go into four of them.
+The bench of release 2.2 added the early-start scenes as a patch. Release 3.0
+has them in the bench itself, with ``ID`` read as 0x52464503. The model names
+``STATUS[3]`` ``START_EARLY``. The driver predicts the bit from the accepted
+start times alone: a start less than 2,250 cycles after the accepted start
+before it, since the core reset was last released, is early, and an early
+start in the cycle after another is the same event. ``start_gap`` gives the
+distance to the next start and ``start_hold`` keeps a start high for several
+cycles, each cycle a start of its own. The scenes are in four of the eleven
+runs.
 
 .. list-table::
    :header-rows: 1
@@ -533,7 +551,7 @@ scenes go into four of them.
    * - ``ordering``
      - reads of 0x000, 0x100, 0x1000, 0x2000 and 0x3000; starts 1,000,
        2,000, 2,249 and 2,250 cycles after the one before
-     - ``ID`` 0x52464502, the memory words, DECERR with data 0; every
+     - ``ID`` 0x52464503, the memory words, DECERR with data 0; every
        ``STATUS`` bit and ``irq`` after each start, bit 3 set by the first
        three and not at 2,250; a write of 1 clears it, writes of 0x7FF7 and
        of 0x8 with byte 0 off do not; ``irq`` low with ``IRQ_ENABLE`` 0x7FF7
@@ -555,31 +573,13 @@ scenes go into four of them.
    * - ``axi_reset``
      - an early start, then ``aresetn`` in that line
      - bit 3 and ``irq`` high before the reset; ``STATUS`` 0, ``ID``
-       0x52464502, ``IRQ_ENABLE`` 0 and ``irq`` low after it, and still
+       0x52464503, ``IRQ_ENABLE`` 0 and ``irq`` low after it, and still
        clear after the next start
 
-On release 2.1's RTL the new bench fails ``ordering`` and ``axi_reset`` at
+On release 2.1's RTL these scenes failed ``ordering`` and ``axi_reset`` at
 the ``ID`` read, ``extremes`` at ``STATUS`` after the cut line, and
-``core_reset`` at ``STATUS`` after the two-cycle start at offset 8. The
-change's sign-off configuration runs the bench, coverage and mutants on the
-patched copy, and gate simulation on the copy's synthesis and on the change's
-final netlist.
-
-The change's own checks, run by ``make signoff``, are the four-state bench on
-the patched RTL, the scan shift through every chain of the change's netlist,
-the stage and fanout reports of the change's routed database, the spare field
-report with the change's used cells (``make spare-report-start-early``), and
-the activity check on the change's final netlist with the spare gates that
-the change opened (``make activity-start-early``), each of which must pass
-every edge of its clock in every span while every other spare gate stays
-closed. ``make base-check`` compares the rebuilt release layout's final DEF
-with release 2.1's SHA-256. Each of these three is seen to fail once: the
-base check on a copy of the DEF with one spare cell moved by one site
-(``base-check-fault``), the spare field report with the last used cell left
-out of the list (``spare-report-start-early-fault``), and the activity check
-with the first opened gate left out (``activity-start-early-fault``).
-
-These weaknesses of the change's tests are known:
+``core_reset`` at ``STATUS`` after the two-cycle start at offset 8 (release
+2.2's bench). These weaknesses are known:
 
 - After a held start, or a start 2,048 to 2,399 cycles after the one before,
   the outputs are not compared for four lines, because the interface
@@ -588,14 +588,9 @@ These weaknesses of the change's tests are known:
 - A start at offset 0 after a core reset is driven one cycle late, at offset
   1, by the way the driver and the sequence share a clock edge. Both are
   ignored, so no check changes.
-- A core reset one ``clk`` cycle long at one ``aclk`` phase can pass
-  unseen by the AXI domain's view of the core reset, and the toggles that it
-  clears then set ``STATUS`` bits (``START_EARLY``, and ``UPDATE`` in release
-  2.1 too). The interface now gives a minimum width for ``rst_n``. No run
-  tests a shorter reset.
-- Mutant 11 of the patched RTL (``start_early_toggle`` never reset)
-  survives. The core reset view masks the clearing of the toggle for every
-  reset of the stated width, so no output differs.
+- Mutant 11 (``start_early_toggle`` never reset) survives. Without the
+  reset the toggle never changes at a reset, and the change that the reset
+  makes is exactly what the core reset view masks, so no output differs.
 
 Short core resets
 -----------------
