@@ -272,6 +272,22 @@ spare-report``, ``make fanout-report`` (24 loads at most) and ``make
 stage-report`` (spread 0.678 ns) pass on it, and the farthest row point
 lies 149.2 um from a cluster.
 
+Channel mouth
+-------------
+
+Layout-trial-31 tested the cause of the overflow at the west mouth of the
+upper line-bank channel. A soft placement blockage 60 um deep in front of
+the mouth, the height of the channel and its halos, kept logic away from it,
+and global routing then ended 9 gcell edges over the reserve, 4 after repair
+(layout-trial-30: 31 and 39). Inputs, slack and slew held (inputs +0.215 ns
+setup and +0.148 ns hold, setup +0.215 ns, clock slew 79 ps), but the tree
+builder, on the moved placement, drew 7.23 mW in the clock tree and gates
+against 6.84 mW, 7.70 mW by the sign-off's count against 7.33, and the block
+37.65 mW. That misses the clock power target of 7.38 mW, so layout-trial-30
+is kept, with the stage's limit at 60 edges, and the blockage is not part of
+the flow. The overflow stays open: its cause is the upper banks' capture and
+write data crossing the mouth, and a fix must also hold the tree's power.
+
 Not checked
 -----------
 
