@@ -7,8 +7,9 @@ import sys
 
 # Largest difference in worst slack between the hand-off and the project's constraints (ns)
 # The hand-off constraints refer each port budget to one register chosen at both corners, where the
-# project's choose one at each corner. The two registers' clock arrivals differ by a fraction of a ps.
-SDC_TOLERANCE = 0.001
+# project's choose one at each corner. The two registers' clock arrivals differed by a fraction of a ps
+# up to release 2.2 and by 1.4 ps in scan shift in release 3.0, whose tree has more leaf buffers.
+SDC_TOLERANCE = 0.002
 
 # Largest difference of a port's setup, hold or clock-to-output time between model and netlist (ns)
 # A fifth of the 50 ps hold uncertainty of the constraints, so that a model error within it cannot hide
