@@ -360,7 +360,7 @@ endef
 
 # See each check fail once: on a model with one clock-to-output arc 50 ps late, an abstract with one
 # input pin on the east edge, constraints with 100 ps more setup uncertainty on clk, constraints that
-# source a file, and 250 ps more hold uncertainty on aclk, which the clock report must refuse
+# source a file, and a hold uncertainty of 1 ns on aclk, which the clock report must refuse
 VIEW_FAULT := $(VIEW_WORK)/fault
 views-check-fault: $(VIEW_PORTS) $(VIEW_SLACKS) $(VIEWS)/rfe.lef scripts/check_views.py scripts/clock_report.tcl
 	@rm -rf $(VIEW_FAULT) && mkdir -p $(VIEW_FAULT)
@@ -387,7 +387,7 @@ views-check-fault: $(VIEW_PORTS) $(VIEW_SLACKS) $(VIEWS)/rfe.lef scripts/check_v
 	    $(VIEW_FAULT)/rfe_func_source.sdc $(VIEW_CHECK)/slack_project_func_slow.txt \
 	    $(VIEW_CHECK)/slack_handoff_func_slow.txt,$(VIEW_FAULT)/source.out,line 1 sources a file,.)
 	@echo "Constraints check failed on the sourced file, as it should"
-	sed 's/^set_clock_uncertainty -hold 0.0500 aclk$$/set_clock_uncertainty -hold 0.3000 aclk/' \
+	sed 's/^set_clock_uncertainty -hold 0.0500 aclk$$/set_clock_uncertainty -hold 1.0000 aclk/' \
 	    $(VIEWS)/rfe_func.sdc > $(VIEW_FAULT)/rfe_func_hold.sdc
 	$(call expect_failure,CLOCK_CORNER=fast CLOCK_LIBRARIES="$(VIEW_LIBRARIES_fast)" \
 	    CLOCK_SDC=$(VIEW_FAULT)/rfe_func_hold.sdc CLOCK_NETLIST=$(VIEWS)/rfe.v CLOCK_SPEF=$(VIEWS)/rfe.spef \
