@@ -68,7 +68,7 @@ $(BUILD)/pdn/inputs.sha: $(BUILD)/floorplan/rfe.odb FORCE
 	$(call stamp,$(LAYOUT) $(THREADS),flow/pdn.tcl $(FLOW) $<)
 
 $(BUILD)/place/inputs.sha: $(BUILD)/pdn/rfe.odb FORCE
-	$(call stamp,$(LAYOUT) $(THREADS),flow/place.tcl flow/scan.tcl flow/spares.tcl flow/report.tcl $(FLOW) $(LAYOUT_SETTINGS) $(FUNC_SDC) $(STAGES_SDC) $<)
+	$(call stamp,$(LAYOUT) $(THREADS),flow/place.tcl flow/pin_places.tcl flow/scan.tcl flow/spares.tcl flow/report.tcl $(FLOW) $(LAYOUT_SETTINGS) $(FUNC_SDC) $(STAGES_SDC) $<)
 
 # Clock tree, routing and ECO, each from the saved database of the one before
 cts: $(BUILD)/cts/rfe.odb
@@ -425,6 +425,8 @@ check-floorplan: $(BUILD)/place/rfe.odb
 check-floorplan-fault: $(BUILD)/place/rfe.odb
 	@! CHECK_FAULT=rotate openroad -exit -no_init scripts/check_floorplan.tcl
 	@echo "Floorplan check failed on the rotated SRAM, as it should"
+	@! CHECK_FAULT=pin openroad -exit -no_init scripts/check_floorplan.tcl
+	@echo "Floorplan check failed on the moved pin place, as it should"
 
 # Pixel-path stage delays and flip-flop fanout, on the placed layout or on STAGE_DESIGN with STAGE_SPEF
 STAGE_DESIGN ?= $(BUILD)/place/rfe.odb

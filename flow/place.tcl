@@ -35,6 +35,24 @@ remove_stage_bounds
 unset_dont_touch $sram_read_nets
 set block [ord::get_db_block]
 
+# Hold every signal pin at its place in the released outline
+# The floorplan's rules placed the pins of releases 1.0 to 2.2, and the chip is routed to those places.
+# The pin placer also weighs the netlist and moved most pins of release 3.0's netlist by a few microns,
+# so the pins go back to release 2.2's places from a table. They move after global placement: moved
+# at the floorplan, the same few microns changed the whole placement, and the tree builder then took
+# 280 more clock buffers and 1.9 mW more clock power.
+source flow/pin_places.tcl
+set signal_pins [lmap port [$block getBTerms] { expr {[$port getSigType] eq "SIGNAL" ? [$port getName] : [continue]} }]
+if {[llength $signal_pins] != [llength $frozen_pin_places]} {
+    error "the design has [llength $signal_pins] signal pins, the table [llength $frozen_pin_places]"
+}
+foreach place $frozen_pin_places {
+    lassign $place name layer x y width height
+    if {[$block findBTerm $name] eq "NULL"} { error "no pin $name in the design" }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -force_to_die_boundary
+}
+puts "Placement: [llength $frozen_pin_places] signal pins held at the places of release 2.2"
+
 # Insert the spare field, then stitch the scan chains by location
 source flow/scan.tcl
 source flow/spares.tcl

@@ -521,7 +521,8 @@ proc spare_gates_branch {} {
     }
     foreach root [dict keys $nets] { dict set means $root [mean_clock_arrival $root slow] }
 
-    # Take for each gate the net with the least new wire that a delay beside the gate can bring into the window
+    # Take for each gate the net with the least new wire that a delay beside the gate can bring into the
+    # window, or else the net that comes nearest it
     set total 0.0
     set farthest 0.0
     set branches {}
@@ -544,11 +545,16 @@ proc spare_gates_branch {} {
             }
             set hops [expr {max(1, int(ceil(double($wire) / $reach)))}]
             set offset [expr {$arrival + $spare_branch_delay + ($hops - 1) * $spare_hop_delay - [dict get $means $root]}]
-            if {$offset > $spare_clock_late || $offset + $most_delay < -$spare_clock_early} continue
-            if {$best eq "" || $wire < [lindex $best 0]} { set best [list $wire $index $hops $start] }
+            set excess [expr {max(0.0, $offset - $spare_clock_late, -$spare_clock_early - $offset - $most_delay)}]
+            if {$best eq "" || $excess < [lindex $best 4] || ($excess == [lindex $best 4] && $wire < [lindex $best 0])} {
+                set best [list $wire $index $hops $start $excess]
+            }
         }
-        if {$best eq ""} { error "no net of the $root tree has room for $name in the arrival window" }
-        lassign $best wire index hops start
+        if {$best eq ""} { error "no net of the $root tree has room for $name" }
+        if {[lindex $best 4] > 0} {
+            puts [format "Spare field: %s takes the nearest net to the arrival window, %.3f ns outside it" $name [lindex $best 4]]
+        }
+        lassign $best wire index hops start excess
         set candidates [dict get $nets $root]
         lassign [lindex $candidates $index] net arrival loads points
         dict set nets $root [lreplace $candidates $index $index [list $net $arrival [expr {$loads + 1}] $points]]

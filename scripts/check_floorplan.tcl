@@ -192,6 +192,31 @@ foreach port [$block getBTerms] {
     }
 }
 check {[llength $wrong] == 0} "port sides ([llength $wrong] wrong[expr {[llength $wrong] ? ": [lrange $wrong 0 4]" : ""}])"
+# Check every signal pin against the places of the released outline
+source flow/pin_places.tcl
+if {[info exists ::env(CHECK_FAULT)] && $::env(CHECK_FAULT) eq "pin"} {
+    lassign [lindex $frozen_pin_places 0] name layer x y width height
+    puts "Moving the place of $name by 0.48 um in the table as a planted fault"
+    lset frozen_pin_places 0 [list $name $layer [expr {$x + 0.48}] $y $width $height]
+}
+set moved {}
+foreach place $frozen_pin_places {
+    lassign $place name layer x y width height
+    set port [$block findBTerm $name]
+    if {$port eq "NULL"} {
+        lappend moved "$name missing"
+        continue
+    }
+    set pin [lindex [$port getBPins] 0]
+    set box [lindex [$pin getBoxes] 0]
+    lassign [box_microns $box] llx lly urx ury
+    if {[[$box getTechLayer] getName] ne $layer || abs(($llx + $urx) / 2 - $x) > 0.001 || abs(($lly + $ury) / 2 - $y) > 0.001
+        || abs($urx - $llx - $width) > 0.001 || abs($ury - $lly - $height) > 0.001} {
+        lappend moved $name
+    }
+}
+check {[llength $moved] == 0} "signal pins at the places of release 2.2 ([llength $moved] moved[expr {[llength $moved] ? ": [lrange $moved 0 4]" : ""}])"
+
 set centre [expr {($die_llx + $die_urx) / 2}]
 foreach name {clk aclk rst_n aresetn} {
     lassign [box_microns [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]] llx
