@@ -135,3 +135,5 @@ layout-trial-28,2026-12-22,detailed route,,,,28,0,,"trial-27 preferring a shared
 layout-trial-29,2026-12-22,detailed route,,,,29,0,,"every port register leaf fitted twice, without shared leads: one front input leaf 0.026 ns late at the tree stage for want of room on the nets above; not signed off (record: spare clocks and input hold)"
 layout-trial-30,2026-12-22,sign-off layout,0.212,0.000,0.079,39,0,,"every port register leaf fitted twice, the group's lead buffers among its sources: 71 branch cells, 5,721 um of new wire, longest hop 137 um, spare gate clock nets 12 um at most, clock slew 81.1 ps, clock tree and gates 6.84 mW + 0.26 mW branches + 0.20 mW port leaves, 37.36 mW; inputs +0.213/+0.130 ns (ECO stage +0.218/+0.138); spare field, fanout (24) and stage (0.678 ns) reports pass; so-t30 (record: spare clocks and input hold)"
 layout-trial-31,2026-12-22,sign-off layout,0.215,0.000,0.083,4,0,,"trial-30 with a soft blockage 60 um deep at the west mouth of the upper line-bank channel: global route 9 edges over (4 after repair, trial-30 31 and 39); inputs +0.215/+0.148 ns, clock slew 79 ps, but clock tree and gates 7.23 mW (sign-off 7.70 mW), 37.65 mW, over the clock power target; not kept (record: spare clocks and input hold)"
+layout-trial-31b,2026-12-22,sign-off layout,0.253,0.000,0.086,1,0,,"signal pins held at release 2.2's places at the floorplan: placement moved, 2,019 clk tree buffers, clock tree and gates 8.76 mW, 39.22 mW over the goal; input leaves with shared leads left one leaf 0.064 ns late; not kept (record: spare clocks and input hold)"
+layout-trial-32,2026-12-22,sign-off layout,0.228,0.000,0.072,39,0,,"signal pins moved to release 2.2's places after global placement, spare gate takes the net nearest the arrival window: 1,729/83 tree buffers, clock tree and gates 6.72 mW (sign-off 7.31), slew 84.7 ps, 37.47 mW; inputs +0.228/+0.159 ns; fanout 21, spread 0.639 ns; the release flow (record: spare clocks and input hold)"
