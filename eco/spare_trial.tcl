@@ -21,7 +21,7 @@ set before [note_cells]
 
 # Find the flag's sources and the spare cells
 # The flag is set by the load acknowledge and cleared by a copy of the window clear, in the cluster
-# nearest that copy, and takes the copy's reset.
+# nearest that copy, and takes the copy's reset from its buffer tree.
 set cluster spare_open39
 set cluster_prefix ${cluster}_
 set set_net [$block findNet u_peak_servo.load_ack]
@@ -32,6 +32,42 @@ foreach iterm [$clear_net getITerms] {
     if {[$iterm isOutputSignal]} { set reset_net [[[$iterm getInst] findITerm RESET_B] getNet] }
 }
 if {$reset_net eq "NULL"} { error "no reset at the driver of [$clear_net getName]" }
+
+# Take the nearest net of the same reset buffer tree that has room for one more load
+# The copy's own reset net may already drive the library's fanout limit of eight pins.
+proc input_loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr count } }
+    return $count
+}
+proc buffer_driver {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {_buf_} [[[$driver getInst] getMaster] getName]]} { return NULL }
+    return [$driver getInst]
+}
+set root $reset_net
+while {[set buffer [buffer_driver $root]] ne "NULL"} { set root [[$buffer findITerm A] getNet] }
+set tree [list $root]
+for {set index 0} {$index < [llength $tree]} {incr index} {
+    foreach iterm [[lindex $tree $index] getITerms] {
+        if {[$iterm isInputSignal] && [regexp {_buf_} [[[$iterm getInst] getMaster] getName]]} {
+            lappend tree [[[$iterm getInst] getFirstOutput] getNet]
+        }
+    }
+}
+lassign [[$block findInst ${cluster_prefix}sdfrbp_0] getLocation] flop_x flop_y
+set best ""
+foreach net $tree {
+    if {[input_loads $net] >= 8} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
+}
+if {$best eq ""} { error "no net of the reset tree of [$reset_net getName] has room for a load" }
+set reset_net [lindex $best 0]
+
 proc spare_pin {name pin} {
     set inst [[ord::get_db_block] findInst $::cluster_prefix$name]
     if {$inst eq "NULL"} { error "no spare cell $::cluster_prefix$name" }
