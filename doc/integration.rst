@@ -7,14 +7,15 @@ for the power ring. The outline is fixed. This document gives what you must
 provide around the macro at chip level, working from the hand-off views alone.
 Ports and registers are in the interface document.
 
-Release 2.2 is release 2.1's layout with a change in metal only (see Release
-2.2 below), and everything else in this document holds for both. Release 2.1
-closes the block at 144 MHz, and the same layout serves the
-120 MHz grade. Figures come from two runs of release 2.1 unless another run
-is named. Sign-off run signoff-16 (commit c9ca177) built the layout from an
-empty build folder. The hand-off views run of release 2.1 (views-2) wrote the
-views from a build whose final DEF is identical to that of signoff-16, and
-measured the clock, port and scan figures on them in the open timer, OpenSTA.
+Release 3.0 is a new base for the chip's next full mask set: every mask
+layer is new, while the outline, the pins and their places, the clocks, the
+port budgets, the memories and the power goal are release 2.2's (see Release
+3.0 below). Figures of release 3.0 name their run. The tables of clock
+arrivals, port times and scan chains below come from release 2.1's runs,
+sign-off run signoff-16 (commit c9ca177) and the hand-off views run views-2,
+measured in the open timer, OpenSTA, and are kept as that release's until
+they are measured again; the release 3.0 section gives the figures that
+changed.
 
 Views
 -----
@@ -375,32 +376,43 @@ gate, one flip-flop and two gates in eight nets, rerouted 11 nets, and kept
 every slack of the block to 0.1 ps (run records, trial change in spare
 cells).
 
-Release 2.2
+Release 3.0
 -----------
 
-Release 2.2 adds one status event and steps the version, in metal only on
-release 2.1's layout, from 17 spare cells (specification, late change in
-metal only). For the chip, these change:
+Release 3.0 writes release 2.2's change into the RTL and fixes at their
+cause the weaknesses that release 2.1's base layers left (specification,
+clocks, resets and modes; early-start event; spare cells). For the chip,
+these change:
 
-- ``STATUS[3]`` is ``START_EARLY``: a front line start came sooner than 2,250
-  cycles after the one before. ``IRQ_ENABLE[3]`` enables it onto ``irq``. In
-  release 2.1 the bit always reads 0.
-- ``ID`` reads 0x52464502 (release 2.1: 0x52464501). Read it to tell the two
-  layouts apart.
-- ``rst_n`` must stay low for at least four ``clk`` cycles, as in release
-  2.1, which the interface document now states.
+- Every mask layer is new. The GDS, the LEF, the netlist, the SPEF, both
+  timing models and both SDC files must be taken again.
+- ``ID`` reads 0x52464503 (release 2.2: 0x52464502, release 2.1:
+  0x52464501). ``STATUS[3]`` (``START_EARLY``) works as in release 2.2.
+- ``rst_n`` has no minimum width. The core is held in reset for at least
+  four ``clk`` cycles and the AXI domain sees it in reset until two ``aclk``
+  edges after it, so a core reset alone never sets a ``STATUS`` bit (see
+  Resets).
+- The spare field keeps its 996 cells and its reach. Each spare clock gate
+  is now clocked through a short branch of its own, so a spare flip-flop
+  brought into use comes within -0.15 to +0.45 ns of the mean clock
+  arrival without joining a far leaf.
+- The pixel input registers are clocked about 0.03 ns before the mean at the
+  fast corner, which gives the inputs more hold margin (sign-off run
+  signoff-21: +0.228 ns of setup at the slow corner and +0.159 ns of hold at
+  the fast corner, against +0.290 and +0.105 ns in release 2.2).
 
-Ports, pins, clocks, port budgets, the outline, the supply pins and the scan
-chains stay as they are. ``make views-start-early`` writes the change's views
-into ``build/rfe-start-early/layout/views`` and ``make
-views-check-start-early`` checks them as for the release. The LEF is identical
-to release 2.1's, byte for byte, since the abstract's obstructions cover the
-signal layers whole. The GDS, the netlist, the SPEF and both timing models are
-new, and the spare report lists the used cells. In views-3 the port times of
-the change's netlist view differ from release 2.1's by 2.7 ps at most
-(``s_axi_rdata[0]``, slow corner). The three spare clock gates
-that the change opened pass every edge of their clocks (one on ``clk``, two
-on ``aclk``).
+The LEF of release 3.0 (hand-off views run views-4, from the final DEF of
+signoff-21) against release 2.2's (``make views-start-early`` on a checkout
+of release 2.2's commit 3288a5d, whose rebuilt change DEF was release 2.2's
+to the bit): the size (2,153.76 x 1,455.30 um), the 191 pins with their
+names, directions, uses, layers and shapes, their order and the
+obstructions are identical. The two files differ only in the antenna
+figures of 162 pins (the gate, diffusion, partial metal and cut areas and
+the antenna ratios), which follow the cells and wires behind each pin in
+the new base layers. Reread them for the chip's antenna check. ``make
+views-check`` passed on views-4: the hand-off constraints give the project's
+worst slacks within 0.3 ps, and the timing models give every port's setup,
+hold and clock-to-output times within 8.2 ps of the routed netlist's.
 
 SRAM test pins
 --------------

@@ -887,6 +887,16 @@ and the AXI registers sit in the centre, under the AXI pins on the north edge.
 Placement blockages keep the SRAM channels for their own logic, and every
 macro has a halo of at least 20 um.
 
+The pins are placed by side from the data flow: pixel inputs on the west
+edge between the two correction memories, front above the middle and back
+below it, pixel outputs on the east edge at the stitchers and the lower
+channel, AXI, clocks and resets on the north edge, scan in order on the south edge. The pin placer also weighs the
+netlist, so a new netlist would move the pins by a few microns. From release
+3.0 every signal pin is held at its place in release 2.2, where the chip is
+routed to it (``flow/pin_places.tcl``, generated from release 2.2's final
+DEF). The pins move to those places after global placement, which the
+floorplan's own pin places have led.
+
 The core area is the synthesized cell area plus the SRAM area of
 6 x 784.48 x 191.34 = 900,614 um2, divided by the starting utilization of 53%.
 The width is taken at an aspect of 1.5 and rounded down to the 0.48 um site,

@@ -137,3 +137,10 @@ layout-trial-30,2026-12-22,sign-off layout,0.212,0.000,0.079,39,0,,"every port r
 layout-trial-31,2026-12-22,sign-off layout,0.215,0.000,0.083,4,0,,"trial-30 with a soft blockage 60 um deep at the west mouth of the upper line-bank channel: global route 9 edges over (4 after repair, trial-30 31 and 39); inputs +0.215/+0.148 ns, clock slew 79 ps, but clock tree and gates 7.23 mW (sign-off 7.70 mW), 37.65 mW, over the clock power target; not kept (record: spare clocks and input hold)"
 layout-trial-31b,2026-12-22,sign-off layout,0.253,0.000,0.086,1,0,,"signal pins held at release 2.2's places at the floorplan: placement moved, 2,019 clk tree buffers, clock tree and gates 8.76 mW, 39.22 mW over the goal; input leaves with shared leads left one leaf 0.064 ns late; not kept (record: spare clocks and input hold)"
 layout-trial-32,2026-12-22,sign-off layout,0.228,0.000,0.072,39,0,,"signal pins moved to release 2.2's places after global placement, spare gate takes the net nearest the arrival window: 1,729/83 tree buffers, clock tree and gates 6.72 mW (sign-off 7.31), slew 84.7 ps, 37.47 mW; inputs +0.228/+0.159 ns; fanout 21, spread 0.639 ns; the release flow (record: spare clocks and input hold)"
+bench-short-reset-1,2026-12-22,sign-off bench,,,,,,,"core_reset run with the short-reset scene on release 2.2's RTL (patched copy of 3288a5d): fails in its first two pulses (SLVERR for a written word; STATUS 0x6 and irq after a reset alone); on release 3.0's RTL every run passes, 99.86% lines, 98.88% branches, mutants 27/30 and 17/20 (sb-mut-2) (record: release 3.0)"
+pre-1,2026-12-22,sign-off,0.212,0.000,0.079,39,0,3134367,"SIGNOFF_ARGS-less make signoff in a scratch build of layout-trial-30: rfe 29 passed, record failed (excepted endpoints 12 against 10 recorded), trial 30 passed, record failed (no rows yet); own checks pass but the line-loop seeds; views-check then failed by 1.4 ps against its 1 ps tolerance and the clock report's fault no longer failed (record: release 3.0)"
+signoff-21,2026-12-22,sign-off,0.228,0.000,0.072,39,0,3134367,"release 3.0 record run, commit a12194d, SIGNOFF_ARGS=--record make signoff from an empty build folder: SIGNOFF PASS rfe (29 passed), 37.47 mW, inputs +0.228/+0.159 ns, slew 84.7 ps, bench 28 s, final DEF 07401ecb...; trial change FAIL electrical (fanout 9 on the flag's reset net); own checks pass but the line-loop seeds; 36 min 47 s (record: release 3.0)"
+trial-check-1,2026-12-22,sign-off,,,,,0,,"the trial with its reset taken from a net of the reset tree with room, on the layout of signoff-21: electrical, equiv, rtl, frozen, slack, routing and placement pass; load-flag bench passes (record: release 3.0)"
+views-4,2026-12-22,hand-off views,,,,,,,"make views and make views-check on the build of signoff-21: View check passed (constraints within 0.3 ps, models within 8.2 ps); LEF equals release 2.2's but for the antenna figures of 162 pins (record: release 3.0)"
+drc-extra-7,2026-12-22,sign-off DRC,,,,,0,,"signoff/rfe_extra.toml --only drc on the GDS of signoff-21: 862 rules with the kit's extra set, no marker, 1,502 s (record: release 3.0)"
+timing-120-3,2026-12-22,sign-off timing,1.617,0.000,0.072,,,,"--only slack,power on the final DEF of signoff-21 with the 120 MHz constraints in a scratch copy: setup +1.617 ns, 31.22 mW at 120 MHz (record: release 3.0)"

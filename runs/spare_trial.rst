@@ -254,3 +254,27 @@ drop, the bench, mutants and the netlist simulation of the sign-off) were not
 run on the trial layout. The moved variant has no GDS and was given to the
 frozen check alone. The flag is not in ``doc/interface.rst``, since it is not
 part of the release.
+
+On the release 3.0 base
+-----------------------
+
+The trial runs again on the release 3.0 layout, now in its own sign-off
+configuration with ``equiv`` and ``rtl`` against the synthesis of its patched
+copy (``make spare-trial-synth spare-trial-design``). The flag still has no
+reader, so that synthesis equals the release's, and the two checks show that
+the trial leaves the block's function as it was; the load-flag bench remains
+the check of the flag itself.
+
+In the record run signoff-21 the trial's sign-off failed one check::
+
+   fail fanout/func/slow_1p08V_125C: 1 pins over; worst rebuffer5515/Y 9 (at most 8)
+
+The flag took its reset from the net of the window clear's own flip-flop,
+which on this layout already drove eight pins. The script now walks that
+reset buffer tree and takes the nearest net with fewer than eight loads
+(``net8082``). On the layout of signoff-21 electrical, ``equiv``, ``rtl``,
+``frozen``, slack, routing and placement then passed (trial-check-1), the
+load-flag bench passed, and the whole trial configuration was recorded again
+({TRIALREC}). The trial uses ``spare_open39``'s ``nor2_0``, ``inv_0``,
+``slgcp_0`` and ``sdfrbp_0`` and reroutes 9 nets; the spare-field report with
+that list passes and fails with the last cell left out.
