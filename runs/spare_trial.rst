@@ -275,6 +275,6 @@ reset buffer tree and takes the nearest net with fewer than eight loads
 (``net8082``). On the layout of signoff-21 electrical, ``equiv``, ``rtl``,
 ``frozen``, slack, routing and placement then passed (trial-check-1), the
 load-flag bench passed, and the whole trial configuration was recorded again
-({TRIALREC}). The trial uses ``spare_open39``'s ``nor2_0``, ``inv_0``,
+(signoff-21b, SIGNOFF PASS, 30 passed). The trial uses ``spare_open39``'s ``nor2_0``, ``inv_0``,
 ``slgcp_0`` and ``sdfrbp_0`` and reroutes 9 nets; the spare-field report with
 that list passes and fails with the last cell left out.

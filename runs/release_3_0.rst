@@ -1,0 +1,120 @@
+Release 3.0
+===========
+
+Release 3.0 is a new base on release 2.2's outline and pins: the early-start
+event in the RTL, the core reset stretched and seen whole by the AXI domain,
+the spare clock gates on branches of their own and the input registers'
+clock arrival a target of the tree step. ``make signoff`` builds the block
+and the trial change in spare cells and runs both sign-off configurations
+with the project's own checks.
+
+* signoff-21, ``SIGNOFF_ARGS=--record make signoff`` on commit a12194d from
+  an empty build folder. It wrote the rows of ``runs/signoff.csv`` for
+  ``rfe``. The trial change failed its fanout check there (run records, trial
+  change in spare cells, on the release 3.0 base).
+* signoff-21b, ``signoff run signoff/rfe_spare_trial.toml --record`` on
+  commit 3c63e7f, the last commit that changed code, on signoff-21's build
+  with the trial made again by the mended script. It wrote the trial's rows.
+  Commit 3c63e7f changed only ``eco/spare_trial.tcl`` against a12194d, so
+  the release layout of signoff-21 stands.
+* signoff-22, ``SIGNOFF_ARGS=--release make signoff`` on the release commit,
+  from an empty build folder. Between 3c63e7f and the release commit only
+  documents, run records, the sign-off record and the README picture
+  changed.
+
+Two record runs before signoff-21 were stopped: one on commit 9a48537 when
+the view check's tolerance and the clock report's fault changed, and one on
+commit b8bb7dd when the comparison of the LEF with release 2.2's showed 140
+signal pins moved (run records, spare clocks and input hold, pin places).
+A whole run of layout-trial-30 in a scratch build (pre-1) had passed every
+check but ``record``, whose excepted endpoints rose from 10 to 12 with the
+reset stretch's paths.
+
+Verdicts of signoff-21::
+
+   SIGNOFF PASS rfe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL rfe_spare_trial (not signed off): 29 passed; failed: electrical
+
+and of signoff-21b::
+
+   SIGNOFF PASS rfe_spare_trial: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Final DEF SHA-256 ``07401ecb...`` (the same as layout-trial-32's). The extra
+rules ran on its GDS on their own (drc-extra-7, ``signoff/rfe_extra.toml
+--only drc`` on a folder holding the DEF and GDS): 862 rules, no marker, in 1,502 s.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - figure
+     - release 2.2 (signoff-19)
+     - release 3.0 (signoff-21)
+   * - setup / hold WNS
+     - +0.284 / +0.082 ns
+     - +0.228 / +0.072 ns
+   * - pixel inputs, setup / hold
+     - +0.290 / +0.105 ns
+     - +0.228 / +0.159 ns
+   * - pixel inputs after the tree and after the ECO, project's report
+     - +0.262 / +0.130, +0.273 / +0.139 ns
+     - +0.210 / +0.142, +0.252 / +0.173 ns
+   * - workload power, clock tree and gates
+     - 37.37 mW, 7.48 mW
+     - 37.47 mW, 6.72 mW (sign-off's clock count 7.31 mW)
+   * - worst clock slew, typical
+     - 138 ps
+     - 85 ps
+   * - spare gate clock net, longest
+     - 526 um
+     - 10 um
+   * - cells after synthesis, flip-flops
+     - 34,780, 9,178 (the change's copy)
+     - 34,707, 9,182
+   * - stage spread, loads on one flip-flop
+     - 0.648 ns, 24
+     - 0.639 ns, 24
+   * - static IR drop
+     - 0.043%
+     - 0.042%
+   * - mutants, all and control
+     - 27 of 30, 17 of 20
+     - 27 of 30, 17 of 20
+   * - coverage, lines and branches
+     - 99.9%, 99.2%
+     - 99.9%, 98.9%
+   * - bench runs' time
+     - 30 s
+     - 28 s
+   * - global route, gcell edges over the reserve (after repair)
+     - 0
+     - 36 (39)
+
+The project's own checks in signoff-21: four-state, activity of the RTL and
+the final netlist, correlator sums, scan shift through every chain, stage
+spread, fanout, spare field and floorplan pass; the line-loop seeds fail as
+listed in ``signoff/pending``. For the trial change: the load-flag bench on
+the trial netlist, its failure on the release netlist, the spare field with
+the trial's used cells and its failure with one left out, and the activity
+check's failure with a closed gate named as opened.
+
+Trial change
+------------
+
+The trial (``eco/spare_trial.tcl``) wires a load flag from ``spare_open39``'s
+gate, one flip-flop, a ``nor2`` and an ``inv`` on the routed release layout,
+rerouting 9 nets with no cell added, removed or moved. Its sign-off
+configuration compares the layout with the synthesis of the patched copy:
+``equiv``, ``rtl`` and ``frozen`` (base layers, placement, clock
+tree, ports, pins, pin order, outline) pass, no cell is added, removed,
+resized or moved, and the trial's slack equals the release's to the
+picosecond (setup +0.228 ns, hold +0.072 ns, 37.47 mW).
+
+Not run
+-------
+
+Release 3.0 was timed at 120 MHz only for setup and power (timing-120-3). No
+density fill was added.
