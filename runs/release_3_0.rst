@@ -17,10 +17,20 @@ with the project's own checks.
   with the trial made again by the mended script. It wrote the trial's rows.
   Commit 3c63e7f changed only ``eco/spare_trial.tcl`` against a12194d, so
   the release layout of signoff-21 stands.
-* signoff-22, ``SIGNOFF_ARGS=--release make signoff`` on the release commit,
-  from an empty build folder. Between 3c63e7f and the release commit only
-  documents, run records, the sign-off record and the README picture
-  changed.
+* signoff-22, ``SIGNOFF_ARGS=--release make signoff`` on the release commit
+  641247a, from an empty build folder. Between 3c63e7f and the release commit
+  only documents, run records, the sign-off record and the README picture
+  changed. Both configurations gave SIGNOFF PASS with the record and goals
+  met, and the project's own checks passed but the listed line-loop seeds.
+  The machine it ran on was then replaced, and its log went with it; its
+  total time was not written down.
+* signoff-23, the same release run on the same commit from an empty build
+  folder on the new machine, with the same tool versions: the same verdicts,
+  the final DEF SHA-256 ``07401ecb...`` again, the same figures as
+  signoff-21 (setup +0.228 ns, hold +0.072 ns, 37.47 mW, IR 0.042%, mutants
+  27 of 30 and 17 of 20, coverage 99.86% and 98.88%, latency 18, update 211
+  to 212), the bench's eleven runs 31.7 s together, and 15 own checks passed,
+  1 open (the line-loop seeds), 0 failed, in 34 min 58 s.
 
 Two record runs before signoff-21 were stopped: one on commit 9a48537 when
 the view check's tolerance and the clock report's fault changed, and one on
@@ -38,6 +48,13 @@ Verdicts of signoff-21::
 and of signoff-21b::
 
    SIGNOFF PASS rfe_spare_trial: 30 passed; not applicable: rebuilt, levels, faults, record
+
+and of the release runs signoff-22 and signoff-23::
+
+   SIGNOFF PASS rfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS rfe_spare_trial: 31 passed; not applicable: rebuilt, levels, faults
+
+with ``record`` 18 of 18 and ``goals`` 7 of 7 in each.
 
 Final DEF SHA-256 ``07401ecb...`` (the same as layout-trial-32's). The extra
 rules ran on its GDS on their own (drc-extra-7, ``signoff/rfe_extra.toml

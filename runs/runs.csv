@@ -144,3 +144,7 @@ trial-check-1,2026-12-22,sign-off,,,,,0,,"the trial with its reset taken from a 
 views-4,2026-12-22,hand-off views,,,,,,,"make views and make views-check on the build of signoff-21: View check passed (constraints within 0.3 ps, models within 8.2 ps); LEF equals release 2.2's but for the antenna figures of 162 pins (record: release 3.0)"
 drc-extra-7,2026-12-22,sign-off DRC,,,,,0,,"signoff/rfe_extra.toml --only drc on the GDS of signoff-21: 862 rules with the kit's extra set, no marker, 1,502 s (record: release 3.0)"
 timing-120-3,2026-12-22,sign-off timing,1.617,0.000,0.072,,,,"--only slack,power on the final DEF of signoff-21 with the 120 MHz constraints in a scratch copy: setup +1.617 ns, 31.22 mW at 120 MHz (record: release 3.0)"
+ci-rel30-1,2026-12-22,CI,,,,,,,".ci/run with an empty HOME on a clean clone of commit 3c63e7f: 15 passed in 11 min 22 s (record: release 3.0)"
+signoff-22,2026-12-22,sign-off,0.228,0.000,0.072,39,0,3134367,"release 3.0, commit 641247a, SIGNOFF_ARGS=--release make signoff from an empty build folder: SIGNOFF PASS rfe (30 passed, record 18 of 18, goals 7 of 7) and SIGNOFF PASS rfe_spare_trial (31 passed, record 18 of 18, goals 7 of 7); own checks pass but the line-loop seeds; log lost with its machine, time not written down (record: release 3.0)"
+ci-rel30-2,2026-12-22,CI,,,,,,,".ci/run with an empty HOME on a clean clone of commit 641247a: 15 passed in 10 min 39 s (record: release 3.0)"
+signoff-23,2026-12-22,sign-off,0.228,0.000,0.072,39,0,3134367,"release 3.0 again on a new machine, commit 641247a, SIGNOFF_ARGS=--release make signoff from an empty build folder: SIGNOFF PASS rfe (30 passed, record 18 of 18, goals 7 of 7) and SIGNOFF PASS rfe_spare_trial (31 passed, record 18 of 18, goals 7 of 7); final DEF 07401ecb... as signoff-21; 37.47 mW; bench 31.7 s; own checks 15 passed, 1 open (line-loop seeds); 34 min 58 s (record: release 3.0)"
