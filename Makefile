@@ -290,11 +290,14 @@ $(VIEWS)/rfe_clocks.rpt: $(VIEW_WORK)/clocks_slow.log $(VIEW_WORK)/clocks_fast.l
 	for log in $^; do sed -n '/^Clock insertion delays/,$$p' $$log; done > $@
 	@grep "^aclk may" $@
 
+# Run the clock report on the view netlist and SPEF
+# $(1) corner, $(2) constraints
+clock_report = CLOCK_CORNER=$(1) CLOCK_LIBRARIES="$(VIEW_LIBRARIES_$(1))" CLOCK_SDC=$(2) \
+    CLOCK_NETLIST=$(VIEWS)/rfe.v CLOCK_SPEF=$(VIEWS)/rfe.spef $(STA) scripts/clock_report.tcl
+
 $(VIEW_WORK)/clocks_%.log: $(VIEWS)/rfe.v $(VIEWS)/rfe.spef $(VIEWS)/rfe_func.sdc scripts/clock_report.tcl
 	@mkdir -p $(@D)
-	CLOCK_CORNER=$* CLOCK_LIBRARIES="$(VIEW_LIBRARIES_$*)" CLOCK_SDC=$(VIEWS)/rfe_func.sdc \
-	CLOCK_NETLIST=$(VIEWS)/rfe.v CLOCK_SPEF=$(VIEWS)/rfe.spef $(STA) scripts/clock_report.tcl > $@.new 2>&1 \
-	    || { tail -20 $@.new; exit 1; }
+	$(call clock_report,$*,$(VIEWS)/rfe_func.sdc) > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
 	@mv $@.new $@
 
 # Checks of the views in the open timer, with nothing but the views and the kit's Liberty
@@ -358,11 +361,22 @@ define expect_failure
 	@$(1) > $(2) 2>&1; status=$$?; grep -E '$(4)' $(2); test $$status -ne 0 && grep -q -E '$(3)' $(2)
 endef
 
+# Write the hand-off constraints with one clock's arrival moved later by a source latency, which leaves
+# 50 ps of one skew window of the views' clock report
+# $(1) clock, $(2) corner, $(3) field of that window in the report's line of both windows
+define clock_shift
+	awk '/^aclk may reach/ { printf "set_clock_latency -source %.4f [get_clocks $(1)]\n", $$$(3) - 0.05 }' \
+	    $(VIEW_WORK)/clocks_$(2).log | cat $(VIEWS)/rfe_func.sdc - > $(VIEW_FAULT)/rfe_func_$(1)_$(2).sdc
+	@tail -1 $(VIEW_FAULT)/rfe_func_$(1)_$(2).sdc | grep -E "^set_clock_latency -source [0-9]+\.[0-9]{4} \[get_clocks $(1)\]$$"
+endef
+
 # See each check fail once: on a model with one clock-to-output arc 50 ps late, an abstract with one
 # input pin on the east edge, constraints with 100 ps more setup uncertainty on clk, constraints that
-# source a file, and a hold uncertainty of 1 ns on aclk, which the clock report must refuse
+# source a file, and two clock arrivals moved by a source latency, which leave a skew window of 50 ps
+# for the clock report to refuse (aclk later at the fast corner, clk later at the slow one)
 VIEW_FAULT := $(VIEW_WORK)/fault
-views-check-fault: $(VIEW_PORTS) $(VIEW_SLACKS) $(VIEWS)/rfe.lef scripts/check_views.py scripts/clock_report.tcl
+views-check-fault: $(VIEW_PORTS) $(VIEW_SLACKS) $(VIEWS)/rfe.lef scripts/check_views.py scripts/clock_report.tcl \
+    $(VIEW_WORK)/clocks_slow.log $(VIEW_WORK)/clocks_fast.log
 	@rm -rf $(VIEW_FAULT) && mkdir -p $(VIEW_FAULT)
 	$(PYTHON_EXE) scripts/check_views.py alter-model $(VIEW_MODEL_slow) 'out_front_data[0]' 0.05 $(VIEW_FAULT)/model.lib
 	$(call view_ports,model,slow,$(VIEW_FAULT)/model.lib,$(VIEW_FAULT)/ports_model.txt)
@@ -387,12 +401,14 @@ views-check-fault: $(VIEW_PORTS) $(VIEW_SLACKS) $(VIEWS)/rfe.lef scripts/check_v
 	    $(VIEW_FAULT)/rfe_func_source.sdc $(VIEW_CHECK)/slack_project_func_slow.txt \
 	    $(VIEW_CHECK)/slack_handoff_func_slow.txt,$(VIEW_FAULT)/source.out,line 1 sources a file,.)
 	@echo "Constraints check failed on the sourced file, as it should"
-	sed 's/^set_clock_uncertainty -hold 0.0500 aclk$$/set_clock_uncertainty -hold 1.0000 aclk/' \
-	    $(VIEWS)/rfe_func.sdc > $(VIEW_FAULT)/rfe_func_hold.sdc
-	$(call expect_failure,CLOCK_CORNER=fast CLOCK_LIBRARIES="$(VIEW_LIBRARIES_fast)" \
-	    CLOCK_SDC=$(VIEW_FAULT)/rfe_func_hold.sdc CLOCK_NETLIST=$(VIEWS)/rfe.v CLOCK_SPEF=$(VIEWS)/rfe.spef \
-	    $(STA) scripts/clock_report.tcl,$(VIEW_FAULT)/clocks.out,^FAIL: the paths between the clocks,^(aclk may|FAIL))
-	@echo "Clock report failed on the larger hold uncertainty, as it should"
+	$(call clock_shift,aclk,fast,8)
+	$(call expect_failure,$(call clock_report,fast,$(VIEW_FAULT)/rfe_func_aclk_fast.sdc),\
+	    $(VIEW_FAULT)/clocks_late.out,^FAIL: aclk may reach its pin only 0.0[0-9]* ns after clk at the fast corner,^(aclk may|FAIL))
+	@echo "Clock report failed on aclk moved later at the fast corner, as it should"
+	$(call clock_shift,clk,slow,12)
+	$(call expect_failure,$(call clock_report,slow,$(VIEW_FAULT)/rfe_func_clk_slow.sdc),\
+	    $(VIEW_FAULT)/clocks_early.out,^FAIL: aclk may reach its pin only 0.0[0-9]* ns before clk at the slow corner,^(aclk may|FAIL))
+	@echo "Clock report failed on clk moved later at the slow corner, as it should"
 
 # Picture of the routed layout
 picture-routed: $(BUILD)/final/rfe_routed.png

@@ -93,13 +93,16 @@ your timing of the chip cannot see them. You must therefore deliver the two
 rising edges to the ``clk`` and ``aclk`` pins within 100 ps of each other at
 every corner.
 
-The limit comes from the worst slack of the paths between the two clocks in
-the hand-off views run of release 2.1 (``rfe_clocks.rpt``). A late ``aclk``
-first breaks hold from ``clk`` to ``aclk`` and an early ``aclk`` hold from
-``aclk`` to ``clk``. Hold does not depend on the period, so the limits below
-apply to both grades.
+The clock report of the views (``rfe_clocks.rpt``) gives at each corner how
+far ``aclk`` may reach its pin after and before ``clk``, from the worst slack
+of the paths between the two clocks, and ``make views`` stops when either
+figure is below 100 ps at either corner. A late ``aclk`` first breaks hold
+from ``clk`` to ``aclk`` and an early ``aclk`` hold from ``aclk`` to
+``clk``. Hold does not depend on the period, so the limits below apply to
+both grades. An early ``aclk`` at the fast corner binds, 40 ps beyond the
+100 ps.
 
-.. list-table::
+.. list-table:: Skew limits of release 3.0 (hand-off views run views-5)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -107,11 +110,11 @@ apply to both grades.
      - slow corner
      - fast corner
    * - ``aclk`` later than ``clk``, at most
-     - 408 ps
-     - 146 ps
+     - 474 ps
+     - 174 ps
    * - ``aclk`` earlier than ``clk``, at most
-     - 542 ps
-     - 183 ps
+     - 402 ps
+     - 140 ps
 
 The insertion delays of the two trees, from the pin to the flip-flops' clock
 pins, are below. They were measured in the hand-off views run of release 2.1

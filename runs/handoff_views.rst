@@ -327,6 +327,106 @@ and the GDS has the same cells and shapes, differing only in its time stamps.
 ``make views-check`` was therefore not run again, and its release 1.1
 results above stand for release 1.2.
 
+Release 3.0 skew windows (views-5)
+----------------------------------
+
+The integration notes promise the chip 100 ps between the ``clk`` and
+``aclk`` pins at every corner, but the clock report failed only on a window
+below 0 ns, and release 3.0's windows were in no run record. The report also
+took, for each of its four checks, the first path that the timer returned.
+The timer returns the worst path of each path group, and in release 3.0 the
+removal checks of the reset view synchronizer (``u_core_reset_to_axi``) form
+an asynchronous group from ``clk`` to ``aclk`` that comes first. The report
+therefore gave their slack as the late window, 2.263 ns at the slow corner
+and 0.898 ns at the fast one, where the hold paths into the AXI registers
+allow 0.474 and 0.174 ns. The same made the report's fault, 0.3 ns of hold
+uncertainty on ``aclk``, stop failing in run pre-1, and it was raised to 1 ns
+(commit b8bb7dd). On the release layout at the fast corner that fault leaves
+the removal checks 0.648 ns, which the old report gave as the window, while
+the hold paths into the AXI registers miss by 0.076 ns.
+
+The report now sorts the paths by slack across the groups, prints the
+endpoint of each worst path, and fails when either window is below 0.100 ns.
+``make views-check-fault`` replaces the 1 ns hold uncertainty with two moved
+arrivals: a source latency on ``aclk`` at the fast corner and on ``clk`` at
+the slow corner, each the window less 50 ps, which is the timing of a layout
+whose clock tree to that pin is that much slower.
+
+Run views-5 built the layout on commit ba8676b, with the report and fault
+target above, from an empty build folder: ``make final`` with 8 threads on 8 cores in 4 minutes
+21 seconds, then ``make views`` in 30 seconds, ``make views-check`` (four
+jobs) in 42 seconds and ``make views-check-fault`` in 32 seconds. The final
+DEF has the SHA-256 ``07401ecb72a5dc85...``, the release 3.0 DEF of
+signoff-21 and signoff-23, so the windows are those of the layout handed off.
+The first ``make views`` ran the old report, and the second reran only the
+clock report::
+
+   Worst slack between the clocks at the slow corner
+   paths          check   slack_ns  endpoint
+   clk to aclk    setup      1.428  u_axi_registers.toggle_stage1[1]$_DFF_P_/SCD
+   clk to aclk    hold       0.474  u_axi_registers.load_request$_DFF_PP0_/D
+   aclk to clk    setup      2.518  u_back_profile.below$_DFF_PP0_/D
+   aclk to clk    hold       0.402  u_peak_servo.silhouette_minimum[28]$_DFF_PP0_/D
+   aclk may reach its pin up to 0.474 ns after and 0.402 ns before clk at the slow corner
+
+   Worst slack between the clocks at the fast corner
+   paths          check   slack_ns  endpoint
+   clk to aclk    setup      2.044  u_axi_registers.toggle_stage1[1]$_DFF_P_/SCD
+   clk to aclk    hold       0.174  u_axi_registers.toggle_stage1[3]$_DFF_P_/D
+   aclk to clk    setup      5.041  u_back_profile.below$_DFF_PP0_/D
+   aclk to clk    hold       0.140  u_peak_servo.overlap_minimum[22]$_DFF_PP0_/D
+   aclk may reach its pin up to 0.174 ns after and 0.140 ns before clk at the fast corner
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - window
+     - slow, old report
+     - slow, views-5
+     - fast, old report
+     - fast, views-5
+   * - ``aclk`` after ``clk``
+     - 2,263 ps
+     - 474 ps
+     - 898 ps
+     - 174 ps
+   * - ``aclk`` before ``clk``
+     - 402 ps
+     - 402 ps
+     - 140 ps
+     - 140 ps
+
+Every window holds the 100 ps, so ``signoff/pending`` has no row for them.
+The early side at the fast corner binds, 40 ps above the promise, through
+hold from ``u_axi_registers.overlap_min_peak[22]`` to
+``u_peak_servo.overlap_minimum[22]``. The release 2.1 figures of the
+integration notes' table (146 and 183 ps at the fast corner) are replaced by
+these. ``make views-check`` passed as in views-4: the hand-off constraints
+within 0.3 ps of the project's worst slacks, the models within 8.2 ps of the
+netlist (``s_axi_wvalid`` setup, slow corner), and the abstract with its 191
+pins on their edges.
+
+``make views-check-fault`` failed every check on its fault, the two clock
+faults with::
+
+   set_clock_latency -source 0.1240 [get_clocks aclk]
+   aclk may reach its pin up to 0.050 ns after and 0.264 ns before clk at the fast corner
+   FAIL: aclk may reach its pin only 0.0505 ns after clk at the fast corner, below the 0.100 ns promised
+   Clock report failed on aclk moved later at the fast corner, as it should
+   set_clock_latency -source 0.3520 [get_clocks clk]
+   aclk may reach its pin up to 0.826 ns after and 0.050 ns before clk at the slow corner
+   FAIL: aclk may reach its pin only 0.0498 ns before clk at the slow corner, below the 0.100 ns promised
+   Clock report failed on clk moved later at the slow corner, as it should
+
+The old report passed both planted inputs, with 0.774 ns after and 0.264 ns
+before ``clk`` at the fast corner, and 2.615 ns and 0.050 ns at the slow
+corner.
+
+The windows come from the views' SPEF, extracted with the kit's nominal
+rules, and the block's 5% derates, not from sign-off's extraction at maximum
+and minimum RC, and no typical corner was timed.
+
 Left unchecked
 --------------
 

@@ -148,3 +148,4 @@ ci-rel30-1,2026-12-22,CI,,,,,,,".ci/run with an empty HOME on a clean clone of c
 signoff-22,2026-12-22,sign-off,0.228,0.000,0.072,39,0,3134367,"release 3.0, commit 641247a, SIGNOFF_ARGS=--release make signoff from an empty build folder: SIGNOFF PASS rfe (30 passed, record 18 of 18, goals 7 of 7) and SIGNOFF PASS rfe_spare_trial (31 passed, record 18 of 18, goals 7 of 7); own checks pass but the line-loop seeds; log lost with its machine, time not written down (record: release 3.0)"
 ci-rel30-2,2026-12-22,CI,,,,,,,".ci/run with an empty HOME on a clean clone of commit 641247a: 15 passed in 10 min 39 s (record: release 3.0)"
 signoff-23,2026-12-22,sign-off,0.228,0.000,0.072,39,0,3134367,"release 3.0 again on a new machine, commit 641247a, SIGNOFF_ARGS=--release make signoff from an empty build folder: SIGNOFF PASS rfe (30 passed, record 18 of 18, goals 7 of 7) and SIGNOFF PASS rfe_spare_trial (31 passed, record 18 of 18, goals 7 of 7); final DEF 07401ecb... as signoff-21; 37.47 mW; bench 31.7 s; own checks 15 passed, 1 open (line-loop seeds); 34 min 58 s (record: release 3.0)"
+views-5,2026-12-23,hand-off views,,,,,,,"make final from an empty build folder (8 threads, 4 min 21 s; final DEF 07401ecb... as signoff-21) and make views, views-check and views-check-fault on commit ba8676b with the clock report failing below 100 ps: aclk may reach its pin 474/402 ps after/before clk at the slow corner and 174/140 ps at the fast one, all at least 100 ps (the old report gave 2,263 and 898 ps after, from the reset view synchronizer's removal checks); View check passed (constraints within 0.3 ps, models within 8.2 ps); both clock faults (a window moved to 50 ps) and the other faults failed (record: hand-off views)"

@@ -77,23 +77,36 @@ puts [format "%d gates, %d of %d register clock pins behind a gate (%.1f%%)" [ll
 
 # Report the worst slack between the two clocks and the skew at the pins that it allows
 # A later aclk at its pin takes its lateness from the hold slack of paths from clk to aclk and from
-# the setup slack of paths from aclk to clk. An earlier aclk takes it from the other two.
-proc crossing_slack {from to check} {
-    set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $check]
+# the setup slack of paths from aclk to clk. An earlier aclk takes it from the other two. The timer
+# returns the worst path of each path group, and the removal checks of the reset view synchronizer
+# form a group of their own, so the paths are sorted by slack.
+proc crossing_path {from to check} {
+    set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $check -sort_by_slack]
     if {![llength $paths]} { error "no $check path from $from to $to" }
-    return [get_property [lindex $paths 0] slack]
+    return [lindex $paths 0]
 }
 puts "Worst slack between the clocks at the $corner corner"
-puts [format "%-14s %9s %9s" paths setup_ns hold_ns]
+puts [format "%-14s %-6s %9s  %s" paths check slack_ns endpoint]
 foreach {from to} {clk aclk aclk clk} {
-    set setup($from) [crossing_slack $from $to max]
-    set hold($from) [crossing_slack $from $to min]
-    puts [format "%-14s %9.3f %9.3f" "$from to $to" $setup($from) $hold($from)]
+    foreach {check name} {max setup min hold} {
+        set path [crossing_path $from $to $check]
+        set slack($from,$name) [get_property $path slack]
+        puts [format "%-14s %-6s %9.3f  %s" "$from to $to" $name $slack($from,$name) \
+            [get_full_name [get_property $path endpoint]]]
+    }
 }
-set late [expr {min($hold(clk), $setup(aclk))}]
-set early [expr {min($hold(aclk), $setup(clk))}]
+set late [expr {min($slack(clk,hold), $slack(aclk,setup))}]
+set early [expr {min($slack(aclk,hold), $slack(clk,setup))}]
 puts [format "aclk may reach its pin up to %.3f ns after and %.3f ns before clk at the %s corner" $late $early $corner]
-if {$late < 0.0 || $early < 0.0} {
-    puts "FAIL: the paths between the clocks miss with both pins on one edge"
-    exit 1
+
+# Fail either window below the skew promised to the chip at its clock pins
+set promised 0.100
+set misses 0
+foreach {window side} [list $late after $early before] {
+    if {$window < $promised} {
+        puts [format "FAIL: aclk may reach its pin only %.4f ns %s clk at the %s corner, below the %.3f ns promised" \
+            $window $side $corner $promised]
+        incr misses
+    }
 }
+if {$misses} { exit 1 }
