@@ -49,9 +49,11 @@ scan-shift-fault: $(SCAN_NETLIST)
 	@echo "Scan shift check failed on the wrong chain lengths, as it should"
 
 # Line-loop runs of the bench over 24 seeds that no sign-off run uses
-.PHONY: line-loop-seeds line-loop-seeds-fault
+# Only the misses that the row line-loop-seeds of signoff/pending names may stand open.
+.PHONY: line-loop-seeds line-loop-seeds-fault line-loop-seeds-unlisted-fault
 line-loop-seeds:
-	SIMULATE_RUN="$(SIMULATE_RUN)" PDK_ROOT=$(PDK_ROOT) scripts/line_loop_seeds.sh --build $(BUILD)/line_loop
+	SIMULATE_RUN="$(SIMULATE_RUN)" PDK_ROOT=$(PDK_ROOT) scripts/line_loop_seeds.sh --build $(BUILD)/line_loop \
+	    --listed line-loop-seeds
 
 # See the line-loop check fail once, with the back lead 4/64 line off every run's target
 line-loop-seeds-fault:
@@ -61,6 +63,17 @@ line-loop-seeds-fault:
 	    | tee $(BUILD)/line_loop_fault.log
 	@grep -q "^LINE LOOP SEEDS FAIL" $(BUILD)/line_loop_fault.log
 	@echo "Line-loop check failed with the back lead off its target, as it should"
+
+# See the line-loop check fail, not stand open, with one miss beside the listed ones
+# The seeds are 105 and the three listed ones, and only converge on seed 105 has its back lead 4/64 line off.
+line-loop-seeds-unlisted-fault:
+	@mkdir -p $(BUILD)
+	SIMULATE_RUN="$(SIMULATE_RUN)" PDK_ROOT=$(PDK_ROOT) scripts/line_loop_seeds.sh \
+	    --build $(BUILD)/line_loop_unlisted --listed line-loop-seeds --seeds "105 112 117 121" \
+	    --plant "converge 105 +lag_error=4" | tee $(BUILD)/line_loop_unlisted.log
+	@grep -q "^LINE LOOP SEEDS FAIL" $(BUILD)/line_loop_unlisted.log
+	@test "$$(grep "^not as listed: " $(BUILD)/line_loop_unlisted.log | cut -d, -f1)" = "not as listed: converge/105"
+	@echo "Line-loop check failed on the one unlisted miss, as it should"
 
 # Whole sign-off: every stage to GDS and the trial change, both sign-off runs and the own checks
 .PHONY: signoff

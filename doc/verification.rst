@@ -907,11 +907,15 @@ drawn with ``$urandom``, and the seeds 20 to 29 on commit 33499d6 gave
 
 ``make line-loop-seeds`` runs ``endlag``, ``converge``, ``silhouette`` and
 ``residual`` with the seeds 101 to 124, which no sign-off run uses, under the
-project's simulator, two runs at a time, in about 160 s. It prints the passes
-of each run and fails on any miss, and ``make line-loop-seeds-fault`` shows it
-failing when the back lead is 4/64 line off every run's target. It runs in
-``make signoff``, where its miss stands open in ``signoff/pending`` under the
-key ``line-loop-seeds``. On the testbench of commit a957d8f with the new
+project's simulator, two runs at a time, in about 60 s. It prints the passes
+of each run. It stands open only when its misses are exactly those that the
+row ``line-loop-seeds`` of ``signoff/pending`` names, as run and seed with the
+delay that each ends at, and fails on any other miss, a crash or a time-out,
+another kind of miss of a named run, and a named run that passes.
+``make line-loop-seeds-fault`` shows it failing when the back lead is 4/64
+line off every run's target, and ``make line-loop-seeds-unlisted-fault``
+failing, not open, with ``converge`` alone off on seed 105 beside the named
+misses (run line-loop-seeds-2). It runs in ``make signoff``. On the testbench of commit a957d8f with the new
 generator, and again in the whole sign-off runs (see the run table), it gave:
 
 .. list-table::
@@ -935,10 +939,13 @@ generator, and again in the whole sign-off runs (see the run table), it gave:
      -
 
 The misses come from the fit's quotient, which is truncated towards zero and
-so leaves a one-LSB offset uncorrected in about half of the windows, together
-with a per-window noise of 0.7 to 1.1 LSB in 64-line windows. The two fine
-windows at gain shift 2 then move the delay by a quarter of their estimate
-each. A rounded quotient and a fit matched to a triangular peak were tried on
+so leaves them 2 to 3 LSB high after the coarse windows (on seed 112 at 180 the
+fit reads -2.86 and the estimate -2), together with a per-window noise of 0.7
+to 1.1 LSB in 64-line windows. The two fine windows at gain shift 2 then move
+the delay by a quarter of their estimate each. The blend of the scene's
+fractional line delay (w = 48) adds window noise but moves the mean fit at the
+correct delay by only +0.13 LSB (run line-loop-seeds-3, a model probe that
+is not in the repository). A rounded quotient and a fit matched to a triangular peak were tried on
 the model over the seeds 101 to 140 and did no better (157, 157, 137 and 130
 of 160 runs pass for the specified fit, the rounded quotient, the triangular
 fit and the triangular fit rounded), so the fit is unchanged. The run records

@@ -162,3 +162,78 @@ The remaining misses come from the estimate's noise in a 64-line window
 against a one-LSB bound after two fine windows. A window of 256 lines was not
 measured. The bench's RTL was not run with any of the attempts, only the
 model.
+
+Misses at 178
+-------------
+
+The three ``endlag`` misses were traced window by window on the scratch
+model probe, driven with the bench's protocol of ``endlag`` (run
+line-loop-seeds-3, not part of the repository). Its line delay after every
+window equals the bench's on all 24 seeds. Seed 112 goes 192, 180, 178, 178,
+178: at 180 the unrounded fit reads -2.86 and the truncated quotient gives
+-2, and at 178 the fine windows read -1.70 and -1.16, which truncate to -1
+and move the integrator by a quarter LSB each at gain shift 2. Seed 121 reads
+-2.60 at 180 in the same way. Seed 117 reads -13.64 at 192 (-13, so 179),
+then -0.57 at 179 in a window whose fit at the correct delay is +2.18.
+
+With the line delay held and the line servo off (24 seeds, windows 2 to 12,
+264 windows a cell), the same scenes were run at whole and fractional lags.
+The fraction w of a line delay blends two stored lines before the profile
+counts pixels below ``THRESHOLD``. The last two columns give the final
+offset of the ``endlag`` protocol, started 16 LSB high, with the
+specification's truncated quotient and with the quotient rounded to nearest
+in a scratch copy of the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 18 15 15
+
+   * - line lag (w)
+     - fit at the correct delay, mean / sd
+     - fit 2 LSB high, mean
+     - estimate 2 LSB high, mean
+     - misses, truncated
+     - misses, rounded
+   * - 2.0 (0)
+     - 0.00 / 0.14
+     - -1.64
+     - -1.16
+     - 2 (104, 112 at +2)
+     - 0
+   * - 2.25 (16)
+     - -0.18 / 1.17
+     - -2.20
+     - -1.73
+     - 3
+     - 3
+   * - 2.5 (32)
+     - -0.06 / 1.63
+     - -1.81
+     - -1.39
+     - 4
+     - 4
+   * - 2.75 (48)
+     - +0.13 / 1.11
+     - -1.80
+     - -1.33
+     - 3 (112, 117, 121 at +2)
+     - 1 (116 at +2)
+
+On this scene (products 20 to 60 lines long with 24-pixel edge ramps) the
+blend of a fractional delay adds window noise, 1.1 to 1.6 LSB against 0.14
+at whole lines, and moves the mean fit at the correct delay by at most 0.18
+LSB. On the three missed seeds the mean fit at 176 over the bench's windows
+is +0.32, +0.94 and +0.29. The misses at 178 come from the truncated
+quotient: rounded, it ends all three within one LSB, and at the whole-line
+lag, which has no blend, the truncated quotient alone leaves seeds 104 and
+112 at +2. The blend's noise caused the window of seed 117 above and, with
+the quotient rounded, the miss of seed 116.
+
+``make line-loop-seeds`` now reads the misses that may stand open from its
+row of ``signoff/pending``, as run and seed with the delay they end at, and
+fails on any other miss, on another kind of miss of a listed run and on a
+listed run that passes. Run line-loop-seeds-1 gave ``endlag`` 21 of 24 with
+exactly the listed seeds 112, 117 and 121 at 178, and the other three runs
+24 of 24 (96 runs in 63 s). With ``converge`` on seed 105 planted 4/64 line
+off (``make line-loop-seeds-unlisted-fault``, run line-loop-seeds-2) the
+check fails on that one miss and does not stand open.

@@ -149,3 +149,6 @@ signoff-22,2026-12-22,sign-off,0.228,0.000,0.072,39,0,3134367,"release 3.0, comm
 ci-rel30-2,2026-12-22,CI,,,,,,,".ci/run with an empty HOME on a clean clone of commit 641247a: 15 passed in 10 min 39 s (record: release 3.0)"
 signoff-23,2026-12-22,sign-off,0.228,0.000,0.072,39,0,3134367,"release 3.0 again on a new machine, commit 641247a, SIGNOFF_ARGS=--release make signoff from an empty build folder: SIGNOFF PASS rfe (30 passed, record 18 of 18, goals 7 of 7) and SIGNOFF PASS rfe_spare_trial (31 passed, record 18 of 18, goals 7 of 7); final DEF 07401ecb... as signoff-21; 37.47 mW; bench 31.7 s; own checks 15 passed, 1 open (line-loop seeds); 34 min 58 s (record: release 3.0)"
 views-5,2026-12-23,hand-off views,,,,,,,"make final from an empty build folder (8 threads, 4 min 21 s; final DEF 07401ecb... as signoff-21) and make views, views-check and views-check-fault on commit ba8676b with the clock report failing below 100 ps: aclk may reach its pin 474/402 ps after/before clk at the slow corner and 174/140 ps at the fast one, all at least 100 ps (the old report gave 2,263 and 898 ps after, from the reset view synchronizer's removal checks); View check passed (constraints within 0.3 ps, models within 8.2 ps); both clock faults (a window moved to 50 ps) and the other faults failed (record: hand-off views)"
+line-loop-seeds-1,2026-12-23,line-loop seeds,,,,,,,"make line-loop-seeds on ba8676b with the misses read from the row line-loop-seeds of signoff/pending: endlag 21 of 24, exactly the listed seeds 112, 117 and 121 at 178 against 176, converge, silhouette and residual 24 of 24, LINE LOOP SEEDS OPEN; 96 runs in 63 s (record: line-loop estimator attempts)"
+line-loop-seeds-2,2026-12-23,line-loop seeds,,,,,,,"make line-loop-seeds-unlisted-fault: seeds 105, 112, 117 and 121 with converge on seed 105 alone 4/64 line off (+lag_error=4); the three listed endlag misses as listed, converge 105 at 124 against 120, LINE LOOP SEEDS FAIL on that one miss and not open (record: line-loop estimator attempts)"
+line-loop-seeds-3,2026-12-23,line-loop probe,,,,,,,"scratch model probe with the bench's scene generator, not part of the repository: endlag's final line delay equals the bench's on seeds 101 to 124; line delay held at lags 2.0, 2.25, 2.5 and 2.75, 264 windows each: fit at the correct delay 0.00/0.14, -0.18/1.17, -0.06/1.63 and +0.13/1.11 LSB (mean/sd); endlag with the quotient rounded misses seed 116 alone against 112, 117 and 121 truncated (record: line-loop estimator attempts)"

@@ -23,16 +23,26 @@ check() {
 }
 
 # Run one check whose miss may stand open under its key in signoff/pending
-# A miss counts as open only while a row of signoff/pending names the key and gives the reason.
+# A miss counts as open only while a row of signoff/pending names the key and gives the reason, and the
+# check ends on OPEN "listed under" the key, which it prints only when its misses are exactly the ones
+# that the row names. Any other failure stays a failure.
 check_listed() {
     local key=$1
     shift
     local name=$1
     local before=$failed
-    check "$@"
-    [[ $failed -eq $before ]] && return 0
+    local log
+    log=$(mktemp)
+    check "$@" > >(tee "$log") 2>&1
+    wait $!
+    [[ $failed -eq $before ]] && { rm -f "$log"; return 0; }
     local row
     row=$(grep -E "^$key[[:space:]]+\S" signoff/pending 2>/dev/null | head -1)
+    if ! grep -qE "^[A-Z ]+ OPEN \(.*listed under $key\)$" "$log"; then
+        row=""
+        echo "=== $name: not open, the check does not end on OPEN listed under $key"
+    fi
+    rm -f "$log"
     if [[ -n $row ]]; then
         failed=$((failed - 1))
         unset 'failures[${#failures[@]}-1]'
