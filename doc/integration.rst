@@ -313,8 +313,9 @@ After ``rst_n`` rises, the block reads its correction word 0 and the taps
 before it takes a line. The first line accepted is the first whose start is at
 the input port 8 or more ``clk`` cycles after the first cycle in which
 ``rst_n`` is sampled high. An earlier start is ignored with the rest of its
-line. After ``aresetn`` rises, ``s_axi_awready``, ``s_axi_wready`` and
-``s_axi_arready`` stay low for two ``aclk`` cycles.
+line. The interface document (section Resets) gives the ``aclk`` edge on
+which ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` can first rise
+after ``aresetn`` rises.
 
 Scan
 ----

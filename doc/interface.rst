@@ -98,9 +98,10 @@ one.
 
 The front and back streams share one line trigger: ``in_back_start`` must be
 high in the same cycle as ``in_front_start``. The block numbers the lines by
-the accepted front starts. A start with ``in_*_valid`` low is ignored. A start
-that arrives sooner begins a new line. The output of the interrupted line and
-of the new line is then undefined, and the lines after them are correct.
+the accepted front starts. A start with ``in_*_valid`` low is ignored, and
+outside a line ``in_*_valid`` without a start is ignored. A start that arrives
+sooner begins a new line. The output of the interrupted line and of the new
+line is then undefined, and the lines after them are correct.
 
 A front start that is accepted sooner than 2,250 cycles after the accepted
 start before it comes before that line's commit point and sets
@@ -132,9 +133,10 @@ Registers
 ---------
 
 Registers are 32 bits wide at 4-byte aligned offsets. Address bits [1:0] are
-ignored. Byte strobes apply to register writes. Bits not listed read as 0 and
-ignore writes. The registers marked *core* are held in the core clock domain
-(see Resets below).
+ignored. Byte strobes apply to register writes. A clamp on write (``WINDOW``,
+``GAIN``) applies to the value after the strobed bytes are merged with the
+kept ones. Bits not listed read as 0 and ignore writes. The registers marked
+*core* are held in the core clock domain (see Resets below).
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +217,7 @@ ignore writes. The registers marked *core* are held in the core clock domain
      - W, R
      - 0
      - write 1 to [0] to load the three initial delays at the next commit
-       point; [0] reads 1 while the load is pending
+       point (writing 0 has no effect); [0] reads 1 while the load is pending
    * - 0x040
      - ``LIVE_FRONT_DELAY``
      - RO core
@@ -236,8 +238,8 @@ ignore writes. The registers marked *core* are held in the core clock domain
      - RO core
      - 0
      - [11:0] last front estimate e, signed, 1/32 pixel, or 0 when it was
-       rejected; [16] end lag, [17] rejected, [31] an estimate has been made
-       since the core reset
+       rejected; [16] end lag of an accepted estimate, [17] rejected, [31] an
+       estimate has been made since the core reset
    * - 0x054
      - ``BACK_ESTIMATE``
      - RO core
@@ -268,8 +270,9 @@ Every other address answers DECERR, with read data 0, and a write to it has
 no effect.
 
 ``STATUS`` bits are set by events in the core and cleared by writing 1 to
-them. ``irq`` is high while any ``STATUS`` bit in [14:0] and its
-``IRQ_ENABLE`` bit are both set.
+them. An event that reaches a bit in the ``aclk`` cycle of a write that clears
+it leaves the bit set. ``irq`` is high while any ``STATUS`` bit in [14:0] and
+its ``IRQ_ENABLE`` bit are both set.
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +297,7 @@ them. ``irq`` is high while any ``STATUS`` bit in [14:0] and its
        accepted start before it (see Pixel streams)
    * - 4, 8, 12
      - ``*_END_LAG``
-     - the front, back or line estimate peaked at an end lag
+     - an accepted front, back or line estimate peaked at an end lag
    * - 5, 9, 13
      - ``*_REJECT``
      - the front, back or line estimate was rejected
@@ -350,9 +353,10 @@ resource while the core is in reset, and DECERR (3) for an unmapped address.
 Coefficient writes and the pixel path
 -------------------------------------
 
-A correction word written at least 8 cycles before a line start is used by the
-whole line. A write that completes during a line may take effect from the
-written pixel on or from the next line, because the next word is prefetched.
+A correction word whose write response (``s_axi_bvalid``) comes at least 8
+``clk`` cycles before a line start is used by the whole line. A write that
+completes during a line may take effect from the written pixel on or from the
+next line, because the next word is prefetched.
 
 Resampler taps are read once per line at the commit point (line cycle 2,250)
 and again, every few cycles, until the next line start. Taps written
@@ -379,9 +383,10 @@ taken into their own domain through two flip-flops, so every flip-flop of a
 domain enters and leaves reset on a clock edge of that domain. In
 ``test_mode`` the reset ports act directly.
 
-``aresetn`` alone returns every register of the AXI domain to its reset value,
-cancels a pending load and holds ``s_axi_awready``, ``s_axi_wready`` and
-``s_axi_arready`` low until two ``aclk`` cycles after the reset is released.
+``aresetn`` alone returns every register of the AXI domain to its reset value
+and cancels a pending load. ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` can first rise on the fourth rising edge of ``aclk`` after
+``aresetn`` rises (the fifth where the pin changes close to an edge).
 The pixel path keeps running on the configuration that it took at its last
 line start until the next line start, and then takes the reset values. The
 memories keep their contents.
