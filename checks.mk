@@ -175,3 +175,58 @@ MUTANTS ?=
 activity-mutants:
 	SIMULATE_RUN="$(SIMULATE_RUN)" PDK_ROOT=$(PDK_ROOT) scripts/activity_mutants.sh \
 	    --build $(BUILD)/activity_mutants --netlist $(MUTATED) --mutants "$(MUTANTS)"
+
+# Estimate commits at LAGS 9, 7 and 5, with the schedule check bound into the peak servo
+# A run is LAGS:test:seed. LAGS 5 is the default build, which instantiates the top without a parameter
+# as the netlists have it; the other two build the bench and the model with RFE_LAGS. Each run must end
+# with the bench's pass line and the schedule check's pass line for its LAGS within its time limit.
+LAGS_RUNS ?= 9:lags_commit:12 9:converge:2 9:silhouette:10 7:lags_commit:12 7:converge:2 7:silhouette:10 \
+    5:lags_commit:12 5:converge:2 5:silhouette:10
+LAGS_RTL ?= $(RTL)
+LAGS_DIR ?= $(BUILD)/lags_commit
+LAGS_BENCH = $(addprefix $(BENCH_DIR)/,rfe_model.sv rfe_scene.sv rfe_tb.sv estimate_schedule_check.sv)
+.PHONY: lags-commit lags-commit-fault
+lags-commit:
+	@mkdir -p $(LAGS_DIR)
+	@failed=0; \
+	for run in $(LAGS_RUNS); do \
+	    lags=$$(echo $$run | cut -d: -f1); test=$$(echo $$run | cut -d: -f2); seed=$$(echo $$run | cut -d: -f3); \
+	    log=$(LAGS_DIR)/lags$${lags}_$$test.log; \
+	    define=$$([ $$lags = 5 ] || echo +define+RFE_LAGS=$$lags); \
+	    timeout 300 $(SIMULATE_RUN) +define+FUNCTIONAL $$define --timescale 1ns/1ps --top rfe_tb $(SIM_MODELS) \
+	        $(LAGS_RTL) $(LAGS_BENCH) +test=$$test +seed=$$seed > $$log 2>&1; \
+	    if grep -q "^BENCH PASS" $$log && grep -q "^ESTIMATE SCHEDULE PASS: LAGS $$lags," $$log; then \
+	        echo "LAGS $$lags $$test seed $$seed: PASS"; \
+	    else \
+	        echo "LAGS $$lags $$test seed $$seed: FAIL, see $$log"; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	    grep -m1 "^ESTIMATE SCHEDULE: LAGS" $$log; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "LAGS COMMIT FAIL ($$failed runs)"; exit 1; fi; \
+	echo "LAGS COMMIT PASS"
+
+# See the commit check fail once at LAGS 9, on a copy of the RTL whose line timer starts the estimates
+# at line cycle 2,130 at every LAGS
+LAGS_FAULT_DIR = $(BUILD)/lags_commit_fault
+LAGS_FAULT_RTL = $(addprefix $(LAGS_FAULT_DIR)/rtl/,$(notdir $(RTL)))
+LAGS_FAULT_LOG = $(LAGS_FAULT_DIR)/lags9_lags_commit.log
+lags-commit-fault:
+	@rm -rf $(LAGS_FAULT_DIR)
+	@mkdir -p $(LAGS_FAULT_DIR)/rtl
+	cp $(RTL) $(LAGS_FAULT_DIR)/rtl/
+	sed -i 's/^\( *localparam logic \[11:0\] ESTIMATE_CYCLE = 12.\)(.*);$$/\1(2129);/' $(LAGS_FAULT_DIR)/rtl/line_timer.sv
+	@edits=$$(diff $(filter %/line_timer.sv,$(RTL)) $(LAGS_FAULT_DIR)/rtl/line_timer.sv | grep -c "^>"); \
+	    echo "line_timer.sv: lines edited $$edits"; \
+	    [ $$edits -eq 1 ] || { echo "the edit does not match line_timer.sv"; exit 1; }
+	@echo "Running lags_commit at LAGS 9 on the edited copy"
+	@if $(MAKE) --no-print-directory lags-commit BUILD=$(BUILD) BENCH_DIR=$(BENCH_DIR) LAGS_RUNS=9:lags_commit:12 \
+	    LAGS_RTL="$(LAGS_FAULT_RTL)" LAGS_DIR=$(LAGS_FAULT_DIR) > $(LAGS_FAULT_DIR)/make.log 2>&1; then \
+	    echo "Commit check passed on the edited copy"; exit 1; fi
+	@grep "LINE_ESTIMATE:" $(LAGS_FAULT_LOG) | head -3
+	@grep "ESTIMATE SCHEDULE" $(LAGS_FAULT_LOG) | head -3
+	@grep -q "^ESTIMATE SCHEDULE: LAGS 9 window 1: estimate start 2130," $(LAGS_FAULT_LOG)
+	@grep -q "ESTIMATE SCHEDULE MISS: window 1 .* before the silhouette estimate" $(LAGS_FAULT_LOG)
+	@grep -q "LINE_ESTIMATE: 0x[0-9a-fx]*, expected 0x80000040 " $(LAGS_FAULT_LOG)
+	@grep -q "LINE_ESTIMATE: 0x80000040, expected 0x80000000 " $(LAGS_FAULT_LOG)
+	@echo "Commit check failed with the estimates started at line cycle 2,130, as it should"

@@ -258,8 +258,8 @@ or the run record that covers it.
        the counts of tap and word-0 reads that the activity check compares.
      - medium
      - The slower adder steps must end before the commit point, which stays
-       at line cycle 2,250. They end by 2,245 at most and at 2,237 on the
-       workload.
+       at line cycle 2,250. They end by line cycle 2,237 at every ``LAGS``,
+       because they start 8 cycles sooner for each pair of lags beyond five.
      - ``workload``: its figure ``update_cycles`` (211, unchanged), and the
        activity check's idle-cycle, tap and word-0 counts
    * - 24

@@ -186,12 +186,48 @@ A flat correlation has equal sums, so step 1 picks lag 0 and step 4 rejects
 it.
 
 The peak servo computes the three estimates in turn, front overlap, back
-overlap and silhouette, from line cycle 2,130 of a window's last line, with
-one shared 33-bit adder for the peak search, the minimum check, the fit terms
-and the divider. A step that decides on the adder's sum takes two cycles: the
-lower 17 bits and their carry are registered in the first and the upper 16
-bits are added in the second. All three estimates take at most 116 cycles
-and end by line cycle 2,245, before the commit point.
+overlap and silhouette, in a window's last line, with one shared 33-bit
+adder for the peak search, the minimum check, the fit terms and the divider.
+A step that decides on the adder's sum takes two cycles: the lower 17 bits
+and their carry are registered in the first and the upper 16 bits are added
+in the second. An overlap estimate takes 27 + 4h cycles and the silhouette
+estimate 37, or fewer when it is rejected or its peak is at an end lag, and
+the next estimate starts at once. The estimates start at line cycle
+2,130 - 8(h - 2), so the silhouette estimate starts by line cycle 2,200 and
+all three end by line cycle 2,237, before the commit point, at every
+``LAGS``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 20 20 18 14
+
+   * - LAGS
+     - start
+     - front overlap ends
+     - back overlap ends
+     - silhouette ends
+     - cycles
+   * - 5
+     - 2,130
+     - 2,165
+     - 2,200
+     - 2,237
+     - 107
+   * - 7
+     - 2,122
+     - 2,161
+     - 2,200
+     - 2,237
+     - 115
+   * - 9
+     - 2,114
+     - 2,157
+     - 2,200
+     - 2,237
+     - 123
+
+The ends are the latest. At the soonest, the silhouette estimate starts at
+line cycle 2,158 at every ``LAGS``, after its sums are complete.
 
 Servo
 ~~~~~
@@ -243,8 +279,9 @@ from c = 2,048 to 2,399.
      - last stitched pixel at both output ports
    * - about 2,110
      - silhouette sums of the line are complete
-   * - 2,130 to about 2,240
-     - the peak servo computes the three estimates in turn
+   * - 2,130 to 2,237
+     - the peak servo computes the three estimates in turn (at ``LAGS`` 5;
+       see Estimate)
    * - 2,250
      - commit point: the live delays change at the end of this cycle;
        then the taps of the new phases are read
@@ -666,9 +703,9 @@ discard adds one edge.
        a commit or a discard
      - 1; 2, or 3 in a window's last line
    * - peak servo sequencer
-     - the estimates, in line cycles 2,130 to 2,249 of a window's last line,
-       except the first cycle of each adder step
-     - 1 to 120 in that line, else 0
+     - the estimates, from their start to line cycle 2,249 of a window's last
+       line, except the first cycle of each adder step
+     - 1 to 120 in that line at ``LAGS`` 5, else 0
    * - peak servo adder
      - both cycles of each step that decides on the adder's sum, in the same
        cycles

@@ -224,6 +224,9 @@ correct delays 22 (front), -40 (back) and 120 (1.875 lines).
        window, line servo at gain shift 0; the line delay must not move
      - silhouette correlation, review case 12
 
+The bench has one more run, ``lags_commit``, which the sign-off does not run
+(see Estimate schedule check).
+
 Building and running
 --------------------
 
@@ -498,6 +501,96 @@ exactly 32,768 too small. It fails with 203 mismatches. The check cannot see
 a carry register that is not cleared with the sums, because after a correct
 last cycle the carry is always 0 before the clear. The check holds the clock
 gates' test enable low and runs the module's five lags only.
+
+Estimate schedule check
+-----------------------
+
+The commit point copies the three estimates of a closing window, so the peak
+servo must have finished all three by then. An estimate that is rejected or
+peaks at an end lag ends early, and each pair of overlap lags lengthens the
+overlap estimates, so the margin shows only at every ``LAGS`` with fits in all
+three estimates.
+
+The bench and the model are built at ``LAGS`` 7 or 9 with the define
+``RFE_LAGS`` (for example ``+define+RFE_LAGS=9``), which sets the model's lag
+count and the top's ``LAGS`` parameter. Without it the model has 5 lags and
+the top is instantiated without a parameter, as in the netlists.
+
+The run ``lags_commit`` starts from power-up with identity correction words
+(gain 512, offset 0), taps 0, 256, 0, 0 in every phase, ``WINDOW`` 64,
+``THRESHOLD`` 1000, both minimum peaks -2^29, ``CONTROL`` 0 and an initial line
+delay of 64, and sends a line every 2,400 cycles. Each line has a dark product
+(level 100 on a belt of 3,000) at the start of bins 0 to 6, whose width follows
+a random walk of up to 20 pixels a line drawn from ``+seed``, and back line u
+shows the products of front line u + L. The belt carries the texture and the
+strip-B offsets of the other scenes (correct delays 22 and -40), so that both
+overlap estimates are fits. L is 2 lines in the first window, which gives
+S[0] = S[2] and a line estimate of +64 (``0x80000040``), and the run checks that
+figure beside the model. L is then 1, 3, 0 and 2.25 lines, so that every
+window's line estimate differs from the one before (0, +128 at the end lag, -64
+and a fit), and a commit of the previous window's estimate shows in every
+window. After each commit the bench compares the three estimate registers with
+their end-lag and reject bits, ``STATUS`` and the live delays with the model.
+
+The schedule check (``tb/estimate_schedule_check.sv``) is bound into the peak
+servo, so it runs on the RTL only, and is given to the simulator by the make
+targets below. It numbers the line cycles from the accepted start (line cycle
+1), takes the estimate start on ``clk`` and the end of each estimate on the edge
+of the sequencer's gated clock that stores its result. At every commit that
+applies a window, all three estimates must have ended after the estimate start
+of that line and in a cycle before the commit. It prints the schedule of each
+window and ends with ``ESTIMATE SCHEDULE PASS`` only if at least one window was
+committed and none too early.
+
+``make lags-commit`` runs ``lags_commit`` (seed 12), ``converge`` (seed 2) and
+``silhouette`` (seed 10) with the schedule check at ``LAGS`` 9 and 7, and on the
+default build at 5, one simulator thread each. It fails unless every run prints
+``BENCH PASS`` and the schedule check's pass line for its ``LAGS`` within 300 s.
+The nine runs took 12 s in run lags-commit-1. In ``lags_commit`` the windows
+with three fits gave this schedule there:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 18 18 16
+
+   * - ``LAGS``
+     - estimate start
+     - front done
+     - back done
+     - silhouette done
+     - commit
+   * - 5
+     - 2,130
+     - 2,165
+     - 2,200
+     - 2,237
+     - 2,250
+   * - 7
+     - 2,122
+     - 2,161
+     - 2,200
+     - 2,237
+     - 2,250
+   * - 9
+     - 2,114
+     - 2,157
+     - 2,200
+     - 2,237
+     - 2,250
+
+``make lags-commit-fault`` runs ``lags_commit`` at ``LAGS`` 9 on a copy of the
+RTL whose line timer starts the estimates at line cycle 2,130 at every
+``LAGS``, and passes only if the run fails on the first window's
+``LINE_ESTIMATE`` and on the commit before the silhouette estimate. The
+silhouette estimate then ends at line cycle 2,253, after the commit at 2,250.
+The first commit takes a result register that has no reset and was never
+written, which reads as unknown (``0x80000xxx``), and every later window whose
+line estimate is a fit reports the line estimate of the window before. The
+end-lag window ends its silhouette estimate at 2,230 and is committed right
+(run lags-commit-fault-1).
+
+``endlag`` cannot run at ``LAGS`` 7 or 9, because its overlap offsets are end
+lags only at 5.
 
 Spare field report
 ------------------

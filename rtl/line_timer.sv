@@ -1,6 +1,8 @@
 // Line timer
 
-module line_timer (
+module line_timer #(
+  parameter int LAGS = 5
+) (
   input  logic clk,
   input  logic reset_n,
   input  logic front_start,
@@ -14,7 +16,10 @@ module line_timer (
 
   localparam logic [2:0]  READY_CYCLE    = 3'd2;
   localparam logic [11:0] FIRST_CYCLE    = 12'd2;
-  localparam logic [11:0] ESTIMATE_CYCLE = 12'd2129;
+  // Each pair of overlap lags beyond five adds 4 cycles to each overlap estimate, so the estimates start
+  // 8 cycles earlier for each, and the silhouette estimate starts at line cycle 2,200 at every LAGS.
+  localparam int HALF = (LAGS - 1) / 2;
+  localparam logic [11:0] ESTIMATE_CYCLE = 12'(2129 - 8 * (HALF - 2));
   localparam logic [11:0] COMMIT_CYCLE   = 12'd2249;
   localparam logic [11:0] IDLE_CYCLE     = 12'd2250;
   localparam logic [11:0] LAST_CYCLE     = 12'd2251;

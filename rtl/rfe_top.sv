@@ -117,7 +117,14 @@ module rfe_top #(
   logic back_input_start;
   logic [11:0] back_input_data;
 
-  line_timer u_line_timer (
+  // The estimate schedule of the line timer and the peak servo holds for these three
+  if (LAGS != 5 && LAGS != 7 && LAGS != 9) begin : g_lags_check
+    $error("LAGS is %0d; it must be 5, 7 or 9", LAGS);
+  end
+
+  line_timer #(
+    .LAGS (LAGS)
+  ) u_line_timer (
     .clk            (clk),
     .reset_n        (reset_n),
     .front_start    (front_input_start),

@@ -152,3 +152,7 @@ views-5,2026-12-23,hand-off views,,,,,,,"make final from an empty build folder (
 line-loop-seeds-1,2026-12-23,line-loop seeds,,,,,,,"make line-loop-seeds on ba8676b with the misses read from the row line-loop-seeds of signoff/pending: endlag 21 of 24, exactly the listed seeds 112, 117 and 121 at 178 against 176, converge, silhouette and residual 24 of 24, LINE LOOP SEEDS OPEN; 96 runs in 63 s (record: line-loop estimator attempts)"
 line-loop-seeds-2,2026-12-23,line-loop seeds,,,,,,,"make line-loop-seeds-unlisted-fault: seeds 105, 112, 117 and 121 with converge on seed 105 alone 4/64 line off (+lag_error=4); the three listed endlag misses as listed, converge 105 at 124 against 120, LINE LOOP SEEDS FAIL on that one miss and not open (record: line-loop estimator attempts)"
 line-loop-seeds-3,2026-12-23,line-loop probe,,,,,,,"scratch model probe with the bench's scene generator, not part of the repository: endlag's final line delay equals the bench's on seeds 101 to 124; line delay held at lags 2.0, 2.25, 2.5 and 2.75, 264 windows each: fit at the correct delay 0.00/0.14, -0.18/1.17, -0.06/1.63 and +0.13/1.11 LSB (mean/sd); endlag with the quotient rounded misses seed 116 alone against 112, 117 and 121 truncated (record: line-loop estimator attempts)"
+lags-commit-before,2026-12-23,bench,,,,,,,"lags_commit, converge and silhouette with the schedule check on the RTL of ba8676b: LAGS 9 fails all three (start 2130, overlaps done 2173 and 2216, silhouette done 2253 after the commit at 2250; first LINE_ESTIMATE 0x80000xxx against 0x80000040, then the window before's); LAGS 7 (silhouette done 2245) and 5 pass (record: estimate schedule at every LAGS)"
+lags-commit-1,2026-12-23,bench,,,,,,,"make lags-commit on the mended RTL: lags_commit, converge and silhouette at LAGS 9, 7 and 5, 9 of 9 pass in 12 s; start/front/back/silhouette/commit 2114/2157/2200/2237/2250 at 9, 2122/2161/2200/2237/2250 at 7, 2130/2165/2200/2237/2250 at 5 (record: estimate schedule at every LAGS)"
+lags-commit-fault-1,2026-12-23,bench,,,,,,,"make lags-commit-fault: the estimate start put back to 2130 in a copy (one line edited); lags_commit at LAGS 9 fails on LINE_ESTIMATE 0x80000xxx against 0x80000040 and on the schedule check (silhouette done 2253 after the commit at 2250), as it should (record: estimate schedule at every LAGS)"
+equiv-lags-1,2026-12-23,synthesis,,,,,,,"make synth (4 threads) of the mended RTL at LAGS 5: netlist byte for byte that of release 3.0's RTL (sha256 2b56b321...); make equiv: EQUIVALENT, so no layout run (record: estimate schedule at every LAGS)"

@@ -14,6 +14,8 @@ check "clock gate and SRAM activity of the RTL" make activity
 check "activity check fails with a memory always enabled" make activity-fault
 check "correlator sums against the model" make correlator-carry
 check "correlator check fails with the sum gates closed on the last product" make correlator-carry-fault
+check "estimate commits at LAGS 9, 7 and 5" make lags-commit
+check "commit check fails with the estimates at line cycle 2,130" make lags-commit-fault
 check "flow through placement, floorplan, scan and spare field checks, equivalence, early sign-off" make ci
 check "scan shift through every chain" make scan-shift
 check "scan shift check fails on wrong chain lengths" make scan-shift-fault

@@ -2,7 +2,12 @@
 
 package rfe_model_pkg;
 
+  // Overlap lags of the build, 5 unless the build defines RFE_LAGS
+`ifdef RFE_LAGS
+  localparam int LAGS = `RFE_LAGS;
+`else
   localparam int LAGS = 5;
+`endif
   localparam int OVERLAP_HALF = (LAGS - 1) / 2;
   localparam int SILHOUETTE_HALF = 2;
   localparam int LINE_PIXELS = 2048;

@@ -10,6 +10,9 @@ package rfe_scene_pkg;
   localparam real PRODUCT_LEVEL = 900.0;
   localparam real EDGE_RAMP = 24.0;
   localparam real STRIPE_RAMP = 4.0;
+  localparam int WALK_BINS = 7;
+  localparam real WALK_BELT = 3000.0;
+  localparam int WALK_PRODUCT = 100;
 
   // State of the scene generator
   int unsigned draw_state = 32'h2545_F491;
@@ -94,6 +97,10 @@ package rfe_scene_pkg;
     int offset[2][LINE_PIXELS];
     product_t products[$];
     real belt[2][LINE_PIXELS];
+
+    // widths of the walk products by belt line, empty unless add_walk is called
+    typedef int walk_row_t[WALK_BINS];
+    walk_row_t walk_width[$];
 
     function real uniform(real low, real high);
       return low + (high - low) * (draw() % 1000000) / 1000000.0;
@@ -241,6 +248,12 @@ package rfe_scene_pkg;
       real distance;
       real bump;
 
+      // draw a walk line instead, once a walk is added
+      if (walk_width.size() > 0) begin
+        render_walk(side, v, raw);
+        return;
+      end
+
       for (int i = 0; i < COMPONENTS; i++) begin
         wave_s[i] = amplitude[side][i] * $sin(2.0 * PI * frequency_along[side][i] * v + phase[side][i]);
         wave_c[i] = amplitude[side][i] * $cos(2.0 * PI * frequency_along[side][i] * v + phase[side][i]);
@@ -308,6 +321,64 @@ package rfe_scene_pkg;
           if (level > coverage[x])
             coverage[x] = level > 1.0 ? 1.0 : level;
         end
+      end
+    endfunction
+
+    // Add dark products at the start of bins 0 to 6 whose widths follow a random walk
+    // Each width moves by up to step pixels a line and is reflected at 0 and at the bin width, so that
+    // the count of each bin is its width. The products are flat, and the belt carries the texture, so
+    // that both overlap estimates are fits.
+    function void add_walk(int lines, int step);
+      walk_row_t row;
+
+      for (int b = 0; b < WALK_BINS; b++)
+        row[b] = 20 + 12 * b;
+      for (int n = 0; n < lines; n++) begin
+        walk_width.push_back(row);
+        for (int b = 0; b < WALK_BINS; b++) begin
+          row[b] += int'(draw() % (2 * step + 1)) - step;
+          if (row[b] < 0)
+            row[b] = -row[b];
+          if (row[b] > BIN_PIXELS)
+            row[b] = 2 * BIN_PIXELS - row[b];
+        end
+      end
+    endfunction
+
+    // Raw pixels of the walk at belt line v, with widths rounded between two walk lines
+    // The raw pixel is the level itself, for correction words of gain 512 and offset 0.
+    function void render_walk(int side, real v, output line_t raw);
+      real wave_s[COMPONENTS];
+      real wave_c[COMPONENTS];
+      real texture;
+      int line;
+      real fraction;
+      int width;
+
+      line = $rtoi($floor(v));
+      fraction = v - line;
+      if (line < 0) begin
+        line = 0;
+        fraction = 0.0;
+      end
+      if (line > walk_width.size() - 2) begin
+        line = walk_width.size() - 2;
+        fraction = 1.0;
+      end
+      for (int i = 0; i < COMPONENTS; i++) begin
+        wave_s[i] = amplitude[side][i] * $sin(2.0 * PI * frequency_along[side][i] * v + phase[side][i]);
+        wave_c[i] = amplitude[side][i] * $cos(2.0 * PI * frequency_along[side][i] * v + phase[side][i]);
+      end
+      for (int x = 0; x < LINE_PIXELS; x++) begin
+        texture = 0.0;
+        for (int i = 0; i < COMPONENTS; i++)
+          texture += wave_sin[side][i][x] * wave_c[i] + wave_cos[side][i][x] * wave_s[i];
+        raw[x] = $rtoi($floor(WALK_BELT + texture + 0.5));
+      end
+      for (int b = 0; b < WALK_BINS; b++) begin
+        width = $rtoi($floor(walk_width[line][b] * (1.0 - fraction) + walk_width[line + 1][b] * fraction + 0.5));
+        for (int i = 0; i < width; i++)
+          raw[b * BIN_PIXELS + i] = WALK_PRODUCT;
       end
     endfunction
 

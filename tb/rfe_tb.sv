@@ -61,7 +61,15 @@ module rfe_tb;
   logic scan_en = 0;
   logic test_mode = 0;
 
+  // Give the top the model's LAGS only in a build that sets it, so that the default build instantiates
+  // the top as the netlists have it, without a parameter
+`ifdef RFE_LAGS
+  rfe_top #(
+    .LAGS(LAGS)
+  ) dut (
+`else
   rfe_top dut (
+`endif
     .clk(clk),
     .aclk(aclk),
     .rst_n(rst_n),
@@ -2021,6 +2029,60 @@ module rfe_tb;
     stop_traffic();
   endtask
 
+  // Estimates of every window from power-up at the build's LAGS, on a random walk of product widths
+  // Back line u shows front line u + lead. The lead of the first window is 2 lines, so with the line
+  // delay of one line S[0] = S[2] and the estimate is +64. Each later lead gives a line estimate
+  // other than the window before's, so that a commit of a stale estimate shows in every window.
+  task automatic test_lags_commit();
+    real leads[5] = '{2.0, 1.0, 3.0, 0.0, 2.25};
+    logic [31:0] previous;
+    int closed;
+
+    bring_up(FRONT_DELTA, BACK_DELTA, leads[0], 100, 0, 0, 64);
+    scene.add_walk(600, 20);
+    $display("[%0d] lags_commit: LAGS %0d, identity taps and correction words", cycle, LAGS);
+
+    // load taps 0, 256, 0, 0 and correction words of gain 512 and offset 0
+    for (int phase = 0; phase < 32; phase++)
+      write_word(ADDR_TAPS + 8 * phase, {16'd0, 16'd0, 16'd256, 16'd0});
+    for (int side = 0; side < 2; side++)
+      for (int word = 0; word < 512; word++)
+        write_word((side == 0 ? ADDR_FRONT_CORRECTION : ADDR_BACK_CORRECTION) + 8 * word, {4{6'd0, 10'd512}});
+
+    // set the estimators with the servos off and the minimum peaks at -2^29
+    reg_write(ADDR_CONTROL, 0);
+    reg_write(ADDR_WINDOW, 64);
+    reg_write(ADDR_THRESHOLD, 1000);
+    reg_write(ADDR_OVERLAP_MIN_PEAK, 32'h2000_0000);
+    reg_write(ADDR_SILHOUETTE_MIN_PEAK, 32'h2000_0000);
+    start_traffic();
+
+    // check the estimates of every window against the model
+    closed = 0;
+    previous = 0;
+    while (closed < $size(leads)) begin
+      wait_commit();
+      if (!model.status[ST_UPDATE])
+        continue;
+      $display("[%0d] window %0d, lead %0.2f lines: silhouette sums %0d %0d %0d %0d %0d, line estimate %h",
+               cycle, closed + 1, leads[closed], model.silhouette_sum[0], model.silhouette_sum[1],
+               model.silhouette_sum[2], model.silhouette_sum[3], model.silhouette_sum[4], model.estimate_word[2]);
+      if (closed == 0 && (model.silhouette_sum[2] != model.silhouette_sum[4] || model.estimate_word[2] !== 32'h8000_0040))
+        fail("scene: the first window must give S[0] = S[2] and a line estimate of +64");
+      if (model.estimate_word[2] === previous)
+        fail($sformatf("scene: window %0d gives the line estimate of the window before", closed + 1));
+      previous = model.estimate_word[2];
+      closed++;
+
+      // change the lead before the next line, which the next window reaches back to
+      if (closed < $size(leads))
+        scene.line_lag = leads[closed];
+      wait_line_cycle(300);
+      check_state($sformatf("lags_commit window %0d", closed));
+    end
+    stop_traffic();
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -2034,6 +2096,7 @@ module rfe_tb;
       "extremes": test_extremes();
       "silhouette": test_silhouette();
       "silhouette_ramp": test_silhouette_ramp();
+      "lags_commit": test_lags_commit();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
