@@ -75,6 +75,108 @@ line-loop-seeds-unlisted-fault:
 	@test "$$(grep "^not as listed: " $(BUILD)/line_loop_unlisted.log | cut -d, -f1)" = "not as listed: converge/105"
 	@echo "Line-loop check failed on the one unlisted miss, as it should"
 
+# Line estimate at the true line delay on belt scenes of dark product, with every delay held and then with
+# the servos on. This is a measurement: it prints the estimates and fails only where a run fails, which
+# includes a window whose estimate differs from the model's. It is not one of the sign-off's bench runs.
+# Each case is a name and its plusargs, joined by commas.
+LINE_BIAS_SEEDS ?= 201 202 203 204 205 206
+LINE_BIAS_DIR ?= $(BUILD)/line_bias
+LINE_BIAS_FILES = $(SIM_MODELS) $(RTL) $(addprefix $(BENCH_DIR)/,rfe_model.sv rfe_scene.sv rfe_tb.sv)
+LINE_BIAS_HELD := +shortest=3,+tallest=15,+edge=1
+LINE_BIAS_TALL := +shortest=12,+tallest=60,+edge=1
+LINE_BIAS_SERVO := +line_servo=1,+windows=32
+LINE_BIAS_CASES ?= \
+    short-225:+lag_lines=2.25,+line_delay=144,$(LINE_BIAS_HELD) \
+    short-175:+lag_lines=1.75,+line_delay=112,$(LINE_BIAS_HELD) \
+    short-200:+lag_lines=2.0,+line_delay=128,$(LINE_BIAS_HELD) \
+    tall-225:+lag_lines=2.25,+line_delay=144,$(LINE_BIAS_TALL) \
+    tall-175:+lag_lines=1.75,+line_delay=112,$(LINE_BIAS_TALL) \
+    short-dark-225:+lag_lines=2.25,+line_delay=144,$(LINE_BIAS_HELD),+lightest=300 \
+    short-light-225:+lag_lines=2.25,+line_delay=144,$(LINE_BIAS_HELD),+darkest=1500 \
+    soft-short-225:+lag_lines=2.25,+line_delay=144,+shortest=3,+tallest=15,+edge=24 \
+    soft-short-175:+lag_lines=1.75,+line_delay=112,+shortest=3,+tallest=15,+edge=24 \
+    soft-tall-225:+lag_lines=2.25,+line_delay=144,+shortest=12,+tallest=60,+edge=24 \
+    soft-tall-175:+lag_lines=1.75,+line_delay=112,+shortest=12,+tallest=60,+edge=24 \
+    servo-short-225:+lag_lines=2.25,+line_delay=144,$(LINE_BIAS_HELD),$(LINE_BIAS_SERVO) \
+    servo-short-175:+lag_lines=1.75,+line_delay=112,$(LINE_BIAS_HELD),$(LINE_BIAS_SERVO) \
+    servo-short-200:+lag_lines=2.0,+line_delay=128,$(LINE_BIAS_HELD),$(LINE_BIAS_SERVO) \
+    servo-soft-tall-225:+lag_lines=2.25,+line_delay=144,+shortest=12,+tallest=60,+edge=24,$(LINE_BIAS_SERVO)
+.PHONY: line-bias-probe line-bias-probe-fault
+line-bias-probe:
+	@rm -rf $(LINE_BIAS_DIR)
+	@mkdir -p $(LINE_BIAS_DIR)
+	@echo "Running $(words $(LINE_BIAS_CASES)) cases with the seeds $(LINE_BIAS_SEEDS)"
+	@for case in $(LINE_BIAS_CASES); do for seed in $(LINE_BIAS_SEEDS); do echo "$$case $$seed"; done; done | \
+	    xargs -P 2 -n 2 sh -c 'name=$${0%%:*}; args=$$(echo "$${0#*:}" | tr , " "); \
+	        timeout 600 $(SIMULATE_RUN) +define+FUNCTIONAL --timescale 1ns/1ps --top rfe_tb $(LINE_BIAS_FILES) \
+	            +test=line_bias +seed=$$1 $$args > $(LINE_BIAS_DIR)/$${name}_$$1.log 2>&1; \
+	        log=$(LINE_BIAS_DIR)/$${name}_$$1.log; \
+	        result=$$(grep -m1 -E "^BENCH (PASS|FAIL)" $$log || echo "no result"); \
+	        echo "$$name seed $$1: $$(grep -c "^LINE BIAS window" $$log) windows, $$result"'
+	@misses=0; \
+	for case in $(LINE_BIAS_CASES); do \
+	    name=$${case%%:*}; \
+	    logs=""; \
+	    for seed in $(LINE_BIAS_SEEDS); do \
+	        log=$(LINE_BIAS_DIR)/$${name}_$$seed.log; \
+	        logs="$$logs $$log"; \
+	        if ! grep -q "^BENCH PASS" $$log; then \
+	            misses=$$((misses + 1)); \
+	            echo "MISS $$name seed $$seed: $$(grep -m1 -i -E "error|watchdog" $$log | cut -c1-140)"; \
+	        fi; \
+	    done; \
+	    awk -v name=$$name ' \
+	        /^LINE BIAS scene/ { \
+	            seed++; scene = $$0; sub(/^LINE BIAS scene: /, "", scene); trace[seed] = ""; \
+	            match(scene, /line delay [0-9]+/); truth = substr(scene, RSTART + 11, RLENGTH - 11); \
+	            label[seed] = FILENAME; sub(/.*_/, "", label[seed]); sub(/\.log$$/, "", label[seed]) } \
+	        /^LINE BIAS window/ { \
+	            window = $$4 + 0; estimate = $$6; sub(/,$$/, "", estimate); value = estimate + 0; \
+	            trace[seed] = trace[seed] " " estimate ($$7 == "(end" ? "e" : ""); \
+	            if (estimate == "rejected") rejected++; \
+	            else { count++; sum += value; if (count == 1 || value < low) low = value; \
+	                   if (count == 1 || value > high) high = value } \
+	            if (scene ~ /servos on/ && window > 16) { \
+	                match($$0, /line delay [0-9]+/); delay = substr($$0, RSTART + 11, RLENGTH - 11) - truth; \
+	                settled++; delay_sum += delay; if (settled == 1 || delay < delay_low) delay_low = delay; \
+	                if (settled == 1 || delay > delay_high) delay_high = delay; \
+	                match($$0, /strip-B delays -?[0-9]+ -?[0-9]+/); \
+	                split(substr($$0, RSTART + 15, RLENGTH - 15), strip, " "); \
+	                if (settled == 1 || strip[1] + 0 < front_low) front_low = strip[1] + 0; \
+	                if (settled == 1 || strip[1] + 0 > front_high) front_high = strip[1] + 0; \
+	                if (settled == 1 || strip[2] + 0 < back_low) back_low = strip[2] + 0; \
+	                if (settled == 1 || strip[2] + 0 > back_high) back_high = strip[2] + 0 } } \
+	        END { \
+	            printf "%s: %s\n", name, scene; \
+	            printf "  %d estimates, %d rejected, mean %+.2f, %+d to %+d (1/64 line)\n", \
+	                count, rejected, count ? sum / count : 0, low, high; \
+	            if (settled) printf "  line delay from window 17 on, off its start: mean %+.2f, %+d to %+d\n", \
+	                delay_sum / settled, delay_low, delay_high; \
+	            if (settled) printf "  strip-B delays from window 17 on: %d to %d and %d to %d\n", \
+	                front_low, front_high, back_low, back_high; \
+	            for (s = 1; s <= seed; s++) printf "  seed %s:%s\n", label[s], trace[s] }' $$logs; \
+	done; \
+	if [ $$misses -ne 0 ]; then echo "LINE BIAS PROBE FAIL: $$misses runs without BENCH PASS"; exit 1; fi; \
+	echo "LINE BIAS PROBE DONE"
+
+# See the probe fail once, on a copy of the bench whose model counts pixels against THRESHOLD + 64
+LINE_BIAS_FAULT_DIR = $(BUILD)/line_bias_fault
+line-bias-probe-fault:
+	@rm -rf $(LINE_BIAS_FAULT_DIR)
+	@mkdir -p $(LINE_BIAS_FAULT_DIR)/tb
+	cp tb/rfe_model.sv tb/rfe_scene.sv tb/rfe_tb.sv $(LINE_BIAS_FAULT_DIR)/tb/
+	sed -i 's/^\( *line_threshold = int.(threshold)\);$$/\1 + 64;/' $(LINE_BIAS_FAULT_DIR)/tb/rfe_model.sv
+	@diff tb/rfe_model.sv $(LINE_BIAS_FAULT_DIR)/tb/rfe_model.sv | grep -c "^>" | grep -qx 1 || \
+	    { echo "the edit does not match tb/rfe_model.sv"; exit 1; }
+	@if $(MAKE) --no-print-directory line-bias-probe BUILD=$(BUILD) BENCH_DIR=$(LINE_BIAS_FAULT_DIR)/tb \
+	    LINE_BIAS_DIR=$(LINE_BIAS_FAULT_DIR)/runs LINE_BIAS_SEEDS=201 \
+	    LINE_BIAS_CASES=short-225:+lag_lines=2.25,+line_delay=144 > $(LINE_BIAS_FAULT_DIR)/probe.log 2>&1; then \
+	    echo "Probe passed with the model's threshold moved"; exit 1; fi
+	@grep -m2 "LINE_ESTIMATE" $(LINE_BIAS_FAULT_DIR)/runs/short-225_201.log
+	@grep -q "^LINE BIAS PROBE FAIL" $(LINE_BIAS_FAULT_DIR)/probe.log
+	@grep -q "read 0x0058 LINE_ESTIMATE" $(LINE_BIAS_FAULT_DIR)/runs/short-225_201.log
+	@echo "Line bias probe failed with the model's estimate off the block's, as it should"
+
 # Whole sign-off: every stage to GDS and the trial change, both sign-off runs and the own checks
 .PHONY: signoff
 signoff: final spare-trial spare-trial-synth spare-trial-design

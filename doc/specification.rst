@@ -157,13 +157,25 @@ and split into two halves with a carry register, as the overlap sums are.
 
 Raw counts would favour the lag at which the back counts are larger, so a
 product that enters the view during the window would pull a correct delay
-away. Differences follow only the edges of the product. When front and back
-are aligned, S[k] and S[-k] add the same pairs of lines, so a correct delay
-gives a symmetric correlation and an estimate of 0, whatever enters or leaves
-the view at the ends of the window. Differences over three lines rather than
-one round the peak of the correlation, so the parabolic fit returns most of
-an offset instead of about half of it. The run records (line-loop estimator)
-give the estimate's noise and gain on the test scenes.
+away. Differences follow only the edges of the product. A correct delay of
+whole lines (w = 0) delays the back line without changing it, so S[k] and
+S[-k] add the same pairs of lines, and an estimate that is not rejected is
+exactly 0, whatever enters or leaves the view at the ends of the window. At a
+fractional delay the back line blends two lines, and where an outline moves
+by more than its edge width from one line to the next, as on short product or
+at sharp edges, the blend's count below ``THRESHOLD`` is not the blend of the
+two counts. The estimate at a correct delay is then biased, with a size and
+sign that depend on w and on the product's level. On belt scenes of dark
+product (300 to 1,500 on about 3,300, ``THRESHOLD`` 1,800, ``WINDOW`` 64)
+its mean was +8.8/64 line at 2.25 lines (w = 16) and -9.0 at 1.75 lines
+(w = 48) on product 3 to 15 lines long with edges one pixel wide, +3.6 and
+-4.2 with edges 24 pixels wide, and +1.0 and -1.0 on product 12 to 60 lines
+long with those soft edges; the line servo settled about as far off (run
+line-bias-1; run records, line-loop accuracy). Differences over
+three lines rather than one round the peak of the correlation, so the
+parabolic fit returns most of an offset instead of about half of it. The run
+records (line-loop estimator, line-loop accuracy) give the estimate's noise,
+gain and bias on the test scenes.
 
 Estimate
 ~~~~~~~~

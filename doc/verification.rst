@@ -224,8 +224,11 @@ correct delays 22 (front), -40 (back) and 120 (1.875 lines).
        window, line servo at gain shift 0; the line delay must not move
      - silhouette correlation, review case 12
 
-The bench has one more run, ``lags_commit``, which the sign-off does not run
-(see Estimate schedule check).
+The bench has two more runs, which the sign-off does not run:
+``lags_commit`` (see Estimate schedule check) and ``line_bias``, a measurement
+of the line estimate at a correct fractional delay that ``make
+line-bias-probe`` runs over 15 scenes and prints (run records, line-loop
+accuracy).
 
 Building and running
 --------------------

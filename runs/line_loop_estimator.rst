@@ -34,7 +34,8 @@ Fix
 
 Lag k now pairs front line t - f(k) with back line t - f(k) - k, with
 f(k) = floor((2 - k) / 2). S[k] and S[-k] then add the same pairs of lines
-when the sides are aligned, so a correct delay reads exactly 0, and the counts
+when the sides are aligned, so a correct delay of whole lines reads exactly 0
+(a fractional one does not: run records, line-loop accuracy), and the counts
 are differenced over three lines, which rounds the peak. The history grows by
 two rows of 16 bins, and the reach of the terms stays at stored back line t-8,
 so the holdoff of eight lines is unchanged.

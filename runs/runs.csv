@@ -156,3 +156,7 @@ lags-commit-before,2026-12-23,bench,,,,,,,"lags_commit, converge and silhouette 
 lags-commit-1,2026-12-23,bench,,,,,,,"make lags-commit on the mended RTL: lags_commit, converge and silhouette at LAGS 9, 7 and 5, 9 of 9 pass in 12 s; start/front/back/silhouette/commit 2114/2157/2200/2237/2250 at 9, 2122/2161/2200/2237/2250 at 7, 2130/2165/2200/2237/2250 at 5 (record: estimate schedule at every LAGS)"
 lags-commit-fault-1,2026-12-23,bench,,,,,,,"make lags-commit-fault: the estimate start put back to 2130 in a copy (one line edited); lags_commit at LAGS 9 fails on LINE_ESTIMATE 0x80000xxx against 0x80000040 and on the schedule check (silhouette done 2253 after the commit at 2250), as it should (record: estimate schedule at every LAGS)"
 equiv-lags-1,2026-12-23,synthesis,,,,,,,"make synth (4 threads) of the mended RTL at LAGS 5: netlist byte for byte that of release 3.0's RTL (sha256 2b56b321...); make equiv: EQUIVALENT, so no layout run (record: estimate schedule at every LAGS)"
+line-bias-1,2026-12-23,line-loop probe,,,,,,,"make line-bias-probe on commit ba8676b with the probe added: 15 cases over seeds 201 to 206, 90 runs BENCH PASS, so the block's LINE_ESTIMATE equalled the model's in all 1,296 windows, none rejected; mean estimate at the correct delay in 1/64 line, 2.25 lines: +8.75 (product 3 to 15 lines, edges 1 pixel), +8.54 (12 to 60 lines), +3.60 and +1.00 (edges 24 pixels), +12.71 (all at 300), -14.73 (all at 1,500); 1.75 lines: -9.04, -8.73, -4.15, -1.04; 2.0 lines: 0 in every window; line servo on: settled +8.26, -7.95, +1.33 and 0 off the truth; 2 min 18 s (record: line-loop accuracy)"
+bench-line-bias-1,2026-12-23,sign-off bench,,,,,,,"the eleven sign-off bench runs with the probe added, in the simulator: 11 BENCH PASS, logs equal to those of commit ba8676b but for file paths; Verilator lints the bench with the same warnings (record: line-loop accuracy)"
+line-bias-fault-1,2026-12-23,line-loop probe,,,,,,,"make line-bias-probe-fault: with the model's THRESHOLD moved by 64 in a copy of the bench the probe fails, LINE_ESTIMATE 0x80000006 against 0x8000000c in window 2 (record: line-loop accuracy)"
+line-bias-vl-1,2026-12-23,line-loop probe,,,,,,,"Verilator build of the bench with the probe added (24 min to build): short-225 seed 201 and servo-short-175 seed 203 print the estimates and delays of line-bias-1 in every window, BENCH PASS (record: line-loop accuracy)"

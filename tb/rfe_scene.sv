@@ -40,6 +40,14 @@ package rfe_scene_pkg;
     bit wedge;
   } product_t;
 
+  typedef struct {
+    real across;
+    real along;
+    real half_width;
+    real half_length;
+    real level;
+  } dark_product_t;
+
   // Cubic convolution weight (a = -0.5)
   function automatic real cubic(real t);
     real a;
@@ -97,6 +105,10 @@ package rfe_scene_pkg;
     int offset[2][LINE_PIXELS];
     product_t products[$];
     real belt[2][LINE_PIXELS];
+    dark_product_t dark_products[$];
+    real dark_edge;
+    real dark_coverage[LINE_PIXELS];
+    real dark_value[LINE_PIXELS];
 
     // widths of the walk products by belt line, empty unless add_walk is called
     typedef int walk_row_t[WALK_BINS];
@@ -238,6 +250,69 @@ package rfe_scene_pkg;
       products.delete();
     endfunction
 
+    // Add elliptic products of levels darkest to lightest, shortest to tallest lines long and with
+    // edges edge_width pixels wide, over every product drawn before
+    function void add_dark_products(int lines, real rate, real shortest, real tallest, real darkest,
+                                    real lightest, real edge_width);
+      dark_product_t product;
+      real v;
+
+      dark_edge = edge_width;
+      v = -20.0;
+      while (v < lines + 30.0) begin
+        v += uniform(0.0, 2.0 / rate);
+        product.across = uniform(0.0, 1984.0 - 400.0);
+        if (product.across > 800.0)
+          product.across += 400.0;
+        product.along = v;
+        product.half_width = uniform(20.0, 80.0);
+        product.half_length = 0.5 * uniform(shortest, tallest);
+        product.level = uniform(darkest, lightest);
+        dark_products.push_back(product);
+      end
+    endfunction
+
+    // Coverage and level of the dark products on the pixels of one side at belt line v
+    // A pixel takes the product that covers it most.
+    function void dark_cover(int side, real v);
+      real distance;
+      real width;
+      real first;
+      real last;
+      real level;
+
+      foreach (dark_coverage[x])
+        dark_coverage[x] = 0.0;
+      foreach (dark_products[n]) begin
+        distance = (v - dark_products[n].along) / dark_products[n].half_length;
+        if (distance <= -1.0 || distance >= 1.0)
+          continue;
+        width = dark_products[n].half_width * $sqrt(1.0 - distance * distance);
+        for (int strip = 0; strip < 2; strip++) begin
+          first = $floor(dark_products[n].across - width - 0.5 * dark_edge) - 1.0
+                  + (strip == 0 ? 0.0 : STRIP_PIXELS - 960.0 + delta[side]);
+          last = $ceil(dark_products[n].across + width + 0.5 * dark_edge) + 1.0
+                 + (strip == 0 ? 0.0 : STRIP_PIXELS - 960.0 + delta[side]);
+          if (first < strip * STRIP_PIXELS)
+            first = strip * STRIP_PIXELS;
+          if (last > (strip + 1) * STRIP_PIXELS - 1)
+            last = (strip + 1) * STRIP_PIXELS - 1;
+          for (int x = $rtoi(first); x <= $rtoi(last); x++) begin
+            distance = position[side][x] - dark_products[n].across;
+            if (distance < 0)
+              distance = -distance;
+            level = (width - distance) / dark_edge + 0.5;
+            if (level > 1.0)
+              level = 1.0;
+            if (level > dark_coverage[x]) begin
+              dark_coverage[x] = level;
+              dark_value[x] = dark_products[n].level;
+            end
+          end
+        end
+      end
+    endfunction
+
     // Raw pixels of one side at belt line v
     function void render(int side, real v, output line_t raw);
       real wave_s[COMPONENTS];
@@ -275,6 +350,8 @@ package rfe_scene_pkg;
           end
         end
       end
+      if (dark_products.size() > 0)
+        dark_cover(side, v);
 
       for (int x = 0; x < LINE_PIXELS; x++) begin
         texture = 0.0;
@@ -288,6 +365,8 @@ package rfe_scene_pkg;
           level = PRODUCT_LEVEL + 0.5 * texture;
         else
           level = BELT_LEVEL * (1.0 - coverage[x]) + PRODUCT_LEVEL * coverage[x];
+        if (dark_products.size() > 0 && dark_coverage[x] > 0.0)
+          level = level * (1.0 - dark_coverage[x]) + dark_value[x] * dark_coverage[x];
 
         // undo the camera's gain and dark offset
         raw[x] = sat12(longint'($rtoi($floor(level * 512.0 / gain[side][x] + 0.5)) + offset[side][x]));

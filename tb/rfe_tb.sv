@@ -2083,6 +2083,83 @@ module rfe_tb;
     stop_traffic();
   endtask
 
+  // Measurement of the line estimate on dark products, printed for each window and passed whatever it reads
+  // The plusargs give the back lead in lines, the line delay, the products, the servos and the number of
+  // windows. Every delay starts at the truth.
+  task automatic test_line_bias();
+    real lag;
+    int line_delay;
+    real shortest;
+    real tallest;
+    real darkest;
+    real lightest;
+    real edge_width;
+    real rate;
+    int servo;
+    int windows;
+    logic [31:0] line_estimate;
+    logic [31:0] live;
+    logic [1:0] resp;
+    string servo_text;
+    string estimate_text;
+
+    lag = 2.25;
+    line_delay = 144;
+    shortest = 3.0;
+    tallest = 15.0;
+    darkest = 300.0;
+    lightest = 1500.0;
+    edge_width = 1.0;
+    rate = 0.5;
+    servo = 0;
+    windows = 8;
+    void'($value$plusargs("lag_lines=%f", lag));
+    void'($value$plusargs("line_delay=%d", line_delay));
+    void'($value$plusargs("shortest=%f", shortest));
+    void'($value$plusargs("tallest=%f", tallest));
+    void'($value$plusargs("darkest=%f", darkest));
+    void'($value$plusargs("lightest=%f", lightest));
+    void'($value$plusargs("edge=%f", edge_width));
+    void'($value$plusargs("rate=%f", rate));
+    void'($value$plusargs("line_servo=%d", servo));
+    void'($value$plusargs("windows=%d", windows));
+
+    // light the belt to about 3,300 and put dark products on it in place of the scene's own
+    bring_up(FRONT_DELTA, BACK_DELTA, lag, 0, FRONT_TARGET, BACK_TARGET, line_delay);
+    scene.clear_products();
+    scene.add_stripe(-100.0, 2100.0, 700.0);
+    scene.add_dark_products(80 * (windows + 1), rate, shortest, tallest, darkest, lightest, edge_width);
+    servo_text = "off";
+    if (servo)
+      servo_text = "on";
+    $display("LINE BIAS scene: lead %.4f lines, line delay %0d, strip-B delays %0d %0d, %s, %s", lag, line_delay,
+             FRONT_TARGET, BACK_TARGET, $sformatf("products %.1f to %.1f lines long", shortest, tallest),
+             $sformatf("levels %.0f to %.0f, edges %.1f pixels, %.2f a line, servos %s",
+                       darkest, lightest, edge_width, rate, servo_text));
+    reg_write(ADDR_WINDOW, 64);
+    reg_write(ADDR_THRESHOLD, 1800);
+    reg_write(ADDR_SILHOUETTE_MIN_PEAK, 100);
+    reg_write(ADDR_CONTROL, servo ? 7 : 0);
+    start_traffic();
+
+    // read the estimate and the live line delay from the block after each window
+    for (int window = 1; window <= windows; window++) begin
+      run_windows(1, "line bias");
+      reg_read(ADDR_LINE_ESTIMATE, line_estimate, resp);
+      reg_read(ADDR_LIVE_LINE_DELAY, live, resp);
+      estimate_text = $sformatf("%0d", int'(signed'(line_estimate[11:0])));
+      if (line_estimate[17])
+        estimate_text = "rejected";
+      if (line_estimate[16])
+        estimate_text = {estimate_text, " (end lag)"};
+      $display("LINE BIAS window %0d: estimate %s, line delay %0d (x16: %0d), strip-B delays %0d %0d, %s",
+               window, estimate_text, live[11:4], live[11:0], model.live_delay(0), model.live_delay(1),
+               $sformatf("sums %0d %0d %0d %0d %0d", model.silhouette_sum[0], model.silhouette_sum[1],
+                         model.silhouette_sum[2], model.silhouette_sum[3], model.silhouette_sum[4]));
+    end
+    stop_traffic();
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -2097,6 +2174,7 @@ module rfe_tb;
       "silhouette": test_silhouette();
       "silhouette_ramp": test_silhouette_ramp();
       "lags_commit": test_lags_commit();
+      "line_bias": test_line_bias();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
