@@ -135,3 +135,33 @@ Not run
 
 Release 3.0 was timed at 120 MHz only for setup and power (timing-120-3). No
 density fill was added.
+
+Sign-off after release 3.0
+--------------------------
+
+The main line after release 3.0 changes the line timer (the estimate start
+at ``LAGS`` 7 and 9), the bench, the project's checks and the documents. Its
+``LAGS`` 5 netlist is release 3.0's (equiv-lags-1), so every run below
+rebuilt the release 3.0 layout from an empty build folder, with the final DEF
+``07401ecb...`` of signoff-21 and signoff-23.
+
+pre-2 (``make signoff`` on commit 206e4b7 in a clean clone) gave SIGNOFF PASS
+for the block (29 passed) and the trial change (30 passed), with the
+project's own checks 15 passed and the named line-loop misses open.
+
+signoff-24 (``SIGNOFF_ARGS=--release make signoff`` on commit f52f4d5 in a
+clean clone, 38 min 45 s) gave SIGNOFF PASS for the block (29 passed, record
+18 of 18, goals 7 of 7) and for the trial change (30 passed). The lock check
+was not applicable there, because a clone outside the project's work tree
+has no lock folder beside it. Its bench took 45 s against the 40 s budget,
+which the sign-off notes without failing. Bench-only runs on the idle
+machine then took 35 s on f52f4d5 (bench-time-1) and 47 s on 206e4b7
+(bench-time-2), so the figure follows the machine more than the change.
+
+signoff-25 (the same on commit f52f4d5 in the work tree, 34 min 31 s) gave
+SIGNOFF PASS for the block (30 passed with the lock, record 18 of 18, goals
+7 of 7) and for the trial change (31 passed, record 18 of 18, goals 7 of 7):
+setup +0.228 ns, hold +0.072 ns, 37.47 mW, coverage 99.86% and 98.88%,
+mutants 27 of 30 and 17 of 20, bench 31.5 s. The project's own checks gave
+15 passed, 1 open (the line-loop misses that ``signoff/pending`` names) and 0
+failed.

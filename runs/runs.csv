@@ -160,3 +160,9 @@ line-bias-1,2026-12-23,line-loop probe,,,,,,,"make line-bias-probe on commit ba8
 bench-line-bias-1,2026-12-23,sign-off bench,,,,,,,"the eleven sign-off bench runs with the probe added, in the simulator: 11 BENCH PASS, logs equal to those of commit ba8676b but for file paths; Verilator lints the bench with the same warnings (record: line-loop accuracy)"
 line-bias-fault-1,2026-12-23,line-loop probe,,,,,,,"make line-bias-probe-fault: with the model's THRESHOLD moved by 64 in a copy of the bench the probe fails, LINE_ESTIMATE 0x80000006 against 0x8000000c in window 2 (record: line-loop accuracy)"
 line-bias-vl-1,2026-12-23,line-loop probe,,,,,,,"Verilator build of the bench with the probe added (24 min to build): short-225 seed 201 and servo-short-175 seed 203 print the estimates and delays of line-bias-1 in every window, BENCH PASS (record: line-loop accuracy)"
+pre-2,2026-12-23,sign-off,0.228,0.000,0.072,39,0,3134367,"make signoff on commit 206e4b7 in a clean clone: SIGNOFF PASS rfe (29 passed; lock not applicable outside the work tree) and rfe_spare_trial (30 passed); final DEF 07401ecb... as signoff-21; own checks 15 passed, 1 open (the named line-loop misses) (record: release 3.0)"
+signoff-24,2026-12-23,sign-off,0.228,0.000,0.072,39,0,3134367,"commit f52f4d5, SIGNOFF_ARGS=--release make signoff in a clean clone from an empty build folder: SIGNOFF PASS rfe (29 passed, record 18 of 18, goals 7 of 7; lock not applicable, no lock folder beside the clone) and rfe_spare_trial (30 passed); final DEF 07401ecb...; bench 45 s against the 40 s budget (a note); own checks 15 passed, 1 open; 38 min 45 s (record: release 3.0)"
+bench-time-1,2026-12-23,sign-off bench,,,,,,,"signoff run --only bench on the build of signoff-24 (commit f52f4d5), machine idle: 15 of 15, runs 35.5 s (record: release 3.0)"
+bench-time-2,2026-12-23,sign-off bench,,,,,,,"signoff run --only bench on the build of pre-2 (commit 206e4b7), machine idle: 15 of 15, runs 47.3 s (record: release 3.0)"
+signoff-25,2026-12-23,sign-off,0.228,0.000,0.072,39,0,3134367,"commit f52f4d5, SIGNOFF_ARGS=--release make signoff in the work tree from an empty build folder: SIGNOFF PASS rfe (30 passed with the lock, record 18 of 18, goals 7 of 7) and rfe_spare_trial (31 passed, record 18 of 18, goals 7 of 7); final DEF 07401ecb... as signoff-21; 37.47 mW; coverage 99.86/98.88; mutants 27/30 and 17/20; bench 31.5 s; own checks 15 passed, 1 open (the named line-loop misses), 0 failed; 34 min 31 s (record: release 3.0)"
+ci-after30-1,2026-12-23,CI,,,,,,,".ci/run with an empty HOME on a clean clone of commit f52f4d5: 17 passed, 0 open, 0 failed in 9 min 21 s, the LAGS runs and their fault among them (record: release 3.0)"
