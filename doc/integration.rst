@@ -300,11 +300,11 @@ Resets
 flip-flops of its own clock domain, so a running clock is needed for a reset
 to act. Either may fall at any time, for any length of time. The AXI domain
 enters reset at the second rising edge of ``aclk`` after ``aresetn`` falls,
-and leaves it at the second rising edge after the pin rises (the third, where
-the pin changes close to an edge). The core enters reset at the second rising
-edge of ``clk`` after ``rst_n`` falls and leaves it at the fifth after the pin
-rises (the sixth, where the pin changes close to an edge), and stays in reset for four ``clk`` cycles at least, however short the
-pulse. A pulse that no edge samples low resets nothing. The AXI domain's view
+and leaves it at the second rising edge after the pin rises. The core enters
+reset at the second rising edge of ``clk`` after ``rst_n`` falls and leaves it
+at the fifth after the pin rises, and stays in reset for four ``clk`` cycles at
+least, however short the pulse. Each of these comes one edge sooner or
+later where the pin changes close to an edge. A pulse that no edge samples low resets nothing. The AXI domain's view
 of the core reset asserts with the core reset and is released on the second
 ``aclk`` edge after it, so a core reset alone never sets a ``STATUS`` bit.
 Releases 2.1 and 2.2 needed ``rst_n`` low for at least four ``clk`` cycles.

@@ -386,7 +386,8 @@ domain enters and leaves reset on a clock edge of that domain. In
 ``aresetn`` alone returns every register of the AXI domain to its reset value
 and cancels a pending load. ``s_axi_awready``, ``s_axi_wready`` and
 ``s_axi_arready`` can first rise on the fourth rising edge of ``aclk`` after
-``aresetn`` rises (the fifth where the pin changes close to an edge).
+``aresetn`` rises (one edge sooner or later where the pin changes close to an
+edge).
 The pixel path keeps running on the configuration that it took at its last
 line start until the next line start, and then takes the reset values. The
 memories keep their contents.
